@@ -379,6 +379,14 @@ record of the same ONU is then replaced by the snapshot, and so is every record
 of that ONU loaded later with window number w+1 or w+2, where w is the
 snapshot's window. This covers an open that leads the close of the same ONU's
 previous window, and a fetch that reads the SRAM before the write-back lands.
+The snapshot is kept until the next one is taken. A burst with no record takes
+no snapshot.
+
+The snapshot is taken about 10 eq_clk cycles after the burst's end entry is
+read. A burst of the same ONU whose first word is read before that starts from
+the record staged at its open, and the earlier window is still written back.
+The MAC therefore leaves at least 16 eq_clk cycles between two bursts of one
+ONU on one port when the second must start from the first one's taps.
 
 6.4 Close outcomes
 ------------------
@@ -403,11 +411,13 @@ window.
 6.5 Timing phase
 ----------------
 
-phsN_data and phsN_valid change only while no burst is being read. Then, every
+phsN_data and phsN_valid change only while no burst is being read, and a burst
+that is discarded because the lane is disabled counts as being read. Then, every
 time the head of the stage changes (a record enters an empty stage, the head is
 consumed or removed and another follows, or the head is replaced by a
 snapshot), phsN_data takes the head record's phase and phsN_valid is high for
-one cycle. A head that changes during a burst is presented after the burst's
+one cycle. A change that leaves the stage empty gives no strobe. The phase is
+taken from bits 62:56 whatever the valid bit. A head that changes during a burst is presented after the burst's
 end entry is read. The front end applies the phase when phsN_valid is high.
 A record that enters the stage of an idle lane appears on phsN_data with its
 phsN_valid strobe 2 eq_clk cycles later.
