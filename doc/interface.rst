@@ -74,8 +74,9 @@ is in reset, the port accepts nothing.
                 are lost.
    hresetn      The hclk side of the AHB bridge and the eq_clk side of its
                 handshake are reset. A transfer in its data phase is abandoned;
-                whether its write takes effect is free. Registers and records
-                keep their values.
+                whether its write takes effect is free. A transfer that starts
+                in the two hclk cycles after hresetn rises ends with ERROR.
+                Registers and records keep their values.
    ===========  ===================================================================
 
 Each crossing resets both of its sides when either domain is reset. The other

@@ -28,8 +28,8 @@ def test_sample_packing():
 def test_record_fields():
     record = make_record([8, 64, -22, 0, 0], 10, 0x11)
     assert record == 0x910A_0000_00EA_4008
-    assert record_taps(record) == ([8, 64, -22, 0, 0], 10)
-    assert record_taps(0x7FFF_FFFF_FFFF_FFFF) == ([0, 64, 0, 0, 0], 0)
+    assert record_taps(record, 5) == ([8, 64, -22, 0, 0], 10)
+    assert record_taps(0x7FFF_FFFF_FFFF_FFFF, 5) == ([0, 64, 0, 0, 0], 0)
 
 
 def test_taps_above_ffe_taps_ignored():
@@ -122,7 +122,7 @@ def test_two_word_burst():
     record = make_record([8, 64, -22, 0, 0], 10, 0x11)
     entries = [[4] * 22, [-4] * 22]
     result = equalize(entries, FULL_RATE, record, 0, mu_train=3, mu_track=4, amp=8,
-                      phases=[0x01, 0x2A])
+                      phases=[0x01, 0x2A], ffe_taps=5)
     assert result.decisions == [0x1FFFFF, 0x000000]
     assert result.taps == [10, 66, -20, 2, 2]
     assert result.b == 7
@@ -133,7 +133,7 @@ def test_two_word_burst():
 def test_saturation():
     # x = 0 gives z = 0 or -b, so e < 0 with A = 255 and every sum pushes the
     # same way; with mu = 0 one symbol moves a tap by one.
-    result = equalize([[0] * 22] * 30, FULL_RATE, DEFAULT, 0, mu_track=0, amp=255)
+    result = equalize([[0] * 22] * 30, FULL_RATE, DEFAULT, 0, mu_track=0, amp=255, ffe_taps=5)
     assert result.trajectory[9] == ((0, 64, 0, 0, 0), 0)
     assert result.trajectory[10] == ((21, 85, 21, 21, 21), -21)
     assert result.trajectory[11] == ((43, 107, 43, 43, 43), -43)
@@ -149,7 +149,7 @@ def test_saturation():
 def test_half_rate_update_delay():
     # Words enter at cycles 1, 3, ... 13, and the flush word at 14, so the
     # flush word sees the updates of words 0 and 1 only.
-    result = equalize([[0] * 22] * 14, HALF_RATE, DEFAULT, 0, mu_track=0, amp=255)
+    result = equalize([[0] * 22] * 14, HALF_RATE, DEFAULT, 0, mu_track=0, amp=255, ffe_taps=5)
     assert result.packed.cycles == [1, 3, 5, 7, 9, 11, 13, 14]
     assert result.trajectory[4] == ((0, 64, 0, 0, 0), 0)
     assert result.trajectory[5] == ((21, 85, 21, 21, 21), -21)
@@ -160,7 +160,7 @@ def test_half_rate_update_delay():
 def test_step_and_preamble_count():
     # With A = 0, e = z = 0 at first, so every sum is +n. Word 0 trains with
     # mu 0 (21 symbols) and word 1 tracks with mu 8 (22 symbols).
-    result = equalize([[0] * 22] * 12, FULL_RATE, DEFAULT, 1, mu_train=0, mu_track=8, amp=0)
+    result = equalize([[0] * 22] * 12, FULL_RATE, DEFAULT, 1, mu_train=0, mu_track=8, amp=0, ffe_taps=5)
     assert result.trajectory[10] == ((-21, 43, -21, -21, -21), 21)
     assert result.trajectory[11] == ((-22, 42, -22, -22, -22), 21)
 
@@ -304,7 +304,7 @@ def test_phase_strobes():
 
 
 def test_lane_write_back():
-    lane = Lane()
+    lane = Lane(ffe_taps=5)
     lane.load(9, FULL_RATE, 0, 6, make_record([8, 64, -22, 0, 0], 10, 0x11))
     lane.mu_track = 4
     lane.amp = 8

@@ -6,7 +6,7 @@
 package eq_pkg;
 
   // FFE size, 4 to 6 taps
-  localparam int FFE_TAPS = 5;
+  localparam int FFE_TAPS = 4;
 
   // word and sample sizes
   localparam int SYMBOLS      = 22;

@@ -1,0 +1,25 @@
+// ----------------------------------------------------------------------
+// eq_record_ram.sv
+// Record SRAM of one port, 256 words of 64 bits
+// ----------------------------------------------------------------------
+
+module eq_record_ram (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  // read data is registered inside the macro and valid in the cycle after ce_in
+  fakeram_256x64 u_sram (
+    .clk     (clk),
+    .ce_in   (ce_in),
+    .we_in   (we_in),
+    .addr_in (addr_in),
+    .wd_in   (wd_in),
+    .rd_out  (rd_out)
+  );
+
+endmodule
