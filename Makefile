@@ -1,0 +1,141 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Build targets of Lantana-EQ
+# ----------------------------------------------------------------------
+
+SHELL := /bin/bash
+
+# ---------------------------------------------------------------- flow
+
+# Runs repeat exactly only with a fixed thread count.
+THREADS ?= 4
+export THREADS
+
+OPENROAD := openroad -no_init -exit
+YOSYS    := yosys -c
+STAMP    := flow/stamp.sh
+FORCE    := .FORCE
+
+LANE := build/eq_lane
+TOP  := build/lantana_eq
+
+RTL      := $(sort $(wildcard rtl/*.sv))
+FLOW_LIB := flow/lib/kit.tcl flow/lib/frame.tcl flow/lib/open.tcl flow/lib/pins.tcl
+VIEWS    := $(LANE)/views/eq_lane.lef $(LANE)/views/eq_lane_ss.lib \
+            $(LANE)/views/eq_lane_tt.lib $(LANE)/views/eq_lane_ff.lib
+
+# Each stage runs when the content hash of its inputs changes.
+#   $(1) block  $(2) output  $(3) stage script  $(4) inputs
+define stage
+build/$(1)/$(2): build/$(1)/hash/$(2)
+	@mkdir -p build/$(1)/logs
+	@start=$$$$(date +%s); \
+	  BLOCK=$(1) $(OPENROAD) flow/stages/$(3).tcl > build/$(1)/logs/$(3).log 2>&1 \
+	  || { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }; \
+	  echo "$(1): $(3) -> $(2) in $$$$(( $$$$(date +%s) - start )) s"
+build/$(1)/hash/$(2): $(4) $(FORCE)
+	@$(STAMP) $$@ $$(filter-out $(FORCE),$$^)
+endef
+
+define block_stages
+build/$(1)/1_synth.v: build/$(1)/hash/1_synth.v
+	@mkdir -p build/$(1)/logs
+	@start=$$$$(date +%s); \
+	  BLOCK=$(1) $(YOSYS) flow/synth.tcl > build/$(1)/logs/synth.log 2>&1 \
+	  || { tail -n 30 build/$(1)/logs/synth.log; exit 1; }; \
+	  echo "$(1): synth -> 1_synth.v in $$$$(( $$$$(date +%s) - start )) s"
+build/$(1)/hash/1_synth.v: flow/synth.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl $(RTL) $(FORCE)
+	@$(STAMP) $$@ $$(filter-out $(FORCE),$$^)
+
+$(call stage,$(1),2_floorplan.odb,floorplan,build/$(1)/1_synth.v flow/stages/floorplan.tcl flow/$(1)/floorplan.tcl $(2))
+$(call stage,$(1),3_pdn.odb,pdn,build/$(1)/2_floorplan.odb flow/stages/pdn.tcl flow/$(1)/pdn.tcl $(2))
+$(call stage,$(1),4_scan.odb,scan_swap,build/$(1)/3_pdn.odb flow/stages/scan_swap.tcl $(2))
+$(call stage,$(1),5_gpl.odb,global_place,build/$(1)/4_scan.odb flow/stages/global_place.tcl $(2))
+$(call stage,$(1),6_stitch.odb,scan_stitch,build/$(1)/5_gpl.odb flow/stages/scan_stitch.tcl $(2))
+$(call stage,$(1),7_dpl.odb,detail_place,build/$(1)/6_stitch.odb flow/stages/detail_place.tcl flow/$(1)/eco.tcl $(2))
+endef
+
+LANE_INPUTS := $(FLOW_LIB) flow/eq_lane/setup.tcl $(LANE)/1_synth.v constraints/eq_lane.func.sdc
+TOP_INPUTS  := $(FLOW_LIB) flow/lantana_eq/setup.tcl $(TOP)/1_synth.v constraints/lantana_eq.func.sdc $(VIEWS)
+
+$(eval $(call block_stages,eq_lane,$(LANE_INPUTS)))
+$(eval $(call block_stages,lantana_eq,$(TOP_INPUTS)))
+
+# Lane views for the top: abstract and one Liberty per corner, each
+# written in a session of its own.
+$(LANE)/views/eq_lane.lef: $(LANE)/hash/views
+	@mkdir -p $(LANE)/views
+	@for corner in SS TT FF; do \
+	  echo "eq_lane: views $$corner"; \
+	  BLOCK=eq_lane CORNER=$$corner $(OPENROAD) flow/stages/views.tcl \
+	    > $(LANE)/logs/views_$$corner.log 2>&1 \
+	    || { tail -n 30 $(LANE)/logs/views_$$corner.log; exit 1; }; \
+	done
+$(LANE)/views/eq_lane_%.lib: $(LANE)/views/eq_lane.lef
+	@test -f $@
+$(LANE)/hash/views: $(LANE)/7_dpl.odb flow/stages/views.tcl $(LANE_INPUTS) $(FORCE)
+	@$(STAMP) $@ $(filter-out $(FORCE),$^)
+
+# ---------------------------------------------------------------- checks
+
+# Constraints and supplies on a placed database, one session per mode.
+$(LANE)/checks.ok: $(LANE)/5_gpl.odb flow/stages/checks.tcl constraints/eq_lane.shift.sdc
+	@for mode in func shift; do \
+	  echo "eq_lane: checks $$mode"; \
+	  BLOCK=eq_lane MODE=$$mode CHECK_DB=$(LANE)/5_gpl.odb $(OPENROAD) flow/stages/checks.tcl \
+	    > $(LANE)/logs/checks_$$mode.log 2>&1 \
+	    || { tail -n 30 $(LANE)/logs/checks_$$mode.log; exit 1; }; \
+	done
+	@touch $@
+
+CHECK_FLOORPLAN := openroad -no_init -python -exit flow/check_floorplan.py
+
+# ---------------------------------------------------------------- targets
+
+.PHONY: $(FORCE) lane-synth lane-floorplan lane-pdn lane-scan lane-gpl lane-stitch lane-place lane-views \
+        top-synth top-floorplan top-pdn top-scan top-gpl top-stitch top-place \
+        ci-flow check-floorplan-bad check-constraints-bad
+
+$(FORCE):
+
+lane-synth:     $(LANE)/1_synth.v
+lane-floorplan: $(LANE)/2_floorplan.odb
+lane-pdn:       $(LANE)/3_pdn.odb
+lane-scan:      $(LANE)/4_scan.odb
+lane-gpl:       $(LANE)/5_gpl.odb
+lane-stitch:    $(LANE)/6_stitch.odb
+lane-place:     $(LANE)/7_dpl.odb
+	$(CHECK_FLOORPLAN) eq_lane $(LANE)/7_dpl.odb flow/eq_lane/setup.tcl
+lane-views:     $(VIEWS)
+
+top-synth:      $(TOP)/1_synth.v
+top-floorplan:  $(TOP)/2_floorplan.odb
+top-pdn:        $(TOP)/3_pdn.odb
+top-scan:       $(TOP)/4_scan.odb
+top-gpl:        $(TOP)/5_gpl.odb
+top-stitch:     $(TOP)/6_stitch.odb
+top-place:      $(TOP)/7_dpl.odb
+	$(CHECK_FLOORPLAN) lantana_eq $(TOP)/7_dpl.odb flow/lantana_eq/setup.tcl
+
+# The lane through global placement, held to its constraints, supplies
+# and floorplan targets.
+ci-flow: $(LANE)/checks.ok
+	$(CHECK_FLOORPLAN) eq_lane $(LANE)/5_gpl.odb flow/eq_lane/setup.tcl
+
+# The floorplan check must reject settings with a wrong pin side.
+check-floorplan-bad: $(LANE)/5_gpl.odb
+	@if $(CHECK_FLOORPLAN) eq_lane $(LANE)/5_gpl.odb tests/cases/eq_lane_wrong_side.tcl; then \
+	  echo "check_floorplan passed a wrong pin side"; exit 1; \
+	else \
+	  echo "check_floorplan rejected the wrong pin side, as it must"; \
+	fi
+
+# The constraint check must reject an SDC that names a missing port.
+check-constraints-bad: $(LANE)/5_gpl.odb
+	@if BLOCK=eq_lane MODE=func CHECK_DB=$(LANE)/5_gpl.odb CHECK_SDC=tests/cases/eq_lane_unmatched.sdc \
+	    $(OPENROAD) flow/stages/checks.tcl > $(LANE)/logs/checks_bad.log 2>&1; then \
+	  echo "checks passed an SDC that names a missing port"; exit 1; \
+	else \
+	  grep '^FAIL' $(LANE)/logs/checks_bad.log; \
+	  echo "checks rejected the unmatched constraint, as they must"; \
+	fi

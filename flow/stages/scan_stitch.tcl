@@ -1,0 +1,257 @@
+# ----------------------------------------------------------------------
+# scan_stitch.tcl
+# Scan chains stitched by placement, with lockup latches
+# ----------------------------------------------------------------------
+
+source flow/lib/open.tcl
+
+open_stage $out_dir/5_gpl.odb
+
+set block_db      [ord::get_db_block]
+set dbu           [[ord::get_db_tech] getDbUnitsPerMicron]
+set lockup_master [[ord::get_db] findMaster $lockup_cell]
+
+# ---------------------------------------------------------------- clocks
+
+# Clock port behind a clock pin, through buffers, inverters and gates.
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set next "NULL"
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK A}} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Centre of an instance or a pin, in um.
+proc location {object} {
+  global dbu
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# ---------------------------------------------------------------- order
+
+# Serpentine order through horizontal bands, starting in the band and at
+# the end nearest to the point where the chain arrives.
+proc serpentine {cells start band} {
+  if {![llength $cells]} {
+    return {}
+  }
+  set ys {}
+  set xs {}
+  foreach cell $cells {
+    lappend xs [lindex $cell 1]
+    lappend ys [lindex $cell 2]
+  }
+  set y_low  [tcl::mathfunc::min {*}$ys]
+  set y_high [tcl::mathfunc::max {*}$ys]
+  set x_low  [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  lassign $start start_x start_y
+
+  set bands {}
+  foreach cell $cells {
+    dict lappend bands [expr {int(([lindex $cell 2] - $y_low) / $band)}] $cell
+  }
+  set keys [lsort -integer [dict keys $bands]]
+  if {abs($start_y - $y_high) < abs($start_y - $y_low)} {
+    set keys [lreverse $keys]
+  }
+  set rising [expr {abs($start_x - $x_low) <= abs($start_x - $x_high)}]
+
+  set order {}
+  foreach key $keys {
+    set row [lsort -real -index 1 [dict get $bands $key]]
+    if {!$rising} {
+      set row [lreverse $row]
+    }
+    lappend order {*}$row
+    set rising [expr {!$rising}]
+  }
+  return $order
+}
+
+# ---------------------------------------------------------------- wiring
+
+proc output_net {inst pin} {
+  global block_db
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block_db "scan_[plain_name $inst]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Frees a net for a new driver: the old drivers are cut off, and a cell
+# left driving nothing is removed.
+proc clear_drivers {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    $iterm disconnect
+    set used 0
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+proc port_net {name} {
+  global block_db
+  set bterm [$block_db findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block_db $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# ---------------------------------------------------------------- cells
+
+set flops {}
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] ne $scan_cell} continue
+  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  if {$clock ni $scan_clock_order} {
+    error "[plain_name $inst] is clocked from '$clock', which has no place in the chain order"
+  }
+  lassign [location $inst] x y
+  lappend flops [list $inst $x $y $clock]
+}
+
+# Top chain k * lane_scan_chains + j continues into chain j of the lane
+# of port k, the first number in the lane's instance name.
+set lane_chains {}
+if {$lane_scan_chains > 0} {
+  set lanes {}
+  foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] getName] in $hard_blocks} {
+      regexp {(\d+)} [plain_name $inst] -> port
+      dict set lanes $port [$inst getName]
+    }
+  }
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [expr {$chain / $lane_scan_chains}]
+    lappend lane_chains [list [dict get $lanes $port] [expr {$chain % $lane_scan_chains}]]
+  }
+}
+
+# Each chain starts at its scan_in port and ends at its scan_out port,
+# or, at the top, continues into a lane chain. A chain's anchor is the
+# pin that it feeds.
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set source [port_net "scan_in\[$chain\]"]
+  if {[llength $lane_chains]} {
+    lassign [lindex $lane_chains $chain] lane_name lane_chain
+    set lane [$block_db findInst $lane_name]
+    set feed [$lane findITerm "scan_in\[$lane_chain\]"]
+    set anchor [location $feed]
+  } else {
+    set lane ""
+    set anchor [location [$block_db findBTerm "scan_in\[$chain\]"]]
+  }
+  lappend chains [list $chain $anchor $source $lane]
+}
+
+# Chains take equal slices of the flops from west to east, in the order
+# of their anchors.
+set by_anchor [lsort -real -index {1 0} $chains]
+set flops     [lsort -real -index 1 $flops]
+set share     [expr {double([llength $flops]) / $scan_chains}]
+
+# ---------------------------------------------------------------- stitch
+
+set report [open $report_dir/scan_chains.rpt w]
+puts $report [format "%-6s %-8s %-10s %8s %8s" chain clock segment flops lockups]
+
+set slice 0
+foreach entry $by_anchor {
+  lassign $entry chain anchor source lane
+  set first [expr {round($slice * $share)}]
+  set last  [expr {round(($slice + 1) * $share) - 1}]
+  incr slice
+  set mine [lrange $flops $first $last]
+
+  set previous $source
+  set point    [location [$block_db findBTerm "scan_in\[$chain\]"]]
+  foreach clock $scan_clock_order {
+    set group {}
+    foreach flop $mine {
+      if {[lindex $flop 3] eq $clock} {
+        lappend group $flop
+      }
+    }
+    set ordered [serpentine $group $point $scan_band_um]
+    if {![llength $ordered]} continue
+
+    foreach flop $ordered {
+      set inst [lindex $flop 0]
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $inst QN]
+    }
+
+    # A latch open while the launching clock is low holds the last bit
+    # for half a cycle, so the next clock's tree may arrive late.
+    set tail [lindex $ordered end 0]
+    set lockup [odb::dbInst_create $block_db $lockup_master "scan_lockup_${chain}_$clock"]
+    [$lockup findITerm D] connect $previous
+    [$lockup findITerm CLK] connect [[$tail findITerm CLK] getNet]
+    set origin [$tail getOrigin]
+    $lockup setOrigin [lindex $origin 0] [lindex $origin 1]
+    $lockup setPlacementStatus PLACED
+    set previous [output_net $lockup Q]
+
+    puts $report [format "%-6d %-8s %-10s %8d %8d" $chain $clock $design_top [llength $ordered] 1]
+    set point [location $tail]
+  }
+
+  set out_net [port_net "scan_out\[$chain\]"]
+  if {$lane eq ""} {
+    clear_drivers $out_net
+    set driver [$previous getFirstOutput]
+    $driver disconnect
+    $driver connect $out_net
+    odb::dbNet_destroy $previous
+  } else {
+    lassign [lindex $lane_chains $chain] lane_name lane_chain
+    set feed [$lane findITerm "scan_in\[$lane_chain\]"]
+    $feed disconnect
+    $feed connect $previous
+    set back [$lane findITerm "scan_out\[$lane_chain\]"]
+    $back disconnect
+    clear_drivers $out_net
+    $back connect $out_net
+    puts $report [format "%-6d %-8s %-10s %8s %8s" $chain - "$lane_name $lane_chain" - -]
+  }
+}
+close $report
+
+check_supplies
+estimate_parasitics -placement
+report_stage 6_stitch
+write_db $out_dir/6_stitch.odb

@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------
+# lantana_eq.toml
+# Sign-off configuration of the top level
+# ----------------------------------------------------------------------
+
+include = "signoff/lantana_eq.limits.toml"
+design  = "design.json"
+patience = 4
+
+# ---------------------------------------------------------------- files
+
+[files]
+synth = "build/lantana_eq/1_synth.v"
+odb   = "build/lantana_eq/final.odb"
+gds   = "build/lantana_eq/final.gds"
+
+# ---------------------------------------------------------------- modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lantana_eq.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lantana_eq.shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "eq_lane"
+lef  = "build/eq_lane/views/eq_lane.lef"
+gds  = "build/eq_lane/final.gds"
+lib  = { slow = "build/eq_lane/views/eq_lane_ss.lib", typical = "build/eq_lane/views/eq_lane_tt.lib", fast = "build/eq_lane/views/eq_lane_ff.lib" }
+
+# ---------------------------------------------------------------- scan
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chains and lockup latches are inserted by the flow after floorplan"
