@@ -139,3 +139,39 @@ check-constraints-bad: $(LANE)/5_gpl.odb
 	  grep '^FAIL' $(LANE)/logs/checks_bad.log; \
 	  echo "checks rejected the unmatched constraint, as they must"; \
 	fi
+
+# ---------------------------------------------------------------- CI
+
+# Sign-off groups that need only the sources, one out folder per level.
+SIGNOFF_CI := lock,design,bench
+
+.PHONY: ci test-model signoff-ci-lane signoff-ci-top early-lane early-top
+
+test-model:
+	python3 -m pytest -q model
+
+signoff-ci-lane:
+	signoff run signoff/eq_lane.toml --only $(SIGNOFF_CI) --out build/ci/eq_lane
+
+signoff-ci-top:
+	signoff run signoff/lantana_eq.toml --only $(SIGNOFF_CI) --out build/ci/lantana_eq
+
+# The lane on the database that CI placed, the top on its stitched one.
+early-lane: $(LANE)/5_gpl.odb
+	signoff run signoff/eq_lane.toml --early $(LANE)/5_gpl.odb --out build/ci/eq_lane.early
+
+early-top: $(TOP)/6_stitch.odb
+	signoff run signoff/lantana_eq.toml --early $(TOP)/6_stitch.odb --out build/ci/lantana_eq.early
+
+# Every step runs, and the closing line counts them.
+CI_STEPS := test-model signoff-ci-lane signoff-ci-top ci-flow check-floorplan-bad check-constraints-bad early-lane early-top
+
+ci:
+	@mkdir -p build/ci; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "==== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -43,3 +43,35 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are inserted by the flow after floorplan"
+
+# ---------------------------------------------------------------- ports
+
+# Budgets that the specification leaves to the implementation: the
+# grant handshake's ready output on the grant budget, scan ports in
+# function mode, and every port in shift mode.
+
+[[timing.port]]
+name      = ["grant_ready"]
+modes     = ["func"]
+output_ns = [0.0, 0.640]
+
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.010, 0.100]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.100]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4
