@@ -1,0 +1,78 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst
+.. Review findings, fixes and the tests that cover them
+.. ----------------------------------------------------------------------
+
+============================
+Lantana-EQ design review
+============================
+
+1. Plan review
+==============
+
+The plan was reviewed before design work by reviewers who had no part in it.
+Each finding below was shown with a failing case, and the plan was changed for
+each. The last column names the testbench run (``+test=NAME``) or the flow run
+that covers it. A run that has not been made yet is marked as open.
+
+.. table:: Findings of the plan review
+
+   ====  ======================================  ========  ===========================================  ==========================================
+   No.   Failing case                            Severity  Fix                                          Covered by
+   ====  ======================================  ========  ===========================================  ==========================================
+   R1    Elastic buffer reading at half full     high      Reads start at 2 entries seen, fill near 4;  workload: eight phase offsets including
+         settles at 6 to 7 of 8 and the write              overflow and underflow judged on the read    0.95 period, no overflow, underflow or
+         side drops words                                  side and counted                             lost word
+   R2    Back-to-back windows of one ONU fetch   high      Snapshot replaces staged and later loaded    latency: close-to-open spacing swept from
+         the record before the write-back                  records of the same ONU                      -8 to +8 cycles
+   R3    A close stores another ONU's taps       high      Closes carry ONU and window number; write-   windows, reset_eq: silent ONU, short
+                                                           back only on a matching snapshot             guard, close after an eq_clk reset
+   R4    Two opens before a burst overwrite a    medium    Two-entry stage consumed in order; a third   windows: two opens at different rates,
+         single stage                                      open is dropped and counted                  third open dropped
+   R5    AHB bridge under an eq_clk reset        high      Only the hclk request toggle and             reset_eq: reset during a waiting write
+         returns OKAY or repeats a transfer                acknowledge synchronizer are reset; ERROR    and a waiting read, first transfer after
+                                                           until the release is seen                    release
+   R6    SRAM contents arbitrary at power-up     high      Every record cleared after each eq_clk       reset_eq and every run: SRAM model filled
+                                                           reset while grants wait                      with random data at start
+   R7    Preamble reference one symbol off       high      Preamble aligned to burst symbol 0 at        half_rate, isi_noise: zero preamble errors
+                                                           output position 1; decisions realigned to    on a clean channel, last symbol at input
+                                                           input words                                  position 21
+   R8    32-bit statistics saturate in 3.8 s     medium    48-bit counters, low then high word with     ahb: counter read across a low-word carry,
+                                                           the high half held, cleared by a write       and clear
+   R9    Hold at the SRAM inputs takes the top   high      SRAM clock pins on tree nodes about 50 ps    scripts/hold_buffers on the top after the
+         over 8% of hold-buffer area                       ahead at FF; hold buffers budgeted by        clock tree; open
+                                                           source
+   R10   Static IR drop over the top's share     high      Bumps modelled as 16 um pads; 2.5% top and   sign-off ir at both levels and
+                                                           0.5% lane                                    scripts/ir_sum; open
+   R11   Top balanced to the lane abstract       high      Views from the routed lane, one corner per   scripts/flat_timing at SS, TT and FF in
+         misses hold at FF in flat timing                  session, no driving cell on the clock        both modes; open
+   R12   Lane starts placement at 59%, not 53%   medium    Lane sized from the scan netlist's area      flow/check_floorplan.py in CI: 52.8% at
+                                                           over 0.53                                    the start of placement
+   ====  ======================================  ========  ===========================================  ==========================================
+
+2. Second review
+================
+
+A second reading of the plan and the requirements raised the cases below. Each
+was worked against the design as built.
+
+.. table:: Findings of the second review
+
+   ====  ======================================  ========  ===========================================  ==========================================
+   No.   Failing case                            Severity  Outcome                                      Covered by
+   ====  ======================================  ========  ===========================================  ==========================================
+   S1    A silent ONU leaves every later burst   high      Fixed. The dispatcher numbers each port's    windows: a silent window, then two windows
+         one record behind                                 windows and a close removes the staged       each on its own record
+                                                           record of its window
+   S2    Sample hold signed off against the      high      Not built yet. The samples will also be      flat timing and pin timing of smp* after
+         internal clock arrival, not the pin               timed from the adc_clkN pin with the         the clock tree; open
+                                                           propagated tree
+   S3    SRAM rotated by 90 degrees, which the   high      Fixed. SRAMs stand upright (R0 and MY) in a  flow/check_floorplan.py: orientations
+         kit's gates do not allow                          54.5 um spine; outline derived again         R0, MX, MY or R180 only
+   S4    A record staged long before the close   high      Fixed. At the snapshot every staged record   latency: open 100 cycles before the close
+         keeps the old taps                                of the same ONU is replaced                  of the same ONU's window
+   S5    The front end gets the next ONU's       medium    Fixed. The phase changes only between        latency: phase held during a burst with a
+         phase during a burst                              bursts; phsN_valid strobes apply at once     second open, and shown after it
+   S6    An odd half-rate burst loses its last   high      Fixed. An end entry flushes the held half    half_rate: odd entry counts, pad bits 0
+         11 symbols                                        word with zero pad symbols
+   ====  ======================================  ========  ===========================================  ==========================================

@@ -1,0 +1,256 @@
+.. ----------------------------------------------------------------------
+.. spec.rst
+.. Specification with floorplan, clocking and budgets
+.. ----------------------------------------------------------------------
+
+========================
+Lantana-EQ specification
+========================
+
+1. Design
+=========
+
+Lantana-EQ is the upstream burst-mode equalizer of an eight-port 50G-PON OLT,
+built in ASAP7 at 1.131 GHz (SS, 0.63 V, 100 C). It sits between the eight
+port front ends, which sample the line and recover timing, and the upstream
+FEC. Each port is served by one lane partition, ``eq_lane``, which is hardened
+once and placed eight times in the top level, ``lantana_eq``. A lane takes 22
+five-bit samples per cycle (24.8832 Gb/s) or 11 (12.4416 Gb/s), equalizes
+them with a parallel FFE and a one-tap DFE unrolled across the word, adapts
+its taps with a block sign-sign LMS unit, and delivers 22 decisions per cycle.
+Throughput is 22 symbols per cycle per port, or 199.1 Gb/s for eight ports.
+
+The top holds the grant manager, one 256x64 SRAM per port storing each ONU's
+taps and timing phase, the per-port statistics and an AHB-Lite slave. The
+record of an ONU is fetched when the MAC opens its window and written back
+when the window closes, following *MAC-assisted DSP Architecture for 50G
+TDM-PON Upstream Triple-Rate Reception*, Section 2. The ports, registers and
+the behaviour seen at them are specified in the interface datasheet. This
+document gives the architecture, the floorplan and clocking, and derives the
+main sizes and margins.
+
+2. Clocks, resets and modes
+===========================
+
+The block has the clocks below. Every crossing between them is asynchronous.
+adc_clkN runs at the eq_clk period with an unknown phase, so it is treated as
+asynchronous as well.
+
+.. table:: Clocks
+
+   ==============  ========  =============================  ===========================================
+   Clock           Period    Source                         Clocks
+   ==============  ========  =============================  ===========================================
+   eq_clk          0.884 ns  line-rate PLL, southwest pin   lane datapath, record path, registers
+   adc_clk0-7      0.884 ns  front end N, with its samples  write side of lane N's elastic buffer
+   mac_clk         1.286 ns  MAC                            write side of the grant FIFO
+   hclk            2.5 ns    fabric                         AHB-Lite slave
+   scan_clk        10 ns     tester, shift mode only        every clock pin at once
+   ==============  ========  =============================  ===========================================
+
+Each domain has its own active-low reset pin. A reset is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain. Every other register has a synchronous reset or none, because the
+ASAP7 scan flop has no asynchronous reset. The eq_clk reset is synchronized
+once at the top and delivered through two matched register stages to the
+eight lanes and to the top logic, each of which adds a third stage, so every
+eq_clk register leaves reset in the same cycle.
+
+Two modes are timed. In ``func`` every clock runs at its period and scan_en is
+0. In ``shift`` scan_en is 1 and one test clock, scan_clk, is created on every
+clock pin at 100 MHz, so trees built for different clocks are compared edge
+to edge.
+
+3. Lane partition
+=================
+
+3.1 Units
+---------
+
+A lane processes one 22-symbol word per eq_clk cycle. Its units are listed
+below in data-flow order.
+
+.. table:: Lane units
+
+   ====================  ==============================================  =====================
+   Unit                  Function                                        Clock
+   ====================  ==============================================  =====================
+   eq_elastic_buffer     8 entries of 110 sample bits, first and end     adc_clk write,
+                         flags and phase; Gray pointers                  eq_clk read
+   eq_word_packer        rate, half-rate packing, pad and flush words    eq_clk
+   eq_ffe                FFE_TAPS taps on 22 symbols, Booth products,    eq_clk
+                         carry-save tree, one carry-propagate add
+   eq_dfe                one tap unrolled across the word, prefix        eq_clk
+                         composition of both hypotheses
+   eq_lms                block sign-sign LMS, two accumulator banks      eq_clk
+   eq_preamble           PRBS-7 reference, 22 bits per cycle             eq_clk
+   eq_record_port        two-entry stage, snapshot, close resolution     eq_clk
+   eq_decision_output    realignment to input words                      eq_clk
+   ====================  ==============================================  =====================
+
+3.2 Pipeline
+------------
+
+The pipeline below fixes the two loop latencies. The DFE loop is one mux deep
+from the registered last decision of a word to the decisions of the next word.
+The LMS loop closes in 10 cycles against the limit of 11.
+
+.. table:: Equalizer pipeline
+
+   =====  ======================================================================
+   Cycle  Register
+   =====  ======================================================================
+   0      word enters the equalizer (packer output register)
+   1      Booth partial products
+   2      carry-save sums
+   3      y for 22 symbols
+   4      both hypotheses z = y -+ b, decision and error sign of each
+   5      prefix-composed decision functions
+   6      decisions and error signs, resolved with the last decision of word N-1
+   7      per-tap correlation counts (-22 to 22)
+   8      tap accumulators
+   9      tap registers replicated at the FFE lanes, used by the word at cycle 10
+   =====  ======================================================================
+
+The DFE tap b is sampled with the word at cycle 0 and carried to cycle 4, so
+that c and b obey the same 10-cycle rule. Two accumulator banks, selected by a
+burst tag that travels with each word, let the last updates of one burst land
+in its own snapshot while the next burst has already loaded its record.
+
+3.3 Sizing
+----------
+
+FFE_TAPS moves the lane's size most. The plan sets 5 taps, and 4 to 6 are
+allowed. The choice is made from the first synthesis, to come nearest the
+estimate of 27,000 cells per lane (Section 6).
+
+4. Top level
+============
+
+4.1 Units
+---------
+
+The top holds the parts that serve all ports or need memory.
+
+.. table:: Top units
+
+   =====================  ==================================================  ===============
+   Unit                   Function                                            Clock
+   =====================  ==================================================  ===============
+   eq_grant_fifo          4-entry asynchronous FIFO of grant messages         mac_clk, eq_clk
+   eq_dispatcher          one message per cycle, window numbers per port      eq_clk
+   eq_record_controller   SRAM arbiter, record clear, load and store          eq_clk
+   eq_record_ram          wrapper of fakeram_256x64                           eq_clk
+   eq_statistics          eight 48-bit counters per port                      eq_clk
+   eq_ahb_slave           AHB-Lite slave and toggle handshake                 hclk
+   eq_registers           address decode, control registers, access holds     eq_clk
+   eq_decision_bank       decision register stages to the east edge           eq_clk
+   eq_reset_tree          reset synchronizer and matched stages               eq_clk
+   =====================  ==================================================  ===============
+
+4.2 Grant latency
+-----------------
+
+The grant latency is budgeted below against the limit of 14 eq_clk cycles
+from the handshake at the pins to the record staged in the lane, with no AHB
+access waiting.
+
+.. table:: Grant latency budget
+
+   ====================================================  ===============
+   Step                                                  eq_clk cycles
+   ====================================================  ===============
+   mac_clk input register and FIFO write (2 mac_clk)     2.9
+   Gray pointer synchronizer and empty test              3
+   dispatch                                              1
+   arbiter and SRAM address register                     1
+   SRAM read                                             1
+   spine register                                        1
+   lane input register                                   1
+   staged record                                         1
+   Total                                                 11.9
+   ====================================================  ===============
+
+An AHB access in progress can add one cycle, since a fetch wins the next
+arbitration. Closes follow the same number of stages as fetches, so a lane
+sees its loads and closes in message order.
+
+5. Clocking
+===========
+
+5.1 eq_clk tree
+---------------
+
+eq_clk enters at the southwest corner. A buffered trunk runs up the west
+channel to the spine and east to the spine's centre, and a balanced H-tree
+along the spine feeds the four column taps. Each tap drives the north lane's
+eq_clk pin, the south lane's pin and the column's top logic and SRAM clocks.
+Top registers at a tap are given branch delay equal to the routed lane's
+measured insertion at each corner, so lanes and top share one arrival. The
+lane's timing views are written from the routed lane, from an SDC without a
+driving cell on the clock, one corner per session. The lane keeps 5 ps of hold
+margin for the flat timing check.
+
+.. table:: Insertion and skew budget
+
+   =================================  ===========  ===========
+   Segment                            Budget       Limit
+   =================================  ===========  ===========
+   trunk and H-tree to a column tap   200 ps
+   inside a lane                      220 ps
+   corner pin to any register         420 ps       595 ps
+   skew across lanes and top          60 ps        100 ps
+   =================================  ===========  ===========
+
+Each SRAM clock pin hangs on a tree node about 50 ps (at FF) ahead of the
+leaves that launch its inputs, so the SRAM's 50 ps hold requirement is met by
+skew rather than by buffers. The SRAM inputs have over 600 ps of setup slack to
+give. SRAM clock pins are taken off the macro tree before clock tree synthesis
+and hung on those nodes after it. adc_clkN, mac_clk and hclk get small local
+trees.
+
+5.2 Hold-buffer budget
+----------------------
+
+Hold buffers must stay under 8% of the standard-cell area at each level, at
+every corner and mode. The top's share is budgeted by source below.
+
+.. table:: Top hold-buffer budget
+
+   ===================================  ============
+   Source                               Share
+   ===================================  ============
+   SRAM inputs (skewed SRAM clock)      1.5%
+   lane boundary (balanced taps)        2.0%
+   scan shift (lockups, edge to edge)   3.0%
+   ports                                1.0%
+   reserve                              0.5%
+   ===================================  ============
+
+6. Floorplan
+============
+
+This section is completed from the first synthesis and placement.
+
+7. Power
+========
+
+Lanes have M1 and M2 rails, M5 and M6 straps and VDD and VSS pins on M6. The
+top has rails in the spine and channels, M5 and M6 straps over its logic, an M5
+macro grid over each SRAM's M4 pins, and M8 and M9 straps over the whole die
+that reach the lane pins through via stacks, leaving M7 to signals. The 3%
+static IR limit is shared as 2.5% at the top and 0.5% in a lane, because the
+drops add. Power enters through 16 um bump pads on a 50 um grid per rail,
+modelled as source points on every M9 strap under each pad. Each SRAM is
+taken at 3 mW.
+
+8. Scan
+=======
+
+All functional flops are mapped to DFFHQNx1 and swapped to SDFHx1 after the
+floorplan, then stitched by placement after global placement. Each chain
+orders its cells by clock. A DLLx1 lockup latch on the launching clock
+follows the last cell of each clock and ends every lane chain. A lane has two
+chains, and top chain 2k+j is a top segment followed by lane k's chain j.
+Synchronizer stages and reset synchronizers stay off the chains. ICGx1 clock
+gates have SE tied to scan_en.
