@@ -230,7 +230,69 @@ every corner and mode. The top's share is budgeted by source below.
 6. Floorplan
 ============
 
-This section is completed from the first synthesis and placement.
+6.1 Lane
+--------
+
+The lane is sized from its scan netlist: the synthesized cell area, plus the
+growth of each flop swapped from DFFHQNx1 to SDFHx1, plus one DLLx1 lockup
+per clock and chain, over the starting utilization of 53%. The figures below
+are from run r002 (FFE_TAPS 4).
+
+.. table:: Lane size
+
+   ====================================  =====================
+   Item                                  Value
+   ====================================  =====================
+   synthesized cells                     27,165
+   synthesized cell area                 3,758.8 um2
+   scan netlist cell area                4,054.4 um2
+   core (53% target)                     98.064 x 78.300 um
+   utilization at start of placement     52.8%
+   outline                               99.792 x 80.460 um
+   routing layers                        M1 to M6
+   ====================================  =====================
+
+The lane is made wider than tall by a fixed excess, so that four lanes, five
+channels, the spine and the edge bands close to a 2:1 die. Inside the lane,
+data flows from the outer edge to the inner edge. The sample pins and the
+elastic buffer lie along the outer edge in sample order. The decision pins
+lie on the inner edge in symbol order, together with the record, control,
+event and clock pins.
+
+6.2 Top
+-------
+
+The outline is a 2:1 rectangle. Lanes 0 to 3 form the north row and lanes 4
+to 7 the south row, west to east. North lanes are placed R0 and south lanes
+MX, so one abstract serves both rows and every lane's outer edge faces its
+front end.
+
+.. table:: Top outline
+
+   ====================================  =====================
+   Item                                  Value
+   ====================================  =====================
+   die                                   439.56 x 219.78 um
+   channels (west, between lanes, east)  8.0 um
+   edge band outside each lane row       2.16 um
+   spine height                          54.54 um
+   SRAM (upright)                        16.72 x 42.00 um
+   SRAM keep-out                         2.0 um
+   ====================================  =====================
+
+The die width is four lanes and five channels. The spine takes the height
+left between the rows: 219.78 - 2 x 80.46 - 2 x 2.16 = 54.54 um. The SRAMs
+stand upright, because gates in this FinFET kit must run one way, so only R0,
+MX, MY and R180 are used. An upright SRAM with its two keep-outs takes 46 um,
+which leaves 8.5 um of spine height for the decision bus and the register
+rows above and below it. Each column holds its two SRAMs at its ends with
+their pin edges facing each other (the north lane's MY, the south lane's
+R0), so the record controllers and statistics between them reach both their
+SRAM pins and their lane's inner edge. The grant FIFO, dispatcher and AHB
+slave sit at the spine's west end, and the decision bank at its east end.
+
+The top's standard cells fill about 23% of its rows, because the spine's
+height is set by the SRAMs and the outline rather than by the logic.
 
 7. Power
 ========
@@ -254,3 +316,30 @@ follows the last cell of each clock and ends every lane chain. A lane has two
 chains, and top chain 2k+j is a top segment followed by lane k's chain j.
 Synchronizer stages and reset synchronizers stay off the chains. ICGx1 clock
 gates have SE tied to scan_en.
+
+9. Port budgets
+===============
+
+The top's port budgets are the specification's and are counted from the mean
+clock arrival at the registers. Inputs are driven by BUFx2_ASAP7_75t_R and
+outputs drive 4 fF. The lane's budgets are derived from them and from the
+register stages between the lane and the top's ports, as listed below.
+
+.. table:: Lane port budgets
+
+   ======================================  =========  =====================  ==============================================
+   Lane ports                              Clock      Budget                 Derivation
+   ======================================  =========  =====================  ==============================================
+   smp_*                                   adc_clk    input [40, 374] ps     top [40, 354] ps plus 20 ps of port buffer
+                                                                             and channel wire
+   ld_*, end_*, cfg_*, eq_rst_n            eq_clk     input [10, 200] ps     from a top register; 684 ps left to the top
+   phs_*, dec_*, st_*, stat_*              eq_clk     output [-15, 428] ps   to a top register; -15 ps is 10 ps of capture
+                                                                             hold plus the lane's 5 ps margin
+   scan_out (func)                         eq_clk     output [-15, 100] ps   last lockup opens on the falling edge
+   adc_rst_n                               none       max delay 884 ps       asynchronous reset input
+   all ports (shift)                       scan_clk   [0, 3000] ps           shift at 100 MHz
+   ======================================  =========  =====================  ==============================================
+
+Crossings are bounded by set_max_delay of one eq_clk period with the clock
+latency ignored, and their hold checks are removed, because the clocks have
+no fixed phase.

@@ -1,0 +1,2027 @@
+// ----------------------------------------------------------------------
+// eq_bench_pkg.sv
+// Scoreboard, bus masters and test sequences
+// ----------------------------------------------------------------------
+
+package eq_bench_pkg;
+
+  import eq_ref_pkg::*;
+  import eq_stim_pkg::*;
+
+  localparam int PORTS = 8;
+
+  // drive points after each clock edge (ns)
+  localparam real SAMPLE_DELAY = 0.100;
+  localparam real GRANT_DELAY  = 0.200;
+  localparam real AHB_DELAY    = 0.500;
+
+  localparam int GRANT_TIMEOUT = 2000;
+  localparam int AHB_TIMEOUT   = 2000;
+  localparam int CORE_START    = 10;
+
+  localparam logic [31:0] ID_VALUE   = 32'h4C45_0100;
+  localparam logic [31:0] CTRL_RESET = 32'h0028_0731;
+
+  typedef struct {
+    logic [31:0] data;
+    bit          error;
+    bit          aborted;
+    int          waits;
+  } ahb_result_t;
+
+  class LantanaBench;
+
+    // ----------------------------------------------------------------------
+    // Run settings and shared state
+    // ----------------------------------------------------------------------
+
+    virtual eq_bench_if pins;
+    string              test_name;
+    real                eq_period;
+    real                adc_phase [PORTS];
+    bit                 monitors_on = 0;
+    realtime            release_time;
+
+    PortState           lanes [PORTS];
+    RandomSource        source;
+
+    bit                 grant_busy  = 0;
+    bit                 ahb_busy    = 0;
+    bit                 ahb_waiting = 0;
+
+    // throughput window in eq_clk cycles
+    longint             window_start = -1;
+    longint             window_stop  = -1;
+    longint             window_words [PORTS];
+
+    function new(virtual eq_bench_if bench_pins, string name, real period, int unsigned seed);
+      pins      = bench_pins;
+      test_name = name;
+      eq_period = period;
+      source    = new(seed);
+
+      // sample clock phases to eq_clk, in periods
+      adc_phase = '{0.0, 0.95, 0.25, 0.5, 0.75, 0.125, 0.625, 0.375};
+
+      foreach (lanes[p])
+        lanes[p] = new();
+      foreach (window_words[p])
+        window_words[p] = 0;
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // Checks
+    // ----------------------------------------------------------------------
+
+    string check_names[$];
+    int    check_pass[string];
+    int    check_fail[string];
+    string check_info[string];
+
+    function void check(string name, bit ok, string detail = "");
+      if (!check_pass.exists(name)) begin
+        check_names.push_back(name);
+        check_pass[name] = 0;
+        check_fail[name] = 0;
+      end
+      if (ok)
+        check_pass[name]++;
+      else begin
+        check_fail[name]++;
+        if (check_fail[name] <= 6)
+          $display("%10.3f ns  MISS %s: %s", $realtime, name, detail);
+      end
+    endfunction
+
+    function void info(string name, string text);
+      check_info[name] = text;
+    endfunction
+
+    function void finish_run();
+      int failed;
+      failed = 0;
+      $display("---- %s: %0d checks", test_name, check_names.size());
+      foreach (check_names[i]) begin
+        string name;
+        name = check_names[i];
+        $display("CHECK %-30s %s  %0d passed, %0d missed  %s", name,
+                 (check_fail[name] == 0) ? "PASS" : "FAIL", check_pass[name], check_fail[name],
+                 check_info.exists(name) ? check_info[name] : "");
+        if (check_fail[name] != 0)
+          failed++;
+      end
+      $display("FIGURE cycles %0d", pins.eq_cycle);
+      if (failed == 0 && check_names.size() != 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // Scoreboard
+    // ----------------------------------------------------------------------
+
+    // The record and settings are applied when the first word is driven. Test
+    // sequences keep opens and control writes well ahead of that point.
+    function void start_burst(int port, Burst burst);
+      PortState  lane;
+      Expected   item;
+      EqSetup    setup;
+      StageEntry entry;
+
+      lane             = lanes[port];
+      burst.started = 1;
+      if (burst.expect_nothing)
+        return;
+      if (!lane.enable) begin
+        burst.discarded = 1;
+        return;
+      end
+
+      entry          = lane.model.first_word();
+      setup          = new();
+      setup.mu_train = lane.mu_train;
+      setup.mu_track = lane.mu_track;
+      setup.amp      = lane.amp;
+      if (entry != null) begin
+        setup.rate   = entry.rate;
+        setup.pre    = entry.pre;
+        setup.record = entry.record;
+      end
+      burst.applied = entry;
+      burst.result    = Equalizer::run(setup, burst.entries);
+      lane.model.counter[CNT_WORDS]   += burst.result.words.size();
+      lane.model.counter[CNT_PRE_ERR] += burst.result.pre_errors;
+
+      item       = new();
+      item.mode  = EXPECT_EXACT;
+      item.words = burst.result.words;
+      item.burst = burst;
+      item.setup = setup;
+      lane.expected.push_back(item);
+
+      if (burst.check_phase && entry != null)
+        check("phase_before_burst", lane.strobes > 0 && lane.strobe_phase == record_phase(entry.record),
+              $sformatf("port %0d %s: phase %02h (%0d strobes), record phase %02h", port, burst.name,
+                        lane.strobe_phase, lane.strobes, record_phase(entry.record)));
+    endfunction
+
+    function void end_burst(int port, Burst burst);
+      if (burst.expect_nothing || burst.discarded || burst.aborted || burst.interrupted)
+        return;
+      lanes[port].model.burst_end(burst.result.snapshot(int'(burst.phases[burst.phases.size() - 1])));
+    endfunction
+
+    function void receive_word(int port, logic [21:0] word);
+      PortState lane;
+      Expected  item;
+      int       index;
+
+      lane = lanes[port];
+      lane.words_out++;
+      if (pins.eq_cycle >= window_start && pins.eq_cycle < window_stop)
+        window_words[port]++;
+
+      if (lane.expected.size() == 0) begin
+        check("decisions", 0, $sformatf("port %0d: word %06h with no burst expected", port, word));
+        return;
+      end
+      item  = lane.expected[0];
+      index = item.received.size();
+      item.received.push_back(word);
+      item.burst.received.push_back(word);
+      if (item.mode == EXPECT_CUT)
+        return;
+
+      if (index >= item.words.size()) begin
+        check("decisions", 0, $sformatf("port %0d %s: extra word %0d (%06h)", port, item.burst.name,
+                                        index, word));
+        return;
+      end
+      if (word !== item.words[index])
+        item.burst.mismatches++;
+      check("decisions", word === item.words[index],
+            $sformatf("port %0d %s word %0d: %06h, model %06h (differs in %06h)", port,
+                      item.burst.name, index, word, item.words[index], word ^ item.words[index]));
+
+      if (item.burst.check_from >= 0 && index >= item.burst.check_from)
+        check("transmitted_bits", word === item.burst.sent_word(index),
+              $sformatf("port %0d %s word %0d: %06h, sent %06h", port, item.burst.name, index, word,
+                        item.burst.sent_word(index)));
+
+      if (item.mode == EXPECT_EXACT && item.received.size() == item.words.size())
+        void'(lane.expected.pop_front());
+    endfunction
+
+    // After an pins.eq_clk reset the interrupted bursts must have delivered an
+    // exact prefix of their words, which receive_word has compared.
+    function void close_prefixes(int port);
+      PortState lane;
+      lane = lanes[port];
+      while (lane.expected.size() != 0 && lane.expected[0].mode == EXPECT_PREFIX) begin
+        Expected item;
+        item = lane.expected.pop_front();
+        check("reset_prefix", item.received.size() <= item.words.size(),
+              $sformatf("port %0d %s: %0d words after reset, %0d in the burst", port,
+                        item.burst.name, item.received.size(), item.words.size()));
+        info("reset_prefix", $sformatf("port %0d %s delivered %0d of %0d", port, item.burst.name,
+                                       item.received.size(), item.words.size()));
+      end
+    endfunction
+
+    // A burst cut by its adc reset ends as if an end entry had been read after
+    // the last entry that the lane read. Its words are compared with the model
+    // of that shorter burst, whose snapshot then counts as the window's.
+    function void close_cut(int port);
+      PortState     lane;
+      Expected      item;
+      EqResult      result;
+      logic [109:0] entries[$];
+      int           count;
+
+      lane = lanes[port];
+      if (lane.expected.size() == 0 || lane.expected[0].mode != EXPECT_CUT) begin
+        check("adc_reset_cut", 0, $sformatf("port %0d: no cut burst pending", port));
+        return;
+      end
+      item  = lane.expected.pop_front();
+      count = item.received.size();
+      check("adc_reset_cut", count > 0 && count < item.burst.driven,
+            $sformatf("port %0d: %0d words decided of %0d driven", port, count, item.burst.driven));
+      if (count == 0)
+        return;
+      for (int i = 0; i < count; i++)
+        entries.push_back(item.burst.entries[i]);
+      result = Equalizer::run(item.setup, entries);
+      for (int i = 0; i < count; i++)
+        check("decisions", item.received[i] === result.words[i],
+              $sformatf("port %0d %s cut word %0d: %06h, model %06h", port, item.burst.name, i,
+                        item.received[i], result.words[i]));
+      info("adc_reset_cut", $sformatf("port %0d decided %0d of %0d driven words", port, count,
+                                      item.burst.driven));
+
+      lane.model.counter[CNT_WORDS]   += count - item.words.size();
+      lane.model.counter[CNT_PRE_ERR] += result.pre_errors - item.burst.result.pre_errors;
+      lane.model.burst_end(result.snapshot(int'(item.burst.phases[count - 1])));
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // Bursts from the test sequences
+    // ----------------------------------------------------------------------
+
+    task queue_burst(int port, Burst burst);
+      lanes[port].pending.push_back(burst);
+    endtask
+
+    task send_burst(int port, Burst burst);
+      lanes[port].pending.push_back(burst);
+      while (!burst.done)
+        @(posedge pins.eq_clk);
+    endtask
+
+    task wait_started(Burst burst);
+      while (!burst.started)
+        @(posedge pins.eq_clk);
+    endtask
+
+    task wait_cycles(int cycles);
+      repeat (cycles)
+        @(posedge pins.eq_clk);
+    endtask
+
+    // every queued burst driven and every expected word delivered
+    task drain(int limit = 400);
+      int  waited;
+      bit  busy;
+      waited = 0;
+      do begin
+        busy = 0;
+        foreach (lanes[p]) begin
+          if (lanes[p].pending.size() != 0 || (lanes[p].active != null && !lanes[p].active.done))
+            busy = 1;
+          foreach (lanes[p].expected[k])
+            if (lanes[p].expected[k].mode == EXPECT_EXACT)
+              busy = 1;
+        end
+        @(posedge pins.eq_clk);
+        waited++;
+      end while (busy && waited < limit + 20000);
+      foreach (lanes[p])
+        foreach (lanes[p].expected[k])
+          check("decisions_complete", lanes[p].expected[k].mode != EXPECT_EXACT,
+                $sformatf("port %0d %s: %0d of %0d words delivered", p, lanes[p].expected[k].burst.name,
+                          lanes[p].expected[k].received.size(), lanes[p].expected[k].words.size()));
+      wait_cycles(limit / 10);
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Grant interface
+    // ----------------------------------------------------------------------
+
+    task grant_acquire();
+      while (grant_busy)
+        @(posedge pins.mac_clk);
+      grant_busy = 1;
+    endtask
+
+    task grant_release();
+      grant_busy = 0;
+    endtask
+
+    // Presents one message after the current pins.mac_clk edge and returns at the
+    // edge of its handshake, with the pins.eq_clk edges counted up to it.
+    task grant_present(int port, bit close_message, int onu, int rate, int pre,
+                                 output longint handshake_cycle, output longint handshake_mac,
+                                 output bit accepted);
+      int waited;
+      waited   = 0;
+      accepted = 0;
+      #(GRANT_DELAY);
+      pins.grant_valid = 1'b1;
+      pins.grant_end   = close_message;
+      pins.grant_port  = 3'(port);
+      pins.grant_onu   = 8'(onu);
+      pins.grant_rate  = 1'(rate);
+      pins.grant_pre   = 6'(pre);
+      forever begin
+        @(posedge pins.mac_clk);
+        if (pins.grant_ready === 1'b1) begin
+          accepted = 1;
+          break;
+        end
+        waited++;
+        if (waited > GRANT_TIMEOUT) begin
+          check("grant_accepted", 0, $sformatf("port %0d onu %0d: no handshake in %0d cycles", port,
+                                               onu, waited));
+          break;
+        end
+      end
+      handshake_cycle = pins.eq_cycle;
+      handshake_mac   = pins.mac_cycle;
+      if (accepted) begin
+        if (close_message)
+          lanes[port].model.close(onu);
+        else
+          lanes[port].model.open(onu, rate, pre);
+      end
+      #(GRANT_DELAY);
+      pins.grant_valid = 1'b0;
+      pins.grant_end   = 1'(source.next());
+      pins.grant_port  = 3'(source.next());
+      pins.grant_onu   = 8'(source.next());
+      pins.grant_rate  = 1'(source.next());
+      pins.grant_pre   = 6'(source.next());
+    endtask
+
+    task grant_message(int port, bit close_message, int onu, int rate = 0, int pre = 0);
+      longint cycle;
+      longint mac_edge;
+      bit     accepted;
+      grant_acquire();
+      @(posedge pins.mac_clk);
+      grant_present(port, close_message, onu, rate, pre, cycle, mac_edge, accepted);
+      grant_release();
+    endtask
+
+    task open_window(int port, int onu, int rate, int pre);
+      grant_message(port, 1'b0, onu, rate, pre);
+    endtask
+
+    task close_window(int port, int onu);
+      grant_message(port, 1'b1, onu);
+    endtask
+
+    // ----------------------------------------------------------------------
+    // AHB-Lite master
+    // ----------------------------------------------------------------------
+
+    function logic [15:0] ctrl_address(int port);
+      return 16'h0100 + 16'(4 * port);
+    endfunction
+
+    function logic [15:0] stat_address(int port, int index);
+      return 16'h1000 + 16'(16'h100 * port) + 16'(8 * index);
+    endfunction
+
+    function logic [15:0] record_address(int port, int onu);
+      return 16'h8000 + 16'(16'h800 * port) + 16'(8 * onu);
+    endfunction
+
+    task ahb_idle();
+      pins.hsel   = 1'b0;
+      pins.htrans = 2'b00;
+      pins.hwrite = 1'b0;
+      pins.haddr  = 16'(source.next());
+      pins.hsize  = 3'd2;
+    endtask
+
+    // One single transfer, started after the next pins.hclk edge, or at once when
+    // immediate is set. A transfer is abandoned when pins.hresetn falls.
+    task ahb_transfer(bit write, logic [15:0] address, logic [31:0] wdata, logic [2:0] size,
+                                output ahb_result_t result, input bit immediate = 0);
+      bit first_error;
+
+      while (ahb_busy)
+        @(posedge pins.hclk);
+      ahb_busy       = 1;
+      result.data    = '0;
+      result.error   = 0;
+      result.aborted = 0;
+      result.waits   = 0;
+      first_error    = 0;
+
+      // address phase
+      if (immediate)
+        #(0.010);
+      else begin
+        @(posedge pins.hclk);
+        #(AHB_DELAY);
+      end
+      pins.hsel   = 1'b1;
+      pins.htrans = 2'b10;
+      pins.haddr  = address;
+      pins.hwrite = write;
+      pins.hsize  = size;
+      forever begin
+        @(posedge pins.hclk);
+        if (pins.hresetn !== 1'b1) begin
+          result.aborted = 1;
+          break;
+        end
+        if (pins.hreadyout === 1'b1)
+          break;
+      end
+
+      // data phase
+      if (!result.aborted) begin
+        #(AHB_DELAY);
+        ahb_idle();
+        pins.hwdata = write ? wdata : source.next();
+        forever begin
+          @(posedge pins.hclk);
+          if (pins.hresetn !== 1'b1) begin
+            result.aborted = 1;
+            break;
+          end
+          if (pins.hreadyout === 1'b1)
+            break;
+          first_error = (pins.hresp === 1'b1);
+          ahb_waiting = 1;
+          result.waits++;
+          if (result.waits > AHB_TIMEOUT) begin
+            check("ahb_response", 0, $sformatf("%04h: no response in %0d cycles", address,
+                                               result.waits));
+            result.aborted = 1;
+            break;
+          end
+        end
+      end
+
+      if (!result.aborted) begin
+        result.data  = pins.hrdata;
+        result.error = (pins.hresp === 1'b1);
+        if (result.error)
+          check("ahb_error_two_cycles", first_error,
+                $sformatf("%04h: ERROR without its first cycle", address));
+        if (result.error || write)
+          check("ahb_hrdata_zero", pins.hrdata === 32'd0,
+                $sformatf("%04h: pins.hrdata %08h on a write or error", address, pins.hrdata));
+      end else
+        ahb_idle();
+      ahb_waiting = 0;
+      ahb_busy    = 0;
+    endtask
+
+    task reg_write(logic [15:0] address, logic [31:0] value, string name = "ahb_okay");
+      ahb_result_t result;
+      ahb_transfer(1'b1, address, value, 3'd2, result);
+      check(name, !result.error && !result.aborted,
+            $sformatf("write %04h: error %b aborted %b", address, result.error, result.aborted));
+    endtask
+
+    task reg_read(logic [15:0] address, output logic [31:0] value, input string name = "ahb_okay");
+      ahb_result_t result;
+      ahb_transfer(1'b0, address, 32'd0, 3'd2, result);
+      check(name, !result.error && !result.aborted,
+            $sformatf("read %04h: error %b aborted %b", address, result.error, result.aborted));
+      value = result.data;
+    endtask
+
+    task ctrl_write(int port, logic [31:0] value);
+      reg_write(ctrl_address(port), value);
+      lanes[port].set_ctrl(value);
+    endtask
+
+    task ctrl_settings(int port, bit enable, int mu_train, int mu_track, int amp);
+      ctrl_write(port, {8'd0, 8'(amp), 4'd0, 4'(mu_track), 4'(mu_train), 3'd0, enable});
+    endtask
+
+    task record_write(int port, int onu, logic [63:0] value);
+      reg_write(record_address(port, onu), value[31:0]);
+      reg_write(record_address(port, onu) + 16'd4, value[63:32]);
+      lanes[port].model.sram[onu] = value;
+    endtask
+
+    task record_read(int port, int onu, output logic [63:0] value);
+      logic [31:0] low;
+      logic [31:0] high;
+      reg_read(record_address(port, onu), low);
+      reg_read(record_address(port, onu) + 16'd4, high);
+      value = {high, low};
+    endtask
+
+    task stat_read(int port, int index, output longint value);
+      logic [31:0] low;
+      logic [31:0] high;
+      reg_read(stat_address(port, index), low);
+      reg_read(stat_address(port, index) + 16'd4, high);
+      value = {16'd0, high[15:0], low};
+    endtask
+
+    task compare_record(int port, int onu, string name);
+      logic [63:0] value;
+      record_read(port, onu, value);
+      check(name, value === lanes[port].model.sram[onu],
+            $sformatf("port %0d onu %0d: record %016h, model %016h (%s)", port, onu, value,
+                      lanes[port].model.sram[onu], lanes[port].model.last_event));
+    endtask
+
+    // Counters set in skip are read but left unjudged.
+    task compare_counters(int port, string name, output longint values[COUNTERS],
+                                    input bit [COUNTERS-1:0] skip = '0);
+      for (int i = 0; i < COUNTERS; i++) begin
+        stat_read(port, i, values[i]);
+        if (!skip[i])
+          check(name, values[i] == lanes[port].model.counter[i],
+                $sformatf("port %0d counter %0d: %0d, model %0d", port, i, values[i],
+                          lanes[port].model.counter[i]));
+      end
+    endtask
+
+    task compare_all_counters(string name);
+      longint values[COUNTERS];
+      for (int p = 0; p < PORTS; p++)
+        compare_counters(p, name, values);
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Resets
+    // ----------------------------------------------------------------------
+
+    // Bursts that the reset cuts must have delivered an exact prefix. The
+    // model returns to its state after the records are cleared.
+    task eq_reset_assert();
+      pins.eq_rst_n = 1'b0;
+      foreach (lanes[p]) begin
+        lanes[p].burst_core = 0;
+        if (lanes[p].active != null && !lanes[p].active.done)
+          lanes[p].active.interrupted = 1;
+        foreach (lanes[p].expected[k])
+          lanes[p].expected[k].mode = EXPECT_PREFIX;
+        lanes[p].model.reset();
+        lanes[p].reset_ctrl();
+      end
+    endtask
+
+    task wait_grant_ready(int limit, output int waited);
+      waited = 0;
+      while (pins.grant_ready !== 1'b1 && waited < limit) begin
+        @(posedge pins.mac_clk);
+        waited++;
+      end
+    endtask
+
+    task startup();
+      int          waited;
+      logic [31:0] identity;
+      pins.eq_rst_n    = 1'b0;
+      pins.adc_rst_n   = '0;
+      pins.mac_rst_n   = 1'b0;
+      pins.hresetn     = 1'b0;
+      pins.grant_valid = 1'b0;
+      ahb_idle();
+      pins.hwdata      = '0;
+      pins.grant_end   = 1'b0;
+      pins.grant_port  = '0;
+      pins.grant_onu   = '0;
+      pins.grant_rate  = 1'b0;
+      pins.grant_pre   = '0;
+
+      #(20.0);
+      @(posedge pins.hclk);
+      #(AHB_DELAY);
+      pins.hresetn   = 1'b1;
+      pins.mac_rst_n = 1'b1;
+      pins.adc_rst_n = '1;
+      @(posedge pins.eq_clk);
+      #(0.3);
+      pins.eq_rst_n = 1'b1;
+
+      @(posedge pins.mac_clk);
+      wait_grant_ready(2000, waited);
+      check("startup", pins.grant_ready === 1'b1, "pins.grant_ready never rose after reset");
+      monitors_on = 1;
+
+      // the model takes its tap count from the ID register
+      reg_read(16'h0000, identity);
+      check("startup", identity[31:8] == ID_VALUE[31:8] && identity[7:0] >= 4 && identity[7:0] <= 6,
+            $sformatf("ID %08h", identity));
+      design_taps = int'(identity[7:0]);
+      info("startup", $sformatf("FFE_TAPS %0d from the ID register", design_taps));
+      wait_cycles(4);
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Common pieces
+    // ----------------------------------------------------------------------
+
+    int threads_done;
+    int barrier_count;
+
+    task barrier(int parties);
+      barrier_count++;
+      while (barrier_count < parties)
+        @(posedge pins.eq_clk);
+    endtask
+
+    function Channel isi_channel(real gain, real sigma);
+      Channel channel;
+      channel = new(gain, sigma);
+      channel.set_response(0.2, 0.6, 0.3);
+      return channel;
+    endfunction
+
+    function Channel mild_channel(real gain, real sigma);
+      Channel channel;
+      channel = new(gain, sigma);
+      channel.set_response(0.1, 0.4, 0.15);
+      return channel;
+    endfunction
+
+    function Channel clean_channel(real gain);
+      Channel channel;
+      channel = new(gain, 0.0);
+      return channel;
+    endfunction
+
+    function logic [63:0] plain_record(int main_tap, int b, int phase);
+      int taps[MAX_TAPS];
+      foreach (taps[k])
+        taps[k] = 0;
+      taps[MAIN_TAP] = main_tap;
+      return make_record(taps, b, phase, 1'b1);
+    endfunction
+
+    // open, burst, close with the given spacing around the burst
+    task window(int port, int onu, int rate, int pre, Burst burst, int lead = 40,
+                          int trail = 30);
+      open_window(port, onu, rate, pre);
+      wait_cycles(lead);
+      send_burst(port, burst);
+      wait_cycles(trail);
+      close_window(port, onu);
+    endtask
+
+    function int tx_errors(Burst burst);
+      int errors;
+      errors = 0;
+      if (burst.check_from < 0)
+        return 0;
+      for (int i = burst.check_from; i < burst.received.size(); i++)
+        errors += $countones(burst.received[i] ^ burst.sent_word(i));
+      return errors;
+    endfunction
+
+    function bit leading_ones(logic [21:0] word);
+      return word[20:0] == '1;
+    endfunction
+
+    // ----------------------------------------------------------------------
+    // workload: sustained full-rate traffic on every port
+    // ----------------------------------------------------------------------
+
+    task workload_port(int port, Burst train, Burst steady);
+      int onu;
+      onu = 16 + port;
+      window(port, onu, FULL_RATE, 24, train);
+      open_window(port, onu, FULL_RATE, 2);
+      wait_cycles(40);
+      barrier(PORTS);
+      send_burst(port, steady);
+      wait_cycles(30);
+      close_window(port, onu);
+    endtask
+
+    task test_workload();
+      Burst   train  [PORTS];
+      Burst   steady [PORTS];
+      longint values [COUNTERS];
+      longint total;
+      real    gbps;
+
+      for (int p = 0; p < PORTS; p++) begin
+        Channel channel;
+        channel   = isi_channel(6.2 + 0.1 * p, 0.45);
+        train[p]  = Burst::make("train", source, channel, FULL_RATE, 24, 96, 16 + p);
+        steady[p] = Burst::make("steady", source, channel, FULL_RATE, 2, 1100, 64 + 8 * p);
+        train[p].check_from  = 30;
+        steady[p].check_from = 0;
+      end
+
+      barrier_count = 0;
+      threads_done  = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        automatic int port = p;
+        fork
+          begin
+            workload_port(port, train[port], steady[port]);
+            threads_done++;
+          end
+        join_none
+      end
+
+      // measurement window inside every steady burst
+      while (barrier_count < PORTS)
+        @(posedge pins.eq_clk);
+      foreach (steady[p])
+        wait_started(steady[p]);
+      wait_cycles(120);
+      window_start = pins.eq_cycle + 4;
+      window_stop  = window_start + 900;
+      $display("FIGURE steady_start_ns %0.1f", $realtime + 4 * eq_period);
+      while (pins.eq_cycle < window_stop + 2)
+        @(posedge pins.eq_clk);
+      $display("FIGURE steady_end_ns %0.1f", $realtime);
+
+      total = 0;
+      foreach (window_words[p]) begin
+        total += window_words[p];
+        check("throughput_no_gaps", window_words[p] == window_stop - window_start,
+              $sformatf("port %0d: %0d words in %0d cycles", p, window_words[p],
+                        window_stop - window_start));
+      end
+      gbps = real'(total) * SYMBOLS / (real'(window_stop - window_start) * eq_period);
+      $display("FIGURE throughput_gbps %0.1f", gbps);
+      info("throughput_no_gaps", $sformatf("%0d words of 22 bits in %0d cycles, %0.1f Gb/s", total,
+                                           window_stop - window_start, gbps));
+
+      while (threads_done < PORTS)
+        @(posedge pins.eq_clk);
+      drain();
+
+      // no overflow, underflow or lost word at any sample clock phase
+      for (int p = 0; p < PORTS; p++) begin
+        compare_counters(p, "counters", values);
+        check("r1_elastic_buffer", values[CNT_OVERFLOW] == 0 && values[CNT_UNDERFLOW] == 0 &&
+              values[CNT_WORDS] == train[p].result.words.size() + steady[p].result.words.size(),
+              $sformatf("port %0d at %0.3f period: %0d overflows, %0d underflows, %0d words", p,
+                        adc_phase[p], values[CNT_OVERFLOW], values[CNT_UNDERFLOW], values[CNT_WORDS]));
+        compare_record(p, 16 + p, "records");
+      end
+      info("r1_elastic_buffer", "sample clock phases 0, 0.95, 0.25, 0.5, 0.75, 0.125, 0.625, 0.375");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // half_rate: 12.4416 Gb/s bursts, pad words and mixed rates
+    // ----------------------------------------------------------------------
+
+    task test_half_rate();
+      Burst   plan  [PORTS][$];
+      int     rates [PORTS][$];
+      int     pres  [PORTS][$];
+      longint values[COUNTERS];
+
+      for (int p = 0; p < PORTS; p++) begin
+        Channel channel;
+        int     first_rate;
+        int     other_rate;
+
+        first_rate = (p < 4) ? HALF_RATE : FULL_RATE;
+        other_rate = (p < 4) ? FULL_RATE : HALF_RATE;
+        channel    = (p == 7) ? clean_channel(9.0) : mild_channel(6.5, 0.35);
+
+        // long burst, half rate with an odd count of entries
+        if (p == 7) begin
+          plan[p].push_back(Burst::make("clean", source, channel, FULL_RATE, 10, 30, 7));
+          rates[p].push_back(FULL_RATE);
+          pres[p].push_back(10);
+        end else if (first_rate == HALF_RATE) begin
+          plan[p].push_back(Burst::make("half odd", source, channel, HALF_RATE, 16, 41 + 2 * p, p));
+          rates[p].push_back(HALF_RATE);
+          pres[p].push_back(16);
+        end else begin
+          plan[p].push_back(Burst::make("full", source, channel, FULL_RATE, 24, 30 + p, p));
+          rates[p].push_back(FULL_RATE);
+          pres[p].push_back(24);
+        end
+
+        // same ONU at the other rate, half rate with an even count
+        if (other_rate == HALF_RATE)
+          plan[p].push_back(Burst::make("half even", source, channel, HALF_RATE, 2, 20 + 2 * p, 32 + p));
+        else
+          plan[p].push_back(Burst::make("full", source, channel, FULL_RATE, 2, 10 + p, 32 + p));
+        rates[p].push_back(other_rate);
+        pres[p].push_back(2);
+
+        // short bursts at the first rate
+        plan[p].push_back(Burst::make("short", source, channel, rates[p][0], 0, 1 + p % 4, 64 + p));
+        rates[p].push_back(rates[p][0]);
+        pres[p].push_back(0);
+        plan[p].push_back(Burst::make("short", source, channel, HALF_RATE, 0, 3, 96 + p));
+        rates[p].push_back(HALF_RATE);
+        pres[p].push_back(0);
+
+        // trained records decide without error from the first word
+        foreach (plan[p][i])
+          plan[p][i].check_from = (i == 0 && p != 7) ? pres[p][0] + 4 : 0;
+      end
+
+      threads_done = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        automatic int port = p;
+        fork
+          begin
+            foreach (plan[port][i])
+              window(port, 40 + port, rates[port][i], pres[port][i], plan[port][i]);
+            threads_done++;
+          end
+        join_none
+      end
+      while (threads_done < PORTS)
+        @(posedge pins.eq_clk);
+      drain();
+
+      // pad bits and the last symbol of each burst
+      for (int p = 0; p < PORTS; p++) begin
+        foreach (plan[p][i]) begin
+          Burst burst;
+          int   length;
+          int   last;
+          burst  = plan[p][i];
+          length = burst.per_entry() * burst.entries.size();
+          last   = (length - 1) % SYMBOLS;
+          if (burst.received.size() == 0) begin
+            check("half_rate_pad", 0, $sformatf("port %0d %s: no words", p, burst.name));
+            continue;
+          end
+          if (burst.rate == HALF_RATE && burst.entries.size() % 2 == 1)
+            check("half_rate_pad", burst.received[burst.received.size() - 1][21:11] == '0,
+                  $sformatf("port %0d %s: last word %06h has pad bits set", p, burst.name,
+                            burst.received[burst.received.size() - 1]));
+          if (last == SYMBOLS - 1)
+            check("last_symbol_position_21", burst.received[burst.received.size() - 1][21] ==
+                  (burst.bits[length - 1] != 0),
+                  $sformatf("port %0d %s: last decision %b, sent %0d", p, burst.name,
+                            burst.received[burst.received.size() - 1][21], burst.bits[length - 1]));
+        end
+      end
+
+      // clean channel: no preamble error and taps settle near 1.11
+      begin
+        EqResult result;
+        result = plan[7][0].result;
+        check("r7_clean_preamble", result.pre_errors == 0 && result.taps[1] > 64 &&
+              result.taps[1] <= 96 && result.taps[0] >= -6 && result.taps[0] <= 6 &&
+              result.taps[2] >= -6 && result.taps[2] <= 6,
+              $sformatf("model: %0d preamble errors, taps %0d %0d %0d", result.pre_errors,
+                        result.taps[0], result.taps[1], result.taps[2]));
+        compare_counters(7, "counters", values);
+        check("r7_clean_preamble", values[CNT_PRE_ERR] == 0,
+              $sformatf("port 7 preamble error counter %0d", values[CNT_PRE_ERR]));
+      end
+
+      for (int p = 0; p < PORTS; p++) begin
+        if (p != 7)
+          compare_counters(p, "counters", values);
+        compare_record(p, 40 + p, "records");
+      end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // isi_noise: convergence on the preamble, and the committed vectors
+    // ----------------------------------------------------------------------
+
+    // One case of tests/cases, loaded as written by the model's generator.
+    task vector_case(string name, int port, output Burst burst, output logic [63:0] settings[9],
+                               output logic [21:0] decisions[$], output logic [63:0] snapshot);
+      logic [111:0] entry_file [0:255];
+      logic [6:0]   phase_file [0:255];
+      logic [21:0]  decision_file [0:255];
+      logic [63:0]  setting_file [0:8];
+      logic [63:0]  snapshot_file [0:0];
+
+      foreach (entry_file[i])
+        entry_file[i] = 'x;
+      $readmemh({"tests/cases/", name, ".hex"}, entry_file);
+      $readmemh({"tests/cases/", name, "_phase.hex"}, phase_file);
+      $readmemh({"tests/cases/", name, "_dec.hex"}, decision_file);
+      $readmemh({"tests/cases/", name, "_cfg.hex"}, setting_file);
+      $readmemh({"tests/cases/", name, "_snap.hex"}, snapshot_file);
+
+      burst      = new();
+      burst.name = name;
+      burst.rate = int'(setting_file[0]);
+      for (int i = 0; i < 9; i++)
+        settings[i] = setting_file[i];
+      for (int i = 0; i < int'(setting_file[6]) && i < 256; i++) begin
+        burst.entries.push_back(entry_file[i][109:0]);
+        burst.phases.push_back(phase_file[i]);
+      end
+      decisions.delete();
+      for (int i = 0; i < int'(setting_file[7]) && i < 256; i++)
+        decisions.push_back(decision_file[i]);
+      snapshot = snapshot_file[0];
+      check("vectors_loaded", burst.entries.size() > 0 && burst.entries.size() == int'(setting_file[6]),
+            $sformatf("%s: %0d entries read", name, burst.entries.size()));
+    endtask
+
+    // The bench model must give the decisions, preamble errors and snapshot
+    // that the Python model wrote.
+    function void vector_agreement(string name, Burst burst, logic [63:0] settings[9],
+                                             logic [21:0] decisions[$], logic [63:0] snapshot);
+      EqSetup  setup;
+      EqResult result;
+      int      differ;
+
+      setup          = new();
+      setup.rate     = int'(settings[0]);
+      setup.pre      = int'(settings[1]);
+      setup.record   = settings[2];
+      setup.mu_train = int'(settings[3]);
+      setup.mu_track = int'(settings[4]);
+      setup.amp      = int'(settings[5]);
+      result         = Equalizer::run(setup, burst.entries);
+
+      differ = 0;
+      foreach (decisions[i])
+        if (i >= result.words.size() || result.words[i] !== decisions[i])
+          differ++;
+      check("model_vs_python", result.words.size() == decisions.size() && differ == 0,
+            $sformatf("%s: %0d of %0d decision words differ", name, differ, decisions.size()));
+      check("model_vs_python", result.pre_errors == int'(settings[8]),
+            $sformatf("%s: %0d preamble errors, Python %0d", name, result.pre_errors, settings[8]));
+      check("model_vs_python", result.snapshot(int'(burst.phases[burst.phases.size() - 1])) === snapshot,
+            $sformatf("%s: snapshot %016h, Python %016h", name,
+                      result.snapshot(int'(burst.phases[burst.phases.size() - 1])), snapshot));
+      info("model_vs_python", "isi_full, isi_half and isi_warm agree bit for bit");
+    endfunction
+
+    task vector_port(int port, Burst burst, logic [63:0] settings[9]);
+      int onu;
+      onu = 100 + port;
+      ctrl_settings(port, 1'b1, int'(settings[3]), int'(settings[4]), int'(settings[5]));
+      record_write(port, onu, settings[2]);
+      window(port, onu, int'(settings[0]), int'(settings[1]), burst);
+    endtask
+
+    task isi_port(int port, Burst train, Burst warm, int rate);
+      int onu;
+      onu = 110 + port;
+      window(port, onu, rate, (rate == HALF_RATE) ? 16 : 24, train);
+      window(port, onu, rate, 2, warm);
+    endtask
+
+    task test_isi_noise();
+      string       names [3];
+      Burst        vector_burst [3];
+      logic [63:0] settings [3][9];
+      logic [21:0] decisions [3][$];
+      logic [63:0] snapshot [3];
+      Burst        train [5];
+      Burst        warm [5];
+      int          rates [5];
+      longint      values [COUNTERS];
+
+      names = '{"isi_full", "isi_half", "isi_warm"};
+      for (int v = 0; v < 3; v++) begin
+        vector_case(names[v], 5 + v, vector_burst[v], settings[v], decisions[v], snapshot[v]);
+        vector_agreement(names[v], vector_burst[v], settings[v], decisions[v], snapshot[v]);
+      end
+
+      for (int p = 0; p < 5; p++) begin
+        Channel channel;
+        channel  = isi_channel(6.3 + 0.1 * p, 0.5);
+        rates[p] = (p < 3) ? FULL_RATE : HALF_RATE;
+        if (rates[p] == FULL_RATE) begin
+          train[p] = Burst::make("isi train", source, channel, FULL_RATE, 24, 60, 8 * p);
+          warm[p]  = Burst::make("isi warm", source, channel, FULL_RATE, 2, 80, 8 * p + 64);
+          train[p].check_from = 24;
+        end else begin
+          train[p] = Burst::make("isi train", source, channel, HALF_RATE, 16, 81, 8 * p);
+          warm[p]  = Burst::make("isi warm", source, channel, HALF_RATE, 2, 40, 8 * p + 64);
+          train[p].check_from = 16;
+        end
+        warm[p].check_from = 0;
+      end
+
+      threads_done = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        automatic int port = p;
+        fork
+          begin
+            if (port < 5)
+              isi_port(port, train[port], warm[port], rates[port]);
+            else
+              vector_port(port, vector_burst[port - 5], settings[port - 5]);
+            threads_done++;
+          end
+        join_none
+      end
+      while (threads_done < PORTS)
+        @(posedge pins.eq_clk);
+      drain();
+
+      // the design against the files themselves
+      for (int v = 0; v < 3; v++) begin
+        int port;
+        int differ;
+        logic [63:0] stored;
+        port   = 5 + v;
+        differ = 0;
+        foreach (decisions[v][i])
+          if (i >= vector_burst[v].received.size() || vector_burst[v].received[i] !== decisions[v][i])
+            differ++;
+        check("vectors_design", differ == 0 && vector_burst[v].received.size() == decisions[v].size(),
+              $sformatf("%s on port %0d: %0d of %0d words differ, %0d delivered", names[v], port,
+                        differ, decisions[v].size(), vector_burst[v].received.size()));
+        record_read(port, 100 + port, stored);
+        check("vectors_design", stored === snapshot[v],
+              $sformatf("%s: stored record %016h, file %016h", names[v], stored, snapshot[v]));
+      end
+
+      for (int p = 0; p < PORTS; p++)
+        compare_counters(p, "counters", values);
+      // decisions after the preamble equal the transmitted bits
+      for (int p = 0; p < 5; p++) begin
+        int errors;
+        compare_record(p, 110 + p, "records");
+        errors = tx_errors(train[p]) + tx_errors(warm[p]);
+        check("isi_zero_errors", errors == 0 &&
+              train[p].received.size() == train[p].result.words.size() &&
+              warm[p].received.size() == warm[p].result.words.size(),
+              $sformatf("port %0d: %0d bit errors after the preamble", p, errors));
+        info("isi_zero_errors", $sformatf("%0d preamble symbol errors on port 0 while training",
+                                          train[0].result.pre_errors));
+      end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // latency: DFE loop, LMS loop and grant to phase
+    // ----------------------------------------------------------------------
+
+    task lms_burst(int port, int onu, int rate, Burst burst);
+      window(port, onu, rate, 1, burst);
+    endtask
+
+    function int count_leading_ones(Burst burst);
+      int count;
+      count = 0;
+      while (count < burst.received.size() && leading_ones(burst.received[count]))
+        count++;
+      return count;
+    endfunction
+
+    task test_latency();
+      Channel  post_channel;
+      Burst    dfe_burst;
+      Burst    lms_full;
+      Burst    lms_half;
+      EqSetup  slow_setup;
+      EqResult slow_result;
+      int      slow_differ;
+      int      worst;
+      int      measured[$];
+      int      full_count;
+      int      half_count;
+      longint  values[COUNTERS];
+
+      // strong postcursor, cancelled only by a DFE that closes in one cycle
+      post_channel = new(5.0, 0.0);
+      post_channel.set_response(0.0, 0.8, 0.0);
+      dfe_burst = Burst::make("dfe loop", source, post_channel, FULL_RATE, 0, 120, 3);
+      dfe_burst.check_from = 0;
+
+      // zero taps decide +1 everywhere until the first update lands
+      lms_full = Burst::make("lms full", source, clean_channel(8.0), FULL_RATE, 1, 40, 4, 1'b1);
+      lms_half = Burst::make("lms half", source, clean_channel(8.0), HALF_RATE, 1, 40, 5, 1'b1);
+      lms_full.check_from = 10;
+      lms_half.check_from = 5;
+
+      ctrl_settings(0, 1'b1, 8, 8, 20);
+      ctrl_settings(1, 1'b1, 0, 8, 40);
+      ctrl_settings(2, 1'b1, 0, 8, 40);
+      record_write(0, 3, plain_record(64, 16, 7'h31));
+      record_write(1, 4, plain_record(0, 0, 7'h32));
+      record_write(2, 5, plain_record(0, 0, 7'h33));
+      for (int p = 3; p < PORTS; p++)
+        record_write(p, 60 + p, plain_record(64, 0, 7'h40 + p));
+
+      threads_done = 0;
+      fork
+        begin
+          window(0, 3, FULL_RATE, 0, dfe_burst);
+          threads_done++;
+        end
+        begin
+          lms_burst(1, 4, FULL_RATE, lms_full);
+          threads_done++;
+        end
+        begin
+          lms_burst(2, 5, HALF_RATE, lms_half);
+          threads_done++;
+        end
+      join_none
+
+      // grant to staged record on idle lanes, with no AHB access waiting
+      wait_cycles(200);
+      worst = 0;
+      for (int trial = 0; trial < 10; trial++) begin
+        int     port;
+        int     strobes;
+        longint handshake;
+        longint mac_edge;
+        bit     accepted;
+        int     latency;
+        int     waited;
+
+        port    = 3 + trial % 5;
+        strobes = lanes[port].strobes;
+        wait_cycles(source.range(1, 9));
+        grant_acquire();
+        @(posedge pins.mac_clk);
+        grant_present(port, 1'b0, 60 + port, FULL_RATE, 0, handshake, mac_edge, accepted);
+        grant_release();
+        waited = 0;
+        while (lanes[port].strobes == strobes && waited < 100) begin
+          @(posedge pins.eq_clk);
+          waited++;
+        end
+        latency = int'(lanes[port].strobe_cycle - handshake) - 2;
+        measured.push_back(latency);
+        if (latency > worst)
+          worst = latency;
+        check("grant_latency", accepted && waited < 100 && latency <= 14,
+              $sformatf("port %0d: record staged %0d cycles after the handshake", port, latency));
+        check("grant_phase", lanes[port].strobe_phase == 7'h40 + port,
+              $sformatf("port %0d: phase %02h, record %02h", port, lanes[port].strobe_phase,
+                        7'h40 + port));
+        wait_cycles(30);
+        close_window(port, 60 + port);
+        wait_cycles(30);
+      end
+      $display("FIGURE grant_latency_cycles %0d", worst);
+      info("grant_latency", $sformatf("worst %0d of %0d trials, limit 14", worst, measured.size()));
+
+      while (threads_done < 3)
+        @(posedge pins.eq_clk);
+      drain();
+
+      // DFE loop
+      slow_setup           = new();
+      slow_setup.record    = plain_record(64, 16, 7'h31);
+      slow_setup.mu_train  = 8;
+      slow_setup.mu_track  = 8;
+      slow_setup.amp       = 20;
+      slow_setup.dfe_words = 2;
+      slow_result = Equalizer::run(slow_setup, dfe_burst.entries);
+      slow_differ = 0;
+      foreach (slow_result.words[i])
+        if (slow_result.words[i] !== dfe_burst.result.words[i])
+          slow_differ++;
+      check("dfe_loop", dfe_burst.mismatches == 0 && dfe_burst.received.size() == 120,
+            $sformatf("%0d of %0d words differ from the model", dfe_burst.mismatches,
+                      dfe_burst.received.size()));
+      check("dfe_loop_sensitive", slow_differ >= 12,
+            $sformatf("a two-cycle loop would change only %0d of 120 words", slow_differ));
+      info("dfe_loop", $sformatf("120 back-to-back words, b = 16; a two-cycle loop changes %0d",
+                                 slow_differ));
+      if (dfe_burst.mismatches == 0 && dfe_burst.received.size() == 120)
+        $display("FIGURE dfe_loop_cycles 1");
+
+      // LMS loop
+      full_count = count_leading_ones(lms_full);
+      half_count = count_leading_ones(lms_half);
+      $display("FIGURE lms_latency_cycles %0d", full_count);
+      check("lms_latency", full_count == LMS_CYCLES,
+            $sformatf("full rate: %0d words decided on zero taps, 10 expected", full_count));
+      check("lms_latency", half_count == LMS_CYCLES / 2,
+            $sformatf("half rate: %0d words decided on zero taps, 5 expected", half_count));
+      check("lms_latency", lms_full.mismatches == 0 && lms_half.mismatches == 0,
+            $sformatf("%0d and %0d words differ from the model", lms_full.mismatches,
+                      lms_half.mismatches));
+      info("lms_latency", $sformatf("full rate %0d words (limit 11), half rate %0d words", full_count,
+                                    half_count));
+
+      for (int p = 0; p < PORTS; p++)
+        compare_counters(p, "counters", values);
+      compare_record(0, 3, "records");
+      compare_record(1, 4, "records");
+      compare_record(2, 5, "records");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // windows: record hazards
+    // ----------------------------------------------------------------------
+
+    // Close and open of one ONU, spacing pins.mac_clk cycles apart, the open first
+    // when spacing is negative.
+    task grant_pair(int port, int onu, int rate, int pre, int spacing, output int actual);
+      longint cycle;
+      longint first_edge;
+      longint second_edge;
+      bit     accepted;
+      grant_acquire();
+      @(posedge pins.mac_clk);
+      grant_present(port, spacing < 0 ? 1'b0 : 1'b1, onu, rate, pre, cycle, first_edge, accepted);
+      repeat (((spacing < 0) ? -spacing : spacing) - 1)
+        @(posedge pins.mac_clk);
+      grant_present(port, spacing < 0 ? 1'b1 : 1'b0, onu, rate, pre, cycle, second_edge, accepted);
+      grant_release();
+      actual = int'(second_edge - first_edge);
+    endtask
+
+    task back_to_back(int port, int onu, int spacing, Burst first, Burst second);
+      int actual;
+      open_window(port, onu, FULL_RATE, 4);
+      wait_cycles(40);
+      send_burst(port, first);
+      wait_cycles(30);
+      grant_pair(port, onu, FULL_RATE, 0, spacing, actual);
+      check("r2_spacing", actual == ((spacing < 0) ? -spacing : spacing),
+            $sformatf("port %0d: pair %0d cycles apart, %0d asked", port, actual, spacing));
+      wait_cycles(40);
+      send_burst(port, second);
+      check("r2_back_to_back", second.applied != null && first.result != null &&
+            lanes[port].strobe_phase == first.phases[first.phases.size() - 1] &&
+            second.applied.record == first.result.snapshot(int'(first.phases[first.phases.size() - 1])),
+            $sformatf("port %0d spacing %0d: phase %02h, snapshot phase %02h", port, spacing,
+                      lanes[port].strobe_phase, first.phases[first.phases.size() - 1]));
+      wait_cycles(30);
+      close_window(port, onu);
+    endtask
+
+    task windows_port(int port, Burst plan[$]);
+      Burst spare;
+      case (port)
+
+        // two opens at different rates ahead of the first burst, a third dropped
+        0: begin
+          open_window(0, 10, HALF_RATE, 4);
+          open_window(0, 11, FULL_RATE, 6);
+          open_window(0, 12, FULL_RATE, 0);
+          wait_cycles(40);
+          send_burst(0, plan[0]);
+          wait_cycles(30);
+          close_window(0, 10);
+          wait_cycles(20);
+          send_burst(0, plan[1]);
+          wait_cycles(30);
+          close_window(0, 11);
+          close_window(0, 12);
+        end
+
+        // a silent ONU, then two windows on their own records
+        1: begin
+          window(1, 7, FULL_RATE, 4, plan[0]);
+          open_window(1, 12, FULL_RATE, 0);
+          wait_cycles(30);
+          close_window(1, 12);
+          wait_cycles(30);
+          window(1, 13, FULL_RATE, 0, plan[1]);
+          window(1, 14, FULL_RATE, 0, plan[2]);
+        end
+
+        // the close of ONU 20 arrives while the burst of ONU 21 runs
+        2: begin
+          open_window(2, 20, FULL_RATE, 4);
+          wait_cycles(40);
+          send_burst(2, plan[0]);
+          open_window(2, 21, FULL_RATE, 2);
+          wait_cycles(40);
+          queue_burst(2, plan[1]);
+          wait_started(plan[1]);
+          wait_cycles(20);
+          close_window(2, 20);
+          while (!plan[1].done)
+            @(posedge pins.eq_clk);
+          wait_cycles(30);
+          close_window(2, 21);
+        end
+
+        // the close of ONU 30 arrives after the burst of ONU 31 has ended
+        3: begin
+          open_window(3, 30, FULL_RATE, 4);
+          wait_cycles(40);
+          send_burst(3, plan[0]);
+          open_window(3, 31, FULL_RATE, 2);
+          wait_cycles(40);
+          send_burst(3, plan[1]);
+          wait_cycles(40);
+          close_window(3, 30);
+          close_window(3, 31);
+        end
+
+        // the next open of ONU 40 comes 100 cycles before the close of its window
+        4: begin
+          open_window(4, 40, FULL_RATE, 4);
+          wait_cycles(40);
+          send_burst(4, plan[0]);
+          open_window(4, 40, FULL_RATE, 0);
+          wait_cycles(100);
+          close_window(4, 40);
+          wait_cycles(40);
+          send_burst(4, plan[1]);
+          wait_cycles(30);
+          close_window(4, 40);
+          check("open_before_close", plan[1].applied != null &&
+                plan[1].applied.record == plan[0].result.snapshot(int'(plan[0].phases[plan[0].phases.size() - 1])),
+                "the second burst of ONU 40 did not start from the snapshot");
+        end
+
+        // a second open during a burst must wait for the burst end
+        5: begin
+          int strobes;
+          open_window(5, 50, FULL_RATE, 0);
+          wait_cycles(40);
+          queue_burst(5, plan[0]);
+          wait_started(plan[0]);
+          wait_cycles(40);
+          strobes = lanes[5].strobes;
+          open_window(5, 51, FULL_RATE, 0);
+          while (!plan[0].done)
+            @(posedge pins.eq_clk);
+          check("phase_held_in_burst", lanes[5].strobes == strobes,
+                $sformatf("port 5: %0d strobes during the burst", lanes[5].strobes - strobes));
+          wait_cycles(30);
+          check("phase_after_burst", lanes[5].strobes == strobes + 1 && lanes[5].strobe_phase == 7'h52,
+                $sformatf("port 5: %0d strobes after the burst, phase %02h", lanes[5].strobes - strobes,
+                          lanes[5].strobe_phase));
+          close_window(5, 50);
+          wait_cycles(20);
+          send_burst(5, plan[1]);
+          wait_cycles(30);
+          close_window(5, 51);
+        end
+
+        default: ;
+      endcase
+
+      // close-to-open spacing of back-to-back windows, both orders
+      back_to_back(port, 200 + 2 * port, -(port + 1), plan[plan.size() - 4], plan[plan.size() - 3]);
+      back_to_back(port, 201 + 2 * port, port + 1, plan[plan.size() - 2], plan[plan.size() - 1]);
+    endtask
+
+    task test_windows();
+      Burst   plan [PORTS][$];
+      int     specific [PORTS];
+      longint values [COUNTERS];
+
+      specific = '{2, 3, 2, 2, 2, 2, 0, 0};
+      for (int p = 0; p < PORTS; p++) begin
+        Channel channel;
+        channel = mild_channel(6.5, 0.3);
+        for (int i = 0; i < specific[p]; i++) begin
+          int rate;
+          int entries;
+          rate    = (p == 0 && i == 0) ? HALF_RATE : FULL_RATE;
+          entries = (p == 5 && i == 0) ? 150 : 24 + 4 * i;
+          plan[p].push_back(Burst::make($sformatf("case %0d", i), source, channel, rate,
+                                       (p == 0 && i == 0) ? 4 : (p == 0) ? 6 : 4, entries,
+                                       16 * p + 4 * i + 1));
+        end
+        for (int k = 0; k < 2; k++) begin
+          plan[p].push_back(Burst::make("r2 first", source, channel, FULL_RATE, 4, 30, 80 + 8 * k + p));
+          plan[p].push_back(Burst::make("r2 second", source, channel, FULL_RATE, 0, 20, 100 + 8 * k + p));
+        end
+      end
+
+      // own records with distinct phases and taps
+      record_write(0, 10, plain_record(60, 0, 7'h0A));
+      record_write(0, 11, plain_record(68, 2, 7'h0B));
+      record_write(1, 12, plain_record(50, 0, 7'h12));
+      record_write(1, 13, plain_record(58, 4, 7'h13));
+      record_write(1, 14, plain_record(72, -4, 7'h14));
+      record_write(5, 50, plain_record(64, 0, 7'h51));
+      record_write(5, 51, plain_record(66, 3, 7'h52));
+
+      threads_done = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        automatic int port = p;
+        fork
+          begin
+            windows_port(port, plan[port]);
+            threads_done++;
+          end
+        join_none
+      end
+      while (threads_done < PORTS)
+        @(posedge pins.eq_clk);
+      drain();
+
+      // nothing stored with another ONU's taps
+      compare_record(0, 10, "records");
+      compare_record(0, 11, "records");
+      compare_record(0, 12, "records");
+      compare_record(1, 7, "records");
+      compare_record(1, 12, "records");
+      compare_record(1, 13, "records");
+      compare_record(1, 14, "records");
+      compare_record(2, 20, "records");
+      compare_record(2, 21, "records");
+      compare_record(3, 30, "records");
+      compare_record(3, 31, "records");
+      compare_record(4, 40, "records");
+      compare_record(5, 50, "records");
+      compare_record(5, 51, "records");
+      for (int p = 0; p < PORTS; p++) begin
+        compare_record(p, 200 + 2 * p, "records");
+        compare_record(p, 201 + 2 * p, "records");
+        compare_counters(p, "counters", values);
+      end
+      check("r3_r4_drops", lanes[0].model.counter[CNT_DROP] == 2 && lanes[1].model.counter[CNT_DROP] == 1 &&
+            lanes[3].model.counter[CNT_DROP] == 1 && lanes[3].model.sram[30] == '0,
+            "the model does not drop what the cases intend");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // ahb: register map, transfer rules and statistics
+    // ----------------------------------------------------------------------
+
+    task expect_error(bit write, logic [15:0] address, logic [2:0] size, string what);
+      ahb_result_t result;
+      ahb_transfer(write, address, 32'hFFFF_FFFF, size, result);
+      check("ahb_error_response", result.error && !result.aborted,
+            $sformatf("%s %04h size %0d: no ERROR", what, address, size));
+    endtask
+
+    task test_ahb();
+      logic [31:0] value;
+      logic [63:0] record;
+      longint      count;
+      longint      previous;
+      longint      values[COUNTERS];
+      Burst        bursts[$];
+      Channel      channel;
+
+      // identity and reset values
+      reg_read(16'h0000, value);
+      check("register_map", value == (ID_VALUE | 32'(design_taps)), $sformatf("ID %08h", value));
+      reg_read(16'h0004, value);
+      check("register_map", value == 32'd0, $sformatf("STATUS %08h after clearing", value));
+      for (int p = 0; p < PORTS; p++) begin
+        reg_read(ctrl_address(p), value);
+        check("register_map", value == CTRL_RESET, $sformatf("CTRL%0d %08h after reset", p, value));
+      end
+
+      // field limits and read-only registers
+      reg_write(ctrl_address(2), 32'hFFFF_FFFF);
+      reg_read(ctrl_address(2), value);
+      check("register_map", value == 32'h00FF_0881, $sformatf("CTRL2 %08h after all ones", value));
+      reg_write(ctrl_address(3), 32'h0033_0250);
+      reg_read(ctrl_address(3), value);
+      check("register_map", value == 32'h0033_0250, $sformatf("CTRL3 %08h", value));
+      reg_write(16'h0000, 32'h1234_5678);
+      reg_read(16'h0000, value);
+      check("register_map", value == (ID_VALUE | 32'(design_taps)), $sformatf("ID %08h after a write", value));
+      reg_write(16'h0004, 32'hFFFF_FFFF);
+      reg_read(16'h0004, value);
+      check("register_map", value == 32'd0, $sformatf("STATUS %08h after a write", value));
+      ctrl_write(2, CTRL_RESET);
+      ctrl_write(3, CTRL_RESET);
+
+      // sizes, alignment and holes
+      expect_error(1'b0, 16'h0000, 3'd0, "byte read");
+      expect_error(1'b1, ctrl_address(1), 3'd1, "halfword write");
+      expect_error(1'b0, 16'h0102, 3'd2, "unaligned read");
+      expect_error(1'b1, 16'h0105, 3'd2, "unaligned write");
+      expect_error(1'b0, 16'h0008, 3'd2, "read");
+      expect_error(1'b1, 16'h0120, 3'd2, "write");
+      expect_error(1'b0, 16'h0200, 3'd2, "read");
+      expect_error(1'b0, 16'h1040, 3'd2, "read");
+      expect_error(1'b1, 16'h1800, 3'd2, "write");
+      expect_error(1'b0, 16'h4000, 3'd2, "read");
+      expect_error(1'b1, 16'h7FFC, 3'd3, "doubleword write");
+      reg_read(ctrl_address(1), value);
+      check("ahb_error_no_effect", value == CTRL_RESET, $sformatf("CTRL1 %08h after failed writes", value));
+
+      // 64-bit records on the 32-bit bus
+      reg_write(record_address(2, 5), 32'h1111_2222);
+      reg_read(record_address(2, 5), value);
+      check("record_access", value == 32'd0, $sformatf("low word %08h before the high write", value));
+      reg_write(record_address(2, 5) + 16'd4, 32'h8333_4444);
+      lanes[2].model.sram[5] = 64'h8333_4444_1111_2222;
+      compare_record(2, 5, "record_access");
+      reg_read(record_address(2, 5), value);
+      reg_read(record_address(3, 9) + 16'd4, value);
+      check("record_access", value == 32'h8333_4444, $sformatf("held high word %08h at another address", value));
+      reg_write(record_address(2, 6), 32'h5555_6666);
+      reg_write(record_address(2, 7) + 16'd4, 32'h8777_0000);
+      lanes[2].model.sram[7] = 64'h8777_0000_5555_6666;
+      compare_record(2, 6, "record_access");
+      compare_record(2, 7, "record_access");
+      reg_write(record_address(4, 20), 32'h0102_0304);
+      reg_read(record_address(4, 21), value);
+      reg_write(record_address(4, 20) + 16'd4, 32'h8506_0708);
+      lanes[4].model.sram[20] = 64'h8506_0708_0102_0304;
+      compare_record(4, 20, "record_access");
+      compare_record(3, 5, "record_access");
+
+      // traffic for the counters
+      channel = mild_channel(6.5, 0.3);
+      for (int i = 0; i < 6; i++)
+        bursts.push_back(Burst::make($sformatf("ahb %0d", i), source, channel, FULL_RATE, 2,
+                                    (i == 2) ? 400 : 20, 4 * i));
+      window(0, 1, FULL_RATE, 2, bursts[0]);
+      send_burst(1, bursts[1]);
+
+      // counter hold and clear
+      drain();
+      compare_all_counters("counters");
+      reg_read(stat_address(0, CNT_WORDS), value);
+      reg_read(stat_address(1, CNT_NO_RECORD) + 16'd4, value);
+      check("counter_access", value == 32'd0, $sformatf("held high half %08h", value));
+      queue_burst(0, bursts[2]);
+      wait_started(bursts[2]);
+      previous = 0;
+      for (int i = 0; i < 4; i++) begin
+        stat_read(0, CNT_WORDS, count);
+        check("counter_access", count > previous, $sformatf("words %0d after %0d", count, previous));
+        previous = count;
+      end
+      drain();
+      reg_write(stat_address(0, CNT_WORDS), 32'd0);
+      reg_write(stat_address(0, CNT_OPEN) + 16'd4, 32'd0);
+      lanes[0].model.counter[CNT_WORDS] = 0;
+      lanes[0].model.counter[CNT_OPEN]  = 0;
+      stat_read(0, CNT_WORDS, count);
+      check("counter_access", count == 0, $sformatf("words %0d after a clear", count));
+      stat_read(0, CNT_OPEN, count);
+      check("counter_access", count == 0, $sformatf("opens %0d after a clear of the high half", count));
+      info("counter_access", "a carry out of the low word needs 2^32 events and is not reached");
+
+      // lane enable low discards the burst and keeps the staged record
+      record_write(4, 70, plain_record(62, 1, 7'h70));
+      ctrl_settings(4, 1'b0, 3, 7, 40);
+      open_window(4, 70, FULL_RATE, 0);
+      wait_cycles(40);
+      bursts[3].check_phase = 0;
+      send_burst(4, bursts[3]);
+      wait_cycles(20);
+      ctrl_settings(4, 1'b1, 3, 7, 40);
+      wait_cycles(20);
+      send_burst(4, bursts[4]);
+      wait_cycles(30);
+      close_window(4, 70);
+      check("lane_enable", bursts[3].discarded && bursts[3].received.size() == 0 &&
+            bursts[4].applied != null && bursts[4].applied.onu == 70,
+            $sformatf("disabled burst gave %0d words", bursts[3].received.size()));
+
+      // settings are taken at the first word of each burst
+      ctrl_settings(5, 1'b1, 1, 6, 30);
+      window(5, 2, FULL_RATE, 2, bursts[5]);
+      ctrl_settings(5, 1'b1, 6, 2, 50);
+      bursts.push_back(Burst::make("ahb 6", source, channel, FULL_RATE, 2, 30, 9));
+      window(5, 2, FULL_RATE, 2, bursts[6]);
+
+      // a later AHB write replaces a stored record
+      record_write(4, 70, plain_record(64, 0, 7'h71));
+
+      drain();
+      compare_all_counters("counters");
+      compare_record(0, 1, "records");
+      compare_record(4, 70, "records");
+      compare_record(5, 2, "records");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // reset_eq: pins.eq_clk reset in mid-traffic
+    // ----------------------------------------------------------------------
+
+    task test_reset_eq();
+      Burst        cut [PORTS];
+      Burst        after [PORTS];
+      Burst        first_word;
+      Burst        stored;
+      Channel      channel;
+      ahb_result_t result;
+      ahb_result_t first_result;
+      logic [31:0] value;
+      logic [63:0] record;
+      realtime     ready_time;
+      int          errors;
+      int          waited;
+      longint      values[COUNTERS];
+      longint      handshake;
+      longint      mac_edge;
+      bit          accepted;
+      bit          grant_done;
+      longint      release_mac;
+      longint      words;
+
+      channel = isi_channel(6.5, 0.4);
+      stored  = Burst::make("stored", source, channel, FULL_RATE, 8, 30, 5);
+      for (int p = 0; p < PORTS; p++) begin
+        cut[p] = Burst::make("cut by reset", source, channel, FULL_RATE, 8, 150 + 20 * p, 8 * p);
+        after[p]  = Burst::make("after reset", source, channel, FULL_RATE, 0, 20, 8 * p + 3);
+        after[p].check_phase = 0;
+      end
+      first_word = Burst::make("first cycle", source, channel, FULL_RATE, 0, 12, 1);
+      first_word.expect_nothing = 1;
+      first_word.release_pin    = RELEASE_EQ;
+
+      // a stored record that the clearing must erase
+      window(0, 5, FULL_RATE, 8, stored);
+      wait_cycles(30);
+      compare_record(0, 5, "records");
+
+      // every port in a burst
+      for (int p = 1; p < PORTS; p++)
+        open_window(p, 20 + p, FULL_RATE, 8);
+      wait_cycles(40);
+      for (int p = 1; p < PORTS; p++)
+        queue_burst(p, cut[p]);
+      foreach (cut[p])
+        if (p > 0)
+          wait_started(cut[p]);
+
+      // a record still staged when the reset comes must be lost with it
+      open_window(1, 41, FULL_RATE, 0);
+      wait_cycles(60);
+
+      // pins.eq_rst_n during a write in wait states
+      fork
+        begin
+          ahb_transfer(1'b1, ctrl_address(0), 32'h0020_0551, 3'd2, result);
+        end
+      join_none
+      @(posedge pins.hclk);
+      while (!ahb_waiting && ahb_busy)
+        @(posedge pins.hclk);
+      check("r5_write_in_wait", ahb_waiting, "the write had no wait state");
+      #(0.2);
+      eq_reset_assert();
+      while (ahb_busy)
+        @(posedge pins.hclk);
+      check("r5_write_in_wait", result.error, "the write that met the reset ended OKAY");
+
+      // transfers and grants while in reset
+      ahb_transfer(1'b0, 16'h0000, 32'd0, 3'd2, result);
+      check("eq_reset_ahb", result.error, $sformatf("read in reset ended OKAY with %08h", result.data));
+      check("eq_reset_grant", pins.grant_ready === 1'b0, "pins.grant_ready high in reset");
+      wait_cycles(20);
+      for (int p = 0; p < PORTS; p++)
+        close_prefixes(p);
+
+      // first cycle after release: a grant, an AHB transfer and a sample word
+      grant_done = 0;
+      fork
+        begin
+          grant_acquire();
+          @(posedge pins.mac_clk);
+          grant_present(2, 1'b0, 33, FULL_RATE, 0, handshake, mac_edge, accepted);
+          grant_release();
+          ready_time = $realtime;
+          grant_done = 1;
+        end
+      join_none
+      wait_cycles(4);
+      words = lanes[0].words_out;
+      queue_burst(0, first_word);
+      while (pins.eq_rst_n !== 1'b1)
+        #(0.01);
+      release_mac = pins.mac_cycle;
+      ahb_transfer(1'b1, ctrl_address(3), 32'h0011_0441, 3'd2, first_result, 1'b1);
+      check("eq_reset_first_cycle", first_result.error, "transfer in the first cycle ended OKAY");
+
+      // bursts with no record while the records are cleared
+      wait_cycles(40);
+      queue_burst(1, after[1]);
+      queue_burst(6, after[6]);
+      queue_burst(7, after[7]);
+
+      // ERROR until the pins.hclk side sees the release, then the clearing status
+      errors = 0;
+      do begin
+        ahb_transfer(1'b0, 16'h0000, 32'd0, 3'd2, result);
+        if (result.error)
+          errors++;
+      end while (result.error && errors < 100);
+      check("eq_reset_ahb", !result.error && result.data == (ID_VALUE | 32'(design_taps)),
+            $sformatf("first transfer after release: error %b data %08h", result.error, result.data));
+      reg_read(16'h0004, value);
+      check("r6_clearing", value[0] == 1'b1, $sformatf("STATUS %08h during the clearing", value));
+      ahb_transfer(1'b0, record_address(0, 5), 32'd0, 3'd2, result);
+      record_read(0, 5, record);
+      check("r6_clearing", !result.error && result.waits > 20 && record == '0,
+            $sformatf("record read after %0d wait states: %016h", result.waits, record));
+      reg_read(16'h0004, value);
+      check("r6_clearing", value[0] == 1'b0, $sformatf("STATUS %08h after the clearing", value));
+
+      while (!grant_done)
+        @(posedge pins.eq_clk);
+      check("r6_clearing", ready_time - release_time >= 256 * eq_period,
+            $sformatf("grant taken %0.1f ns after release", ready_time - release_time));
+      check("eq_reset_first_cycle", mac_edge >= release_mac + 1, "grant taken in the first cycle");
+      info("eq_reset_first_cycle", $sformatf("grant taken %0d pins.mac_clk edges after release",
+                                             mac_edge - release_mac));
+      check("eq_reset_first_cycle", lanes[0].words_out == words, "the first-cycle burst was decided");
+
+      // no transfer repeated after the reset
+      reg_read(ctrl_address(0), value);
+      check("r5_no_repeat", value == CTRL_RESET, $sformatf("CTRL0 %08h after reset", value));
+      reg_read(ctrl_address(3), value);
+      check("r5_no_repeat", value == CTRL_RESET, $sformatf("CTRL3 %08h after reset", value));
+
+      // the staged open of port 2, and a close that belongs to before the reset
+      wait_cycles(30);
+      send_burst(2, after[2]);
+      wait_cycles(30);
+      close_window(2, 33);
+      close_window(7, 27);
+      wait_cycles(30);
+
+      drain();
+      for (int p = 0; p < PORTS; p++) begin
+        compare_counters(p, "counters", values);
+        compare_record(p, (p == 0) ? 5 : 20 + p, "records");
+      end
+      compare_record(2, 33, "records");
+      check("r3_close_after_reset", lanes[7].model.counter[CNT_DROP] == 1 && lanes[7].model.sram[27] == '0,
+            "the model does not drop the stale close");
+
+      // pins.eq_rst_n during a read in wait states
+      fork
+        begin
+          ahb_transfer(1'b0, stat_address(6, CNT_WORDS), 32'd0, 3'd2, result);
+        end
+      join_none
+      @(posedge pins.hclk);
+      while (!ahb_waiting && ahb_busy)
+        @(posedge pins.hclk);
+      check("r5_read_in_wait", ahb_waiting, "the read had no wait state");
+      #(0.2);
+      eq_reset_assert();
+      while (ahb_busy)
+        @(posedge pins.hclk);
+      check("r5_read_in_wait", result.error, $sformatf("the read that met the reset ended OKAY with %08h",
+                                                        result.data));
+      wait_cycles(10);
+      @(posedge pins.eq_clk);
+      #(0.3);
+      pins.eq_rst_n = 1'b1;
+      release_time = $realtime;
+      errors = 0;
+      do begin
+        ahb_transfer(1'b0, 16'h0000, 32'd0, 3'd2, result);
+        if (result.error)
+          errors++;
+      end while (result.error && errors < 100);
+      check("r5_read_in_wait", !result.error && result.data == (ID_VALUE | 32'(design_taps)) && errors > 0,
+            $sformatf("%0d errors, then %08h", errors, result.data));
+      wait_grant_ready(2000, waited);
+      compare_counters(6, "counters", values);
+    endtask
+
+    // ----------------------------------------------------------------------
+    // reset_adc: one sample clock reset in mid-burst
+    // ----------------------------------------------------------------------
+
+    task test_reset_adc();
+      longint words;
+      Burst   plan [PORTS];
+      Burst   first_word;
+      Burst   later;
+      Channel channel;
+      longint values[COUNTERS];
+
+      channel = isi_channel(6.5, 0.4);
+      for (int p = 0; p < PORTS; p++)
+        plan[p] = Burst::make("traffic", source, channel, FULL_RATE, 8, 120, 8 * p);
+      first_word = Burst::make("first cycle", source, channel, FULL_RATE, 0, 12, 2);
+      first_word.expect_nothing = 1;
+      first_word.release_pin    = RELEASE_ADC;
+      later = Burst::make("after adc reset", source, channel, FULL_RATE, 2, 30, 9);
+
+      for (int p = 0; p < PORTS; p++)
+        open_window(p, 80 + p, FULL_RATE, 8);
+      wait_cycles(40);
+      for (int p = 0; p < PORTS; p++)
+        queue_burst(p, plan[p]);
+      while (plan[3].driven < 50)
+        @(posedge pins.eq_clk);
+      #(0.37);
+      pins.adc_rst_n[3] = 1'b0;
+      wait_cycles(40);
+      close_cut(3);
+
+      // the first word after release must be ignored
+      words = lanes[3].words_out;
+      queue_burst(3, first_word);
+      while (!first_word.done)
+        @(posedge pins.eq_clk);
+      wait_cycles(40);
+      check("adc_reset_first_cycle", lanes[3].words_out == words,
+            $sformatf("%0d words decided from the first-cycle burst", lanes[3].words_out - words));
+
+      for (int p = 0; p < PORTS; p++)
+        while (!plan[p].done)
+          @(posedge pins.eq_clk);
+      wait_cycles(30);
+      for (int p = 0; p < PORTS; p++)
+        close_window(p, 80 + p);
+
+      // the lane works again
+      window(3, 90, FULL_RATE, 2, later);
+      drain();
+      for (int p = 0; p < PORTS; p++) begin
+        compare_counters(p, "counters", values, (p == 3) ? 8'b0110_0000 : 8'b0);
+        compare_record(p, 80 + p, "records");
+      end
+      compare_record(3, 90, "records");
+      info("counters", "port 3 overflow and underflow counts around its reset are not judged");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // reset_mac: grant clock reset with windows in flight
+    // ----------------------------------------------------------------------
+
+    task test_reset_mac();
+      Burst   plan [PORTS];
+      Channel channel;
+      longint values[COUNTERS];
+      longint handshake;
+      longint mac_edge;
+      longint release_edge;
+      bit     accepted;
+      bit     grant_done;
+      int     low_edges;
+      int     high_edges;
+
+      channel = isi_channel(6.5, 0.4);
+      for (int p = 0; p < PORTS; p++)
+        plan[p] = Burst::make("traffic", source, channel, FULL_RATE, 6, 100, 8 * p);
+
+      // windows opened before the reset are completed after it
+      for (int p = 0; p < PORTS; p++)
+        open_window(p, 90 + p, FULL_RATE, 6);
+      wait_cycles(40);
+      for (int p = 0; p < PORTS; p++)
+        if (p != 4)
+          queue_burst(p, plan[p]);
+      wait_cycles(30);
+
+      @(posedge pins.mac_clk);
+      #(0.4);
+      pins.mac_rst_n = 1'b0;
+      grant_done = 0;
+      fork
+        begin
+          grant_acquire();
+          @(posedge pins.mac_clk);
+          grant_present(4, 1'b0, 94, FULL_RATE, 6, handshake, mac_edge, accepted);
+          grant_release();
+          grant_done = 1;
+        end
+      join_none
+      low_edges  = 0;
+      high_edges = 0;
+      @(posedge pins.mac_clk);
+      repeat (20) begin
+        @(posedge pins.mac_clk);
+        if (pins.grant_ready === 1'b1)
+          high_edges++;
+        else
+          low_edges++;
+      end
+      check("mac_reset_ready_low", high_edges == 0, $sformatf("pins.grant_ready high on %0d edges in reset",
+                                                             high_edges));
+
+      // release just after an edge, with the message already presented
+      #(0.05);
+      pins.mac_rst_n    = 1'b1;
+      release_edge = pins.mac_cycle;
+      while (!grant_done)
+        @(posedge pins.mac_clk);
+      check("mac_reset_first_cycle", mac_edge >= release_edge + 1,
+            $sformatf("message taken %0d edges after release", mac_edge - release_edge));
+      info("mac_reset_first_cycle", $sformatf("message taken %0d pins.mac_clk edges after release",
+                                              mac_edge - release_edge));
+
+      // port 4 now holds two windows of ONU 94
+      wait_cycles(40);
+      send_burst(4, plan[4]);
+      for (int p = 0; p < PORTS; p++)
+        while (!plan[p].done)
+          @(posedge pins.eq_clk);
+      wait_cycles(30);
+      for (int p = 0; p < PORTS; p++)
+        close_window(p, 90 + p);
+      drain();
+      for (int p = 0; p < PORTS; p++) begin
+        compare_counters(p, "counters", values);
+        compare_record(p, 90 + p, "records");
+      end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // reset_ahb: pins.hresetn in a data phase and in traffic
+    // ----------------------------------------------------------------------
+
+    task test_reset_ahb();
+      Burst        plan [PORTS];
+      Channel      channel;
+      ahb_result_t result;
+      ahb_result_t first_result;
+      logic [31:0] value;
+      longint      values[COUNTERS];
+
+      channel = isi_channel(6.5, 0.4);
+      for (int p = 0; p < PORTS; p++)
+        plan[p] = Burst::make("traffic", source, channel, FULL_RATE, 6, 160, 8 * p);
+
+      ctrl_settings(1, 1'b1, 4, 6, 44);
+      record_write(1, 9, plain_record(61, 2, 7'h19));
+
+      for (int p = 0; p < PORTS; p++)
+        open_window(p, 120 + p, FULL_RATE, 6);
+      wait_cycles(40);
+      for (int p = 0; p < PORTS; p++)
+        queue_burst(p, plan[p]);
+      wait_cycles(50);
+
+      // pins.hresetn in the data phase of a write
+      fork
+        begin
+          ahb_transfer(1'b1, ctrl_address(2), 32'h0030_0661, 3'd2, result);
+        end
+      join_none
+      while (!ahb_waiting)
+        @(posedge pins.hclk);
+      #(0.2);
+      pins.hresetn = 1'b0;
+      while (ahb_busy)
+        @(posedge pins.hclk);
+      check("hresetn_abandoned", result.aborted, "the transfer was not abandoned");
+      repeat (5)
+        @(posedge pins.hclk);
+
+      // a transfer in the first cycle after release is not taken
+      #(0.05);
+      pins.hresetn = 1'b1;
+      ahb_transfer(1'b1, ctrl_address(3), 32'h0011_0441, 3'd2, first_result, 1'b1);
+      wait_cycles(20);
+
+      reg_read(ctrl_address(2), value);
+      check("hresetn_abandoned", value == CTRL_RESET || value == 32'h0030_0661,
+            $sformatf("CTRL2 %08h after the abandoned write", value));
+      lanes[2].set_ctrl(value);
+      reg_read(ctrl_address(3), value);
+      check("hresetn_first_cycle", value == CTRL_RESET && first_result.error,
+            $sformatf("CTRL3 %08h after a write in the first cycle (response error %b)", value,
+                      first_result.error));
+      reg_read(ctrl_address(1), value);
+      check("hresetn_keeps", value == lanes[1].ctrl_value(), $sformatf("CTRL1 %08h", value));
+      compare_record(1, 9, "hresetn_keeps");
+
+      for (int p = 0; p < PORTS; p++)
+        while (!plan[p].done)
+          @(posedge pins.eq_clk);
+      wait_cycles(30);
+      for (int p = 0; p < PORTS; p++)
+        close_window(p, 120 + p);
+      drain();
+      for (int p = 0; p < PORTS; p++) begin
+        compare_counters(p, "counters", values);
+        compare_record(p, 120 + p, "records");
+      end
+    endtask
+
+    // ----------------------------------------------------------------------
+    // Run
+    // ----------------------------------------------------------------------
+
+    task run();
+      $display("---- %s, eq_clk %0.3f ns", test_name, eq_period);
+      startup();
+
+      case (test_name)
+        "workload":    test_workload();
+        "half_rate":   test_half_rate();
+        "isi_noise":   test_isi_noise();
+        "latency":     test_latency();
+        "windows":     test_windows();
+        "ahb":         test_ahb();
+        "reset_eq":    test_reset_eq();
+        "reset_adc":   test_reset_adc();
+        "reset_mac":   test_reset_mac();
+        "reset_ahb":   test_reset_ahb();
+        default:       check("test_name", 0, {"unknown test ", test_name});
+      endcase
+
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
