@@ -1,0 +1,167 @@
+# ----------------------------------------------------------------------
+# checks.mk
+# Project checks beyond sign-off, with their failing cases
+# ----------------------------------------------------------------------
+
+# Included from the Makefile. Every check reads built results and fails
+# when it cannot run. Each *-bad target feeds a check a known fault and
+# passes only when the check reports that fault.
+
+OWN         := build/own
+OWN_LANE    := build/eq_lane
+OWN_TOP     := build/lantana_eq
+OPENROAD_PY := openroad -no_init -python -exit
+
+# Databases with scan chains; the routed ones once they exist.
+OWN_LANE_DB     ?= $(OWN_LANE)/final.odb
+OWN_TOP_DB      ?= $(OWN_TOP)/final.odb
+OWN_LANE_CHAINS ?= $(OWN_LANE)/reports/scan_chains.rpt
+OWN_TOP_CHAINS  ?= $(OWN_TOP)/reports/scan_chains.rpt
+
+# Flat timing inputs; a SPEF path may hold {corner}.
+OWN_LANE_NETLIST ?= $(OWN_LANE)/final.v
+OWN_TOP_NETLIST  ?= $(OWN_TOP)/final.v
+OWN_LANE_SPEF    ?=
+OWN_TOP_SPEF     ?=
+FLAT_OPTIONS     ?=
+
+# Placed databases for the README pictures.
+LANE_PICTURE_DB ?= $(OWN_LANE)/7_dpl.odb
+TOP_PICTURE_DB  ?= $(OWN_TOP)/7_dpl.odb
+
+KIT_LEF      := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+                $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                $(KIT_LEF)/fakeram_256x64.lef $(OWN_LANE)/views/eq_lane.lef
+
+.PHONY: own-checks own-checks-bad \
+        check-scan-lane check-scan-top check-scan-bad \
+        check-four-state-lane check-four-state-top check-four-state-bad \
+        check-hold-buffers check-hold-buffers-bad check-slvt check-slvt-bad \
+        check-flat-timing check-flat-timing-bad check-ir-sum check-ir-sum-bad \
+        pictures
+
+own-checks: check-scan-lane check-scan-top check-four-state-lane check-four-state-top \
+            check-hold-buffers check-slvt check-flat-timing check-ir-sum
+
+own-checks-bad: check-scan-bad check-four-state-bad check-hold-buffers-bad check-slvt-bad \
+                check-flat-timing-bad check-ir-sum-bad
+
+# ---------------------------------------------------------------- scan shift
+
+check-scan-lane: $(OWN_LANE_DB)
+	python3 scripts/scan_shift.py eq_lane --db $(OWN_LANE_DB) \
+	  --chains $(OWN_LANE_CHAINS) --work $(OWN)/scan_eq_lane
+
+check-scan-top: $(OWN_TOP_DB) $(OWN_LANE_DB)
+	python3 scripts/scan_shift.py lantana_eq --db $(OWN_TOP_DB) \
+	  --chains $(OWN_TOP_CHAINS) --lane-db $(OWN_LANE_DB) \
+	  --lane-chains $(OWN_LANE_CHAINS) --work $(OWN)/scan_lantana_eq --timeout 5400
+
+check-scan-bad: $(OWN_LANE_DB)
+	@mkdir -p $(OWN)
+	@python3 scripts/scan_shift.py eq_lane --db $(OWN_LANE_DB) \
+	  --chains $(OWN_LANE_CHAINS) --work $(OWN)/scan_bad \
+	  --edit tests/cases/scan_open_si.sed > $(OWN)/scan_bad.log 2>&1 || true
+	@cat $(OWN)/scan_bad.log
+	@grep -q '^FAIL scan_shift eq_lane: 1 of 2 chains' $(OWN)/scan_bad.log \
+	  && echo "scan_shift rejected the open scan input, as it must" \
+	  || { echo "scan_shift did not report the open scan input"; exit 1; }
+
+# ---------------------------------------------------------------- four-state
+
+check-four-state-lane:
+	python3 scripts/four_state.py eq_lane --work $(OWN)/four_state_eq_lane
+
+check-four-state-top:
+	python3 scripts/four_state.py lantana_eq --work $(OWN)/four_state_lantana_eq
+
+check-four-state-bad:
+	@mkdir -p $(OWN)
+	@python3 scripts/four_state.py eq_lane --work $(OWN)/four_state_bad \
+	  --patch rtl/eq_lane.sv tests/cases/four_state_lane_no_reset.sed > $(OWN)/four_state_bad.log 2>&1 || true
+	@tail -n 3 $(OWN)/four_state_bad.log
+	@grep -q '^FAIL four_state eq_lane: [0-9]* control output samples unknown' $(OWN)/four_state_bad.log \
+	  && echo "four_state rejected the lane that is never reset, as it must" \
+	  || { echo "four_state did not report the lane that is never reset"; exit 1; }
+
+# ---------------------------------------------------------------- hold buffers and SLVT
+
+check-hold-buffers: $(OWN_LANE_DB) $(OWN_TOP_DB)
+	$(OPENROAD_PY) scripts/hold_buffers.py eq_lane $(OWN_LANE_DB)
+	$(OPENROAD_PY) scripts/hold_buffers.py lantana_eq $(OWN_TOP_DB)
+
+check-hold-buffers-bad: $(OWN_LANE_DB)
+	@mkdir -p $(OWN)
+	@EDIT_DB=$(OWN_LANE_DB) EDIT_OUT=$(OWN)/hold_bad.odb openroad -no_init -exit \
+	  tests/cases/hold_buffers_scan_pairs.tcl > $(OWN)/hold_bad_edit.log 2>&1
+	@$(OPENROAD_PY) scripts/hold_buffers.py eq_lane $(OWN)/hold_bad.odb > $(OWN)/hold_bad.log 2>&1 || true
+	@grep -E '^(scan|shift|total|FAIL|PASS)' $(OWN)/hold_bad.log
+	@grep -q '^FAIL hold_buffers eq_lane: .* limit 8' $(OWN)/hold_bad.log \
+	  && echo "hold_buffers rejected two buffers on every scan input, as it must" \
+	  || { echo "hold_buffers did not report the excess"; exit 1; }
+
+check-slvt: $(OWN_LANE_DB) $(OWN_TOP_DB)
+	$(OPENROAD_PY) scripts/slvt_share.py eq_lane $(OWN_LANE_DB) lantana_eq $(OWN_TOP_DB)
+
+check-slvt-bad: $(OWN_LANE_DB)
+	@mkdir -p $(OWN)
+	@EDIT_DB=$(OWN_LANE_DB) EDIT_OUT=$(OWN)/slvt_bad.odb openroad -no_init -exit \
+	  tests/cases/slvt_swap_half.tcl > $(OWN)/slvt_bad_edit.log 2>&1
+	@$(OPENROAD_PY) scripts/slvt_share.py eq_lane $(OWN)/slvt_bad.odb > $(OWN)/slvt_bad.log 2>&1 || true
+	@grep -A2 '^level' $(OWN)/slvt_bad.log
+	@grep -q '^FAIL slvt_share: eq_lane' $(OWN)/slvt_bad.log \
+	  && echo "slvt_share rejected half the cells in SLVT, as it must" \
+	  || { echo "slvt_share did not report the SLVT excess"; exit 1; }
+
+# ---------------------------------------------------------------- flat timing
+
+check-flat-timing: $(OWN_TOP_NETLIST) $(OWN_LANE_NETLIST)
+	python3 scripts/flat_timing.py --top $(OWN_TOP_NETLIST) --lane $(OWN_LANE_NETLIST) \
+	  $(if $(OWN_TOP_SPEF),--top-spef '$(OWN_TOP_SPEF)' --lane-spef '$(OWN_LANE_SPEF)') \
+	  --work $(OWN)/flat_timing $(FLAT_OPTIONS)
+
+# Lane 3's registers clocked 300 ps late must show a hold miss at the
+# fast corner. Ideal clocks keep the case independent of the tree.
+check-flat-timing-bad: $(OWN_TOP_DB) $(OWN_LANE_DB)
+	@mkdir -p $(OWN)
+	@python3 scripts/flat_timing.py --top $(OWN_TOP_DB) --lane $(OWN_LANE_DB) --ideal \
+	  --corners FF --modes func --sdc tests/cases/flat_timing_late_lane.sdc \
+	  --work $(OWN)/flat_timing_bad > $(OWN)/flat_timing_bad.log 2>&1 || true
+	@grep -E 'worst boundary hold|^FAIL' $(OWN)/flat_timing_bad.log
+	@grep -q '^FAIL flat_timing FF func: hold missed on 1 of 16 lane edges, .* (u_lane3 in)' $(OWN)/flat_timing_bad.log \
+	  && echo "flat_timing rejected the late lane clock, as it must" \
+	  || { echo "flat_timing did not report the late lane clock"; exit 1; }
+
+# ---------------------------------------------------------------- IR drop
+
+check-ir-sum:
+	python3 scripts/ir_sum.py --top build/signoff/lantana_eq/report.json \
+	  --lane build/signoff/eq_lane/report.json
+
+check-ir-sum-bad:
+	@mkdir -p $(OWN)
+	@python3 scripts/ir_sum.py --top tests/cases/ir_sum_top.json \
+	  --lane tests/cases/ir_sum_lane.json > $(OWN)/ir_sum_bad.log 2>&1 || true
+	@cat $(OWN)/ir_sum_bad.log
+	@grep -q '^FAIL ir_sum: VDD' $(OWN)/ir_sum_bad.log \
+	  && echo "ir_sum rejected 3.03% on VDD, as it must" \
+	  || { echo "ir_sum did not report the VDD sum"; exit 1; }
+
+# ---------------------------------------------------------------- pictures
+
+pictures: doc/images/lantana_eq_placed.png doc/images/eq_lane_placed.png
+
+doc/images/lantana_eq_placed.png: $(TOP_PICTURE_DB) scripts/layout_picture.py
+	@mkdir -p $(OWN)/picture doc/images
+	EXPORT_DB=$(TOP_PICTURE_DB) EXPORT_DEF=$(OWN)/picture/lantana_eq.def \
+	  openroad -no_init -exit scripts/export_db.tcl > $(OWN)/picture/lantana_eq.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd def=$(OWN)/picture/lantana_eq.def \
+	  -rd lefs="$(PICTURE_LEFS)" -rd png=$@
+
+doc/images/eq_lane_placed.png: $(LANE_PICTURE_DB) scripts/layout_picture.py
+	@mkdir -p $(OWN)/picture doc/images
+	EXPORT_DB=$(LANE_PICTURE_DB) EXPORT_DEF=$(OWN)/picture/eq_lane.def \
+	  openroad -no_init -exit scripts/export_db.tcl > $(OWN)/picture/eq_lane.log 2>&1
+	klayout -zz -r scripts/layout_picture.py -rd def=$(OWN)/picture/eq_lane.def \
+	  -rd lefs="$(PICTURE_LEFS)" -rd png=$@

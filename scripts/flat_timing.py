@@ -1,0 +1,189 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# flat_timing.py
+# Flat clock tree and boundary hold at every corner and mode
+# ----------------------------------------------------------------------
+
+# Run as: python3 scripts/flat_timing.py [--top X.v|X.odb] [--lane X.v|X.odb]
+#         [--top-spef PATH] [--lane-spef PATH] [--ideal] [--sdc EXTRA.sdc]
+# A SPEF path may hold {corner} (ss, tt, ff) or {CORNER} (SS, TT, FF).
+
+import argparse
+import os
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+
+INSERTION_LIMIT_PS = 595.0
+SKEW_LIMIT_PS = 100.0
+CORNERS = ["SS", "TT", "FF"]
+MODES = ["func", "shift"]
+
+
+class CheckError(Exception):
+    pass
+
+
+def need(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"missing file {path}")
+    return path
+
+
+def netlist_of(path, work, name):
+    if not path.endswith(".odb"):
+        return need(path)
+    netlist = os.path.join(work, f"{name}.v")
+    env = dict(os.environ, EXPORT_DB=need(path), EXPORT_VERILOG=netlist)
+    with open(netlist + ".log", "w") as log:
+        result = subprocess.run(["openroad", "-no_init", "-exit", "scripts/export_db.tcl"],
+                                stdout=log, stderr=subprocess.STDOUT, env=env, timeout=600)
+    if result.returncode != 0:
+        raise CheckError(f"netlist export of {path} failed, see {netlist}.log")
+    return need(netlist)
+
+
+def spef_of(template, corner):
+    if not template:
+        return ""
+    return need(template.replace("{corner}", corner.lower()).replace("{CORNER}", corner))
+
+
+# ---------------------------------------------------------------- sessions
+
+def session(corner, mode, args, top, lane, work):
+    env = dict(os.environ, CORNER=corner, MODE=mode, TOP_NETLIST=top, LANE_NETLIST=lane,
+               TOP_SPEF=spef_of(args.top_spef, corner), LANE_SPEF=spef_of(args.lane_spef, corner),
+               IDEAL_CLOCKS="1" if args.ideal else "0", EXTRA_SDC=need(args.sdc) if args.sdc else "")
+    log = os.path.join(work, f"{corner.lower()}_{mode}.log")
+    with open(log, "w") as channel:
+        try:
+            result = subprocess.run(["sta", "-no_init", "-exit", "scripts/flat_timing.tcl"],
+                                    stdout=channel, stderr=subprocess.STDOUT, env=env, timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            return corner, mode, None, f"sta timed out after {args.timeout} s, see {log}"
+    with open(log) as channel:
+        lines = [line.split()[1:] for line in channel if line.startswith("RESULT ")]
+    if result.returncode != 0 or ["done"] not in lines:
+        return corner, mode, None, f"sta stopped (exit {result.returncode}), see {log}"
+    return corner, mode, lines, None
+
+
+def show(slack):
+    return "-" if slack is None else f"{slack:.1f}"
+
+
+def judge(corner, mode, lines, ideal):
+    failures = []
+    notes = []
+    arrivals = {}
+    holds = []
+    for words in lines:
+        if words[0] == "tree":
+            clock, sinks, unclocked = words[1], int(words[3]), int(words[5])
+        elif words[0] == "arrival":
+            arrivals[words[1]] = (float(words[2]), float(words[3]), words[5])
+        elif words[0] == "hold":
+            holds.append((words[1], words[2], None if words[3] == "none" else float(words[3]),
+                          " -> ".join(words[4:6])))
+        elif words[0] == "parasitics" and words[1] != "extracted":
+            notes.append("no SPEF, wires have no parasitics")
+
+    label = f"{corner} {mode}"
+    if unclocked:
+        notes.append(f"{unclocked} of {sinks + unclocked} {clock} registers get no clock edge in OpenSTA")
+    if ideal:
+        notes.append("ideal clocks, so insertion delay and skew are not measured")
+        if mode == "func":
+            failures.append(f"{label}: eq_clk insertion delay and skew not measured")
+    else:
+        if not arrivals:
+            failures.append(f"{label}: no clock arrival measured")
+        else:
+            latest = max(entry[1] for entry in arrivals.values())
+            earliest = min(entry[0] for entry in arrivals.values())
+            spread = latest - earliest
+            print(f"  {label}: {clock} arrival from {earliest:.1f} to {latest:.1f} ps over {sinks} registers")
+            for part in sorted(arrivals, key=lambda name: (name != "top", name)):
+                early, late, pin = arrivals[part]
+                print(f"    {part:<8} {early:>8.1f} {late:>8.1f}  latest {pin}")
+            if mode == "func":
+                if latest > INSERTION_LIMIT_PS:
+                    failures.append(f"{label}: insertion delay {latest:.1f} ps, limit {INSERTION_LIMIT_PS:.0f} ps")
+                if spread > SKEW_LIMIT_PS:
+                    failures.append(f"{label}: skew {spread:.1f} ps, limit {SKEW_LIMIT_PS:.0f} ps")
+            else:
+                notes.append(f"shift arrival spread over every tree {spread:.1f} ps (not judged)")
+
+    worst = [entry for entry in holds if entry[2] is not None]
+    if not holds:
+        failures.append(f"{label}: no boundary hold result")
+    elif worst:
+        slacks = {(lane, side): slack for lane, side, slack, _ in holds}
+        lanes = sorted({lane for lane, _, _, _ in holds})
+        cells = [f"{lane[2:]} {show(slacks.get((lane, 'in')))}/{show(slacks.get((lane, 'out')))}" for lane in lanes]
+        print(f"  {label}: boundary hold slack in/out (ps): {', '.join(cells)}")
+        lane, side, slack, path = min(worst, key=lambda entry: entry[2])
+        print(f"  {label}: worst boundary hold {slack:.1f} ps ({lane} {side}, {path})")
+        misses = [entry for entry in worst if entry[2] < 0]
+        if misses:
+            failures.append(f"{label}: hold missed on {len(misses)} of {len(holds)} lane edges, "
+                            f"worst {slack:.1f} ps ({lane} {side})")
+    for note in notes:
+        print(f"  note: {note}")
+    return failures
+
+
+# ---------------------------------------------------------------- main
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default="build/lantana_eq/final.v")
+    parser.add_argument("--lane", default="build/eq_lane/final.v")
+    parser.add_argument("--top-spef", default="")
+    parser.add_argument("--lane-spef", default="")
+    parser.add_argument("--corners", nargs="+", default=CORNERS)
+    parser.add_argument("--modes", nargs="+", default=MODES)
+    parser.add_argument("--ideal", action="store_true", help="before the clock tree is built")
+    parser.add_argument("--sdc", help="constraints read after the mode's own")
+    parser.add_argument("--work", default="build/own/flat_timing")
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+    if bool(args.top_spef) != bool(args.lane_spef):
+        raise CheckError("give the SPEF of both levels or of neither")
+
+    os.makedirs(args.work, exist_ok=True)
+    top = netlist_of(args.top, args.work, "lantana_eq")
+    lane = netlist_of(args.lane, args.work, "eq_lane")
+
+    runs = [(corner, mode) for corner in args.corners for mode in args.modes]
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda run: session(*run, args, top, lane, args.work), runs))
+
+    failures = []
+    print(f"flat timing of lantana_eq with {lane} in every lane")
+    for corner, mode, lines, error in results:
+        if error:
+            failures.append(f"{corner} {mode}: {error}")
+            continue
+        failures += judge(corner, mode, lines, args.ideal)
+
+    if failures:
+        for failure in failures:
+            print(f"FAIL flat_timing {failure}")
+        return 1
+    print(f"PASS flat_timing: insertion within {INSERTION_LIMIT_PS:.0f} ps, skew within "
+          f"{SKEW_LIMIT_PS:.0f} ps, boundary hold met at every corner and mode")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except CheckError as error:
+        print(f"FAIL flat_timing: {error}")
+        sys.exit(1)
+    except Exception as error:
+        print(f"FAIL flat_timing: {type(error).__name__}: {error}")
+        sys.exit(1)
