@@ -148,13 +148,13 @@
   "bench": {
     "top": "lantana_eq_tb",
     "files": [
+      "tb/eq_bench_if.sv",
       "tb/eq_ref_pkg.sv",
       "tb/eq_stim_pkg.sv",
+      "tb/eq_bench_pkg.sv",
       "tb/lantana_eq_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
@@ -166,6 +166,7 @@
       "+test=isi_noise",
       "+test=latency",
       "+test=windows",
+      "+test=taps",
       "+test=ahb",
       "+test=reset_eq",
       "+test=reset_adc",

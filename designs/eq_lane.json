@@ -58,13 +58,13 @@
     "top": "lantana_eq_tb",
     "files": [
       "rtl/lantana_eq.sv",
+      "tb/eq_bench_if.sv",
       "tb/eq_ref_pkg.sv",
       "tb/eq_stim_pkg.sv",
+      "tb/eq_bench_pkg.sv",
       "tb/lantana_eq_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
@@ -77,6 +77,7 @@
       "+test=isi_noise",
       "+test=latency",
       "+test=windows",
+      "+test=taps",
       "+test=ahb",
       "+test=reset_eq",
       "+test=reset_adc",

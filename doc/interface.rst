@@ -23,7 +23,7 @@ Reception*, Section 2.
 
 This document specifies what is seen at the ports and registers. Every number
 that verification needs is given here once. The parameter ``FFE_TAPS`` (4 to 6,
-set to 5) is the number of FFE taps.
+set to 4) is the number of FFE taps.
 
 2. Clocks and resets
 ====================
@@ -354,8 +354,13 @@ The MAC sends an open (grant_end 0) before each window and a close (grant_end
 opens, in the order opened, and may open a window before the previous one has
 closed. An open may lead its burst by one window at most, so the next open
 after that waits for the close of the previous window. A window lasts at least
-32 eq_clk cycles at the pins. The dispatcher numbers each port's windows
-modulo 8: the k-th open and the k-th close of a port carry the same number.
+32 eq_clk cycles at the pins. The dispatcher numbers each port's opens
+modulo 8 and keeps the four newest open windows of each port. A close takes
+the number of the oldest open window of its ONU on that port and ends it. A
+close that matches no open window (after an eq_clk reset, say) is passed on
+with a number that no open window holds, so the lane drops and counts it and
+the closes behind it keep their numbers. An open into four open windows
+retires the oldest, which was never closed.
 
 An open fetches the record of grant_onu from the port's SRAM and stages it in
 the lane with the window's rate, preamble length and number. A close passes to

@@ -76,3 +76,17 @@ name      = ["phs_*", "dec_*", "st_*", "stat_*", "scan_out*"]
 modes     = ["shift"]
 output_ns = [0.0, 3.0]
 load_ff   = 4
+
+# ---------------------------------------------------------------- structure
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches end each clock's run of a scan chain and hold its last bit for half a cycle"
+
+# ---------------------------------------------------------------- power
+
+[power]
+workload = "test=workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"

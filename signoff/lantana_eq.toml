@@ -75,3 +75,10 @@ output_ns = [0.0, 3.0]
 name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# ---------------------------------------------------------------- power
+
+[power]
+workload = "test=workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"

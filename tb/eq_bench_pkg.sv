@@ -5,6 +5,9 @@
 
 package eq_bench_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import eq_ref_pkg::*;
   import eq_stim_pkg::*;
 
@@ -130,7 +133,7 @@ package eq_bench_pkg;
       EqSetup    setup;
       StageEntry entry;
 
-      lane             = lanes[port];
+      lane          = lanes[port];
       burst.started = 1;
       if (burst.expect_nothing)
         return;
@@ -150,7 +153,7 @@ package eq_bench_pkg;
         setup.record = entry.record;
       end
       burst.applied = entry;
-      burst.result    = Equalizer::run(setup, burst.entries);
+      burst.result  = Equalizer::run(setup, burst.entries);
       lane.model.counter[CNT_WORDS]   += burst.result.words.size();
       lane.model.counter[CNT_PRE_ERR] += burst.result.pre_errors;
 
@@ -214,7 +217,7 @@ package eq_bench_pkg;
         void'(lane.expected.pop_front());
     endfunction
 
-    // After an pins.eq_clk reset the interrupted bursts must have delivered an
+    // After an eq_clk reset the interrupted bursts must have delivered an
     // exact prefix of their words, which receive_word has compared.
     function void close_prefixes(int port);
       PortState lane;
@@ -291,9 +294,9 @@ package eq_bench_pkg;
     endtask
 
     // every queued burst driven and every expected word delivered
-    task drain(int limit = 400);
-      int  waited;
-      bit  busy;
+    task drain();
+      int waited;
+      bit busy;
       waited = 0;
       do begin
         busy = 0;
@@ -306,13 +309,13 @@ package eq_bench_pkg;
         end
         @(posedge pins.eq_clk);
         waited++;
-      end while (busy && waited < limit + 20000);
+      end while (busy && waited < 20000);
       foreach (lanes[p])
         foreach (lanes[p].expected[k])
           check("decisions_complete", lanes[p].expected[k].mode != EXPECT_EXACT,
                 $sformatf("port %0d %s: %0d of %0d words delivered", p, lanes[p].expected[k].burst.name,
                           lanes[p].expected[k].received.size(), lanes[p].expected[k].words.size()));
-      wait_cycles(limit / 10);
+      wait_cycles(40);
     endtask
 
     // ----------------------------------------------------------------------
@@ -329,11 +332,11 @@ package eq_bench_pkg;
       grant_busy = 0;
     endtask
 
-    // Presents one message after the current pins.mac_clk edge and returns at the
-    // edge of its handshake, with the pins.eq_clk edges counted up to it.
+    // Presents one message after the current mac_clk edge and returns at the
+    // edge of its handshake, with the eq_clk edges counted up to it.
     task grant_present(int port, bit close_message, int onu, int rate, int pre,
-                                 output longint handshake_cycle, output longint handshake_mac,
-                                 output bit accepted);
+                       output longint handshake_cycle, output longint handshake_mac,
+                       output bit accepted);
       int waited;
       waited   = 0;
       accepted = 0;
@@ -416,10 +419,10 @@ package eq_bench_pkg;
       pins.hsize  = 3'd2;
     endtask
 
-    // One single transfer, started after the next pins.hclk edge, or at once when
-    // immediate is set. A transfer is abandoned when pins.hresetn falls.
+    // One single transfer, started after the next hclk edge, or at once when
+    // immediate is set. A transfer is abandoned when hresetn falls.
     task ahb_transfer(bit write, logic [15:0] address, logic [31:0] wdata, logic [2:0] size,
-                                output ahb_result_t result, input bit immediate = 0);
+                      output ahb_result_t result, input bit immediate = 0);
       bit first_error;
 
       while (ahb_busy)
@@ -486,7 +489,7 @@ package eq_bench_pkg;
                 $sformatf("%04h: ERROR without its first cycle", address));
         if (result.error || write)
           check("ahb_hrdata_zero", pins.hrdata === 32'd0,
-                $sformatf("%04h: pins.hrdata %08h on a write or error", address, pins.hrdata));
+                $sformatf("%04h: hrdata %08h on a write or error", address, pins.hrdata));
       end else
         ahb_idle();
       ahb_waiting = 0;
@@ -536,6 +539,7 @@ package eq_bench_pkg;
       logic [31:0] high;
       reg_read(stat_address(port, index), low);
       reg_read(stat_address(port, index) + 16'd4, high);
+      check("counter_access", high[31:16] == 16'd0, $sformatf("high half read %08h", high));
       value = {16'd0, high[15:0], low};
     endtask
 
@@ -549,7 +553,7 @@ package eq_bench_pkg;
 
     // Counters set in skip are read but left unjudged.
     task compare_counters(int port, string name, output longint values[COUNTERS],
-                                    input bit [COUNTERS-1:0] skip = '0);
+                          input bit [COUNTERS-1:0] skip = '0);
       for (int i = 0; i < COUNTERS; i++) begin
         stat_read(port, i, values[i]);
         if (!skip[i])
@@ -620,7 +624,7 @@ package eq_bench_pkg;
 
       @(posedge pins.mac_clk);
       wait_grant_ready(2000, waited);
-      check("startup", pins.grant_ready === 1'b1, "pins.grant_ready never rose after reset");
+      check("startup", pins.grant_ready === 1'b1, "grant_ready never rose after reset");
       monitors_on = 1;
 
       // the model takes its tap count from the ID register
@@ -675,7 +679,7 @@ package eq_bench_pkg;
 
     // open, burst, close with the given spacing around the burst
     task window(int port, int onu, int rate, int pre, Burst burst, int lead = 40,
-                          int trail = 30);
+                int trail = 30);
       open_window(port, onu, rate, pre);
       wait_cycles(lead);
       send_burst(port, burst);
@@ -877,7 +881,7 @@ package eq_bench_pkg;
         end
       end
 
-      // clean channel: no preamble error and taps settle near 1.11
+      // clean channel: no preamble error, main tap rising from 1.0
       begin
         EqResult result;
         result = plan[7][0].result;
@@ -903,16 +907,14 @@ package eq_bench_pkg;
     // ----------------------------------------------------------------------
 
     // One case of tests/cases, loaded as written by the model's generator.
-    task vector_case(string name, int port, output Burst burst, output logic [63:0] settings[9],
-                               output logic [21:0] decisions[$], output logic [63:0] snapshot);
+    task vector_case(string name, output Burst burst, output logic [63:0] settings[9],
+                     output logic [21:0] decisions[$], output logic [63:0] snapshot);
       logic [111:0] entry_file [0:255];
       logic [6:0]   phase_file [0:255];
       logic [21:0]  decision_file [0:255];
       logic [63:0]  setting_file [0:8];
       logic [63:0]  snapshot_file [0:0];
 
-      foreach (entry_file[i])
-        entry_file[i] = 'x;
       $readmemh({"tests/cases/", name, ".hex"}, entry_file);
       $readmemh({"tests/cases/", name, "_phase.hex"}, phase_file);
       $readmemh({"tests/cases/", name, "_dec.hex"}, decision_file);
@@ -939,7 +941,7 @@ package eq_bench_pkg;
     // The bench model must give the decisions, preamble errors and snapshot
     // that the Python model wrote.
     function void vector_agreement(string name, Burst burst, logic [63:0] settings[9],
-                                             logic [21:0] decisions[$], logic [63:0] snapshot);
+                                   logic [21:0] decisions[$], logic [63:0] snapshot);
       EqSetup  setup;
       EqResult result;
       int      differ;
@@ -964,7 +966,7 @@ package eq_bench_pkg;
       check("model_vs_python", result.snapshot(int'(burst.phases[burst.phases.size() - 1])) === snapshot,
             $sformatf("%s: snapshot %016h, Python %016h", name,
                       result.snapshot(int'(burst.phases[burst.phases.size() - 1])), snapshot));
-      info("model_vs_python", "isi_full, isi_half and isi_warm agree bit for bit");
+      info("model_vs_python", "cases isi_full, isi_half and isi_warm of tests/cases");
     endfunction
 
     task vector_port(int port, Burst burst, logic [63:0] settings[9]);
@@ -995,7 +997,7 @@ package eq_bench_pkg;
 
       names = '{"isi_full", "isi_half", "isi_warm"};
       for (int v = 0; v < 3; v++) begin
-        vector_case(names[v], 5 + v, vector_burst[v], settings[v], decisions[v], snapshot[v]);
+        vector_case(names[v], vector_burst[v], settings[v], decisions[v], snapshot[v]);
         vector_agreement(names[v], vector_burst[v], settings[v], decisions[v], snapshot[v]);
       end
 
@@ -1052,6 +1054,7 @@ package eq_bench_pkg;
 
       for (int p = 0; p < PORTS; p++)
         compare_counters(p, "counters", values);
+
       // decisions after the preamble equal the transmitted bits
       for (int p = 0; p < 5; p++) begin
         int errors;
@@ -1061,18 +1064,14 @@ package eq_bench_pkg;
               train[p].received.size() == train[p].result.words.size() &&
               warm[p].received.size() == warm[p].result.words.size(),
               $sformatf("port %0d: %0d bit errors after the preamble", p, errors));
-        info("isi_zero_errors", $sformatf("%0d preamble symbol errors on port 0 while training",
-                                          train[0].result.pre_errors));
       end
+      info("isi_zero_errors", $sformatf("%0d preamble symbol errors on port 0 while training",
+                                        train[0].result.pre_errors));
     endtask
 
     // ----------------------------------------------------------------------
     // latency: DFE loop, LMS loop and grant to phase
     // ----------------------------------------------------------------------
-
-    task lms_burst(int port, int onu, int rate, Burst burst);
-      window(port, onu, rate, 1, burst);
-    endtask
 
     function int count_leading_ones(Burst burst);
       int count;
@@ -1085,6 +1084,8 @@ package eq_bench_pkg;
     task test_latency();
       Channel  post_channel;
       Burst    dfe_burst;
+      Burst    dfe_more [PORTS];
+      int      dfe_wrong;
       Burst    lms_full;
       Burst    lms_half;
       EqSetup  slow_setup;
@@ -1124,11 +1125,11 @@ package eq_bench_pkg;
           threads_done++;
         end
         begin
-          lms_burst(1, 4, FULL_RATE, lms_full);
+          window(1, 4, FULL_RATE, 1, lms_full);
           threads_done++;
         end
         begin
-          lms_burst(2, 5, HALF_RATE, lms_half);
+          window(2, 5, HALF_RATE, 1, lms_half);
           threads_done++;
         end
       join_none
@@ -1177,6 +1178,30 @@ package eq_bench_pkg;
         @(posedge pins.eq_clk);
       drain();
 
+      // the same DFE check on every other lane
+      for (int p = 1; p < PORTS; p++) begin
+        ctrl_settings(p, 1'b1, 8, 8, 20);
+        record_write(p, 3, plain_record(64, 16, 7'h31));
+        dfe_more[p] = Burst::make("dfe loop", source, post_channel, FULL_RATE, 0, 60, 3 + p);
+        dfe_more[p].check_from = 0;
+      end
+      threads_done = 0;
+      for (int p = 1; p < PORTS; p++) begin
+        automatic int port = p;
+        fork
+          begin
+            window(port, 3, FULL_RATE, 0, dfe_more[port]);
+            threads_done++;
+          end
+        join_none
+      end
+      while (threads_done < PORTS - 1)
+        @(posedge pins.eq_clk);
+      drain();
+      dfe_wrong = dfe_burst.mismatches;
+      for (int p = 1; p < PORTS; p++)
+        dfe_wrong += dfe_more[p].mismatches + 60 - dfe_more[p].received.size();
+
       // DFE loop
       slow_setup           = new();
       slow_setup.record    = plain_record(64, 16, 7'h31);
@@ -1189,14 +1214,13 @@ package eq_bench_pkg;
       foreach (slow_result.words[i])
         if (slow_result.words[i] !== dfe_burst.result.words[i])
           slow_differ++;
-      check("dfe_loop", dfe_burst.mismatches == 0 && dfe_burst.received.size() == 120,
-            $sformatf("%0d of %0d words differ from the model", dfe_burst.mismatches,
-                      dfe_burst.received.size()));
+      check("dfe_loop", dfe_wrong == 0 && dfe_burst.received.size() == 120,
+            $sformatf("%0d words differ from the model or are missing", dfe_wrong));
       check("dfe_loop_sensitive", slow_differ >= 12,
             $sformatf("a two-cycle loop would change only %0d of 120 words", slow_differ));
-      info("dfe_loop", $sformatf("120 back-to-back words, b = 16; a two-cycle loop changes %0d",
+      info("dfe_loop", $sformatf("b = 16 on every lane; a two-cycle loop would change %0d of 120 words",
                                  slow_differ));
-      if (dfe_burst.mismatches == 0 && dfe_burst.received.size() == 120)
+      if (dfe_wrong == 0 && dfe_burst.received.size() == 120)
         $display("FIGURE dfe_loop_cycles 1");
 
       // LMS loop
@@ -1213,9 +1237,10 @@ package eq_bench_pkg;
       info("lms_latency", $sformatf("full rate %0d words (limit 11), half rate %0d words", full_count,
                                     half_count));
 
-      for (int p = 0; p < PORTS; p++)
+      for (int p = 0; p < PORTS; p++) begin
         compare_counters(p, "counters", values);
-      compare_record(0, 3, "records");
+        compare_record(p, 3, "records");
+      end
       compare_record(1, 4, "records");
       compare_record(2, 5, "records");
     endtask
@@ -1224,7 +1249,7 @@ package eq_bench_pkg;
     // windows: record hazards
     // ----------------------------------------------------------------------
 
-    // Close and open of one ONU, spacing pins.mac_clk cycles apart, the open first
+    // Close and open of one ONU, spacing mac_clk cycles apart, the open first
     // when spacing is negative.
     task grant_pair(int port, int onu, int rate, int pre, int spacing, output int actual);
       longint cycle;
@@ -1261,149 +1286,160 @@ package eq_bench_pkg;
       close_window(port, onu);
     endtask
 
+    // The close is handshaken offset eq_clk cycles after the last word is
+    // driven, or that many words before it when offset is negative.
+    task close_near_end(int port, int onu, int offset, Burst burst);
+      open_window(port, onu, FULL_RATE, 2);
+      wait_cycles(40);
+      queue_burst(port, burst);
+      while (burst.driven < burst.entries.size() + ((offset < 0) ? offset : 0) && !burst.done)
+        @(posedge pins.eq_clk);
+      if (offset > 0)
+        wait_cycles(offset);
+      close_window(port, onu);
+      while (!burst.done)
+        @(posedge pins.eq_clk);
+      wait_cycles(30);
+    endtask
+
+    // Every lane runs every case, since each lane holds its own record path.
     task windows_port(int port, Burst plan[$]);
-      Burst spare;
-      case (port)
+      int strobes;
+      int next;
+      next = 0;
 
-        // two opens at different rates ahead of the first burst, a third dropped
-        0: begin
-          open_window(0, 10, HALF_RATE, 4);
-          open_window(0, 11, FULL_RATE, 6);
-          open_window(0, 12, FULL_RATE, 0);
-          wait_cycles(40);
-          send_burst(0, plan[0]);
-          wait_cycles(30);
-          close_window(0, 10);
-          wait_cycles(20);
-          send_burst(0, plan[1]);
-          wait_cycles(30);
-          close_window(0, 11);
-          close_window(0, 12);
-        end
+      // two opens at different rates ahead of the first burst, a third dropped
+      open_window(port, 10, HALF_RATE, 4);
+      open_window(port, 11, FULL_RATE, 6);
+      open_window(port, 15, FULL_RATE, 0);
+      wait_cycles(40);
+      send_burst(port, plan[next++]);
+      wait_cycles(30);
+      close_window(port, 10);
+      wait_cycles(20);
+      send_burst(port, plan[next++]);
+      wait_cycles(30);
+      close_window(port, 11);
+      close_window(port, 15);
 
-        // a silent ONU, then two windows on their own records
-        1: begin
-          window(1, 7, FULL_RATE, 4, plan[0]);
-          open_window(1, 12, FULL_RATE, 0);
-          wait_cycles(30);
-          close_window(1, 12);
-          wait_cycles(30);
-          window(1, 13, FULL_RATE, 0, plan[1]);
-          window(1, 14, FULL_RATE, 0, plan[2]);
-        end
+      // a silent ONU, then a window on its own record
+      open_window(port, 12, FULL_RATE, 0);
+      wait_cycles(30);
+      close_window(port, 12);
+      wait_cycles(30);
+      window(port, 13, FULL_RATE, 0, plan[next++]);
 
-        // the close of ONU 20 arrives while the burst of ONU 21 runs
-        2: begin
-          open_window(2, 20, FULL_RATE, 4);
-          wait_cycles(40);
-          send_burst(2, plan[0]);
-          open_window(2, 21, FULL_RATE, 2);
-          wait_cycles(40);
-          queue_burst(2, plan[1]);
-          wait_started(plan[1]);
-          wait_cycles(20);
-          close_window(2, 20);
-          while (!plan[1].done)
-            @(posedge pins.eq_clk);
-          wait_cycles(30);
-          close_window(2, 21);
-        end
+      // the close of ONU 20 arrives while the burst of ONU 21 runs
+      open_window(port, 20, FULL_RATE, 4);
+      wait_cycles(40);
+      send_burst(port, plan[next++]);
+      open_window(port, 21, FULL_RATE, 2);
+      wait_cycles(40);
+      queue_burst(port, plan[next]);
+      wait_started(plan[next]);
+      wait_cycles(10);
+      close_window(port, 20);
+      while (!plan[next].done)
+        @(posedge pins.eq_clk);
+      next++;
+      wait_cycles(30);
+      close_window(port, 21);
 
-        // the close of ONU 30 arrives after the burst of ONU 31 has ended
-        3: begin
-          open_window(3, 30, FULL_RATE, 4);
-          wait_cycles(40);
-          send_burst(3, plan[0]);
-          open_window(3, 31, FULL_RATE, 2);
-          wait_cycles(40);
-          send_burst(3, plan[1]);
-          wait_cycles(40);
-          close_window(3, 30);
-          close_window(3, 31);
-        end
+      // the close of ONU 30 arrives after the burst of ONU 31 has ended
+      open_window(port, 30, FULL_RATE, 4);
+      wait_cycles(40);
+      send_burst(port, plan[next++]);
+      open_window(port, 31, FULL_RATE, 2);
+      wait_cycles(40);
+      send_burst(port, plan[next++]);
+      wait_cycles(40);
+      close_window(port, 30);
+      close_window(port, 31);
 
-        // the next open of ONU 40 comes 100 cycles before the close of its window
-        4: begin
-          open_window(4, 40, FULL_RATE, 4);
-          wait_cycles(40);
-          send_burst(4, plan[0]);
-          open_window(4, 40, FULL_RATE, 0);
-          wait_cycles(100);
-          close_window(4, 40);
-          wait_cycles(40);
-          send_burst(4, plan[1]);
-          wait_cycles(30);
-          close_window(4, 40);
-          check("open_before_close", plan[1].applied != null &&
-                plan[1].applied.record == plan[0].result.snapshot(int'(plan[0].phases[plan[0].phases.size() - 1])),
-                "the second burst of ONU 40 did not start from the snapshot");
-        end
+      // the next open of ONU 40 comes 100 cycles before the close of its window
+      open_window(port, 40, FULL_RATE, 4);
+      wait_cycles(40);
+      send_burst(port, plan[next++]);
+      open_window(port, 40, FULL_RATE, 0);
+      wait_cycles(100);
+      close_window(port, 40);
+      wait_cycles(40);
+      send_burst(port, plan[next]);
+      check("open_before_close", plan[next].applied != null && plan[next].applied.record ==
+            plan[next - 1].result.snapshot(int'(plan[next - 1].phases[plan[next - 1].phases.size() - 1])),
+            $sformatf("port %0d: the second burst of ONU 40 did not start from the snapshot", port));
+      next++;
+      wait_cycles(30);
+      close_window(port, 40);
 
-        // a second open during a burst must wait for the burst end
-        5: begin
-          int strobes;
-          open_window(5, 50, FULL_RATE, 0);
-          wait_cycles(40);
-          queue_burst(5, plan[0]);
-          wait_started(plan[0]);
-          wait_cycles(40);
-          strobes = lanes[5].strobes;
-          open_window(5, 51, FULL_RATE, 0);
-          while (!plan[0].done)
-            @(posedge pins.eq_clk);
-          check("phase_held_in_burst", lanes[5].strobes == strobes,
-                $sformatf("port 5: %0d strobes during the burst", lanes[5].strobes - strobes));
-          wait_cycles(30);
-          check("phase_after_burst", lanes[5].strobes == strobes + 1 && lanes[5].strobe_phase == 7'h52,
-                $sformatf("port 5: %0d strobes after the burst, phase %02h", lanes[5].strobes - strobes,
-                          lanes[5].strobe_phase));
-          close_window(5, 50);
-          wait_cycles(20);
-          send_burst(5, plan[1]);
-          wait_cycles(30);
-          close_window(5, 51);
-        end
+      // a second open during a burst must wait for the burst end
+      open_window(port, 50, FULL_RATE, 0);
+      wait_cycles(40);
+      queue_burst(port, plan[next]);
+      wait_started(plan[next]);
+      wait_cycles(20);
+      strobes = lanes[port].strobes;
+      open_window(port, 51, FULL_RATE, 0);
+      while (!plan[next].done)
+        @(posedge pins.eq_clk);
+      next++;
+      check("phase_held_in_burst", lanes[port].strobes == strobes,
+            $sformatf("port %0d: %0d strobes during the burst", port, lanes[port].strobes - strobes));
+      wait_cycles(30);
+      check("phase_after_burst", lanes[port].strobes == strobes + 1 && lanes[port].strobe_phase == 7'h52,
+            $sformatf("port %0d: %0d strobes after the burst, phase %02h", port,
+                      lanes[port].strobes - strobes, lanes[port].strobe_phase));
+      close_window(port, 50);
+      wait_cycles(20);
+      send_burst(port, plan[next++]);
+      wait_cycles(30);
+      close_window(port, 51);
 
-        default: ;
-      endcase
+      // closes around the end of their own burst, before and near the snapshot
+      close_near_end(port, 60, -6, plan[next++]);
+      close_near_end(port, 61, port - 1, plan[next++]);
 
       // close-to-open spacing of back-to-back windows, both orders
-      back_to_back(port, 200 + 2 * port, -(port + 1), plan[plan.size() - 4], plan[plan.size() - 3]);
-      back_to_back(port, 201 + 2 * port, port + 1, plan[plan.size() - 2], plan[plan.size() - 1]);
+      back_to_back(port, 200, -(port + 1), plan[next], plan[next + 1]);
+      back_to_back(port, 201, port + 1, plan[next + 2], plan[next + 3]);
+
+      // a close that matches no open window
+      close_window(port, 99);
     endtask
 
     task test_windows();
       Burst   plan [PORTS][$];
-      int     specific [PORTS];
       longint values [COUNTERS];
+      int     onus [$];
 
-      specific = '{2, 3, 2, 2, 2, 2, 0, 0};
       for (int p = 0; p < PORTS; p++) begin
         Channel channel;
         channel = mild_channel(6.5, 0.3);
-        for (int i = 0; i < specific[p]; i++) begin
-          int rate;
-          int entries;
-          rate    = (p == 0 && i == 0) ? HALF_RATE : FULL_RATE;
-          entries = (p == 5 && i == 0) ? 150 : 24 + 4 * i;
-          plan[p].push_back(Burst::make($sformatf("case %0d", i), source, channel, rate,
-                                       (p == 0 && i == 0) ? 4 : (p == 0) ? 6 : 4, entries,
-                                       16 * p + 4 * i + 1));
-        end
+        plan[p].push_back(Burst::make("two opens, half", source, channel, HALF_RATE, 4, 24, 16 * p + 1));
+        plan[p].push_back(Burst::make("two opens, full", source, channel, FULL_RATE, 6, 20, 16 * p + 2));
+        plan[p].push_back(Burst::make("after silent", source, channel, FULL_RATE, 0, 20, 16 * p + 3));
+        plan[p].push_back(Burst::make("guard first", source, channel, FULL_RATE, 4, 24, 16 * p + 4));
+        plan[p].push_back(Burst::make("guard second", source, channel, FULL_RATE, 2, 40, 16 * p + 5));
+        plan[p].push_back(Burst::make("late first", source, channel, FULL_RATE, 4, 24, 16 * p + 6));
+        plan[p].push_back(Burst::make("late second", source, channel, FULL_RATE, 2, 20, 16 * p + 7));
+        plan[p].push_back(Burst::make("lead first", source, channel, FULL_RATE, 4, 24, 16 * p + 8));
+        plan[p].push_back(Burst::make("lead second", source, channel, FULL_RATE, 0, 20, 16 * p + 9));
+        plan[p].push_back(Burst::make("phase held", source, channel, FULL_RATE, 0, 60, 16 * p + 10));
+        plan[p].push_back(Burst::make("phase next", source, channel, FULL_RATE, 0, 16, 16 * p + 11));
+        plan[p].push_back(Burst::make("close early", source, channel, FULL_RATE, 2, 16, 16 * p + 12));
+        plan[p].push_back(Burst::make("close near", source, channel, FULL_RATE, 2, 16, 16 * p + 13));
         for (int k = 0; k < 2; k++) begin
-          plan[p].push_back(Burst::make("r2 first", source, channel, FULL_RATE, 4, 30, 80 + 8 * k + p));
-          plan[p].push_back(Burst::make("r2 second", source, channel, FULL_RATE, 0, 20, 100 + 8 * k + p));
+          plan[p].push_back(Burst::make("r2 first", source, channel, FULL_RATE, 4, 24, 80 + 8 * k + p));
+          plan[p].push_back(Burst::make("r2 second", source, channel, FULL_RATE, 0, 16, 100 + 8 * k + p));
         end
       end
 
-      // own records with distinct phases and taps
-      record_write(0, 10, plain_record(60, 0, 7'h0A));
-      record_write(0, 11, plain_record(68, 2, 7'h0B));
-      record_write(1, 12, plain_record(50, 0, 7'h12));
-      record_write(1, 13, plain_record(58, 4, 7'h13));
-      record_write(1, 14, plain_record(72, -4, 7'h14));
-      record_write(5, 50, plain_record(64, 0, 7'h51));
-      record_write(5, 51, plain_record(66, 3, 7'h52));
+      // own records with distinct phases and taps, next to cleared ones
+      for (int p = 0; p < PORTS; p++) begin
+        record_write(p, 11, plain_record(68, 2, 7'h0B));
+        record_write(p, 13, plain_record(58, 4, 7'h13));
+        record_write(p, 51, plain_record(66, 3, 7'h52));
+      end
 
       threads_done = 0;
       for (int p = 0; p < PORTS; p++) begin
@@ -1419,29 +1455,17 @@ package eq_bench_pkg;
         @(posedge pins.eq_clk);
       drain();
 
-      // nothing stored with another ONU's taps
-      compare_record(0, 10, "records");
-      compare_record(0, 11, "records");
-      compare_record(0, 12, "records");
-      compare_record(1, 7, "records");
-      compare_record(1, 12, "records");
-      compare_record(1, 13, "records");
-      compare_record(1, 14, "records");
-      compare_record(2, 20, "records");
-      compare_record(2, 21, "records");
-      compare_record(3, 30, "records");
-      compare_record(3, 31, "records");
-      compare_record(4, 40, "records");
-      compare_record(5, 50, "records");
-      compare_record(5, 51, "records");
+      // nothing stored with another ONU's taps, and every window stored once
+      onus = '{10, 11, 15, 12, 13, 20, 21, 30, 31, 40, 50, 51, 60, 61, 200, 201};
       for (int p = 0; p < PORTS; p++) begin
-        compare_record(p, 200 + 2 * p, "records");
-        compare_record(p, 201 + 2 * p, "records");
+        foreach (onus[i])
+          compare_record(p, onus[i], "records");
         compare_counters(p, "counters", values);
+        check("r3_r4_drops", lanes[p].model.counter[CNT_DROP] == 5 && lanes[p].model.sram[15] == '0 &&
+              lanes[p].model.sram[12] == '0 && lanes[p].model.sram[30] == '0,
+              $sformatf("port %0d: the model drops %0d messages, not the five intended", p,
+                        lanes[p].model.counter[CNT_DROP]));
       end
-      check("r3_r4_drops", lanes[0].model.counter[CNT_DROP] == 2 && lanes[1].model.counter[CNT_DROP] == 1 &&
-            lanes[3].model.counter[CNT_DROP] == 1 && lanes[3].model.sram[30] == '0,
-            "the model does not drop what the cases intend");
     endtask
 
     // ----------------------------------------------------------------------
@@ -1457,8 +1481,8 @@ package eq_bench_pkg;
 
     task test_ahb();
       logic [31:0] value;
-      logic [63:0] record;
       longint      count;
+      longint      words;
       longint      previous;
       longint      values[COUNTERS];
       Burst        bursts[$];
@@ -1483,7 +1507,8 @@ package eq_bench_pkg;
       check("register_map", value == 32'h0033_0250, $sformatf("CTRL3 %08h", value));
       reg_write(16'h0000, 32'h1234_5678);
       reg_read(16'h0000, value);
-      check("register_map", value == (ID_VALUE | 32'(design_taps)), $sformatf("ID %08h after a write", value));
+      check("register_map", value == (ID_VALUE | 32'(design_taps)),
+            $sformatf("ID %08h after a write", value));
       reg_write(16'h0004, 32'hFFFF_FFFF);
       reg_read(16'h0004, value);
       check("register_map", value == 32'd0, $sformatf("STATUS %08h after a write", value));
@@ -1514,7 +1539,8 @@ package eq_bench_pkg;
       compare_record(2, 5, "record_access");
       reg_read(record_address(2, 5), value);
       reg_read(record_address(3, 9) + 16'd4, value);
-      check("record_access", value == 32'h8333_4444, $sformatf("held high word %08h at another address", value));
+      check("record_access", value == 32'h8333_4444,
+            $sformatf("held high word %08h at another address", value));
       reg_write(record_address(2, 6), 32'h5555_6666);
       reg_write(record_address(2, 7) + 16'd4, 32'h8777_0000);
       lanes[2].model.sram[7] = 64'h8777_0000_5555_6666;
@@ -1566,16 +1592,19 @@ package eq_bench_pkg;
       open_window(4, 70, FULL_RATE, 0);
       wait_cycles(40);
       bursts[3].check_phase = 0;
+      words = lanes[4].words_out;
       send_burst(4, bursts[3]);
+      wait_cycles(20);
+      words = lanes[4].words_out - words;
       wait_cycles(20);
       ctrl_settings(4, 1'b1, 3, 7, 40);
       wait_cycles(20);
       send_burst(4, bursts[4]);
       wait_cycles(30);
       close_window(4, 70);
-      check("lane_enable", bursts[3].discarded && bursts[3].received.size() == 0 &&
-            bursts[4].applied != null && bursts[4].applied.onu == 70,
-            $sformatf("disabled burst gave %0d words", bursts[3].received.size()));
+      check("lane_enable", bursts[3].discarded && words == 0 && bursts[4].applied != null &&
+            bursts[4].applied.onu == 70,
+            $sformatf("disabled burst gave %0d words", words));
 
       // settings are taken at the first word of each burst
       ctrl_settings(5, 1'b1, 1, 6, 30);
@@ -1595,7 +1624,66 @@ package eq_bench_pkg;
     endtask
 
     // ----------------------------------------------------------------------
-    // reset_eq: pins.eq_clk reset in mid-traffic
+    // taps: full-range taps and saturating steps on every lane
+    // ----------------------------------------------------------------------
+
+    // The second window trains with full steps toward an amplitude that the
+    // samples cannot reach, so the main tap runs into its upper limit.
+    task taps_port(int port, Burst first, Burst second);
+      window(port, 70, FULL_RATE, 0, first);
+      ctrl_settings(port, 1'b1, 0, 0, 255);
+      wait_cycles(20);
+      window(port, 70, FULL_RATE, 10, second);
+    endtask
+
+    task test_taps();
+      Burst   first [PORTS];
+      Burst   second [PORTS];
+      longint values [COUNTERS];
+      int     clamps;
+
+      // taps at or above the design's count are random too and must be ignored
+      for (int p = 0; p < PORTS; p++) begin
+        Channel      noise;
+        int          taps[MAX_TAPS];
+        logic [63:0] record;
+        noise = new(0.0, 9.0);
+        foreach (taps[k])
+          taps[k] = source.range(-128, 127);
+        record    = make_record(taps, source.range(-128, 127), source.range(0, 127), 1'b1);
+        first[p]  = Burst::make("random taps", source, noise, FULL_RATE, 0, 150, 8 * p);
+        second[p] = Burst::make("full steps", source, clean_channel(15.0), FULL_RATE, 10, 60, 8 * p + 4);
+        record_write(p, 70, record);
+        ctrl_settings(p, 1'b1, 8, 8, source.range(0, 255));
+      end
+
+      threads_done = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        automatic int port = p;
+        fork
+          begin
+            taps_port(port, first[port], second[port]);
+            threads_done++;
+          end
+        join_none
+      end
+      while (threads_done < PORTS)
+        @(posedge pins.eq_clk);
+      drain();
+
+      clamps = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        compare_counters(p, "counters", values);
+        compare_record(p, 70, "records");
+        check("taps_saturate", second[p].result.clamps > 0,
+              $sformatf("port %0d: no accumulator reached its limit", p));
+        clamps += second[p].result.clamps;
+      end
+      info("taps_saturate", $sformatf("%0d clamped accumulator updates over the eight lanes", clamps));
+    endtask
+
+    // ----------------------------------------------------------------------
+    // reset_eq: eq_clk reset in mid-traffic
     // ----------------------------------------------------------------------
 
     task test_reset_eq();
@@ -1603,6 +1691,7 @@ package eq_bench_pkg;
       Burst        after [PORTS];
       Burst        first_word;
       Burst        stored;
+      Burst        resync;
       Channel      channel;
       ahb_result_t result;
       ahb_result_t first_result;
@@ -1622,10 +1711,11 @@ package eq_bench_pkg;
       channel = isi_channel(6.5, 0.4);
       stored  = Burst::make("stored", source, channel, FULL_RATE, 8, 30, 5);
       for (int p = 0; p < PORTS; p++) begin
-        cut[p] = Burst::make("cut by reset", source, channel, FULL_RATE, 8, 150 + 20 * p, 8 * p);
-        after[p]  = Burst::make("after reset", source, channel, FULL_RATE, 0, 20, 8 * p + 3);
+        cut[p]   = Burst::make("cut by reset", source, channel, FULL_RATE, 8, 150 + 20 * p, 8 * p);
+        after[p] = Burst::make("after reset", source, channel, FULL_RATE, 0, 20, 8 * p + 3);
         after[p].check_phase = 0;
       end
+      resync     = Burst::make("after stale close", source, channel, FULL_RATE, 8, 30, 61);
       first_word = Burst::make("first cycle", source, channel, FULL_RATE, 0, 12, 1);
       first_word.expect_nothing = 1;
       first_word.release_pin    = RELEASE_EQ;
@@ -1649,7 +1739,7 @@ package eq_bench_pkg;
       open_window(1, 41, FULL_RATE, 0);
       wait_cycles(60);
 
-      // pins.eq_rst_n during a write in wait states
+      // eq_rst_n during a write in wait states
       fork
         begin
           ahb_transfer(1'b1, ctrl_address(0), 32'h0020_0551, 3'd2, result);
@@ -1668,7 +1758,7 @@ package eq_bench_pkg;
       // transfers and grants while in reset
       ahb_transfer(1'b0, 16'h0000, 32'd0, 3'd2, result);
       check("eq_reset_ahb", result.error, $sformatf("read in reset ended OKAY with %08h", result.data));
-      check("eq_reset_grant", pins.grant_ready === 1'b0, "pins.grant_ready high in reset");
+      check("eq_reset_grant", pins.grant_ready === 1'b0, "grant_ready high in reset");
       wait_cycles(20);
       for (int p = 0; p < PORTS; p++)
         close_prefixes(p);
@@ -1700,7 +1790,7 @@ package eq_bench_pkg;
       queue_burst(6, after[6]);
       queue_burst(7, after[7]);
 
-      // ERROR until the pins.hclk side sees the release, then the clearing status
+      // ERROR until the hclk side sees the release, then the clearing status
       errors = 0;
       do begin
         ahb_transfer(1'b0, 16'h0000, 32'd0, 3'd2, result);
@@ -1723,7 +1813,7 @@ package eq_bench_pkg;
       check("r6_clearing", ready_time - release_time >= 256 * eq_period,
             $sformatf("grant taken %0.1f ns after release", ready_time - release_time));
       check("eq_reset_first_cycle", mac_edge >= release_mac + 1, "grant taken in the first cycle");
-      info("eq_reset_first_cycle", $sformatf("grant taken %0d pins.mac_clk edges after release",
+      info("eq_reset_first_cycle", $sformatf("grant taken %0d mac_clk edges after release",
                                              mac_edge - release_mac));
       check("eq_reset_first_cycle", lanes[0].words_out == words, "the first-cycle burst was decided");
 
@@ -1731,7 +1821,7 @@ package eq_bench_pkg;
       reg_read(ctrl_address(0), value);
       check("r5_no_repeat", value == CTRL_RESET, $sformatf("CTRL0 %08h after reset", value));
       reg_read(ctrl_address(3), value);
-      check("r5_no_repeat", value == CTRL_RESET, $sformatf("CTRL3 %08h after reset", value));
+      check("eq_reset_first_cycle", value == CTRL_RESET, $sformatf("CTRL3 %08h after reset", value));
 
       // the staged open of port 2, and a close that belongs to before the reset
       wait_cycles(30);
@@ -1750,7 +1840,14 @@ package eq_bench_pkg;
       check("r3_close_after_reset", lanes[7].model.counter[CNT_DROP] == 1 && lanes[7].model.sram[27] == '0,
             "the model does not drop the stale close");
 
-      // pins.eq_rst_n during a read in wait states
+      // the stale close must not shift the windows that follow it
+      window(7, 28, FULL_RATE, 8, resync);
+      drain();
+      compare_record(7, 28, "records");
+      check("r3_close_after_reset", lanes[7].model.counter[CNT_STORE] == 1 && lanes[7].model.sram[28] != '0,
+            "the window after the stale close was not stored");
+
+      // eq_rst_n during a read in wait states
       fork
         begin
           ahb_transfer(1'b0, stat_address(6, CNT_WORDS), 32'd0, 3'd2, result);
@@ -1855,7 +1952,6 @@ package eq_bench_pkg;
       longint release_edge;
       bit     accepted;
       bit     grant_done;
-      int     low_edges;
       int     high_edges;
 
       channel = isi_channel(6.5, 0.4);
@@ -1865,6 +1961,10 @@ package eq_bench_pkg;
       // windows opened before the reset are completed after it
       for (int p = 0; p < PORTS; p++)
         open_window(p, 90 + p, FULL_RATE, 6);
+
+      // a silent window leaves the FIFO pointers away from zero at the reset
+      open_window(5, 98, FULL_RATE, 0);
+      close_window(5, 98);
       wait_cycles(40);
       for (int p = 0; p < PORTS; p++)
         if (p != 4)
@@ -1884,28 +1984,25 @@ package eq_bench_pkg;
           grant_done = 1;
         end
       join_none
-      low_edges  = 0;
       high_edges = 0;
       @(posedge pins.mac_clk);
       repeat (20) begin
         @(posedge pins.mac_clk);
         if (pins.grant_ready === 1'b1)
           high_edges++;
-        else
-          low_edges++;
       end
-      check("mac_reset_ready_low", high_edges == 0, $sformatf("pins.grant_ready high on %0d edges in reset",
+      check("mac_reset_ready_low", high_edges == 0, $sformatf("grant_ready high on %0d edges in reset",
                                                              high_edges));
 
       // release just after an edge, with the message already presented
       #(0.05);
-      pins.mac_rst_n    = 1'b1;
-      release_edge = pins.mac_cycle;
+      pins.mac_rst_n = 1'b1;
+      release_edge   = pins.mac_cycle;
       while (!grant_done)
         @(posedge pins.mac_clk);
       check("mac_reset_first_cycle", mac_edge >= release_edge + 1,
             $sformatf("message taken %0d edges after release", mac_edge - release_edge));
-      info("mac_reset_first_cycle", $sformatf("message taken %0d pins.mac_clk edges after release",
+      info("mac_reset_first_cycle", $sformatf("message taken %0d mac_clk edges after release",
                                               mac_edge - release_edge));
 
       // port 4 now holds two windows of ONU 94
@@ -1925,7 +2022,7 @@ package eq_bench_pkg;
     endtask
 
     // ----------------------------------------------------------------------
-    // reset_ahb: pins.hresetn in a data phase and in traffic
+    // reset_ahb: hresetn in a data phase and in traffic
     // ----------------------------------------------------------------------
 
     task test_reset_ahb();
@@ -1950,14 +2047,16 @@ package eq_bench_pkg;
         queue_burst(p, plan[p]);
       wait_cycles(50);
 
-      // pins.hresetn in the data phase of a write
+      // hresetn in the data phase of a write
       fork
         begin
           ahb_transfer(1'b1, ctrl_address(2), 32'h0030_0661, 3'd2, result);
         end
       join_none
-      while (!ahb_waiting)
+      @(posedge pins.hclk);
+      while (!ahb_waiting && ahb_busy)
         @(posedge pins.hclk);
+      check("hresetn_abandoned", ahb_waiting, "the write had no wait state");
       #(0.2);
       pins.hresetn = 1'b0;
       while (ahb_busy)
@@ -2011,6 +2110,7 @@ package eq_bench_pkg;
         "isi_noise":   test_isi_noise();
         "latency":     test_latency();
         "windows":     test_windows();
+        "taps":        test_taps();
         "ahb":         test_ahb();
         "reset_eq":    test_reset_eq();
         "reset_adc":   test_reset_adc();

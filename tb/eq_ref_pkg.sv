@@ -114,6 +114,7 @@ package eq_ref_pkg;
     int          taps[MAX_TAPS];
     int          b;
     int          pre_errors;
+    int          clamps;
 
     function logic [63:0] snapshot(int phase);
       return make_record(taps, b, phase, 1'b1);
@@ -121,7 +122,7 @@ package eq_ref_pkg;
   endclass
 
   // ----------------------------------------------------------------------
-  // Equalizer of Section 5
+  // Equalizer
   // ----------------------------------------------------------------------
 
   // A class keeps the simulator from copying the model into every caller.
@@ -194,6 +195,7 @@ package eq_ref_pkg;
       previous = -1;
       applied  = -1;
       result.pre_errors = 0;
+      result.clamps     = 0;
 
       for (int j = 0; j < words; j++) begin
         int sums[MAX_TAPS];
@@ -259,10 +261,20 @@ package eq_ref_pkg;
         mu   = (j < setup.pre) ? setup.mu_train : setup.mu_track;
         step = 1 << (8 - mu);
         for (int k = 0; k < MAX_TAPS; k++) begin
-          acc[k] = sat16(acc[k] - sums[k] * step);
+          int raw;
+          raw    = acc[k] - sums[k] * step;
+          acc[k] = sat16(raw);
+          if (acc[k] != raw)
+            result.clamps++;
           history_acc.push_back(acc[k]);
         end
-        acc_b = sat16(acc_b + sum_b * step);
+        begin
+          int raw;
+          raw   = acc_b + sum_b * step;
+          acc_b = sat16(raw);
+          if (acc_b != raw)
+            result.clamps++;
+        end
         history_b.push_back(acc_b);
       end
 
@@ -286,7 +298,7 @@ package eq_ref_pkg;
   endclass
 
   // ----------------------------------------------------------------------
-  // Records and windows of one port (Section 6)
+  // Records and windows of one port
   // ----------------------------------------------------------------------
 
   class StageEntry;
@@ -300,7 +312,8 @@ package eq_ref_pkg;
   class PortModel;
     logic [63:0] sram[ONUS];
     int          opens;
-    int          closes;
+    int          open_onus[$];
+    int          open_wins[$];
     StageEntry   stage[$];
     bit          snap_valid;
     bit          snap_stored;
@@ -324,7 +337,8 @@ package eq_ref_pkg;
       foreach (counter[i])
         counter[i] = 0;
       opens          = 0;
-      closes         = 0;
+      open_onus.delete();
+      open_wins.delete();
       snap_valid     = 0;
       snap_stored    = 0;
       applied        = 0;
@@ -346,6 +360,13 @@ package eq_ref_pkg;
       win   = opens;
       opens = (opens + 1) % WINDOWS;
       counter[CNT_OPEN]++;
+      // the dispatcher keeps the four newest open windows of the port
+      if (open_onus.size() == 4) begin
+        void'(open_onus.pop_front());
+        void'(open_wins.pop_front());
+      end
+      open_onus.push_back(onu);
+      open_wins.push_back(win);
       if (stage.size() == STAGE_DEPTH) begin
         counter[CNT_DROP]++;
         last_event = $sformatf("open onu %0d dropped, stage full", onu);
@@ -366,8 +387,16 @@ package eq_ref_pkg;
 
     function void close(int onu);
       int win;
-      win    = closes;
-      closes = (closes + 1) % WINDOWS;
+      // the oldest open window of this ONU, else a number no window holds
+      win = opens;
+      foreach (open_onus[i]) begin
+        if (open_onus[i] == onu) begin
+          win = open_wins[i];
+          open_onus.delete(i);
+          open_wins.delete(i);
+          break;
+        end
+      end
 
       if (snap_valid && !snap_stored && snap_win == win && snap_onu == onu) begin
         store();

@@ -151,8 +151,8 @@ package eq_stim_pkg;
 
     // Preamble bits for the first pre words, then random data. With runs set,
     // every data bit is sent three times.
-    static function Burst make(string name, RandomSource source, Channel channel, int rate,
-                               int pre, int entries, int phase_base, bit runs = 0);
+    static function Burst make(string label, RandomSource source, Channel channel, int symbol_rate,
+                               int pre, int entry_count, int phase_base, bit runs = 0);
       Burst burst;
       int   pattern[$];
       int   samples[$];
@@ -161,10 +161,10 @@ package eq_stim_pkg;
       int   run_bit;
 
       burst         = new();
-      burst.name    = name;
-      burst.rate    = rate;
-      entry_symbols = (rate == HALF_RATE) ? HALF_SYMBOLS : SYMBOLS;
-      count         = entry_symbols * entries;
+      burst.name    = label;
+      burst.rate    = symbol_rate;
+      entry_symbols = (symbol_rate == HALF_RATE) ? HALF_SYMBOLS : SYMBOLS;
+      count         = entry_symbols * entry_count;
 
       prbs7((SYMBOLS * pre < count) ? SYMBOLS * pre : count, pattern);
       run_bit = 0;
@@ -182,7 +182,7 @@ package eq_stim_pkg;
       channel.transmit(burst.bits, source, samples);
 
       // half-rate entries carry noise in samples 11 to 21, which must be ignored
-      for (int i = 0; i < entries; i++) begin
+      for (int i = 0; i < entry_count; i++) begin
         logic [109:0] word;
         for (int n = 0; n < SYMBOLS; n++) begin
           int value;

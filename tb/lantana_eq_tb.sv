@@ -161,10 +161,10 @@ module lantana_eq_tb;
   // ----------------------------------------------------------------------
 
   LantanaBench bench;
-  real         eq_period  = 0.884;
-  real         mac_period = 1.286;
+  real         eq_period   = 0.884;
+  real         mac_period  = 1.286;
   real         hclk_period = 2.5;
-  bit          clocks_on  = 0;
+  bit          clocks_on   = 0;
 
   // ----------------------------------------------------------------------
   // Ports: sample clock, driver and monitors
@@ -231,7 +231,8 @@ module lantana_eq_tb;
       #(SAMPLE_DELAY);
       valid           = 1'b0;
       first           = 1'b0;
-      data            = {bench.source.next(), bench.source.next(), bench.source.next(), bench.source.next()};
+      data            = 110'({bench.source.next(), bench.source.next(), bench.source.next(),
+                              bench.source.next()});
       lane.burst_core = 0;
       bench.end_burst(n, burst);
       repeat (burst.gap - 1)
@@ -255,9 +256,10 @@ module lantana_eq_tb;
     always @(posedge pins.eq_clk) begin : monitor
       if (bench != null && bench.monitors_on) begin
         if (bench.lanes[n].burst_core)
-          bench.check("phase_held_in_burst", phs_valid[n] === 1'b0 && phs_data[n] === bench.lanes[n].core_phase,
-                $sformatf("port %0d: phase %02h strobe %b during a burst (held %02h)", n,
-                          phs_data[n], phs_valid[n], bench.lanes[n].core_phase));
+          bench.check("phase_held_in_burst",
+                      phs_valid[n] === 1'b0 && phs_data[n] === bench.lanes[n].core_phase,
+                      $sformatf("port %0d: phase %02h strobe %b during a burst (held %02h)", n,
+                                phs_data[n], phs_valid[n], bench.lanes[n].core_phase));
         if (phs_valid[n] === 1'b1) begin
           bench.lanes[n].strobes++;
           bench.lanes[n].strobe_phase = phs_data[n];

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------
 // fakeram_256x64.v
-// Behavioural SRAM for local bench runs
+// Behavioural SRAM with arbitrary power-up contents
 // ----------------------------------------------------------------------
 
 module fakeram_256x64 (

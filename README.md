@@ -1,0 +1,85 @@
+# Lantana-EQ
+
+Lantana-EQ is the upstream burst-mode equalizer of an eight-port 50G-PON OLT
+in ASAP7 at 1.131 GHz. Each of its eight lane partitions (`eq_lane`, hardened
+once and placed eight times) takes 22 five-bit samples per cycle from a port's
+front end, equalizes them with a parallel FFE and a one-tap DFE unrolled
+across the word, trains its taps with a block sign-sign LMS unit, and sends 22
+decisions per cycle to the FEC. The top (`lantana_eq`) holds the grant
+manager, one 256x64 SRAM of taps and timing phase per port, per-port
+statistics and an AHB-Lite slave.
+
+![Placed top level: eight lanes around the spine with its eight SRAMs](doc/images/lantana_eq_placed.png)
+
+The picture is the placed top level (run 3 of `runs/runs.rst`), drawn by
+`make pictures` (`scripts/layout_picture.py`).
+
+**Status: not signed off.** Both levels are placed at 884 ps. The lane's
+clock tree and routing are in progress. The top has not been through its
+clock tree, routing or a whole sign-off run yet.
+
+## Targets and results
+
+Each figure names the run that gave it (`runs/runs.rst`) or the sign-off
+run at the commit given.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| eq_clk at SS, lane | 884 ps | +5.8 ps slack after detail placement, ideal clocks | run 2, c1d5d59 |
+| eq_clk at SS, top | 884 ps | +5.1 ps slack after detail placement, ideal clocks | run 3, c1d5d59 |
+| Throughput | 199 Gb/s | 199.1 Gb/s (`FIGURE throughput_gbps`) | bench `workload`, 78e7e24 |
+| DFE loop | next cycle | 1 cycle | bench `latency`, 78e7e24 |
+| Error to FFE taps | 11 cycles | 10 cycles | bench `latency`, 78e7e24 |
+| Grant to staged record | 14 cycles | 8 cycles | bench `latency`, 78e7e24 |
+| Lane cells (estimate) | 27,000 | 27,165 synthesized, FFE_TAPS 4 | run 1 |
+| Top cells (estimate) | 16,000 | about 25,400 synthesized | run 1 |
+| Lane starting utilization | 53% | 52.8% | run 2 |
+| Channels | 10 um at most | 8 um | run 3 |
+| SLVT share | 35% at most | lane 2.4%, top 3.8% | runs 2 and 3 |
+| Insertion delay, eq_clk | 595 ps | not measured yet | open |
+| Skew, all lanes and top | 100 ps | not measured yet | open |
+| Hold buffers, each level | under 8% of cell area | not measured at the top yet | open |
+| Setup at SS, hold at SS, TT, FF, both modes | no violation | not routed yet | open |
+| Static IR drop | 3% per rail (2.5% top, 0.5% lane) | not measured yet | open |
+
+What is open is listed in `signoff/pending` with its figure.
+
+## Tools
+
+The project needs these tools, as installed on the ASAP7 machine:
+
+- `signoff`, the project's sign-off command (`signoff help`); only SIGNOFF
+  PASS counts as signed off
+- OpenROAD and OpenSTA, Yosys with `read_slang`, KLayout
+- Verilator 5 and Icarus Verilog 13
+- Python 3.11 with pytest (installed by `.ci/run`)
+- the ASAP7 platform in `$FLOW_HOME/platforms/asap7`
+
+## Use
+
+The test command is `make ci`. It runs the model's tests, the source-only
+sign-off groups (lock, design, bench) at both levels, the lane flow through
+global placement with its constraint, supply and floorplan checks, the two
+bad-input checks of the flow, and the early sign-off runs on the placed lane
+and the stitched top. It ends with one line, `N passed, N failed`.
+
+| Target | Builds |
+|---|---|
+| `make lane-place`, `make top-place` | a level through detailed placement |
+| `make lane-views` | the lane's abstract and Liberty per corner |
+| `make own-checks` | scan shift, four-state, hold buffers, SLVT, flat timing, IR sum |
+| `make own-checks-bad` | each own check on its bad input, which it must reject |
+| `make pictures` | the layout pictures in `doc/images` |
+
+`build/` holds every result and is not committed. Stages rebuild when the
+content of their inputs changes. `THREADS` (default 4) pins the thread count,
+so runs repeat exactly.
+
+## Documents
+
+- `doc/spec.rst`: the specification, with floorplan, clocking and budgets
+- `doc/interface.rst`: ports, registers, records and their outcomes
+- `doc/design_review.rst`: review findings and the tests that cover them
+- `runs/`: the table of runs and a record of each run that decided something
+
+The generated vectors in `tests/cases/isi_*` come from `model/gen_vectors.py`.
