@@ -7,9 +7,11 @@ SHELL := /bin/bash
 
 # ---------------------------------------------------------------- flow
 
-# Runs repeat exactly only with a fixed thread count.
+# Runs repeat exactly only with a fixed thread count. Routing has its
+# own, which its stamps record.
 THREADS ?= 4
 export THREADS
+ROUTE_THREADS ?= 8
 
 OPENROAD := openroad -no_init -exit
 YOSYS    := yosys -c
@@ -37,6 +39,18 @@ build/$(1)/hash/$(2): $(4) $(FORCE)
 	@$(STAMP) $$@ $$(filter-out $(FORCE),$$^)
 endef
 
+# A routing stage, run and stamped with the routing thread count.
+define route_stage
+build/$(1)/$(2): build/$(1)/hash/$(2)
+	@mkdir -p build/$(1)/logs
+	@start=$$$$(date +%s); \
+	  THREADS=$(ROUTE_THREADS) BLOCK=$(1) $(OPENROAD) flow/stages/$(3).tcl > build/$(1)/logs/$(3).log 2>&1 \
+	  || { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }; \
+	  echo "$(1): $(3) -> $(2) in $$$$(( $$$$(date +%s) - start )) s"
+build/$(1)/hash/$(2): $(4) $(FORCE)
+	@THREADS=$(ROUTE_THREADS) $(STAMP) $$@ $$(filter-out $(FORCE),$$^)
+endef
+
 define block_stages
 build/$(1)/1_synth.v: build/$(1)/hash/1_synth.v
 	@mkdir -p build/$(1)/logs
@@ -53,6 +67,19 @@ $(call stage,$(1),4_scan.odb,scan_swap,build/$(1)/3_pdn.odb flow/stages/scan_swa
 $(call stage,$(1),5_gpl.odb,global_place,build/$(1)/4_scan.odb flow/stages/global_place.tcl $(2))
 $(call stage,$(1),6_stitch.odb,scan_stitch,build/$(1)/5_gpl.odb flow/stages/scan_stitch.tcl $(2))
 $(call stage,$(1),7_dpl.odb,detail_place,build/$(1)/6_stitch.odb flow/stages/detail_place.tcl flow/$(1)/eco.tcl $(2))
+$(call stage,$(1),8_cts.odb,cts,build/$(1)/7_dpl.odb flow/stages/cts.tcl flow/$(1)/clock.tcl flow/lib/tree.tcl $(2))
+$(call stage,$(1),9_shift_hold.odb,shift_hold,build/$(1)/8_cts.odb flow/stages/shift_hold.tcl flow/$(1)/clock.tcl flow/lib/tree.tcl constraints/$(1).shift.sdc $(2))
+$(call route_stage,$(1),10_grt.odb,global_route,build/$(1)/9_shift_hold.odb flow/stages/global_route.tcl flow/$(1)/clock.tcl flow/lib/tree.tcl $(2))
+$(call route_stage,$(1),11_drt.odb,detail_route,build/$(1)/10_grt.odb flow/stages/detail_route.tcl $(2))
+$(call stage,$(1),final.odb,finish,build/$(1)/11_drt.odb flow/stages/finish.tcl flow/lib/tree.tcl $(2))
+
+# The GDS keeps the kit's cells as instances, in the platform's layers.
+build/$(1)/final.gds: build/$(1)/final.odb flow/stream.py
+	@start=$$$$(date +%s); \
+	  klayout -zz -rd design=$(1) -rd def_file=build/$(1)/final.def -rd gds_file=$$@ \
+	    -r flow/stream.py > build/$(1)/logs/stream.log 2>&1 \
+	  || { tail -n 30 build/$(1)/logs/stream.log; exit 1; }; \
+	  echo "$(1): stream -> final.gds in $$$$(( $$$$(date +%s) - start )) s"
 endef
 
 LANE_INPUTS := $(FLOW_LIB) flow/eq_lane/setup.tcl $(LANE)/1_synth.v constraints/eq_lane.func.sdc
@@ -61,8 +88,9 @@ TOP_INPUTS  := $(FLOW_LIB) flow/lantana_eq/setup.tcl $(TOP)/1_synth.v constraint
 $(eval $(call block_stages,eq_lane,$(LANE_INPUTS)))
 $(eval $(call block_stages,lantana_eq,$(TOP_INPUTS)))
 
-# Lane views for the top: abstract and one Liberty per corner, each
-# written in a session of its own.
+# Lane views for the top from the routed lane: abstract, and Liberty and
+# parasitics per corner, each corner in a session of its own; netlist
+# and constraints as routed.
 $(LANE)/views/eq_lane.lef: $(LANE)/hash/views
 	@mkdir -p $(LANE)/views
 	@for corner in SS TT FF; do \
@@ -71,9 +99,11 @@ $(LANE)/views/eq_lane.lef: $(LANE)/hash/views
 	    > $(LANE)/logs/views_$$corner.log 2>&1 \
 	    || { tail -n 30 $(LANE)/logs/views_$$corner.log; exit 1; }; \
 	done
+	@cp $(LANE)/final.v $(LANE)/views/eq_lane.v
+	@for mode in func shift; do cp constraints/eq_lane.$$mode.sdc $(LANE)/views/; done
 $(LANE)/views/eq_lane_%.lib: $(LANE)/views/eq_lane.lef
 	@test -f $@
-$(LANE)/hash/views: $(LANE)/7_dpl.odb flow/stages/views.tcl $(LANE_INPUTS) $(FORCE)
+$(LANE)/hash/views: $(LANE)/final.odb flow/stages/views.tcl constraints/eq_lane.shift.sdc $(LANE_INPUTS) $(FORCE)
 	@$(STAMP) $@ $(filter-out $(FORCE),$^)
 
 # ---------------------------------------------------------------- checks
@@ -92,7 +122,8 @@ CHECK_FLOORPLAN := openroad -no_init -python -exit flow/check_floorplan.py
 
 # ---------------------------------------------------------------- targets
 
-.PHONY: $(FORCE) lane-synth lane-floorplan lane-pdn lane-scan lane-gpl lane-stitch lane-place lane-views \
+.PHONY: $(FORCE) lane-synth lane-floorplan lane-pdn lane-scan lane-gpl lane-stitch lane-place \
+        lane-cts lane-route lane-final lane-views \
         top-synth top-floorplan top-pdn top-scan top-gpl top-stitch top-place \
         ci-flow check-floorplan-bad check-constraints-bad
 
@@ -106,6 +137,9 @@ lane-gpl:       $(LANE)/5_gpl.odb
 lane-stitch:    $(LANE)/6_stitch.odb
 lane-place:     $(LANE)/7_dpl.odb
 	$(CHECK_FLOORPLAN) eq_lane $(LANE)/7_dpl.odb flow/eq_lane/setup.tcl
+lane-cts:       $(LANE)/9_shift_hold.odb
+lane-route:     $(LANE)/11_drt.odb
+lane-final:     $(LANE)/final.gds $(VIEWS)
 lane-views:     $(VIEWS)
 
 top-synth:      $(TOP)/1_synth.v
@@ -143,7 +177,7 @@ check-constraints-bad: $(LANE)/5_gpl.odb
 # ---------------------------------------------------------------- CI
 
 # Sign-off groups that need only the sources, one out folder per level.
-SIGNOFF_CI := lock,design,bench
+SIGNOFF_CI := lock,design,bench,mutants
 
 .PHONY: ci test-model signoff-ci-lane signoff-ci-top early-lane early-top
 
@@ -156,22 +190,18 @@ signoff-ci-lane:
 signoff-ci-top:
 	signoff run signoff/lantana_eq.toml --only $(SIGNOFF_CI) --out build/ci/lantana_eq
 
-# The lane on the database that CI placed, the top on its stitched one.
+# The lane on the database that CI placed, the top, which CI does not
+# place, on its synthesized netlist.
 early-lane: $(LANE)/5_gpl.odb
 	signoff run signoff/eq_lane.toml --early $(LANE)/5_gpl.odb --out build/ci/eq_lane.early
 
-early-top: $(TOP)/6_stitch.odb
-	signoff run signoff/lantana_eq.toml --early $(TOP)/6_stitch.odb --out build/ci/lantana_eq.early
+early-top: $(TOP)/1_synth.v
+	signoff run signoff/lantana_eq.toml --early $(TOP)/1_synth.v --out build/ci/lantana_eq.early
 
 # Every step runs, and the closing line counts them.
-CI_STEPS := test-model signoff-ci-lane signoff-ci-top ci-flow check-floorplan-bad check-constraints-bad early-lane early-top
-
 ci:
-	@mkdir -p build/ci; passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "==== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "==== $$step FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	bash scripts/ci.sh
+
+# ---------------------------------------------------------------- own checks
+
+include scripts/checks.mk

@@ -1,17 +1,478 @@
 # ----------------------------------------------------------------------
 # clock.tcl
-# Top clock tree settings
+# Top clock trunk, H-tree, column taps and repair settings
 # ----------------------------------------------------------------------
 
 # Clock wires are estimated on M5, whose resistance is about a third of
 # the platform's average clock figure.
 set_wire_rc -clock -layer M5
 
-set clock_buffer      BUFx12_ASAP7_75t_R
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_nets        {eq_clk mac_clk hclk}
+# ---------------------------------------------------------------- settings
 
-# The SRAM clock pins come off the macro tree before clock tree
-# synthesis and hang on a node about 50 ps ahead of the leaves that
-# launch their inputs, so that the SRAM's hold is met by skew.
-set sram_clock_lead_ps 50
+# The trunk and the taps use the lane's own clock buffer, so that the
+# delay ahead of the top's flops scales with the corner as the lane's
+# tree does.
+set clock_buffer      BUFx12_ASAP7_75t_SL
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set delay_buffer      BUFx4_ASAP7_75t_SL
+set repeater_um       70.0
+set sram_lead_ps      50.0     ;# SRAM clock ahead of its launching flops, at FF
+set column_count      4
+
+set cts_args [list -root_buf $clock_root_buffer -buf_list $clock_buffer \
+  -sink_clustering_enable -dont_use_dummy_load -repair_clock_nets \
+  -clk_nets [concat [lmap column {0 1 2 3} { string cat eq_clk_column$column }] mac_clk hclk]]
+
+set clock_roots_at_pins {mac_clk hclk}
+
+# No higher level reads the top flat, so hold keeps a smaller margin
+# than in the lane.
+set setup_margin_ps 10
+set hold_margin_ps  10
+
+# ---------------------------------------------------------------- geometry
+
+set tree_block [ord::get_db_block]
+set tree_dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc to_um {value} {
+  return [expr {double($value) / $::tree_dbu}]
+}
+
+proc box_centre {box} {
+  return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Keep-out boxes of the SRAMs, in um, with their halo.
+proc sram_boxes {} {
+  global tree_block sram_master sram_halo_um
+  set boxes {}
+  foreach inst [$tree_block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[to_um [$box xMin]] - $sram_halo_um - 1.0}] [expr {[to_um [$box yMin]] - $sram_halo_um - 1.0}] \
+                        [expr {[to_um [$box xMax]] + $sram_halo_um + 1.0}] [expr {[to_um [$box yMax]] + $sram_halo_um + 1.0}]]
+  }
+  return $boxes
+}
+
+# Moves a point along the spine out of any SRAM keep-out, to the
+# nearer side.
+proc clear_of_srams {x y} {
+  foreach box [sram_boxes] {
+    lassign $box x_low y_low x_high y_high
+    if {$x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high} {
+      set x [expr {$x - $x_low < $x_high - $x ? $x_low : $x_high}]
+    }
+  }
+  return [list $x $y]
+}
+
+# ---------------------------------------------------------------- building
+
+proc add_buffer {name master x y input} {
+  global tree_block tree_dbu
+  set inst [odb::dbInst_create $tree_block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $tree_dbu)}] [expr {round($y * $tree_dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $tree_block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# Repeaters along a straight run, the last one at its far end. Returns
+# the net that the last one drives.
+proc repeat_run {prefix net from to} {
+  global clock_buffer repeater_um
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count  [expr {max(1, int(ceil($length / $repeater_um)))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$x0 + ($x1 - $x0) * $index / double($count)}]
+    set y [expr {$y0 + ($y1 - $y0) * $index / double($count)}]
+    set net [add_buffer ${prefix}_$index $clock_buffer {*}[clear_of_srams $x $y] $net]
+  }
+  return $net
+}
+
+# Lane insertion from its clock pin to its flops, shortest and
+# longest, as the routed lane's Liberty gives it, in ps.
+proc lane_range {corner} {
+  set channel [open build/eq_lane/views/eq_lane_[string tolower $corner].lib r]
+  set text [read $channel]
+  close $channel
+  set start [string first {pin("eq_clk")} $text]
+  if {$start < 0} {
+    error "the lane's $corner Liberty has no eq_clk pin"
+  }
+  set text [string range $text $start end]
+  foreach side {min max} {
+    if {![regexp [string cat $side {_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}] $text -> value($side)]} {
+      error "the lane's $corner Liberty gives no $side clock tree path for eq_clk"
+    }
+  }
+  if {$value(min) <= 0.0 || $value(max) > 400.0} {
+    error [format "the lane's %s Liberty gives a clock tree path of %.1f to %.1f ps, which is no routed tree" \
+      $corner $value(min) $value(max)]
+  }
+  return [list $value(min) $value(max)]
+}
+
+proc lane_insertion {corner} {
+  return [expr {([tcl::mathop::+ {*}[lane_range $corner]]) / 2}]
+}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+}
+
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [rise_arrival $pin $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# ---------------------------------------------------------------- trunk and H-tree
+
+# The tree is built only where eq_clk still reaches the registers
+# straight from its pin, which is in the tree stage alone.
+set eq_pin_net [[$tree_block findBTerm eq_clk] getNet]
+if {[$eq_pin_net getITermCount] > 1} {
+  set lane_pins {}
+  foreach inst [$tree_block getInsts] {
+    if {[[$inst getMaster] getName] eq "eq_lane"} {
+      lappend lane_pins [$inst findITerm eq_clk]
+    }
+  }
+
+  # Each column's tap stands in the spine between its two lanes' clock
+  # pins, and the spine's centre line carries the trunk and the H-tree.
+  set spine_low  0.0
+  set spine_high 1e9
+  foreach iterm $lane_pins {
+    lassign [box_centre [$iterm getBBox]] x y
+    dict lappend column_pins [format %.3f $x] $iterm
+    if {[[$iterm getInst] getOrient] eq "MX"} {
+      set spine_low [expr {max($spine_low, $y)}]
+    } else {
+      set spine_high [expr {min($spine_high, $y)}]
+    }
+  }
+  set spine_y [expr {($spine_low + $spine_high) / 2}]
+  set tap_xs  [lsort -real [dict keys $column_pins]]
+  if {[llength $tap_xs] != $column_count} {
+    error "lane clock pins stand in [llength $tap_xs] columns, not $column_count"
+  }
+
+  # The west channel runs between the core's edge and the west lanes.
+  set west_lane_x 1e9
+  foreach iterm $lane_pins {
+    set west_lane_x [expr {min($west_lane_x, [to_um [[[$iterm getInst] getBBox] xMin]])}]
+  }
+  set channel_x [expr {([to_um [[$tree_block getCoreArea] xMin]] + $west_lane_x) / 2}]
+  lassign [box_centre [[lindex [[$tree_block findBTerm eq_clk] getBPins] 0] getBBox]] pin_x pin_y
+  set pin_y [expr {max($pin_y, [to_um [[$tree_block getCoreArea] yMin]] + 1.0)}]
+
+  # Sinks other than the lanes and SRAMs go to the column whose span
+  # holds them; the spine's west and east ends fall to the outer columns.
+  set sinks_by_column {}
+  set held_srams {}
+  set trunk_input [add_buffer eq_clk_trunk_0 $clock_buffer $channel_x $pin_y $eq_pin_net]
+  foreach iterm [$eq_pin_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getName] eq "eq_clk_trunk_0" || [[$inst getMaster] getName] eq "eq_lane"} continue
+    $iterm disconnect
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      lappend held_srams $iterm
+      continue
+    }
+    set x [lindex [box_centre [$inst getBBox]] 0]
+    set column 0
+    for {set index 1} {$index < $column_count} {incr index} {
+      if {$x > ([lindex $tap_xs [expr {$index - 1}]] + [lindex $tap_xs $index]) / 2} {
+        set column $index
+      }
+    }
+    dict lappend sinks_by_column $column $iterm
+  }
+
+  # Trunk up the west channel to the spine, then east to its centre
+  set net [repeat_run eq_clk_trunk_north $trunk_input [list $channel_x $pin_y] [list $channel_x $spine_y]]
+  set centre_x [expr {([lindex $tap_xs 1] + [lindex $tap_xs 2]) / 2}]
+  set net [repeat_run eq_clk_trunk_east $net [list $channel_x $spine_y] [clear_of_srams $centre_x $spine_y]]
+
+  # H-tree along the spine, one branch to each half, then each tap
+  foreach half {0 1} {
+    set left  [lindex $tap_xs [expr {2 * $half}]]
+    set right [lindex $tap_xs [expr {2 * $half + 1}]]
+    set node_x [expr {($left + $right) / 2}]
+    set branch [repeat_run eq_clk_branch_$half $net [list $centre_x $spine_y] [clear_of_srams $node_x $spine_y]]
+    foreach column [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
+      set tap_x [lindex $tap_xs $column]
+      set tap [repeat_run eq_clk_tap_$column $branch [list $node_x $spine_y] [clear_of_srams $tap_x $spine_y]]
+      foreach iterm [dict get $column_pins [format %.3f $tap_x]] {
+        $iterm connect $tap
+      }
+
+      # Delay stages between the tap and the column's own tree, to be
+      # trimmed to the lane's insertion once that tree stands.
+      set delay_net $tap
+      for {set stage 0} {$stage < 3} {incr stage} {
+        set delay_net [add_buffer eq_clk_column${column}_delay_$stage $delay_buffer \
+          {*}[clear_of_srams $tap_x [expr {$spine_y + 1.0}]] $delay_net]
+      }
+      set leaf [add_buffer eq_clk_column${column}_root $delay_buffer \
+        {*}[clear_of_srams $tap_x [expr {$spine_y + 1.0}]] $delay_net]
+      $leaf rename eq_clk_column$column
+      foreach iterm [dict get $sinks_by_column $column] {
+        $iterm connect $leaf
+      }
+      puts [format "clock: column %d tap at %.1f um, %d lane pins, %d top sinks" $column $tap_x \
+        [llength [dict get $column_pins [format %.3f $tap_x]]] [llength [dict get $sinks_by_column $column]]]
+    }
+  }
+  detailed_placement
+  puts [format "clock: trunk from %.1f, %.1f um up x = %.1f um and along y = %.1f um, %d SRAM clock pins held back" \
+    $pin_x $pin_y $channel_x $spine_y [llength $held_srams]]
+
+  trace add execution clock_tree_synthesis leave finish_eq_clk_tree
+}
+
+# ---------------------------------------------------------------- after the tree
+
+# The column's delay stages are set so that its flops' mean arrival
+# meets the lane's at SS, then each SRAM clock pin is hung on the stage
+# nearest 50 ps ahead of the flops that launch its inputs at FF.
+proc finish_eq_clk_tree {args} {
+  global column_count tree_block delay_buffer sram_lead_ps sram_master
+  detailed_placement
+  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  sta::worst_slack_cmd max
+
+  set column_pins {}
+  for {set column 0} {$column < $column_count} {incr column} {
+    dict set column_pins $column [lmap iterm [column_sinks $column] { sta_pin $iterm }]
+  }
+  set lane_pin {}
+  foreach inst [$tree_block getInsts] {
+    if {[[$inst getMaster] getName] eq "eq_lane"} {
+      set net [[$inst findITerm eq_clk] getNet]
+      regexp {eq_clk_tap_(\d+)} [$net getName] -> column
+      dict set lane_pin $column [sta_pin [$inst findITerm eq_clk]]
+    }
+  }
+
+  # delay stages, one step at a time
+  set insertion [lane_insertion SS]
+  for {set column 0} {$column < $column_count} {incr column} {
+    for {set round 0} {$round < 8} {incr round} {
+      set target [expr {[rise_arrival [dict get $lane_pin $column] ss] + $insertion}]
+      set error  [expr {[mean_arrival [dict get $column_pins $column] ss] - $target}]
+      set stages [delay_stages $column]
+      set step   [stage_delay $column ss]
+      if {abs($error) <= $step / 2 || ($error > 0 && [llength $stages] == 0)} break
+      if {$error < 0} {
+        add_delay_stage $column
+      } else {
+        remove_delay_stage $column
+      }
+      detailed_placement
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+    }
+    puts [format "clock: column %d, %d delay stages, top flops %.1f ps from the lane's mean at SS" \
+      $column [llength [delay_stages $column]] $error]
+  }
+
+  # SRAM clock pins on the early nodes
+  foreach inst [$tree_block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set iterm [$inst findITerm clk]
+    if {[$iterm getNet] ne "NULL"} continue
+    set launch [sram_launch $inst]
+    set x [lindex [box_centre [$inst getBBox]] 0]
+    set column [sram_column $x]
+    set leaves [mean_arrival $launch ff]
+    set best ""
+    foreach net [column_nodes $column] {
+      set node [rise_arrival [sta_pin [$net getFirstOutput]] ff]
+      set lead [expr {$leaves - $node}]
+      if {$best eq "" || abs($lead - $sram_lead_ps) < abs([lindex $best 1] - $sram_lead_ps)} {
+        set best [list $net $lead]
+      }
+    }
+    $iterm connect [lindex $best 0]
+    puts [format "clock: %s on %s, %d launching flops" [$inst getName] [[lindex $best 0] getName] [llength $launch]]
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  report_chip_clock 8_cts_tree
+}
+
+# Register clock pins below a column's root, through the tree's buffers.
+proc column_sinks {column} {
+  global tree_block
+  set sinks {}
+  set nets [list [$tree_block findNet eq_clk_column$column]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && [[$iterm getMTerm] getName] eq "A"} {
+        lappend nets [$output getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc sram_column {x} {
+  global tree_block
+  set best 0
+  set distance 1e9
+  foreach inst [$tree_block getInsts] {
+    if {[regexp {^eq_clk_tap_(\d+)_\d+$} [$inst getName] -> column]} {
+      set here [expr {abs([lindex [box_centre [$inst getBBox]] 0] - $x)}]
+      if {$here < $distance} {
+        set distance $here
+        set best $column
+      }
+    }
+  }
+  return $best
+}
+
+# Clock pins of the registers that launch an SRAM's inputs.
+proc sram_launch {inst} {
+  set launch {}
+  foreach pin [get_pins -of_objects [sta::find_instance [string map {\\ {}} [$inst getName]]] -filter "direction==input"] {
+    if {[get_full_name $pin] eq [string map {\\ {}} "[$inst getName]/clk"]} continue
+    foreach start [get_fanin -to $pin -startpoints_only -flat] {
+      if {[get_property $start is_register_clock]} {
+        lappend launch $start
+      }
+    }
+  }
+  return [lsort -unique $launch]
+}
+
+# ---------------------------------------------------------------- delay stages
+
+# The column's delay stages in the order that the clock passes them.
+proc delay_stages {column} {
+  global tree_block
+  set stages {}
+  set inst [$tree_block findInst eq_clk_column${column}_root]
+  while 1 {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match eq_clk_column${column}_delay_* [[$driver getInst] getName]]} break
+    set inst [$driver getInst]
+    set stages [linsert $stages 0 $inst]
+  }
+  return $stages
+}
+
+# The tap, each delay stage's output and the column root's output.
+proc column_nodes {column} {
+  global tree_block
+  set root [$tree_block findInst eq_clk_column${column}_root]
+  set stages [delay_stages $column]
+  set first [expr {[llength $stages] ? [lindex $stages 0] : $root}]
+  set nodes [list [[$first findITerm A] getNet]]
+  foreach inst [concat $stages [list $root]] {
+    lappend nodes [[$inst findITerm Y] getNet]
+  }
+  return $nodes
+}
+
+proc stage_delay {column corner} {
+  global tree_block
+  set root [$tree_block findInst eq_clk_column${column}_root]
+  set in  [rise_arrival [sta_pin [$root findITerm A]] $corner]
+  set out [rise_arrival [sta_pin [$root findITerm Y]] $corner]
+  return [expr {$out - $in}]
+}
+
+# A stage is added at the tap end of the run, or the first one there
+# removed, so the column's own tree stays as built.
+proc add_delay_stage {column} {
+  global tree_block delay_buffer
+  set stages [delay_stages $column]
+  set index 0
+  while {[$tree_block findInst eq_clk_column${column}_delay_$index] ne "NULL"} {
+    incr index
+  }
+  set root [$tree_block findInst eq_clk_column${column}_root]
+  set first [expr {[llength $stages] ? [lindex $stages 0] : $root}]
+  set input [[$first findITerm A] getNet]
+  [$first findITerm A] disconnect
+  lassign [box_centre [$first getBBox]] x y
+  set net [add_buffer eq_clk_column${column}_delay_$index $delay_buffer $x $y $input]
+  [$first findITerm A] connect $net
+}
+
+proc remove_delay_stage {column} {
+  set first [lindex [delay_stages $column] 0]
+  set input  [[$first findITerm A] getNet]
+  set output [[$first findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $first} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $first
+  odb::dbNet_destroy $output
+}
+
+# ---------------------------------------------------------------- report
+
+# eq_clk from the corner pin to every flop, lanes included: a lane's
+# flops are taken at its pin's arrival plus the routed lane's shortest
+# and longest insertion. SRAM leads are at FF against the flops that
+# launch their inputs.
+proc report_chip_clock {stage} {
+  global tree_block report_dir
+  set channel [open $report_dir/$stage.chip_clock.rpt w]
+  puts $channel [format "%-6s %-8s %8s %8s %8s %8s %8s" corner group min_ps mean_ps max_ps skew_ps sinks]
+  set latencies [::clock_arrival::latencies [list eq_lane $::sram_master]]
+  foreach corner {ss tt ff} {
+    set top {}
+    dict for {pin corners} [dict get $latencies eq_clk] {
+      lappend top [expr {[dict get $corners $corner] * 1e12}]
+    }
+    set lanes {}
+    set lane_range [lane_range [string toupper $corner]]
+    foreach inst [$tree_block getInsts] {
+      if {[[$inst getMaster] getName] ne "eq_lane"} continue
+      set at [rise_arrival [sta_pin [$inst findITerm eq_clk]] $corner]
+      lappend lanes [expr {$at + [lindex $lane_range 0]}] [expr {$at + [lindex $lane_range 1]}]
+    }
+    foreach group {top lanes all} times [list $top $lanes [concat $top $lanes]] {
+      set times [lsort -real $times]
+      puts $channel [format "%-6s %-8s %8.1f %8.1f %8.1f %8.1f %8d" $corner $group \
+        [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end] \
+        [expr {[lindex $times end] - [lindex $times 0]}] [llength $times]]
+    }
+  }
+  puts $channel ""
+  puts $channel [format "%-36s %10s %10s %10s" sram clock_ps launch_ps lead_ps]
+  foreach inst [$tree_block getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} continue
+    set clock_pin [sta::find_pin [string map {\\ {}} "[$inst getName]/clk"]]
+    set launch [sram_launch $inst]
+    set clock [rise_arrival $clock_pin ff]
+    set leaves [mean_arrival $launch ff]
+    puts $channel [format "%-36s %10.1f %10.1f %10.1f" [string map {\\ {}} [$inst getName]] $clock $leaves [expr {$leaves - $clock}]]
+  }
+  close $channel
+}

@@ -1,0 +1,59 @@
+# ----------------------------------------------------------------------
+# stream.py
+# Final DEF and kit cell layouts into one GDS
+# ----------------------------------------------------------------------
+
+# Run by KLayout: klayout -zz -rd design=NAME -rd def_file=DEF
+#   -rd gds_file=GDS -r flow/stream.py
+
+import os
+import sys
+
+import pya
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+flavours = ("R", "L", "SL")
+
+# ---------------------------------------------------------------- technology
+
+# The platform's layer map gives pins datatype 251 and labels datatype
+# 2 on each metal. Its LEF paths count from the DEF's folder, so they
+# are replaced here by the kit's files where they lie.
+tech = pya.Technology()
+tech.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = tech.load_layout_options
+options.lefdef_config.lef_files = [
+    os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"),
+    *(os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in flavours),
+]
+
+# ---------------------------------------------------------------- merge
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.cell(design)
+
+# Cells keep their names and are filled from the kit's GDS, so that
+# they stay instances. Via cells come from the DEF and stay as read.
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+        cell.clear()
+for vt in flavours:
+    layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
+
+final = pya.Layout()
+final.dbu = layout.dbu
+final.create_cell(design).copy_tree(top)
+
+errors = 0
+for cell in final.each_cell():
+    if cell.is_empty():
+        print(f"ERROR: cell {cell.name} has no layout in the kit's GDS")
+        errors += 1
+    elif cell.name != design and cell.parent_cells() == 0:
+        print(f"ERROR: orphan cell {cell.name}")
+        errors += 1
+
+final.write(gds_file)
+print(f"stream: {final.cells()} cells written to {gds_file}")
+sys.exit(1 if errors else 0)
