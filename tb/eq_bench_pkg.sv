@@ -1498,6 +1498,15 @@ package eq_bench_pkg;
         check("register_map", value == CTRL_RESET, $sformatf("CTRL%0d %08h after reset", p, value));
       end
 
+      // every port's record path takes an access right after the clear
+      for (int p = 0; p < PORTS; p++) begin
+        logic [63:0] record;
+        record_write(p, 90 + p, {8'hA0 + 8'(p), 24'h5A_0F_3C, 32'hC3_96_69_00 + 32'(p)});
+        record_read(p, 90 + p, record);
+        check("record_access", record == lanes[p].model.sram[90 + p],
+              $sformatf("port %0d record %016h after the clear", p, record));
+      end
+
       // field limits and read-only registers
       reg_write(ctrl_address(2), 32'hFFFF_FFFF);
       reg_read(ctrl_address(2), value);
