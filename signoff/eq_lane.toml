@@ -14,6 +14,13 @@ synth = "build/eq_lane/1_synth.v"
 odb   = "build/eq_lane/final.odb"
 gds   = "build/eq_lane/final.gds"
 
+# ---------------------------------------------------------------- macros
+
+# The lane holds no memory, but its bench is the top's, which does.
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
 # ---------------------------------------------------------------- modes
 
 [[mode]]
