@@ -343,3 +343,43 @@ register stages between the lane and the top's ports, as listed below.
 Crossings are bounded by set_max_delay of one eq_clk period with the clock
 latency ignored, and their hold checks are removed, because the clocks have
 no fixed phase.
+
+10. Verification plan
+=====================
+
+The self-checking testbench drives the top's pins only. Its expected
+decisions and records come from a model of the interface datasheet inside the
+bench, which agrees bit for bit with the Python reference model on the
+committed vectors. The runs are listed below.
+
+.. table:: Testbench runs
+
+   ==========  ======================================================================
+   Run         Content
+   ==========  ======================================================================
+   workload    eight ports at 24.8832 Gb/s, eight sample clock phases, throughput
+   half_rate   12.4416 Gb/s bursts with odd and even word counts, mixed rates
+   isi_noise   ISI channel with noise, convergence on the preamble, model vectors
+   latency     DFE loop, LMS latency, grant latency, back-to-back windows, phase
+   windows     every record hazard on all eight lanes
+   taps        tap loading and write-back of trained records
+   ahb         register map, errors, statistics, record access on every port
+   reset_eq    eq_rst_n alone in mid-traffic, AHB under reset, stale close
+   reset_adc   one adc_rstN_n alone in mid-burst
+   reset_mac   mac_rst_n alone with grants in flight
+   reset_ahb   hresetn alone, transfer in its first cycles after release
+   ==========  ======================================================================
+
+Each reset run makes an access in the first cycle after the reset ends. The
+project's own scripts add a scan shift flush of every chain at both levels, a
+four-state reset check of the RTL at both levels, hold-buffer area by source,
+SLVT share, flat timing across the hierarchy and the sum of the two levels'
+IR drops.
+
+The samples must also be timed from the adc_clkN pin edge with the
+propagated tree and no external latency, for setup and hold at every corner,
+in addition to the budget against the mean clock arrival. The front end
+changes smpN_data 40 ps after its edge at the pin, so a sample flop whose
+clock arrives later than the data by more than its hold time would capture
+the next word. This check is made by the flat timing script once the top's
+clock tree is built, and data delay is added where it fails.
