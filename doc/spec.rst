@@ -381,5 +381,5 @@ propagated tree and no external latency, for setup and hold at every corner,
 in addition to the budget against the mean clock arrival. The front end
 changes smpN_data 40 ps after its edge at the pin, so a sample flop whose
 clock arrives later than the data by more than its hold time would capture
-the next word. This check is made by the flat timing script once the top's
-clock tree is built, and data delay is added where it fails.
+the next word. The check needs the top's clock tree, which is not built yet,
+so it is open. Data delay will be added where it fails.

@@ -9,13 +9,16 @@ set_wire_rc -clock -layer M5
 
 # ---------------------------------------------------------------- settings
 
-# The trunk and the taps use the lane's own clock buffer, so that the
-# delay ahead of the top's flops scales with the corner as the lane's
-# tree does.
+# The column trees use the lane's own clock buffer, so that the delay
+# ahead of the top's flops scales with the corner as the lane's tree
+# does. The trunk and the H-tree run about 480 um to each tap on
+# inverters, in pairs, which have half a buffer's own delay.
 set clock_buffer      BUFx12_ASAP7_75t_SL
 set clock_root_buffer BUFx12_ASAP7_75t_SL
+set trunk_buffer      BUFx24_ASAP7_75t_SL
+set trunk_inverter    INVx13_ASAP7_75t_SL
 set delay_buffer      BUFx4_ASAP7_75t_SL
-set repeater_um       70.0
+set repeater_um       $::env(REP_UM)
 set sram_lead_ps      50.0     ;# SRAM clock ahead of its launching flops, at FF
 set column_count      4
 
@@ -82,18 +85,18 @@ proc add_buffer {name master x y input} {
   return $output
 }
 
-# Repeaters along a straight run, the last one at its far end. Returns
-# the net that the last one drives.
+# Inverting repeaters along a straight run, an even number of them, the
+# last one at its far end. Returns the net that the last one drives.
 proc repeat_run {prefix net from to} {
-  global clock_buffer repeater_um
+  global trunk_inverter repeater_um
   lassign $from x0 y0
   lassign $to x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count  [expr {max(1, int(ceil($length / $repeater_um)))}]
+  set count  [expr {max(2, 2 * int(ceil($length / $repeater_um / 2)))}]
   for {set index 1} {$index <= $count} {incr index} {
     set x [expr {$x0 + ($x1 - $x0) * $index / double($count)}]
     set y [expr {$y0 + ($y1 - $y0) * $index / double($count)}]
-    set net [add_buffer ${prefix}_$index $clock_buffer {*}[clear_of_srams $x $y] $net]
+    set net [add_buffer ${prefix}_$index $trunk_inverter {*}[clear_of_srams $x $y] $net]
   }
   return $net
 }
@@ -182,7 +185,7 @@ if {[$eq_pin_net getITermCount] > 1} {
   # holds them; the spine's west and east ends fall to the outer columns.
   set sinks_by_column {}
   set held_srams {}
-  set trunk_input [add_buffer eq_clk_trunk_0 $clock_buffer $channel_x $pin_y $eq_pin_net]
+  set trunk_input [add_buffer eq_clk_trunk_0 $trunk_buffer $channel_x $pin_y $eq_pin_net]
   foreach iterm [$eq_pin_net getITerms] {
     set inst [$iterm getInst]
     if {[$inst getName] eq "eq_clk_trunk_0" || [[$inst getMaster] getName] eq "eq_lane"} continue
@@ -219,15 +222,10 @@ if {[$eq_pin_net getITermCount] > 1} {
         $iterm connect $tap
       }
 
-      # Delay stages between the tap and the column's own tree, to be
-      # trimmed to the lane's insertion once that tree stands.
-      set delay_net $tap
-      for {set stage 0} {$stage < 3} {incr stage} {
-        set delay_net [add_buffer eq_clk_column${column}_delay_$stage $delay_buffer \
-          {*}[clear_of_srams $tap_x [expr {$spine_y + 1.0}]] $delay_net]
-      }
+      # The column root leaves room for delay stages ahead of it, which
+      # are added once the column's own tree stands.
       set leaf [add_buffer eq_clk_column${column}_root $delay_buffer \
-        {*}[clear_of_srams $tap_x [expr {$spine_y + 1.0}]] $delay_net]
+        {*}[clear_of_srams $tap_x [expr {$spine_y + 1.0}]] $tap]
       $leaf rename eq_clk_column$column
       foreach iterm [dict get $sinks_by_column $column] {
         $iterm connect $leaf
@@ -250,9 +248,11 @@ if {[$eq_pin_net getITermCount] > 1} {
 # nearest 50 ps ahead of the flops that launch its inputs at FF.
 proc finish_eq_clk_tree {args} {
   global column_count tree_block delay_buffer sram_lead_ps sram_master
+  # Wires of ideal clocks get no parasitics, so the clocks are
+  # propagated before the estimate.
   detailed_placement
-  estimate_parasitics -placement
   set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
   sta::worst_slack_cmd max
 
   set column_pins {}
@@ -268,21 +268,16 @@ proc finish_eq_clk_tree {args} {
     }
   }
 
-  # delay stages, one step at a time
+  # Delay stages are only ever added: a net destroyed in the session
+  # left the timer reading arrivals some 140 ps late until the database
+  # was read again.
   set insertion [lane_insertion SS]
   for {set column 0} {$column < $column_count} {incr column} {
-    for {set round 0} {$round < 8} {incr round} {
+    for {set round 0} {$round < 12} {incr round} {
       set target [expr {[rise_arrival [dict get $lane_pin $column] ss] + $insertion}]
       set error  [expr {[mean_arrival [dict get $column_pins $column] ss] - $target}]
-      set stages [delay_stages $column]
-      set step   [stage_delay $column ss]
-      if {abs($error) <= $step / 2 || ($error > 0 && [llength $stages] == 0)} break
-      if {$error < 0} {
-        add_delay_stage $column
-      } else {
-        remove_delay_stage $column
-      }
-      detailed_placement
+      if {$error > -[stage_delay $column ss] / 2} break
+      add_delay_stage $column
       estimate_parasitics -placement
       sta::worst_slack_cmd max
     }
@@ -290,26 +285,46 @@ proc finish_eq_clk_tree {args} {
       $column [llength [delay_stages $column]] $error]
   }
 
-  # SRAM clock pins on the early nodes
+  # SRAM clock pins on the early nodes: the latest node from which the
+  # pin is still 50 ps ahead, then buffers in front of the pin to come
+  # close to 50.
   foreach inst [$tree_block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     set iterm [$inst findITerm clk]
     if {[$iterm getNet] ne "NULL"} continue
     set launch [sram_launch $inst]
-    set x [lindex [box_centre [$inst getBBox]] 0]
-    set column [sram_column $x]
     set leaves [mean_arrival $launch ff]
-    set best ""
-    foreach net [column_nodes $column] {
-      set node [rise_arrival [sta_pin [$net getFirstOutput]] ff]
-      set lead [expr {$leaves - $node}]
-      if {$best eq "" || abs($lead - $sram_lead_ps) < abs([lindex $best 1] - $sram_lead_ps)} {
-        set best [list $net $lead]
-      }
+    set column [sram_column [lindex [box_centre [$inst getBBox]] 0]]
+    set clock_pin [sta_pin $iterm]
+    foreach node [lreverse [column_nodes $column]] {
+      $iterm connect $node
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set lead [expr {$leaves - [rise_arrival $clock_pin ff]}]
+      if {$lead >= $sram_lead_ps - 5.0} break
+      $iterm disconnect
     }
-    $iterm connect [lindex $best 0]
-    puts [format "clock: %s on %s, %d launching flops" [$inst getName] [[lindex $best 0] getName] [llength $launch]]
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect $node
+    }
+    set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]
+    set step [stage_delay $column ff]
+    for {set count 0} {$count < 6 && $lead - $sram_lead_ps > $step / 2} {incr count} {
+      lassign [box_centre [$iterm getBBox]] x y
+      set driver [$iterm getNet]
+      $iterm disconnect
+      set net [add_buffer ${name}_clock_$count $delay_buffer $x $y $driver]
+      $iterm connect $net
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set before $lead
+      set lead [expr {$leaves - [rise_arrival $clock_pin ff]}]
+      set step [expr {$before - $lead}]
+    }
+    puts [format "clock: %s on %s with %d buffers, %.1f ps ahead of %d launching flops at FF" \
+      [$inst getName] [$node getName] $count $lead [llength $launch]]
   }
+  detailed_placement
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   report_chip_clock 8_cts_tree
@@ -336,6 +351,7 @@ proc column_sinks {column} {
   return $sinks
 }
 
+# The column whose tap stands nearest.
 proc sram_column {x} {
   global tree_block
   set best 0
@@ -403,8 +419,8 @@ proc stage_delay {column corner} {
   return [expr {$out - $in}]
 }
 
-# A stage is added at the tap end of the run, or the first one there
-# removed, so the column's own tree stays as built.
+# A stage is added at the tap end of the run, so the column's own tree
+# stays as built.
 proc add_delay_stage {column} {
   global tree_block delay_buffer
   set stages [delay_stages $column]
@@ -419,19 +435,6 @@ proc add_delay_stage {column} {
   lassign [box_centre [$first getBBox]] x y
   set net [add_buffer eq_clk_column${column}_delay_$index $delay_buffer $x $y $input]
   [$first findITerm A] connect $net
-}
-
-proc remove_delay_stage {column} {
-  set first [lindex [delay_stages $column] 0]
-  set input  [[$first findITerm A] getNet]
-  set output [[$first findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $first} continue
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbInst_destroy $first
-  odb::dbNet_destroy $output
 }
 
 # ---------------------------------------------------------------- report

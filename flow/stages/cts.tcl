@@ -13,6 +13,14 @@ open_stage $out_dir/7_dpl.odb $timing_corners
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 source flow/$block/clock.tcl
 
+# ---------------------------------------------------------------- port buffers
+
+# Every switching port meets a buffer of its own before any logic, so
+# that the block's pins see one known load and drive. Clock ports get
+# theirs from the tree below, and scan_en, constant in each mode, none.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+detailed_placement
+
 # ---------------------------------------------------------------- trees
 
 clock_tree_synthesis {*}$cts_args
