@@ -11,9 +11,9 @@ Lantana-EQ runs
 =======
 
 Each run below is recorded with the commit of its inputs. Slack is at SS
-with 5% OCV and the specification's uncertainty, before the clock tree
-(ideal clocks), with parasitics estimated from placement. Hold is with ideal
-clocks and means little before the tree. Area is standard-cell area without
+with 5% OCV and the specification's uncertainty, with parasitics estimated
+from placement. Runs 2 and 3 are before the clock tree (ideal clocks), where
+hold means little. Run 4 is after the tree, with hold at FF. Area is standard-cell area without
 macros. Runs that decided something have a record of their own.
 
 .. table:: Runs
@@ -24,8 +24,9 @@ macros. Runs that decided something have a record of their own.
    1     uncommitted  eq_lane     synthesis      n/a       n/a        n/a      n/a       n/a    4,176.7      r001
    2     c1d5d59      eq_lane     detail place   +5.8      0.0        +2.6     n/a       n/a    4,030.0      r002
    3     c1d5d59      lantana_eq  detail place   +5.1      0.0        +20.6    n/a       n/a    4,223.8      r002
+   4     7a02358      eq_lane     shift hold     +17.1     0.0        +13.9    n/a       n/a    4,300.5      r003
    ====  ===========  ==========  =============  ========  =========  =======  ========  =====  ===========  ======
 
 Run 1 is the first synthesis of the full lane at FFE_TAPS 5, made on the RTL
-that commit 26695d1 then landed with FFE_TAPS 4. No run has reached global or detailed routing
-yet, so overflow and DRC counts are not available.
+that commit 26695d1 then landed with FFE_TAPS 4. No run recorded here has finished detailed
+routing, so overflow and DRC counts are not available.
