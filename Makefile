@@ -68,9 +68,9 @@ $(call stage,$(1),5_gpl.odb,global_place,build/$(1)/4_scan.odb flow/stages/globa
 $(call stage,$(1),6_stitch.odb,scan_stitch,build/$(1)/5_gpl.odb flow/stages/scan_stitch.tcl $(2))
 $(call stage,$(1),7_dpl.odb,detail_place,build/$(1)/6_stitch.odb flow/stages/detail_place.tcl flow/$(1)/eco.tcl $(2))
 $(call stage,$(1),8_cts.odb,cts,build/$(1)/7_dpl.odb flow/stages/cts.tcl flow/$(1)/clock.tcl flow/lib/tree.tcl $(2))
-$(call stage,$(1),9_shift_hold.odb,shift_hold,build/$(1)/8_cts.odb flow/stages/shift_hold.tcl flow/$(1)/clock.tcl flow/lib/tree.tcl constraints/$(1).shift.sdc $(2))
-$(call route_stage,$(1),10_grt.odb,global_route,build/$(1)/9_shift_hold.odb flow/stages/global_route.tcl flow/$(1)/clock.tcl flow/lib/tree.tcl $(2))
-$(call route_stage,$(1),11_drt.odb,detail_route,build/$(1)/10_grt.odb flow/stages/detail_route.tcl $(2))
+$(call route_stage,$(1),9_grt.odb,global_route,build/$(1)/8_cts.odb flow/stages/global_route.tcl flow/$(1)/clock.tcl flow/lib/tree.tcl $(2))
+$(call route_stage,$(1),10_shift_hold.odb,shift_hold,build/$(1)/9_grt.odb flow/stages/shift_hold.tcl flow/$(1)/clock.tcl flow/lib/tree.tcl constraints/$(1).shift.sdc $(2))
+$(call route_stage,$(1),11_drt.odb,detail_route,build/$(1)/10_shift_hold.odb flow/stages/detail_route.tcl $(2))
 $(call stage,$(1),final.odb,finish,build/$(1)/11_drt.odb flow/stages/finish.tcl flow/lib/tree.tcl $(2))
 
 # The GDS keeps the kit's cells as instances, in the platform's layers.
@@ -125,6 +125,7 @@ CHECK_FLOORPLAN := openroad -no_init -python -exit flow/check_floorplan.py
 .PHONY: $(FORCE) lane-synth lane-floorplan lane-pdn lane-scan lane-gpl lane-stitch lane-place \
         lane-cts lane-route lane-final lane-views \
         top-synth top-floorplan top-pdn top-scan top-gpl top-stitch top-place \
+        top-cts top-route top-final \
         ci-flow check-floorplan-bad check-constraints-bad
 
 $(FORCE):
@@ -137,7 +138,7 @@ lane-gpl:       $(LANE)/5_gpl.odb
 lane-stitch:    $(LANE)/6_stitch.odb
 lane-place:     $(LANE)/7_dpl.odb
 	$(CHECK_FLOORPLAN) eq_lane $(LANE)/7_dpl.odb flow/eq_lane/setup.tcl
-lane-cts:       $(LANE)/9_shift_hold.odb
+lane-cts:       $(LANE)/8_cts.odb
 lane-route:     $(LANE)/11_drt.odb
 lane-final:     $(LANE)/final.gds $(VIEWS)
 lane-views:     $(VIEWS)
@@ -150,6 +151,12 @@ top-gpl:        $(TOP)/5_gpl.odb
 top-stitch:     $(TOP)/6_stitch.odb
 top-place:      $(TOP)/7_dpl.odb
 	$(CHECK_FLOORPLAN) lantana_eq $(TOP)/7_dpl.odb flow/lantana_eq/setup.tcl
+top-cts:        $(TOP)/8_cts.odb
+top-route:      $(TOP)/11_drt.odb
+top-final:      $(TOP)/final.gds
+
+# The top's GDS takes in the routed lane's.
+$(TOP)/final.gds: $(LANE)/final.gds
 
 # The lane through global placement, held to its constraints, supplies
 # and floorplan targets.

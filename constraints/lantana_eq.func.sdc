@@ -109,12 +109,6 @@ set_false_path -hold -from [get_clocks {mac_clk hclk}] -to [get_clocks eq_clk]
 set_max_delay 884 -ignore_clock_latency -from [get_clocks eq_clk] -to [get_clocks adc_clk*]
 set_false_path -hold -from [get_clocks eq_clk] -to [get_clocks adc_clk*]
 
-# Within a top segment the hclk cells hand over to the mac_clk cells
-# through a lockup latch. This path too only shifts and is bounded the
-# same way.
-set_max_delay 884 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks mac_clk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks mac_clk]
-
 # Every reset pin is asserted asynchronously and released through a
 # reset synchronizer. It is bounded like a crossing and has no hold check.
 set resets [get_ports {eq_rst_n adc_rst*_n mac_rst_n hresetn}]

@@ -91,6 +91,57 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches end each clock's run of a scan chain and hold its last bit for half a cycle"
 
+# The record format is fixed for every FFE_TAPS setting. With 4 taps,
+# bits 47:32 hold the unused taps 4 and 5, so they are read nowhere and
+# stored as zero, and every stored record has its valid bit set.
+[[allow]]
+what   = "constant_output"
+names  = ["st_record[32]", "st_record[33]", "st_record[34]",
+          "st_record[35]", "st_record[36]", "st_record[37]",
+          "st_record[38]", "st_record[39]", "st_record[40]",
+          "st_record[41]", "st_record[42]", "st_record[43]",
+          "st_record[44]", "st_record[45]", "st_record[46]",
+          "st_record[47]", "st_record[63]"]
+reason = "unused taps 4 and 5 store as zero with FFE_TAPS 4, and a stored record is always valid"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ld_record[32]", "ld_record[33]", "ld_record[34]",
+          "ld_record[35]", "ld_record[36]", "ld_record[37]",
+          "ld_record[38]", "ld_record[39]", "ld_record[40]",
+          "ld_record[41]", "ld_record[42]", "ld_record[43]",
+          "ld_record[44]", "ld_record[45]", "ld_record[46]",
+          "ld_record[47]"]
+reason = "taps 4 and 5 of a loaded record are unused with FFE_TAPS 4"
+
+# ---------------------------------------------------------------- crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_elastic_buffer.u_write_pointer_sync.d"]
+reason = "the elastic buffer's Gray-coded write pointer, two stages into eq_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_elastic_buffer.u_write_ready_sync.d"]
+reason = "the write side's ready level, two stages into eq_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_elastic_buffer.u_eq_reset_sync.stage1"]
+reason = "the eq_clk reset, brought into adc_clk through two stages to hold the write side"
+
+[[crossing]]
+scheme = "reset"
+from   = ["adc_rst_n"]
+reason = "the adc_rst_n pin, asserted asynchronously and released through the write side's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_elastic_buffer.entries"]
+reason = "elastic buffer words, read only after the synchronized Gray write pointer shows them written"
+
 # ---------------------------------------------------------------- power
 
 [power]

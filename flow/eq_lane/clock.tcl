@@ -25,8 +25,10 @@ set clock_roots_at_pins {eq_clk adc_clk}
 
 # ---------------------------------------------------------------- repair
 
-# Sign-off reads each corner alone with extracted wires, and the top's
-# flat read costs port paths up to 5 ps more, so hold is repaired with
-# room above both.
-set setup_margin_ps 10
+# Extracted wires cost the FFE sum paths 20 ps of setup against the
+# global route estimate, mostly as skew between the gated and the free
+# branches of eq_clk, so setup is repaired with 30 ps in hand. Hold
+# keeps room for the same change and for the 5 ps that the top's flat
+# read costs port paths.
+set setup_margin_ps 30
 set hold_margin_ps  15

@@ -11,25 +11,21 @@ set_wire_rc -clock -layer M5
 
 # The column trees use the lane's own clock buffer, so that the delay
 # ahead of the top's flops scales with the corner as the lane's tree
-# does. The trunk and the H-tree run about 480 um to each tap on
-# inverters, in pairs, which have half a buffer's own delay.
+# does. The trunk and the H-tree run about 480 um to each tap. Pairs of
+# INVx11 every 70 um reach the taps in 265 ps at SS, where BUFx12 at
+# the same spacing took 345.
 set clock_buffer      BUFx12_ASAP7_75t_SL
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set trunk_buffer      BUFx24_ASAP7_75t_SL
-set trunk_inverter    INVx13_ASAP7_75t_SL
+set trunk_inverter    INVx11_ASAP7_75t_SL
 set delay_buffer      BUFx4_ASAP7_75t_SL
-set repeater_um       $::env(REP_UM)
+set repeater_um       70.0
 set sram_lead_ps      50.0     ;# SRAM clock ahead of its launching flops, at FF
 set column_count      4
 
-set cts_args [list -root_buf $clock_root_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -dont_use_dummy_load -repair_clock_nets \
-  -clk_nets [concat [lmap column {0 1 2 3} { string cat eq_clk_column$column }] mac_clk hclk]]
-
 set clock_roots_at_pins {mac_clk hclk}
 
-# No higher level reads the top flat, so hold keeps a smaller margin
-# than in the lane.
+# repair margins
 set setup_margin_ps 10
 set hold_margin_ps  10
 
@@ -140,6 +136,21 @@ proc mean_arrival {pins corner} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# ---------------------------------------------------------------- lane feedthroughs
+
+# Sample, adc_clkN and adc_rstN_n ports stand right over the lane pins
+# that they drive, in a band with no rows, and each lane pin meets the
+# lane's own input buffer. These nets are kept from the port buffers,
+# which could only be legalized tens of um away.
+set lane_master [[ord::get_db] findMaster eq_lane]
+foreach bterm [$tree_block getBTerms] {
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] && [llength [lsearch -all -not -exact [lmap iterm $loads { [$iterm getInst] getMaster }] $lane_master]] == 0} {
+    $net setDoNotTouch 1
+  }
+}
+
 # ---------------------------------------------------------------- trunk and H-tree
 
 # The tree is built only where eq_clk still reaches the registers
@@ -183,7 +194,8 @@ if {[$eq_pin_net getITermCount] > 1} {
 
   # Sinks other than the lanes and SRAMs go to the column whose span
   # holds them; the spine's west and east ends fall to the outer columns.
-  set sinks_by_column {}
+  set sinks_by_group {}
+  set tree_nets {}
   set held_srams {}
   set trunk_input [add_buffer eq_clk_trunk_0 $trunk_buffer $channel_x $pin_y $eq_pin_net]
   foreach iterm [$eq_pin_net getITerms] {
@@ -201,7 +213,7 @@ if {[$eq_pin_net getITermCount] > 1} {
         set column $index
       }
     }
-    dict lappend sinks_by_column $column $iterm
+    dict lappend sinks_by_group column$column $iterm
   }
 
   # Trunk up the west channel to the spine, then east to its centre
@@ -224,16 +236,20 @@ if {[$eq_pin_net getITermCount] > 1} {
 
       # The column root leaves room for delay stages ahead of it, which
       # are added once the column's own tree stands.
-      set leaf [add_buffer eq_clk_column${column}_root $delay_buffer \
+      set group column$column
+      set leaf [add_buffer eq_clk_${group}_root $clock_buffer \
         {*}[clear_of_srams $tap_x [expr {$spine_y + 1.0}]] $tap]
-      $leaf rename eq_clk_column$column
-      foreach iterm [dict get $sinks_by_column $column] {
+      $leaf rename eq_clk_$group
+      foreach iterm [dict get $sinks_by_group $group] {
         $iterm connect $leaf
       }
-      puts [format "clock: column %d tap at %.1f um, %d lane pins, %d top sinks" $column $tap_x \
-        [llength [dict get $column_pins [format %.3f $tap_x]]] [llength [dict get $sinks_by_column $column]]]
+      lappend tree_nets eq_clk_$group
+      puts [format "clock: %s tree from %.1f um, %d sinks" $group $tap_x [llength [dict get $sinks_by_group $group]]]
     }
   }
+  set cts_args [list -root_buf $clock_root_buffer -buf_list $clock_buffer \
+    -sink_clustering_enable -dont_use_dummy_load -repair_clock_nets \
+    -clk_nets [concat $tree_nets mac_clk hclk]]
   detailed_placement
   puts [format "clock: trunk from %.1f, %.1f um up x = %.1f um and along y = %.1f um, %d SRAM clock pins held back" \
     $pin_x $pin_y $channel_x $spine_y [llength $held_srams]]
@@ -255,9 +271,9 @@ proc finish_eq_clk_tree {args} {
   estimate_parasitics -placement
   sta::worst_slack_cmd max
 
-  set column_pins {}
-  for {set column 0} {$column < $column_count} {incr column} {
-    dict set column_pins $column [lmap iterm [column_sinks $column] { sta_pin $iterm }]
+  set group_pins {}
+  foreach group [tree_groups] {
+    dict set group_pins $group [lmap iterm [group_sinks $group] { sta_pin $iterm }]
   }
   set lane_pin {}
   foreach inst [$tree_block getInsts] {
@@ -268,26 +284,14 @@ proc finish_eq_clk_tree {args} {
     }
   }
 
-  # Delay stages are only ever added: a net destroyed in the session
-  # left the timer reading arrivals some 140 ps late until the database
-  # was read again.
-  set insertion [lane_insertion SS]
-  for {set column 0} {$column < $column_count} {incr column} {
-    for {set round 0} {$round < 12} {incr round} {
-      set target [expr {[rise_arrival [dict get $lane_pin $column] ss] + $insertion}]
-      set error  [expr {[mean_arrival [dict get $column_pins $column] ss] - $target}]
-      if {$error > -[stage_delay $column ss] / 2} break
-      add_delay_stage $column
-      estimate_parasitics -placement
-      sta::worst_slack_cmd max
-    }
-    puts [format "clock: column %d, %d delay stages, top flops %.1f ps from the lane's mean at SS" \
-      $column [llength [delay_stages $column]] $error]
-  }
+  # The delay stages are set once before the SRAMs hang on the column
+  # and once after, since an SRAM on the column root slows its tree.
+  trim_delay_stages $lane_pin $group_pins
 
-  # SRAM clock pins on the early nodes: the latest node from which the
-  # pin is still 50 ps ahead, then buffers in front of the pin to come
-  # close to 50.
+  # SRAM clock pins on the early nodes. Each pin gets a buffer of its
+  # own at the latest node from which it is still 50 ps ahead, so that
+  # the SRAM's load stays off the column's path, and more buffers in
+  # front of the pin bring it close to 50.
   foreach inst [$tree_block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     set iterm [$inst findITerm clk]
@@ -296,25 +300,24 @@ proc finish_eq_clk_tree {args} {
     set leaves [mean_arrival $launch ff]
     set column [sram_column [lindex [box_centre [$inst getBBox]] 0]]
     set clock_pin [sta_pin $iterm]
-    foreach node [lreverse [column_nodes $column]] {
-      $iterm connect $node
+    set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]
+    set nodes [lreverse [group_nodes column$column]]
+    lassign [box_centre [[[[lindex $nodes 0] getFirstOutput] getInst] getBBox]] x y
+    $iterm connect [add_buffer ${name}_clock_0 $delay_buffer $x $y [lindex $nodes 0]]
+    set first [$tree_block findInst ${name}_clock_0]
+    foreach node $nodes {
+      [$first findITerm A] disconnect
+      [$first findITerm A] connect $node
       estimate_parasitics -placement
       sta::worst_slack_cmd max
       set lead [expr {$leaves - [rise_arrival $clock_pin ff]}]
       if {$lead >= $sram_lead_ps - 5.0} break
-      $iterm disconnect
     }
-    if {[$iterm getNet] eq "NULL"} {
-      $iterm connect $node
-    }
-    set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]
-    set step [stage_delay $column ff]
-    for {set count 0} {$count < 6 && $lead - $sram_lead_ps > $step / 2} {incr count} {
-      lassign [box_centre [$iterm getBBox]] x y
+    set step [stage_delay column$column ff]
+    for {set count 1} {$count < 6 && $lead - $sram_lead_ps > $step / 2} {incr count} {
       set driver [$iterm getNet]
       $iterm disconnect
-      set net [add_buffer ${name}_clock_$count $delay_buffer $x $y $driver]
-      $iterm connect $net
+      $iterm connect [add_buffer ${name}_clock_$count $delay_buffer $x $y $driver]
       estimate_parasitics -placement
       sta::worst_slack_cmd max
       set before $lead
@@ -324,17 +327,49 @@ proc finish_eq_clk_tree {args} {
     puts [format "clock: %s on %s with %d buffers, %.1f ps ahead of %d launching flops at FF" \
       [$inst getName] [$node getName] $count $lead [llength $launch]]
   }
+  trim_delay_stages $lane_pin $group_pins
+
   detailed_placement
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   report_chip_clock 8_cts_tree
 }
 
-# Register clock pins below a column's root, through the tree's buffers.
-proc column_sinks {column} {
+# Adds delay stages until each group's flops meet its lanes' mean at SS.
+proc trim_delay_stages {lane_pin group_pins} {
+  set insertion [lane_insertion SS]
+  dict for {group pins} $group_pins {
+    set column [string index $group end]
+    for {set round 0} {$round < 12} {incr round} {
+      set target [expr {[rise_arrival [dict get $lane_pin $column] ss] + $insertion}]
+      set error  [expr {[mean_arrival $pins ss] - $target}]
+      if {$error > -[stage_delay $group ss] / 2} break
+      add_delay_stage $group
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+    }
+    puts [format "clock: %s, %d delay stages, top flops %.1f ps from the lane's mean at SS" \
+      $group [llength [delay_stages $group]] $error]
+  }
+}
+
+# Columns whose trees stand.
+proc tree_groups {} {
+  global tree_block
+  set groups {}
+  foreach net [$tree_block getNets] {
+    if {[regexp {^eq_clk_(column\d)$} [$net getName] -> group]} {
+      lappend groups $group
+    }
+  }
+  return [lsort $groups]
+}
+
+# Register clock pins below a group's root, through the tree's buffers.
+proc group_sinks {group} {
   global tree_block
   set sinks {}
-  set nets [list [$tree_block findNet eq_clk_column$column]]
+  set nets [list [$tree_block findNet eq_clk_$group]]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -384,25 +419,25 @@ proc sram_launch {inst} {
 
 # ---------------------------------------------------------------- delay stages
 
-# The column's delay stages in the order that the clock passes them.
-proc delay_stages {column} {
+# A group's delay stages in the order that the clock passes them.
+proc delay_stages {group} {
   global tree_block
   set stages {}
-  set inst [$tree_block findInst eq_clk_column${column}_root]
+  set inst [$tree_block findInst eq_clk_${group}_root]
   while 1 {
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match eq_clk_column${column}_delay_* [[$driver getInst] getName]]} break
+    if {$driver eq "NULL" || ![string match eq_clk_${group}_delay_* [[$driver getInst] getName]]} break
     set inst [$driver getInst]
     set stages [linsert $stages 0 $inst]
   }
   return $stages
 }
 
-# The tap, each delay stage's output and the column root's output.
-proc column_nodes {column} {
+# The node ahead of the group, each delay stage's output and the root's.
+proc group_nodes {group} {
   global tree_block
-  set root [$tree_block findInst eq_clk_column${column}_root]
-  set stages [delay_stages $column]
+  set root [$tree_block findInst eq_clk_${group}_root]
+  set stages [delay_stages $group]
   set first [expr {[llength $stages] ? [lindex $stages 0] : $root}]
   set nodes [list [[$first findITerm A] getNet]]
   foreach inst [concat $stages [list $root]] {
@@ -411,29 +446,29 @@ proc column_nodes {column} {
   return $nodes
 }
 
-proc stage_delay {column corner} {
+proc stage_delay {group corner} {
   global tree_block
-  set root [$tree_block findInst eq_clk_column${column}_root]
+  set root [$tree_block findInst eq_clk_${group}_root]
   set in  [rise_arrival [sta_pin [$root findITerm A]] $corner]
   set out [rise_arrival [sta_pin [$root findITerm Y]] $corner]
   return [expr {$out - $in}]
 }
 
-# A stage is added at the tap end of the run, so the column's own tree
+# A stage is added at the tap end of the run, so the group's own tree
 # stays as built.
-proc add_delay_stage {column} {
+proc add_delay_stage {group} {
   global tree_block delay_buffer
-  set stages [delay_stages $column]
+  set stages [delay_stages $group]
   set index 0
-  while {[$tree_block findInst eq_clk_column${column}_delay_$index] ne "NULL"} {
+  while {[$tree_block findInst eq_clk_${group}_delay_$index] ne "NULL"} {
     incr index
   }
-  set root [$tree_block findInst eq_clk_column${column}_root]
+  set root [$tree_block findInst eq_clk_${group}_root]
   set first [expr {[llength $stages] ? [lindex $stages 0] : $root}]
   set input [[$first findITerm A] getNet]
   [$first findITerm A] disconnect
   lassign [box_centre [$first getBBox]] x y
-  set net [add_buffer eq_clk_column${column}_delay_$index $delay_buffer $x $y $input]
+  set net [add_buffer eq_clk_${group}_delay_$index $delay_buffer $x $y $input]
   [$first findITerm A] connect $net
 }
 

@@ -55,6 +55,7 @@ set side_layers {north M5 south M5 east M4 west M4}
 
 set scan_chains      16
 set scan_clock_order {hclk mac_clk eq_clk}
+set scan_own_chains  {hclk mac_clk}     ;# no chain hands over between these
 set scan_band_um     5.4
 set lane_scan_chains 2
 

@@ -17,8 +17,15 @@ source flow/$block/clock.tcl
 
 # Every switching port meets a buffer of its own before any logic, so
 # that the block's pins see one known load and drive. Clock ports get
-# theirs from the tree below, and scan_en, constant in each mode, none.
+# theirs from the tree below.
+#
+# scan_en is constant in each mode, so repair would leave its net of
+# over 4,000 pins unbuffered. It is released from case analysis here to
+# get a port buffer and a buffer tree, and held again when the
+# constraints are read after the tree.
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+repair_design
 detailed_placement
 
 # ---------------------------------------------------------------- trees

@@ -6,7 +6,7 @@
 source flow/lib/open.tcl
 
 read_views ss
-read_db $out_dir/10_grt.odb
+read_db $out_dir/10_shift_hold.odb
 
 # ---------------------------------------------------------------- route
 

@@ -14,7 +14,13 @@ read_db $out_dir/11_drt.odb
 # ---------------------------------------------------------------- fill
 
 # Every free site of every row gets a filler, as the kit's rules need.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# A gap takes the threshold flavour of its neighbours, so every flavour
+# is offered.
+set fillers {}
+foreach flavour {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

@@ -179,10 +179,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 
 # Chains take equal slices of the flops from west to east, in the order
-# of their anchors.
+# of their anchors. The flops of each clock in scan_own_chains go whole to
+# one chain of their own, westmost first, so that no chain hands over
+# between two of those clocks.
 set by_anchor [lsort -real -index {1 0} $chains]
 set flops     [lsort -real -index 1 $flops]
-set share     [expr {double([llength $flops]) / $scan_chains}]
+set apart     {}
+set sliced    {}
+if {![info exists scan_own_chains]} {
+  set scan_own_chains {}
+}
+foreach flop $flops {
+  set index [lsearch -exact $scan_own_chains [lindex $flop 3]]
+  if {$index < 0} {
+    lappend sliced $flop
+  } else {
+    dict lappend apart $index $flop
+  }
+}
+set flops $sliced
+set share [expr {double([llength $flops]) / $scan_chains}]
 
 # ---------------------------------------------------------------- stitch
 
@@ -196,6 +212,9 @@ foreach entry $by_anchor {
   set last  [expr {round(($slice + 1) * $share) - 1}]
   incr slice
   set mine [lrange $flops $first $last]
+  if {[dict exists $apart [expr {$slice - 1}]]} {
+    lappend mine {*}[dict get $apart [expr {$slice - 1}]]
+  }
 
   set previous $source
   set point    [location [$block_db findBTerm "scan_in\[$chain\]"]]

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # shift_hold.tcl
-# Hold repair in scan shift mode
+# Hold repair in scan shift mode on the global routes
 # ----------------------------------------------------------------------
 
 source flow/lib/open.tcl
@@ -8,15 +8,18 @@ source flow/lib/tree.tcl
 
 # In shift one test clock drives every clock pin, so the trees meet
 # edge to edge and every input may change right at the clock. Hold is
-# repaired here against the shift constraints, in a session of its own.
+# repaired here against the shift constraints, in a session of its own,
+# on the routed wire estimates. On placement estimates the input paths
+# kept 15 ps here and missed by 2 ps once extracted.
 set timing_corners {ss tt ff}
 
 read_views $timing_corners
-read_db $out_dir/8_cts.odb
+read_db $out_dir/9_grt.odb
 set_rc
 source flow/$block/clock.tcl
 set_dont_use $dont_use_cells
-estimate_parasitics -placement
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+estimate_parasitics -global_routing
 
 set ::clock_tree_built 1
 read_sdc constraints/$block.shift.sdc
@@ -28,6 +31,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1
 }
 
+global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin_ps
 
 # Buffers added here are named for the mode, so that the hold buffer
@@ -43,15 +47,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "shift hold: $added buffers"
 
 detailed_placement
-optimize_mirroring
+global_route -end_incremental -congestion_report_file $report_dir/10_shift_hold.congestion.rpt
 check_placement -verbose
 check_supplies 1
 
 # ---------------------------------------------------------------- report
 
-estimate_parasitics -placement
-report_hold_buffers 9_shift_hold
-report_corners 9_shift_hold
-report_port_hold 9_shift_hold
-report_stage 9_shift_hold
-write_db $out_dir/9_shift_hold.odb
+estimate_parasitics -global_routing
+report_hold_buffers 10_shift_hold
+report_corners 10_shift_hold
+report_port_hold 10_shift_hold
+report_stage 10_shift_hold
+write_db $out_dir/10_shift_hold.odb
