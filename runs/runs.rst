@@ -25,8 +25,9 @@ macros. Runs that decided something have a record of their own.
    2     c1d5d59      eq_lane     detail place   +5.8      0.0        +2.6     n/a       n/a    4,030.0      r002
    3     c1d5d59      lantana_eq  detail place   +5.1      0.0        +20.6    n/a       n/a    4,223.8      r002
    4     7a02358      eq_lane     shift hold     +17.1     0.0        +13.9    n/a       n/a    4,300.5      r003
+   5     094b6c1      eq_lane     final          -15.7     -43.3      -1.8     0         0      4,304.5      r004
    ====  ===========  ==========  =============  ========  =========  =======  ========  =====  ===========  ======
 
 Run 1 is the first synthesis of the full lane at FFE_TAPS 5, made on the RTL
-that commit 26695d1 then landed with FFE_TAPS 4. No run recorded here has finished detailed
-routing, so overflow and DRC counts are not available.
+that commit 26695d1 then landed with FFE_TAPS 4. Run 5 is timed by sign-off on extracted
+parasitics; its hold figure is shift mode at FF.

@@ -14,9 +14,12 @@ statistics and an AHB-Lite slave.
 The picture is the placed top level (run 3 of `runs/runs.rst`), drawn by
 `make pictures` (`scripts/layout_picture.py`).
 
-**Status: not signed off.** Both levels are placed at 884 ps. The lane's
-clock tree and routing are in progress. The top has not been through its
-clock tree, routing or a whole sign-off run yet.
+**Status: not signed off.** Both levels are placed at 884 ps. The lane has
+its clock trees, is routed with no router violation and has its GDS and
+hand-off views; its sign-off checks of layout, decks, structure, crossings
+and equivalence pass, while setup (-15.7 ps at SS) and scan-enable slew are
+open. The top's clock tree has run only as a trial, and the top is not
+routed yet. Every open item is in `signoff/pending`.
 
 ## Targets and results
 
@@ -36,11 +39,15 @@ run at the commit given.
 | Lane starting utilization | 53% | 52.8% | run 2 |
 | Channels | 10 um at most | 8 um | run 3 |
 | SLVT share | 35% at most | lane 2.4%, top 3.8% | runs 2 and 3 |
-| Insertion delay, eq_clk | 595 ps | not measured yet | open |
-| Skew, all lanes and top | 100 ps | not measured yet | open |
-| Hold buffers, each level | under 8% of cell area | not measured at the top yet | open |
-| Setup at SS, hold at SS, TT, FF, both modes | no violation | not routed yet | open |
-| Static IR drop | 3% per rail (2.5% top, 0.5% lane) | not measured yet | open |
+| eq_clk insertion inside a lane | 220 ps (budget) | 199.3 ps at SS, skew 29.9 ps | r003 |
+| Insertion delay, corner pin to any flop | 595 ps | not measured on a built top tree yet | open |
+| Skew, all lanes and top | 100 ps | 112 ps at SS in the top's trial tree | open |
+| Hold buffers, lane | under 8% of cell area | 2.77% | r003 |
+| Hold buffers, top | under 8% of cell area | not measured yet | open |
+| Lane setup at SS after routing | no violation | -15.7 ps on 7 endpoints (sign-off parasitics) | r004 |
+| Lane routing | no violation | 0 router violations, no overflow, 0 DRC markers beyond stock | r004 |
+| Static IR drop, lane | 0.5% | 0.37% | r004 |
+| Static IR drop, top | 2.5% | not measured yet | open |
 
 What is open is listed in `signoff/pending` with its figure.
 
