@@ -51,6 +51,27 @@ run at the commit given.
 
 What is open is listed in `signoff/pending` with its figure.
 
+## Known weaknesses
+
+These were found by tests, reviews of the code or reasoning, and are not
+fixed yet:
+
+- Mutants that survive the bench: a low partial-product bit of one FFE tap
+  (it moves y by one LSB at one position), the eq_clk stage of the mac_clk
+  reset synchronizer stuck at 1 (release one cycle later), upper bits of
+  the 48-bit statistics counters (no short run carries past 16 bits), and
+  bit 1 of a silent-window close comparison in one lane.
+- The 4-entry grant FIFO sustains 0.65 messages per mac_clk cycle. Eight
+  ports with 32-cycle windows need 0.73, so grant_ready then applies back
+  pressure; the 14-cycle limit counts from the handshake and still holds.
+- The bench never carries a statistics counter across bit 32, and does not
+  test which grant messages a mac_clk or eq_clk reset loses.
+- A burst of the same ONU that starts less than about 16 eq_clk cycles after
+  the previous one starts from its staged record, not from the previous
+  burst's taps (interface datasheet, Section 6.3).
+- The top's own logic is about 25,400 cells against the estimate of 16,000,
+  mostly the 3,072 statistics flops and their segmented adders.
+
 ## Tools
 
 The project needs these tools, as installed on the ASAP7 machine:
