@@ -59,8 +59,12 @@ fixed yet:
 - Mutants that survive the bench: a low partial-product bit of one FFE tap
   (it moves y by one LSB at one position), the eq_clk stage of the mac_clk
   reset synchronizer stuck at 1 (release one cycle later), upper bits of
-  the 48-bit statistics counters (no short run carries past 16 bits), and
-  bit 1 of a silent-window close comparison in one lane.
+  the 48-bit statistics counters (no short run carries past 16 bits), bit 1
+  of a silent-window close comparison in one lane, a record controller's
+  access-in-flight flag inverted every cycle (it only delays AHB record
+  accesses, whose wait states the datasheet leaves free), and in the lane's
+  own draw some snapshot and store conditions of the record port. The
+  draws still pass the sign-off bars at both levels.
 - The 4-entry grant FIFO sustains 0.65 messages per mac_clk cycle. Eight
   ports with 32-cycle windows need 0.73, so grant_ready then applies back
   pressure; the 14-cycle limit counts from the handshake and still holds.
