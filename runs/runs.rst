@@ -26,6 +26,7 @@ macros. Runs that decided something have a record of their own.
    3     c1d5d59      lantana_eq  detail place   +5.1      0.0        +20.6    n/a       n/a    4,223.8      r002
    4     7a02358      eq_lane     shift hold     +17.1     0.0        +13.9    n/a       n/a    4,300.5      r003
    5     094b6c1      eq_lane     final          -15.7     -43.3      -1.8     0         0      4,304.5      r004
+   6     094b6c1      lantana_eq  clock tree     -597.7    -3,120     -103.3   n/a       n/a    n/a          r005
    ====  ===========  ==========  =============  ========  =========  =======  ========  =====  ===========  ======
 
 Run 1 is the first synthesis of the full lane at FFE_TAPS 5, made on the RTL
