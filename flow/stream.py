@@ -69,6 +69,9 @@ for cell in final.each_cell():
         print(f"ERROR: orphan cell {cell.name}")
         errors += 1
 
-final.write(gds_file)
+# No time stamps, so that the same database streams to the same bytes.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(gds_file, save_options)
 print(f"stream: {final.cells()} cells written to {gds_file}")
 sys.exit(1 if errors else 0)

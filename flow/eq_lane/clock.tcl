@@ -32,3 +32,10 @@ set clock_roots_at_pins {eq_clk adc_clk}
 # read costs port paths.
 set setup_margin_ps 30
 set hold_margin_ps  15
+
+# Broadcast nets of more than this fanout whose loads read over the
+# split slew on the global routes get a buffer among their far loads.
+# The estimate read 265 ps where extraction found 342 ps.
+set split_fanout   16
+set split_slew_ps  240
+set split_buffer   BUFx4_ASAP7_75t_R

@@ -50,5 +50,4 @@ report_clock_tree final
 report_hold_buffers final
 report_corners final
 report_port_hold final
-report_corners final
 report_stage final

@@ -26,19 +26,77 @@ report_stage 9_grt_before_repair
 
 # ---------------------------------------------------------------- repair
 
-# Each repair moves cells, so the nets that legalization touches are
-# routed again before the next estimate.
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/9_grt.repair_design.rpt
+# Each repair moves cells, so the nets that it touches are routed again
+# before the next estimate.
+proc reroute {step} {
+  global report_dir
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/9_grt.$step.rpt
+  estimate_parasitics -global_routing
+}
 
-estimate_parasitics -global_routing
+repair_design
+reroute repair_design
+
 repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin_ps
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/9_grt.repair_timing.rpt
+reroute repair_timing
+
+# ---------------------------------------------------------------- broadcast nets
+
+# The router runs the wires of a broadcast net longer than this estimate
+# does, and the slew at its far loads was a third higher once extracted
+# (342 ps against 320 ps allowed). Loads of such nets that read over 80%
+# of the split limit here are moved behind a buffer of their own, placed
+# among them, and timing is repaired again. The buffers go in on
+# placement estimates, because inserting one on global-route estimates
+# stops the tool.
+set block_db [ord::get_db_block]
+set splits   {}
+foreach net [$block_db getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] <= $split_fanout} continue
+  set far   {}
+  set worst 0.0
+  set x     0
+  set y     0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin  [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > 0.8 * $split_slew_ps} {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lappend far $pin
+      incr x $pin_x
+      incr y $pin_y
+    }
+  }
+  if {$worst > $split_slew_ps} {
+    set count [llength $far]
+    lappend splits [list [get_nets [string map {\\ {}} [$net getName]]] $far [expr {$x / $count}] [expr {$y / $count}]]
+  }
+}
+puts "split: [llength $splits] broadcast nets"
+
+if {[llength $splits]} {
+  global_route -start_incremental
+  estimate_parasitics -placement
+  set index 0
+  foreach split $splits {
+    lassign $split net loads x y
+    set buffer [insert_buffer -buffer_cell $split_buffer -net $net -load_pins $loads -buffer_name split_buffer_$index]
+    [sta::sta_to_db_inst $buffer] setOrigin $x $y
+    incr index
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/9_grt.split.rpt
+  estimate_parasitics -global_routing
+
+  repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin_ps
+  reroute repair_split
+}
 
 check_placement -verbose
 check_supplies 1

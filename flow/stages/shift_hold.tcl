@@ -24,6 +24,12 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc constraints/$block.shift.sdc
 
+# With scan_en held at 1 the timer passes no clock through the clock
+# gates and drops the D checks of the scan flops, so the elastic buffer
+# entries and every input path would go unrepaired here. Sign-off times
+# both, so scan_en is left free in this session.
+unset_case_analysis [get_ports scan_en]
+
 # ---------------------------------------------------------------- repair
 
 set before {}

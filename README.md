@@ -16,9 +16,8 @@ The picture is the placed top level (run 3 of `runs/runs.rst`), drawn by
 
 **Status: not signed off.** Both levels are placed at 884 ps. The lane has
 its clock trees, is routed with no router violation and has its GDS and
-hand-off views; its sign-off checks of layout, decks, structure, crossings
-and equivalence pass, while setup (-15.7 ps at SS) and scan-enable slew are
-open. The top's clock tree has run only as a trial, and the top is not
+hand-off views; its whole sign-off run ends SIGNOFF OPEN with 25 checks
+passing (setup +10.1 ps at SS) and gatesim and record open. The top's clock tree has run only as a trial, and the top is not
 routed yet. Every open item is in `signoff/pending`.
 
 ## Targets and results
@@ -44,7 +43,7 @@ run at the commit given.
 | Skew, all lanes and top | 100 ps | 112 ps at SS in the top's trial tree | open |
 | Hold buffers, lane | under 8% of cell area | 2.77% | r003 |
 | Hold buffers, top | under 8% of cell area | not measured yet | open |
-| Lane setup at SS after routing | no violation | -15.7 ps on 7 endpoints (sign-off parasitics) | r004 |
+| Lane setup at SS after routing | no violation | +10.1 ps (sign-off, extracted); -15.7 ps before the port, scan-enable and margin fixes | r004, whole lane run after 094b6c1 |
 | Lane routing | no violation | 0 router violations, no overflow, 0 DRC markers beyond stock | r004 |
 | Static IR drop, lane | 0.5% | 0.37% | r004 |
 | Static IR drop, top | 2.5% | not measured yet | open |
