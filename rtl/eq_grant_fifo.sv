@@ -196,10 +196,19 @@ module eq_grant_fifo #(
   // Checks
   // ----------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // The check starts at the first reset: before it, the registers hold
+  // their power-up values and write_rst_n may read high.
+  logic reset_seen = 1'b0;
   always @(posedge mac_clk) begin
-    if (write_rst_n) begin
+    if (!write_rst_n) reset_seen <= 1'b1;
+  end
+
+  always @(posedge mac_clk) begin
+    if (reset_seen && write_rst_n) begin
       assert (occupancy <= 3'd4);
     end
   end
+`endif
 
 endmodule

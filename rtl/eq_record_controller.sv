@@ -202,12 +202,21 @@ module eq_record_controller
   // Checks
   // ----------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // The checks start at the first reset: before it, the registers hold
+  // their power-up values and top_rst_n may read high.
+  logic reset_seen = 1'b0;
+  always @(posedge eq_clk) begin
+    if (!top_rst_n) reset_seen <= 1'b1;
+  end
+
   // no grant while clearing, and no write-back arriving over one still waiting
   always @(posedge eq_clk) begin
-    if (top_rst_n) begin
+    if (reset_seen && top_rst_n) begin
       assert (!(clearing && message_valid));
       assert (!(st_valid && store_pending && !store));
     end
   end
+`endif
 
 endmodule
