@@ -184,7 +184,7 @@ check-constraints-bad: $(LANE)/5_gpl.odb
 # ---------------------------------------------------------------- CI
 
 # Sign-off groups that need only the sources, one out folder per level.
-SIGNOFF_CI := lock,design,bench,mutants
+SIGNOFF_CI := lock,design,bench,coverage,mutants
 
 .PHONY: ci test-model signoff-ci-lane signoff-ci-top early-lane early-top
 
@@ -208,6 +208,15 @@ early-top: $(TOP)/1_synth.v
 # Every step runs, and the closing line counts them.
 ci:
 	bash scripts/ci.sh
+
+# ---------------------------------------------------------------- sign-off
+
+# Both levels from the sources to GDS, a whole sign-off run of each, the
+# lane first, and the project's own checks. RECORD=1 renews
+# runs/signoff.csv.
+.PHONY: signoff
+signoff:
+	RECORD=$(RECORD) bash scripts/signoff.sh
 
 # ---------------------------------------------------------------- own checks
 

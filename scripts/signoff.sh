@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# signoff.sh
+# Both levels from the sources to GDS, sign-off and the project's checks
+# ----------------------------------------------------------------------
+
+# Run as: make signoff [RECORD=1]
+# Every step runs, whatever the one before it gave, except that nothing
+# is judged when a level fails to build. The closing lines give each
+# step's verdict; the exit status is 0 only when every step passed.
+
+set -u
+mkdir -p build/logs
+record=""
+if [ "${RECORD:-0}" = "1" ]; then
+  record="--record"
+fi
+
+declare -a names results
+
+# step NAME COMMAND...: runs one step, its log in build/logs/NAME.log
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  "$@" > "build/logs/$name.log" 2>&1
+  local status=$?
+  names+=("$name")
+  results+=("$status")
+  echo "$name: exit $status in $(( $(date +%s) - start )) s"
+  return $status
+}
+
+# The lane is built and signed off before the top, which takes in its
+# views and reads its sign-off run.
+if ! step build-lane make --no-print-directory lane-final; then
+  tail -n 30 build/logs/build-lane.log
+  exit 1
+fi
+step signoff-lane signoff run signoff/eq_lane.toml $record
+tail -n 3 build/logs/signoff-lane.log
+
+if ! step build-top make --no-print-directory top-final; then
+  tail -n 30 build/logs/build-top.log
+  exit 1
+fi
+step bump-sources env BUMP_DB=build/lantana_eq/final.odb \
+  openroad -no_init -python -exit scripts/bump_sources.py
+step signoff-top signoff run signoff/lantana_eq.toml $record
+tail -n 3 build/logs/signoff-top.log
+
+# The project's own checks read the built databases and the sign-off
+# runs' netlists and parasitics.
+step own-checks make --no-print-directory -k own-checks \
+  OWN_TOP_NETLIST=build/signoff/lantana_eq/layout/final.v \
+  OWN_LANE_NETLIST=build/signoff/eq_lane/layout/final.v \
+  OWN_TOP_SPEF='build/signoff/lantana_eq/parasitics/{corner}.spef' \
+  OWN_LANE_SPEF='build/signoff/eq_lane/parasitics/{corner}.spef'
+
+failed=0
+echo "==== make signoff"
+for index in "${!names[@]}"; do
+  verdict=passed
+  if [ "${results[$index]}" != "0" ]; then
+    verdict=failed
+    failed=$((failed + 1))
+  fi
+  printf '%-14s %s\n' "${names[$index]}" "$verdict"
+done
+for log in build/logs/signoff-lane.log build/logs/signoff-top.log; do
+  grep '^SIGNOFF' "$log" 2>/dev/null | tail -n 1 || echo "no verdict in $log"
+done
+test "$failed" -eq 0
