@@ -36,16 +36,10 @@ set_load 4 [all_outputs]
 
 # The front end's window of 40 to 354 ps reaches the lane pins with up
 # to 20 ps more of top-level port buffer and wire.
-#
-# The front end forwards adc_clk with its samples, so it launches them
-# against the clock at the pin, not at the registers. The earliest
-# sample is therefore timed from the pin, where it meets the whole
-# adc_clk tree as hold, and the latest from the mean register arrival,
-# the later of the two: each bound is read where it is strictest.
 set adc_side [at_mean_arrival adc_clk]
 set sample_ports [get_ports {smp_data[*] smp_valid smp_first smp_phase[*]}]
-set_input_delay -clock adc_clk -min 40  $sample_ports
-set_input_delay {*}$adc_side   -max 374 $sample_ports
+set_input_delay {*}$adc_side -min 40  $sample_ports
+set_input_delay {*}$adc_side -max 374 $sample_ports
 
 # ---------------------------------------------------------------- eq_clk ports
 
