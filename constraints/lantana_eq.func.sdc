@@ -63,9 +63,9 @@ set_output_delay {*}$eq_side -max 400 $decisions
 
 # Scan ports carry nothing in function mode. They are timed against
 # eq_clk so that no path through them goes unchecked. A chain runs from
-# the west edge to cells anywhere on the die and ends on a lockup latch
-# that opens on the falling edge, so each side is given all but 100 ps
-# of the cycle.
+# the west edge into a lane anywhere on the die, and from there through
+# top registers back to the west edge, so each side is given all but
+# 100 ps of the cycle.
 set_input_delay  {*}$eq_side -min 10  [get_ports {scan_in[*]}]
 set_input_delay  {*}$eq_side -max 100 [get_ports {scan_in[*]}]
 set_output_delay {*}$eq_side -min 0   [get_ports {scan_out[*]}]
@@ -103,9 +103,9 @@ set_false_path -hold -from [get_clocks eq_clk] -to [get_clocks {mac_clk hclk}]
 set_max_delay 884 -ignore_clock_latency -from [get_clocks {mac_clk hclk}] -to [get_clocks eq_clk]
 set_false_path -hold -from [get_clocks {mac_clk hclk}] -to [get_clocks eq_clk]
 
-# A top scan segment ends on an eq_clk lockup and hands over to the
-# lane's first chain cell on adc_clkN. This path only shifts, so it is
-# bounded like a crossing in function mode.
+# A scan_in port, timed on eq_clk, feeds the lane's first chain cell on
+# adc_clkN. This path only shifts, so it is bounded like a crossing in
+# function mode.
 set_max_delay 884 -ignore_clock_latency -from [get_clocks eq_clk] -to [get_clocks adc_clk*]
 set_false_path -hold -from [get_clocks eq_clk] -to [get_clocks adc_clk*]
 

@@ -53,8 +53,12 @@ set side_layers {north M5 south M5 east M4 west M4}
 
 # ---------------------------------------------------------------- scan
 
+# Each top chain runs through its lane chain first, whose last lockup
+# is on eq_clk, and then through the top's eq_clk, hclk and mac_clk
+# registers, and ends on a top register with no lockup after it.
 set scan_chains      16
-set scan_clock_order {hclk mac_clk eq_clk}
+set scan_clock_order {eq_clk hclk mac_clk}
+set scan_end_lockup  0
 set scan_own_chains  {hclk mac_clk}     ;# no chain hands over between these
 set scan_band_um     5.4
 set lane_scan_chains 2

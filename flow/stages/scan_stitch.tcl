@@ -7,6 +7,12 @@ source flow/lib/open.tcl
 
 open_stage $out_dir/5_gpl.odb
 
+# A lane chain ends on a lockup latch of its own; a level may end its
+# chains on a register instead.
+if {![info exists scan_end_lockup]} {
+  set scan_end_lockup 1
+}
+
 set block_db      [ord::get_db_block]
 set dbu           [[ord::get_db_tech] getDbUnitsPerMicron]
 set lockup_master [[ord::get_db] findMaster $lockup_cell]
@@ -160,17 +166,19 @@ if {$lane_scan_chains > 0} {
   }
 }
 
-# Each chain starts at its scan_in port and ends at its scan_out port,
-# or, at the top, continues into a lane chain. A chain's anchor is the
-# pin that it feeds.
+# Each chain starts at its scan_in port and ends at its scan_out port.
+# At the top, the port first feeds a lane chain, and the top's own cells
+# follow from the lane's scan output, so that a top register, not the
+# lane's falling-edge lockup across the die, drives the scan_out port. A
+# chain's anchor is the pin where its own cells begin.
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set source [port_net "scan_in\[$chain\]"]
   if {[llength $lane_chains]} {
     lassign [lindex $lane_chains $chain] lane_name lane_chain
     set lane [$block_db findInst $lane_name]
-    set feed [$lane findITerm "scan_in\[$lane_chain\]"]
-    set anchor [location $feed]
+    set back [$lane findITerm "scan_out\[$lane_chain\]"]
+    set anchor [location $back]
   } else {
     set lane ""
     set anchor [location [$block_db findBTerm "scan_in\[$chain\]"]]
@@ -218,6 +226,24 @@ foreach entry $by_anchor {
 
   set previous $source
   set point    [location [$block_db findBTerm "scan_in\[$chain\]"]]
+  set ended_on_flop 0
+  if {$lane ne ""} {
+    # The lane's chain comes first, from the port to its scan output.
+    lassign [lindex $lane_chains $chain] lane_name lane_chain
+    set feed [$lane findITerm "scan_in\[$lane_chain\]"]
+    $feed disconnect
+    $feed connect $source
+    set back [$lane findITerm "scan_out\[$lane_chain\]"]
+    $back disconnect
+    set previous [odb::dbNet_create $block_db "scan_lane_${chain}"]
+    $back connect $previous
+    set point [location $back]
+    puts $report [format "%-6d %-8s %-10s %8s %8s" $chain - "$lane_name $lane_chain" - -]
+  }
+
+  # Groups in chain order; a lockup follows each group that hands over
+  # to another clock, and the last one too where the level asks for it.
+  set groups {}
   foreach clock $scan_clock_order {
     set group {}
     foreach flop $mine {
@@ -225,8 +251,15 @@ foreach entry $by_anchor {
         lappend group $flop
       }
     }
+    if {[llength $group]} {
+      lappend groups $clock $group
+    }
+  }
+  set remaining [expr {[llength $groups] / 2}]
+
+  foreach {clock group} $groups {
+    incr remaining -1
     set ordered [serpentine $group $point $scan_band_um]
-    if {![llength $ordered]} continue
 
     foreach flop $ordered {
       set inst [lindex $flop 0]
@@ -237,6 +270,11 @@ foreach entry $by_anchor {
     # A latch open while the launching clock is low holds the last bit
     # for half a cycle, so the next clock's tree may arrive late.
     set tail [lindex $ordered end 0]
+    if {$remaining == 0 && !$scan_end_lockup} {
+      puts $report [format "%-6d %-8s %-10s %8d %8d" $chain $clock $design_top [llength $ordered] 0]
+      set ended_on_flop 1
+      break
+    }
     set lockup [odb::dbInst_create $block_db $lockup_master "scan_lockup_${chain}_$clock"]
     [$lockup findITerm D] connect $previous
     [$lockup findITerm CLK] connect [[$tail findITerm CLK] getNet]
@@ -249,23 +287,20 @@ foreach entry $by_anchor {
     set point [location $tail]
   }
 
+  # The port takes over the net of a lockup or of the lane, or joins the
+  # net of a last flop, whose output also serves the logic.
   set out_net [port_net "scan_out\[$chain\]"]
-  if {$lane eq ""} {
-    clear_drivers $out_net
+  clear_drivers $out_net
+  if {$ended_on_flop} {
+    set bterm [$block_db findBTerm "scan_out\[$chain\]"]
+    $bterm disconnect
+    odb::dbNet_destroy $out_net
+    $bterm connect $previous
+  } else {
     set driver [$previous getFirstOutput]
     $driver disconnect
     $driver connect $out_net
     odb::dbNet_destroy $previous
-  } else {
-    lassign [lindex $lane_chains $chain] lane_name lane_chain
-    set feed [$lane findITerm "scan_in\[$lane_chain\]"]
-    $feed disconnect
-    $feed connect $previous
-    set back [$lane findITerm "scan_out\[$lane_chain\]"]
-    $back disconnect
-    clear_drivers $out_net
-    $back connect $out_net
-    puts $report [format "%-6d %-8s %-10s %8s %8s" $chain - "$lane_name $lane_chain" - -]
   }
 }
 close $report
