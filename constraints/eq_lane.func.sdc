@@ -36,10 +36,23 @@ set_load 4 [all_outputs]
 
 # The front end's window of 40 to 354 ps reaches the lane pins with up
 # to 20 ps more of top-level port buffer and wire.
-set adc_side [at_mean_arrival adc_clk]
 set sample_ports [get_ports {smp_data[*] smp_valid smp_first smp_phase[*]}]
-set_input_delay {*}$adc_side -min 40  $sample_ports
-set_input_delay {*}$adc_side -max 374 $sample_ports
+if {[info exists ::flow_sample_pins]} {
+  # In the flow alone: the front end launches its samples against the
+  # clock that it forwards with them, at the pin, so the earliest sample
+  # is timed from the pin and hold repair delays it against the whole
+  # adc_clk tree. The latest keeps the budget against the mean arrival
+  # at the flow's setup corner, as a number, since OpenSTA keeps one
+  # reference for each port and clock. Sign-off reads the branch below,
+  # and scripts/flat_timing.py times the samples from the pin.
+  set mean [mean_clock_arrival adc_clk $::flow_sample_pins]
+  set_input_delay -clock adc_clk -min 40 $sample_ports
+  set_input_delay -clock adc_clk -max [expr {374 + $mean}] $sample_ports
+} else {
+  set adc_side [at_mean_arrival adc_clk]
+  set_input_delay {*}$adc_side -min 40  $sample_ports
+  set_input_delay {*}$adc_side -max 374 $sample_ports
+}
 
 # ---------------------------------------------------------------- eq_clk ports
 

@@ -59,3 +59,9 @@ set lane_scan_chains 0
 # ---------------------------------------------------------------- placement
 
 set place_density 0.62
+
+# ---------------------------------------------------------------- pin timing
+
+# The flow times the samples from the adc_clk pin (constraints, adc_clk
+# ports), taking the latest from the mean arrival at this corner.
+set flow_sample_pins ss

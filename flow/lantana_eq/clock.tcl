@@ -141,9 +141,11 @@ proc mean_arrival {pins corner} {
 # Sample, adc_clkN and adc_rstN_n ports stand right over the lane pins
 # that they drive, in a band with no rows, and each lane pin meets the
 # lane's own input buffer. These nets are kept from the port buffers,
-# which could only be legalized tens of um away.
+# which could only be legalized tens of um away. Scan inputs also feed
+# lanes alone, but from the west edge, and are buffered.
 set lane_master [[ord::get_db] findMaster eq_lane]
 foreach bterm [$tree_block getBTerms] {
+  if {![string match smp* [$bterm getName]] && ![string match adc_* [$bterm getName]]} continue
   set net [$bterm getNet]
   set loads [$net getITerms]
   if {[llength $loads] && [llength [lsearch -all -not -exact [lmap iterm $loads { [$iterm getInst] getMaster }] $lane_master]] == 0} {

@@ -27,6 +27,7 @@ read_spef $out_dir/views/${design_top}_$suffix.spef
 
 # ---------------------------------------------------------------- models
 
+unset -nocomplain ::flow_sample_pins
 read_sdc constraints/$block.func.sdc
 write_timing_model -library_name ${design_top}_$suffix -cell_name $design_top \
   $out_dir/views/${design_top}_$suffix.lib
