@@ -313,9 +313,12 @@ All functional flops are mapped to DFFHQNx1 and swapped to SDFHx1 after the
 floorplan, then stitched by placement after global placement. Each chain
 orders its cells by clock. A DLLx1 lockup latch on the launching clock
 follows the last cell of each clock and ends every lane chain. A lane has two
-chains, and top chain 2k+j is a top segment followed by lane k's chain j.
-Synchronizer stages and reset synchronizers stay off the chains. ICGx1 clock
-gates have SE tied to scan_en.
+chains, and top chain 2k+j is lane k's chain j followed by a top segment: the
+scan_in port feeds the lane, and the top's eq_clk, hclk and mac_clk cells
+follow from the lane's scan output, with a lockup at each change of clock. A
+top register, not a lane's falling-edge lockup across the die, therefore
+drives each scan_out port. Synchronizer stages and reset synchronizers stay
+off the chains. ICGx1 clock gates have SE tied to scan_en.
 
 9. Port budgets
 ===============
@@ -377,9 +380,16 @@ SLVT share, flat timing across the hierarchy and the sum of the two levels'
 IR drops.
 
 The samples must also be timed from the adc_clkN pin edge with the
-propagated tree and no external latency, for setup and hold at every corner,
-in addition to the budget against the mean clock arrival. The front end
-changes smpN_data 40 ps after its edge at the pin, so a sample flop whose
-clock arrives later than the data by more than its hold time would capture
-the next word. The check needs the top's clock tree, which is not built yet,
-so it is open. Data delay will be added where it fails.
+propagated tree and no external latency, in addition to the budget against
+the mean clock arrival. The front end changes smpN_data 40 ps after its edge
+at the pin, so a sample flop whose clock arrives later than the data by more
+than its hold time would capture the next word. The lane's adc_clk tree is
+about 100 ps at FF and 160 ps at SS, so the samples need data delay inside
+the lane. The lane's flow times the samples' earliest arrival from the pin
+and their latest against the mean arrival at SS, so hold repair adds that
+delay behind the lane's input buffers without taking setup from paths into
+clock gate enables. The constraints that sign-off reads keep the budget
+against the mean arrival, and the flat timing script times each port's
+samples from the pin at every corner. OpenSTA keeps one reference pin for
+each port and clock, so one set of constraints cannot time the earliest
+sample from the pin and the latest from the mean.

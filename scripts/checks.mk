@@ -122,16 +122,20 @@ check-flat-timing: $(OWN_TOP_NETLIST) $(OWN_LANE_NETLIST)
 	  --work $(OWN)/flat_timing $(FLAT_OPTIONS)
 
 # Lane 3's registers clocked 300 ps late must show a hold miss at the
-# fast corner. Ideal clocks keep the case independent of the tree.
+# fast corner, on the top's paths into the lane and on its samples timed
+# from the pin. Ideal clocks keep the case independent of the tree.
 check-flat-timing-bad: $(OWN_TOP_DB) $(OWN_LANE_DB)
 	@mkdir -p $(OWN)
 	@python3 scripts/flat_timing.py --top $(OWN_TOP_DB) --lane $(OWN_LANE_DB) --ideal \
 	  --corners FF --modes func --sdc tests/cases/flat_timing_late_lane.sdc \
 	  --work $(OWN)/flat_timing_bad > $(OWN)/flat_timing_bad.log 2>&1 || true
-	@grep -E 'worst boundary hold|^FAIL' $(OWN)/flat_timing_bad.log
+	@grep -E 'worst boundary hold|worst sample hold|^FAIL' $(OWN)/flat_timing_bad.log
 	@grep -q '^FAIL flat_timing FF func: hold missed on 1 of 16 lane edges, .* (u_lane3 in)' $(OWN)/flat_timing_bad.log \
 	  && echo "flat_timing rejected the late lane clock, as it must" \
 	  || { echo "flat_timing did not report the late lane clock"; exit 1; }
+	@grep -q '^FAIL flat_timing FF func: sample hold from the pin missed on 1 of 8 ports, .* (smp3)' $(OWN)/flat_timing_bad.log \
+	  && echo "flat_timing rejected the late sample clock of lane 3, as it must" \
+	  || { echo "flat_timing did not report the late sample clock of lane 3"; exit 1; }
 
 # ---------------------------------------------------------------- IR drop
 

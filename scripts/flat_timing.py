@@ -78,11 +78,15 @@ def judge(corner, mode, lines, ideal):
     notes = []
     arrivals = {}
     holds = []
+    pin_holds = []
     for words in lines:
         if words[0] == "tree":
             clock, sinks, unclocked = words[1], int(words[3]), int(words[5])
         elif words[0] == "arrival":
             arrivals[words[1]] = (float(words[2]), float(words[3]), words[5])
+        elif words[0] == "pin_hold":
+            pin_holds.append((words[1], None if words[2] == "none" else float(words[2]),
+                              " -> ".join(words[3:5])))
         elif words[0] == "hold":
             holds.append((words[1], words[2], None if words[3] == "none" else float(words[3]),
                           " -> ".join(words[4:6])))
@@ -129,6 +133,17 @@ def judge(corner, mode, lines, ideal):
         if misses:
             failures.append(f"{label}: hold missed on {len(misses)} of {len(holds)} lane edges, "
                             f"worst {slack:.1f} ps ({lane} {side})")
+    if mode == "func":
+        timed = [entry for entry in pin_holds if entry[1] is not None]
+        if len(pin_holds) != 8 or len(timed) != 8:
+            failures.append(f"{label}: sample pin hold measured on {len(timed)} of 8 ports")
+        if timed:
+            port, slack, path = min(timed, key=lambda entry: entry[1])
+            print(f"  {label}: worst sample hold from the adc_clk pin {slack:.1f} ps ({port}, {path})")
+            misses = [entry for entry in timed if entry[1] < 0]
+            if misses:
+                failures.append(f"{label}: sample hold from the pin missed on {len(misses)} of 8 ports, "
+                                f"worst {slack:.1f} ps ({port})")
     for note in notes:
         print(f"  note: {note}")
     return failures
@@ -174,7 +189,7 @@ def main():
             print(f"FAIL flat_timing {failure}")
         return 1
     print(f"PASS flat_timing: insertion within {INSERTION_LIMIT_PS:.0f} ps, skew within "
-          f"{SKEW_LIMIT_PS:.0f} ps, boundary hold met at every corner and mode")
+          f"{SKEW_LIMIT_PS:.0f} ps, boundary hold and sample hold from the pin met at every corner and mode")
     return 0
 
 

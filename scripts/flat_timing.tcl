@@ -166,4 +166,17 @@ foreach lane $lanes {
   puts "RESULT hold $lane in [worst_hold -from $top_registers -through $inputs]"
   puts "RESULT hold $lane out [worst_hold -through $outputs -to $top_registers]"
 }
+# ---------------------------------------------------------------- sample pins
+
+# The front end launches its samples against adc_clkN at the pin (the
+# second review's sample pin case). In function mode their earliest
+# arrival is timed again from the pin, through each lane's whole
+# adc_clk tree, and the worst hold slack of each port is reported.
+if {$mode eq "func"} {
+  foreach port {0 1 2 3 4 5 6 7} {
+    set samples [get_ports "smp${port}_data\[*\] smp${port}_valid smp${port}_first smp${port}_phase\[*\]"]
+    set_input_delay -clock adc_clk$port -min 40 $samples
+    puts "RESULT pin_hold smp$port [worst_hold -from $samples]"
+  }
+}
 puts "RESULT done"
