@@ -41,13 +41,24 @@ if {[info exists ::flow_sample_pins]} {
   # In the flow alone: the front end launches its samples against the
   # clock that it forwards with them, at the pin, so the earliest sample
   # is timed from the pin and hold repair delays it against the whole
-  # adc_clk tree. The latest keeps the budget against the mean arrival
-  # at the flow's setup corner, as a number, since OpenSTA keeps one
-  # reference for each port and clock. Sign-off reads the branch below,
-  # and scripts/flat_timing.py times the samples from the pin.
-  set mean [mean_clock_arrival adc_clk $::flow_sample_pins]
+  # adc_clk tree. The latest keeps the budget from the register that
+  # sign-off takes as the mean, at its late arrival at the flow's setup
+  # corner, as a number, since OpenSTA keeps one reference for each port
+  # and clock. Sign-off reads the branch below, and
+  # scripts/flat_timing.py times the samples from the pin.
+  set late 0.0
+  set adc_side [at_mean_arrival adc_clk]
+  if {[llength $adc_side] == 4} {
+    set vertex [lindex [[lindex $adc_side 3] vertices] 0]
+    dict for {key seconds} [::clock_arrival::edges $vertex rise max] {
+      lassign $key clock corner edge
+      if {$clock eq "adc_clk" && $corner eq $::flow_sample_pins && $edge eq "rise"} {
+        set late [sta::time_sta_ui $seconds]
+      }
+    }
+  }
   set_input_delay -clock adc_clk -min 40 $sample_ports
-  set_input_delay -clock adc_clk -max [expr {374 + $mean}] $sample_ports
+  set_input_delay -clock adc_clk -max [expr {374 + $late}] $sample_ports
 } else {
   set adc_side [at_mean_arrival adc_clk]
   set_input_delay {*}$adc_side -min 40  $sample_ports

@@ -47,8 +47,13 @@ proc open_stage {database {corners ss}} {
   global block platform_dir dont_use_cells
   read_views $corners
   read_db $database
-  read_sdc constraints/$block.func.sdc
   set_rc
+  # After the tree, port budgets count from register clock arrivals,
+  # which need wire parasitics before the constraints are read.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
+  }
+  read_sdc constraints/$block.func.sdc
   set_dont_use $dont_use_cells
 }
 

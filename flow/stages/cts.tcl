@@ -62,6 +62,13 @@ report_clock_tree 8_cts_tree
 repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin_ps
 
+# Hold buffers ahead of a fork take setup slack from its other loads,
+# such as the sample valid's path into the elastic buffer's clock gate
+# enables (1.2 ps left of a 30 ps margin), so setup is repaired once
+# more and hold after it.
+repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin_ps
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
