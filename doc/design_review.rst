@@ -64,9 +64,11 @@ was worked against the design as built.
    S1    A silent ONU leaves every later burst   high      Fixed. The dispatcher numbers each port's    windows: a silent window, then two windows
          one record behind                                 windows and a close removes the staged       each on its own record
                                                            record of its window
-   S2    Sample hold signed off against the      high      Not built yet. The samples will also be      flat timing and pin timing of smp* after
-         internal clock arrival, not the pin               timed from the adc_clkN pin with the         the clock tree; open
-                                                           propagated tree
+   S2    Sample hold signed off against the      high      Fixed in the flow. The lane's flow times     scripts/flat_timing.py: sample hold from
+         internal clock arrival, not the pin               the earliest sample from the adc_clk pin,    the adc_clkN pin on every port at SS, TT
+                                                           so hold repair delays the samples behind     and FF
+                                                           the input buffers; sign-off keeps the
+                                                           budget against the mean arrival
    S3    SRAM rotated by 90 degrees, which the   high      Fixed. SRAMs stand upright (R0 and MY) in a  flow/check_floorplan.py: orientations
          kit's gates do not allow                          54.5 um spine; outline derived again         R0, MX, MY or R180 only
    S4    A record staged long before the close   high      Fixed. At the snapshot every staged record   latency: open 100 cycles before the close

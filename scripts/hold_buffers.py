@@ -87,9 +87,21 @@ class HoldBuffers:
                 ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
                 return ("port", ports[0].getName()) if ports else ("none", net.getName())
             if not self.is_hold(driver.getInst()):
-                return ("pin", driver)
+                port = self.port_buffer_input(driver.getInst())
+                return ("port", port) if port else ("pin", driver)
             inst = driver.getInst()
         raise CheckError(f"hold buffers in a loop at {inst.getName()}")
+
+    # The input port behind a port buffer, which the flow inserts at
+    # every switching input, or None for any other cell.
+    def port_buffer_input(self, inst):
+        if not re.match(r"^input\d+$", inst.getName()):
+            return None
+        for iterm in self.signal_terms(inst, False):
+            for bterm in iterm.getNet().getBTerms():
+                if bterm.getIoType() == "INPUT":
+                    return bterm.getName()
+        return None
 
     # Pins and ports that a hold buffer feeds, through any hold buffers
     # that follow it.

@@ -55,15 +55,21 @@ What is open is listed in `signoff/pending` with its figure.
 These were found by tests, reviews of the code or reasoning, and are not
 fixed yet:
 
-- Mutants that survive the bench: a low partial-product bit of one FFE tap
-  (it moves y by one LSB at one position), the eq_clk stage of the mac_clk
-  reset synchronizer stuck at 1 (release one cycle later), upper bits of
-  the 48-bit statistics counters (no short run carries past 16 bits), bit 1
-  of a silent-window close comparison in one lane, a record controller's
-  access-in-flight flag inverted every cycle (it only delays AHB record
-  accesses, whose wait states the datasheet leaves free), and in the lane's
-  own draw some snapshot and store conditions of the record port. The
-  draws still pass the sign-off bars at both levels.
+- Mutants that survive the bench (sign-off mutants, this session's CI
+  groups). In the top's draw: a low partial-product bit of one FFE tap (it
+  moves y by one LSB at one position), the eq_clk stage of the mac_clk
+  reset synchronizer stuck at 1 (release one cycle later), bit 1 of a
+  silent-window close comparison in one lane, a statistics counter's
+  middle segment cleared in every cycle and one of its bits stuck at 0 (no
+  short run carries past 16 bits), and a record controller's
+  access-in-flight flag inverted (it only delays AHB record accesses, whose
+  wait states the datasheet leaves free). In the lane's draw: the DFE's
+  fourth-stage valid stuck at 1, the first stage of the write pointer's
+  synchronizer without reset, the preamble unit's step tracking enabled on
+  every cycle, the elastic buffer's single-entry flag inverted, the record
+  port's early-entry flag inverted, and three snapshot and store
+  conditions of the record port. The draws pass the sign-off bars at both
+  levels; these survivors have no better test yet.
 - The 4-entry grant FIFO sustains 0.65 messages per mac_clk cycle. Eight
   ports with 32-cycle windows need 0.73, so grant_ready then applies back
   pressure; the 14-cycle limit counts from the handshake and still holds.
