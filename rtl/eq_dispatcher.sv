@@ -47,9 +47,11 @@ module eq_dispatcher
   // staged records and an open that the full stage dropped.
   localparam int SLOTS = 4;
 
-  logic [PORTS-1:0][SLOTS-1:0]                slot_valid;
-  logic [PORTS-1:0][SLOTS-1:0][ONU_BITS-1:0]  slot_onu;
-  logic [PORTS-1:0][SLOTS-1:0][WIN_BITS-1:0]  slot_win;
+  // Unpacked, so that a port's slots can be read by a variable port
+  // number in every simulator.
+  logic                 slot_valid [PORTS][SLOTS];
+  logic [ONU_BITS-1:0]  slot_onu   [PORTS][SLOTS];
+  logic [WIN_BITS-1:0]  slot_win   [PORTS][SLOTS];
   logic [SLOTS-1:0]                           match;
   logic [SLOTS-1:0]                           oldest;
   logic [SLOTS-1:0]                           taken;
@@ -100,7 +102,9 @@ module eq_dispatcher
   always_ff @(posedge eq_clk) begin
     for (int port = 0; port < PORTS; port++) begin
       if (!top_rst_n) begin
-        slot_valid[port] <= '0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          slot_valid[port][slot] <= 1'b0;
+        end
       end else if (port_select[port] && !read_end) begin
         for (int slot = 0; slot < SLOTS; slot++) begin
           if (slot_valid[port][SLOTS-1]) begin
