@@ -39,13 +39,13 @@ PICTURE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_
         check-four-state-lane check-four-state-top check-four-state-bad \
         check-hold-buffers check-hold-buffers-bad check-slvt check-slvt-bad \
         check-flat-timing check-flat-timing-bad check-ir-sum check-ir-sum-bad \
-        pictures
+        check-bump-sources check-bump-sources-bad pictures
 
 own-checks: check-scan-lane check-scan-top check-four-state-lane check-four-state-top \
-            check-hold-buffers check-slvt check-flat-timing check-ir-sum
+            check-hold-buffers check-slvt check-flat-timing check-ir-sum check-bump-sources
 
 own-checks-bad: check-scan-bad check-four-state-bad check-hold-buffers-bad check-slvt-bad \
-                check-flat-timing-bad check-ir-sum-bad
+                check-flat-timing-bad check-ir-sum-bad check-bump-sources-bad
 
 # ---------------------------------------------------------------- scan shift
 
@@ -151,6 +151,23 @@ check-ir-sum-bad:
 	@grep -q '^FAIL ir_sum: VDD' $(OWN)/ir_sum_bad.log \
 	  && echo "ir_sum rejected 3.03% on VDD, as it must" \
 	  || { echo "ir_sum did not report the VDD sum"; exit 1; }
+
+# ---------------------------------------------------------------- bump sources
+
+# The sign-off configuration's supply sources against the top's straps.
+check-bump-sources: $(OWN_TOP_DB)
+	BUMP_DB=$(OWN_TOP_DB) $(OPENROAD_PY) scripts/bump_sources.py
+
+# One source point moved by 1 um must be reported.
+check-bump-sources-bad: $(OWN_TOP_DB)
+	@mkdir -p $(OWN)
+	@sed '0,/\["M9",  17.264,   19.0\]/s//["M9",  18.264,   19.0]/' signoff/lantana_eq.toml > $(OWN)/bump_bad.toml
+	@BUMP_CONFIG=$(OWN)/bump_bad.toml BUMP_DB=$(OWN_TOP_DB) $(OPENROAD_PY) scripts/bump_sources.py \
+	  > $(OWN)/bump_bad.log 2>&1 || true
+	@grep '^FAIL' $(OWN)/bump_bad.log || true
+	@grep -q '^FAIL bump_sources: the sources in .* differ' $(OWN)/bump_bad.log \
+	  && echo "bump_sources rejected the moved source point, as it must" \
+	  || { echo "bump_sources did not report the moved source point"; exit 1; }
 
 # ---------------------------------------------------------------- pictures
 

@@ -44,8 +44,6 @@ if ! step build-top make --no-print-directory top-final; then
   tail -n 30 build/logs/build-top.log
   exit 1
 fi
-step bump-sources env BUMP_DB=build/lantana_eq/final.odb \
-  openroad -no_init -python -exit scripts/bump_sources.py
 step signoff-top signoff run signoff/lantana_eq.toml $record
 tail -n 3 build/logs/signoff-top.log
 
