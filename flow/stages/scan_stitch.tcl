@@ -261,6 +261,28 @@ foreach entry $by_anchor {
     incr remaining -1
     set ordered [serpentine $group $point $scan_band_um]
 
+    # A chain that ends on a register ends on the one nearest its
+    # scan_out port, so that the port's wire stays in the spine and no
+    # register at a far edge sends it across a lane, where only M7 runs
+    # (a repair buffer chain from a phase register at the north edge
+    # crossed lane 1 on 175 gcells with no capacity).
+    if {$remaining == 0 && !$scan_end_lockup} {
+      lassign [location [$block_db findBTerm "scan_out\[$chain\]"]] port_x port_y
+      set nearest 0
+      set best 1e12
+      for {set index 0} {$index < [llength $ordered]} {incr index} {
+        lassign [lindex $ordered $index] inst x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $index
+        }
+      }
+      set last [lindex $ordered $nearest]
+      set ordered [lreplace $ordered $nearest $nearest]
+      lappend ordered $last
+    }
+
     foreach flop $ordered {
       set inst [lindex $flop 0]
       [$inst findITerm SI] connect $previous

@@ -12,13 +12,24 @@ statistics and an AHB-Lite slave.
 ![Placed top level: eight lanes around the spine with its eight SRAMs](doc/images/lantana_eq_placed.png)
 
 The picture is the placed top level (run 3 of `runs/runs.rst`), drawn by
-`make pictures` (`scripts/layout_picture.py`).
+`make pictures` (`scripts/layout_picture.py`). The routed lane of r006, in
+its upper metals and supply straps:
 
-**Status: not signed off.** Both levels are placed at 884 ps. The lane has
-its clock trees, is routed with no router violation and has its GDS and
-hand-off views; its whole sign-off run ends SIGNOFF OPEN with 25 checks
-passing (setup +10.1 ps at SS) and gatesim and record open. The top's clock tree has run only as a trial, and the top is not
-routed yet. Every open item is in `signoff/pending`.
+![Routed lane: M5 and M6 wiring over the supply straps](doc/images/eq_lane_routed.png)
+
+**Status: not signed off.** The lane (`eq_lane`) is built from the
+sources to GDS and its whole sign-off run ends **SIGNOFF PASS** (run 7 of
+`runs/runs.rst`, record r006). The top (`lantana_eq`) is placed and has its
+clock trees, with setup +7.1 ps at SS and hold +8.4 ps at FF on the flow's
+placement estimates, but it has not been routed to the end, so it has no
+GDS and no whole sign-off run yet; its global routing overflowed and is the
+open work (r007). Every open item is in `signoff/pending` with its figure.
+
+The RTL is frozen at commit cd42182, the last change that a failing check
+called for (the dispatcher's slots as unpacked arrays, so that the top's
+four-state run compiles in Icarus). With the lanes started at 53%
+utilization (52.8% measured, r002), the outline is: lane 99.792 x 80.460 um,
+die 439.56 x 219.78 um, die area 96,606 um2.
 
 ## Targets and results
 
@@ -27,26 +38,31 @@ run at the commit given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| eq_clk at SS, lane | 884 ps | +5.8 ps slack after detail placement, ideal clocks | run 2, c1d5d59 |
-| eq_clk at SS, top | 884 ps | +5.1 ps slack after detail placement, ideal clocks | run 3, c1d5d59 |
-| Throughput | 199 Gb/s | 199.1 Gb/s (`FIGURE throughput_gbps`) | bench `workload`, 78e7e24 |
-| DFE loop | next cycle | 1 cycle | bench `latency`, 78e7e24 |
-| Error to FFE taps | 11 cycles | 10 cycles | bench `latency`, 78e7e24 |
-| Grant to staged record | 14 cycles | 8 cycles | bench `latency`, 78e7e24 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 7 (r006), 8ffb90e |
+| Lane setup, every corner | no violation | +19.3 ps at SS (sign-off, extracted) | run 7 (r006) |
+| Lane hold, every corner and mode | no violation | +8.6 ps (sign-off, extracted) | run 7 (r006) |
+| Top setup and hold after the tree | no violation | +7.1 ps at SS, +8.4 ps at FF (flow, placement estimates) | r007 |
+| Throughput | 199 Gb/s | 199.1 Gb/s (`FIGURE throughput_gbps`) | bench `workload`, this session |
+| DFE loop | next cycle | 1 cycle | bench `latency` |
+| Error to FFE taps | 11 cycles | 10 cycles | bench `latency` |
+| Grant to staged record | 14 cycles | 8 cycles | bench `latency` |
+| Coverage, both levels | 90% of lines and branches | 98.7% of lines, 98.6% of branches | sign-off coverage, in CI |
 | Lane cells (estimate) | 27,000 | 27,165 synthesized, FFE_TAPS 4 | run 1 |
 | Top cells (estimate) | 16,000 | about 25,400 synthesized | run 1 |
 | Lane starting utilization | 53% | 52.8% | run 2 |
 | Channels | 10 um at most | 8 um | run 3 |
-| SLVT share | 35% at most | lane 2.4%, top 3.8% | runs 2 and 3 |
-| eq_clk insertion inside a lane | 220 ps (budget) | 199.3 ps at SS, skew 29.9 ps | r003 |
-| Insertion delay, corner pin to any flop | 595 ps | not measured on a built top tree yet | open |
-| Skew, all lanes and top | 100 ps | 112 ps at SS in the top's trial tree | open |
-| Hold buffers, lane | under 8% of cell area | 2.77% | r003 |
-| Hold buffers, top | under 8% of cell area | not measured yet | open |
-| Lane setup at SS after routing | no violation | +10.1 ps (sign-off, extracted); -15.7 ps before the port, scan-enable and margin fixes | r004, whole lane run after 094b6c1 |
-| Lane routing | no violation | 0 router violations, no overflow, 0 DRC markers beyond stock | r004 |
-| Static IR drop, lane | 0.5% | 0.37% | r004 |
+| SLVT share | 35% at most | lane 4.4% (routed), top 7.5% (after the tree) | r006, r007 |
+| eq_clk insertion inside a lane | 220 ps (budget) | 164.6 to 190.0 ps at SS, skew 25.4 ps | r006 |
+| Insertion delay, corner pin to any flop | 595 ps | 515.3 ps at SS (flow, after the tree) | r007 |
+| Skew, all lanes and top | 100 ps | 118.3 ps at SS, 97.7 at TT, 87.1 at FF (flow, after the tree) | r007 |
+| Hold buffers, lane | under 8% of cell area | 4.14% (scan shift 2.55%, ports 0.93%) | r006 |
+| Hold buffers, top | under 8% of cell area | 0.15% after the tree; not measured after routing | r007 |
+| Sample hold from the adc_clk pin | no violation | lane +11.8 ps at FF (flow, after the tree) | r006 |
+| Lane routing | no violation | 0 router violations, DRC and LVS clean | r006 |
+| Static IR drop, lane | 0.5% | VDD 0.372%, VSS 0.333% | r006 |
 | Static IR drop, top | 2.5% | not measured yet | open |
+| Scan shift, every chain | flushed | lane 2 chains, top 16 chains of 2,423 or 2,424 cells | r006, r007 |
+| Four-state reset check | no unknown control output | lane and top pass | this session |
 
 What is open is listed in `signoff/pending` with its figure.
 
@@ -95,16 +111,25 @@ The project needs these tools, as installed on the ASAP7 machine:
 ## Use
 
 The test command is `make ci`. It runs the model's tests, the source-only
-sign-off groups (lock, design, bench) at both levels, the lane flow through
-global placement with its constraint, supply and floorplan checks, the two
-bad-input checks of the flow, and the early sign-off runs on the placed lane
-and the stitched top. It ends with one line, `N passed, N failed`.
+sign-off groups (lock, design, bench, coverage, mutants) at both levels, the
+lane flow through global placement with its constraint, supply and
+floorplan checks, the two bad-input checks of the flow, and the early
+sign-off runs on the placed lane and the top's synthesized netlist. It ends
+with one line, `N passed, N failed`.
+
+`make signoff` builds both levels from the sources to GDS, runs a whole
+sign-off of the lane and then of the top, and the project's own checks on
+what they built, and lists each step's verdict (`RECORD=1` renews
+`runs/signoff.csv`). It takes about three hours on this machine: the lane's
+detailed routing alone took 56 minutes in r006.
 
 | Target | Builds |
 |---|---|
 | `make lane-place`, `make top-place` | a level through detailed placement |
 | `make lane-views` | the lane's abstract and Liberty per corner |
-| `make own-checks` | scan shift, four-state, hold buffers, SLVT, flat timing, IR sum |
+| `make lane-final`, `make top-final` | a level to GDS, the lane with its views |
+| `make signoff` | both levels, both sign-off runs and the own checks |
+| `make own-checks` | scan shift, four-state, hold buffers, SLVT, flat timing, IR sum, bump sources |
 | `make own-checks-bad` | each own check on its bad input, which it must reject |
 | `make pictures` | the layout pictures in `doc/images` |
 
