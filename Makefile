@@ -68,7 +68,7 @@ $(call stage,$(1),5_gpl.odb,global_place,build/$(1)/4_scan.odb flow/stages/globa
 $(call stage,$(1),6_stitch.odb,scan_stitch,build/$(1)/5_gpl.odb flow/stages/scan_stitch.tcl $(2))
 $(call stage,$(1),7_dpl.odb,detail_place,build/$(1)/6_stitch.odb flow/stages/detail_place.tcl flow/$(1)/eco.tcl $(2))
 $(call stage,$(1),8_cts.odb,cts,build/$(1)/7_dpl.odb flow/stages/cts.tcl flow/$(1)/clock.tcl flow/lib/tree.tcl $(2))
-$(call route_stage,$(1),9_grt.odb,global_route,build/$(1)/8_cts.odb flow/stages/global_route.tcl flow/$(1)/clock.tcl flow/lib/tree.tcl $(2))
+$(call route_stage,$(1),9_grt.odb,global_route,build/$(1)/8_cts.odb flow/stages/global_route.tcl flow/$(1)/clock.tcl flow/lib/tree.tcl $(wildcard flow/$(1)/route.tcl) $(2))
 $(call route_stage,$(1),10_shift_hold.odb,shift_hold,build/$(1)/9_grt.odb flow/stages/shift_hold.tcl flow/$(1)/clock.tcl flow/lib/tree.tcl constraints/$(1).shift.sdc $(2))
 $(call route_stage,$(1),11_drt.odb,detail_route,build/$(1)/10_shift_hold.odb flow/stages/detail_route.tcl $(2))
 $(call stage,$(1),final.odb,finish,build/$(1)/11_drt.odb flow/stages/finish.tcl flow/lib/tree.tcl $(2))

@@ -28,10 +28,12 @@ macros. Runs that decided something have a record of their own.
    5     094b6c1      eq_lane     final          -15.7     -43.3      -1.8     0         0      4,304.5      r004
    6     094b6c1      lantana_eq  clock tree     -597.7    -3,120     -103.3   n/a       n/a    n/a          r005
    7     824cd07      eq_lane     sign-off       +19.3     0.0        +8.6     0         0      4,404.1      r006
+   8     5b1f67b      lantana_eq  clock tree     +7.1      0.0        +8.4     768       n/a    4,807.0      r007
    ====  ===========  ==========  =============  ========  =========  =======  ========  =====  ===========  ======
 
 Run 1 is the first synthesis of the full lane at FFE_TAPS 5, made on the RTL
 that commit 26695d1 then landed with FFE_TAPS 4. Runs 5 and 7 are timed by
 sign-off on extracted parasitics; run 5's hold figure is shift mode at FF,
 run 7's the worst over both modes and every corner. Run 7 is a whole
-sign-off run, SIGNOFF PASS.
+sign-off run, SIGNOFF PASS. Run 8's overflow is from a trial global route
+of its clock-tree database with five iterations.

@@ -111,6 +111,9 @@ set latest    {}
 set earliest  {}
 sta::worst_slack_cmd max
 foreach pin [all_registers -edge_triggered -clock_pins -clock $tree_clock] {
+  # SRAM clock pins hang ahead of their launching flops by design
+  # (review finding R9), so they are no sinks of the balanced tree.
+  if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
   set arrival [clock_arrival $pin]
   if {$arrival eq ""} {
     incr unclocked

@@ -12,8 +12,12 @@ set ::clock_tree_built 1
 open_stage $out_dir/8_cts.odb $timing_corners
 source flow/$block/clock.tcl
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
-# The platform's own reduction on every routing layer
+# The platform's own reduction on every routing layer, then a block's
+# own on the layers that its route settings name
 set_global_routing_layer_adjustment [join $routing_layers -] 0.25
+if {[file exists flow/$block/route.tcl]} {
+  source flow/$block/route.tcl
+}
 
 # ---------------------------------------------------------------- route
 

@@ -1,0 +1,80 @@
+.. ----------------------------------------------------------------------
+.. r007_top_route.rst
+.. The top against the signed-off lane: clock tree and global routing
+.. ----------------------------------------------------------------------
+
+=====================================================
+r007: top level to global routing against r006's lane
+=====================================================
+
+The top was placed and given its clock trees against the views of the
+signed-off lane (r006), with the flow at commit 5b1f67b (four threads,
+eight for routing). Its global routing did not finish in this session.
+
+Fixes that this run carries
+===========================
+
+- Scan order (r005 missed setup by 598 ps on ``scan_out[7]`` in function
+  mode): each top chain now runs through its lane chain first and then
+  through the top's eq_clk, hclk and mac_clk registers, so a top register
+  drives every scan_out port. The chain report shows 16 chains, each a
+  lane chain followed by 396 eq_clk registers, and one hclk and one
+  mac_clk segment of their own.
+- Sample hold (r005 missed hold by 103 ps at the lane sample pins): the
+  lane now delays its samples behind its input buffers (r006).
+
+Clock tree
+==========
+
+After the tree the flow reads, on placement estimates, setup +7.1 ps at
+SS and hold +8.4 ps at FF (``8_cts.corners.rpt``)::
+
+   corner  setup_wns  setup_tns   hold_wns   hold_tns
+   ss            7.1        0.0       45.5        0.0
+   ff          177.4        0.0        8.4        0.0
+
+Hold buffers are 0.15% of the top's cell area (99 cells). SLVT is 7.5% of
+the cells. The SRAM clocks lead their launching registers by 43.4 to
+57.1 ps at FF. eq_clk from the corner pin to every register
+(``8_cts_tree.chip_clock.rpt``)::
+
+   corner group      min_ps  mean_ps   max_ps  skew_ps    sinks
+   ss     top         397.1    438.3    515.3    118.3     6352
+   ss     lanes       407.6    424.1    440.6     33.0       16
+   tt     all         324.5    356.2    422.2     97.7     6368
+   ff     all         288.9    315.1    376.0     87.1     6368
+
+Insertion stays within 595 ps; skew misses 100 ps at SS. A listing of every
+top register's arrival at SS shows that 98% of them lie within 66 ps (first
+to 99th percentile), and that the tail is 40 registers at the die's edges,
+40 to 95 ps after the median: the phase registers of ports 0, 4 and 7,
+which stand next to the phase ports at the north and south edges, and the
+AHB bridge's eq_clk side and the reset synchronizer next to the west edge.
+The column trees reach them over 60 to 80 um from the spine. These are
+also port registers, which sign-off holds to 44 ps of the mean. The fix is
+a branch of their own for each edge group, balanced like the columns; it
+has not been built.
+
+Global routing
+==============
+
+The first global route overflowed and was still in its extra iterations
+after 27 of 50. A trial route of the same database with five iterations
+reported::
+
+   Total          4155892        717083           17.25%             5 /  0 / 768
+
+on M2, M4 and M6, the horizontal layers. Of the 707 congested gcells, 175
+belonged to one net: scan chain 12 ended on a phase register at the north
+edge, and the repair buffers on its scan_out wire crossed lane 1, where
+only M7 runs. Each top chain now ends on its register nearest the
+scan_out port (commit 5b1f67b). The rest lie in the spine between x = 180
+and 220 um and y = 80 and 130 um, over and beside the SRAM of port 5
+(x = 194.9 to 211.6 um), where M6 is the only horizontal layer over the
+SRAM. The capacity there is 6 tracks a gcell against a demand of 7. The
+route with the scan fix still overflowed and was in its extra iterations
+when this record was written.
+
+Not reached: detailed routing, GDS, the whole sign-off run of the top, and
+the own checks that need a routed top (flat timing with extracted
+parasitics, IR sum).
