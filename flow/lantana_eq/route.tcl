@@ -13,3 +13,9 @@
 foreach layer {M2 M4 M6} {
   set_global_routing_layer_adjustment $layer 0.15
 }
+
+# Broadcast nets whose far loads read over the slew limit after global
+# routing are split behind buffers of their own, as in the lane.
+set split_fanout   16
+set split_slew_ps  240
+set split_buffer   BUFx4_ASAP7_75t_R
