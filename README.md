@@ -96,6 +96,18 @@ fixed yet:
   burst's taps (interface datasheet, Section 6.3).
 - The top's own logic is about 25,400 cells against the estimate of 16,000,
   mostly the 3,072 statistics flops and their segmented adders.
+- The top's eq_clk tree leaves 40 registers at the die's edges 40 to 95 ps
+  after the median (phase registers beside the north and south phase
+  ports, the AHB bridge's eq_clk side and the reset synchronizer at the
+  west edge), so skew across lanes and top is 118.3 ps at SS against 100
+  (r007). These are port registers too, which sign-off holds to 44 ps of
+  the mean.
+- The spine's horizontal tracks over the SRAMs are M6 alone. The top's
+  global routing overflowed there with the platform's reduction of 0.25;
+  with 0.15 on M2, M4 and M6 a trial ended with 4 overflowing gcells
+  (r007). How the detailed router fares there is not known yet.
+- Flat timing across the hierarchy, the IR sum and the top's whole
+  sign-off run need a routed top and have not run on one.
 
 ## Tools
 
