@@ -11,6 +11,15 @@ The top was placed and given its clock trees against the views of the
 signed-off lane (r006), with the flow at commit 5b1f67b (four threads,
 eight for routing). Its global routing did not finish in this session.
 
+Own checks on this run's databases: the scan shift simulation flushed all
+16 top chains through the lanes (2,423 or 2,424 cells each, 31 minutes in
+Icarus, on the clock-tree database of the first stitch, before each
+chain's last register was moved next to its port, which changes no
+length); hold buffers are 0.15% of the top's cell area and SLVT 7.53% of
+its cells (5.02% flat with eight lanes); the early sign-off run on the
+placed top passes lock, placement (taps), sdc, constrained and
+exceptions.
+
 Fixes that this run carries
 ===========================
 
@@ -71,9 +80,19 @@ only M7 runs. Each top chain now ends on its register nearest the
 scan_out port (commit 5b1f67b). The rest lie in the spine between x = 180
 and 220 um and y = 80 and 130 um, over and beside the SRAM of port 5
 (x = 194.9 to 211.6 um), where M6 is the only horizontal layer over the
-SRAM. The capacity there is 6 tracks a gcell against a demand of 7. The
-route with the scan fix still overflowed and was in its extra iterations
-when this record was written.
+SRAM. The capacity there is 6 tracks a gcell against a demand of 7. A trial
+route of the clock-tree database with the scan fix, with 0.15 in place of
+0.25 on M2, M4 and M6 and twenty iterations, ended with 4::
+
+   Total          4404822        714456           16.22%             2 /  0 /  4
+
+The top's route settings (``flow/lantana_eq/route.tcl``) now set that
+reduction. The stage then stopped on an undefined ``split_fanout``, whose
+settings lived in the lane's clock settings alone; the route settings now
+give the lane's values (commit 9873230). The global routing stage was
+started again from the clock-tree database with these settings, by the
+stage scripts directly, and was in its extra iterations (13 of 50) when
+this record was written, so its outcome is not recorded here.
 
 Not reached: detailed routing, GDS, the whole sign-off run of the top, and
 the own checks that need a routed top (flat timing with extracted
