@@ -12,8 +12,8 @@ signed-off lane (r006), with the flow at commit 5b1f67b (four threads,
 eight for routing). Its global routing did not finish in this session.
 
 Own checks on this run's databases: the scan shift simulation flushed all
-16 top chains through the lanes (2,423 or 2,424 cells each, 31 minutes in
-Icarus, on the clock-tree database of the first stitch, before each
+16 top chains through the lanes (2,423 or 2,424 cells each, in Icarus,
+on the clock-tree database of the first stitch, before each
 chain's last register was moved next to its port, which changes no
 length); hold buffers are 0.15% of the top's cell area and SLVT 7.53% of
 its cells (5.02% flat with eight lanes); the early sign-off run on the
