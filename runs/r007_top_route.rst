@@ -91,8 +91,39 @@ reduction. The stage then stopped on an undefined ``split_fanout``, whose
 settings lived in the lane's clock settings alone; the route settings now
 give the lane's values (commit 9873230). The global routing stage was
 started again from the clock-tree database with these settings, by the
-stage scripts directly, and was in its extra iterations (13 of 50) when
-this record was written, so its outcome is not recorded here.
+stage scripts directly (the lane's stamps were left alone), and ended
+with no overflow after 14 extra iterations::
+
+   Total          4404822        712606           16.18%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 477188 um
+
+Timing on global-route estimates, before repair, was -159.9 ps at SS on
+508 endpoints; after repair and three broadcast-net splits
+(``9_grt.corners.rpt``)::
+
+   corner  setup_wns  setup_tns   hold_wns   hold_tns
+   ss          -96.9     -142.3       34.2        0.0
+   tt            1.8        0.0       25.3        0.0
+   ff           57.8        0.0       10.3        0.0
+
+All four remaining setup misses are scan paths, timed in function mode::
+
+   u_lane7/scan_in[1] (eq_lane)          941.76  965.31  -23.56 (VIOLATED)
+   u_lane2/scan_in[1] (eq_lane)          928.90  941.34  -12.44 (VIOLATED)
+   u_lane3/scan_in[0] (eq_lane)          931.95  941.35   -9.40 (VIOLATED)
+   phs2_data[6]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R) 1316.82 1413.72  -96.91 (VIOLATED)
+
+The first three run from the west edge's scan_in ports into the east
+lanes within the 884 ps crossing bound. The fourth is the half cycle from
+lane 2's last lockup into the chain's first top register, a phase
+register at the north edge: the serpentine order starts at the end of
+the chain's slice that is nearer in y to the group's extent, not to the
+lane's pin, and the slice reaches from the spine to the die edge. The
+fix is to start each top segment at its register nearest the lane's scan
+output, as its end now stands nearest the port, and to buffer the scan_in
+feeds; neither is built. Hold buffers are 0.21% of the top's cell area.
+Shift-mode hold repair and detailed routing were started after this and
+had not ended when this record was written.
 
 Not reached: detailed routing, GDS, the whole sign-off run of the top, and
 the own checks that need a routed top (flat timing with extracted

@@ -29,6 +29,7 @@ macros. Runs that decided something have a record of their own.
    6     094b6c1      lantana_eq  clock tree     -597.7    -3,120     -103.3   n/a       n/a    n/a          r005
    7     824cd07      eq_lane     sign-off       +19.3     0.0        +8.6     0         0      4,404.1      r006
    8     5b1f67b      lantana_eq  clock tree     +7.1      0.0        +8.4     768       n/a    4,807.0      r007
+   9     9873230      lantana_eq  global route   -96.9     -142.3     +10.3    0         n/a    4,818.6      r007
    ====  ===========  ==========  =============  ========  =========  =======  ========  =====  ===========  ======
 
 Run 1 is the first synthesis of the full lane at FFE_TAPS 5, made on the RTL

@@ -19,11 +19,12 @@ its upper metals and supply straps:
 
 **Status: not signed off.** The lane (`eq_lane`) is built from the
 sources to GDS and its whole sign-off run ends **SIGNOFF PASS** (run 7 of
-`runs/runs.rst`, record r006). The top (`lantana_eq`) is placed and has its
-clock trees, with setup +7.1 ps at SS and hold +8.4 ps at FF on the flow's
-placement estimates, but it has not been routed to the end, so it has no
-GDS and no whole sign-off run yet; its global routing overflowed and is the
-open work (r007). Every open item is in `signoff/pending` with its figure.
+`runs/runs.rst`, record r006). The top (`lantana_eq`) is placed, has its
+clock trees and is globally routed with no overflow (run 9, r007), but it is
+not routed in detail, so it has no GDS and no whole sign-off run yet. After
+global routing the flow reads hold +10.3 ps at FF and setup -96.9 ps at SS,
+all of it on four scan paths timed in function mode. Every open item is in
+`signoff/pending` with its figure.
 
 The RTL is frozen at commit cd42182, the last change that a failing check
 called for (the dispatcher's slots as unpacked arrays, so that the top's
@@ -41,7 +42,9 @@ run at the commit given.
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | run 7 (r006), 8ffb90e |
 | Lane setup, every corner | no violation | +19.3 ps at SS (sign-off, extracted) | run 7 (r006) |
 | Lane hold, every corner and mode | no violation | +8.6 ps (sign-off, extracted) | run 7 (r006) |
-| Top setup and hold after the tree | no violation | +7.1 ps at SS, +8.4 ps at FF (flow, placement estimates) | r007 |
+| Top setup and hold after the tree | no violation | +7.1 ps at SS, +8.4 ps at FF (flow, placement estimates) | run 8 (r007) |
+| Top setup and hold after global routing | no violation | -96.9 ps at SS (four scan paths), +10.3 ps at FF (flow) | run 9 (r007) |
+| Top global routing | no overflow | 0 overflow, 477,188 um | run 9 (r007) |
 | Throughput | 199 Gb/s | 199.1 Gb/s (`FIGURE throughput_gbps`) | bench `workload`, this session |
 | DFE loop | next cycle | 1 cycle | bench `latency` |
 | Error to FFE taps | 11 cycles | 10 cycles | bench `latency` |
@@ -103,9 +106,13 @@ fixed yet:
   (r007). These are port registers too, which sign-off holds to 44 ps of
   the mean.
 - The spine's horizontal tracks over the SRAMs are M6 alone. The top's
-  global routing overflowed there with the platform's reduction of 0.25;
-  with 0.15 on M2, M4 and M6 a trial ended with 4 overflowing gcells
-  (r007). How the detailed router fares there is not known yet.
+  global routing overflowed there with the platform's reduction of 0.25,
+  and ends with no overflow with 0.15 on M2, M4 and M6 (r007). How the
+  detailed router fares there is not known yet.
+- Four scan paths of the top miss setup in function mode after global
+  routing (r007): a lane's last lockup into a phase register at the north
+  edge (-96.9 ps, a half cycle), and scan_in into lanes 7, 2 and 3 within
+  the 884 ps bound (up to -23.6 ps).
 - Flat timing across the hierarchy, the IR sum and the top's whole
   sign-off run need a routed top and have not run on one.
 
