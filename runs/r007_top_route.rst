@@ -118,10 +118,13 @@ lanes within the 884 ps crossing bound. The fourth is the half cycle from
 lane 2's last lockup into the chain's first top register, a phase
 register at the north edge: the serpentine order starts at the end of
 the chain's slice that is nearer in y to the group's extent, not to the
-lane's pin, and the slice reaches from the spine to the die edge. The
-fix is to start each top segment at its register nearest the lane's scan
-output, as its end now stands nearest the port, and to buffer the scan_in
-feeds; neither is built. Hold buffers are 0.21% of the top's cell area.
+lane's pin, and the slice reaches from the spine to the die edge. Each
+top segment now starts at its register nearest the lane's scan output
+(commit after c1ef875). Stitched again by the stage alone, the farthest
+first register stands 72.5 um (Manhattan) from its lane's scan output,
+against 173.3 um before; the chain lengths are unchanged. Placement, the
+tree and routing have not run on that stitch. The scan_in feeds into the
+east lanes are not changed. Hold buffers are 0.21% of the top's cell area.
 Shift-mode hold repair and detailed routing were started after this and
 had not ended when this record was written.
 

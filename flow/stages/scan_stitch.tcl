@@ -261,6 +261,25 @@ foreach entry $by_anchor {
     incr remaining -1
     set ordered [serpentine $group $point $scan_band_um]
 
+    # The top's first register after a lane takes the lane's last
+    # lockup half a cycle after it opens, so it is the one nearest the
+    # lane's scan output; the serpentine goes on from its own start (r007:
+    # a phase register at the north edge came first and missed by 97 ps).
+    if {$lane ne "" && [llength $groups] / 2 - $remaining == 1} {
+      set nearest 0
+      set best 1e12
+      for {set index 0} {$index < [llength $ordered]} {incr index} {
+        lassign [lindex $ordered $index] inst x y
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $index
+        }
+      }
+      set first [lindex $ordered $nearest]
+      set ordered [linsert [lreplace $ordered $nearest $nearest] 0 $first]
+    }
+
     # A chain that ends on a register ends on the one nearest its
     # scan_out port, so that the port's wire stays in the spine and no
     # register at a far edge sends it across a lane, where only M7 runs
