@@ -120,7 +120,7 @@ register at the north edge: the serpentine order starts at the end of
 the chain's slice that is nearer in y to the group's extent, not to the
 lane's pin, and the slice reaches from the spine to the die edge. Each
 top segment now starts at its register nearest the lane's scan output
-(commit after c1ef875). Stitched again by the stage alone, the farthest
+(commit 4acdeea). Stitched again by the stage alone, the farthest
 first register stands 72.5 um (Manhattan) from its lane's scan output,
 against 173.3 um before; the chain lengths are unchanged. Placement, the
 tree and routing have not run on that stitch. The scan_in feeds into the
