@@ -125,8 +125,18 @@ first register stands 72.5 um (Manhattan) from its lane's scan output,
 against 173.3 um before; the chain lengths are unchanged. Placement, the
 tree and routing have not run on that stitch. The scan_in feeds into the
 east lanes are not changed. Hold buffers are 0.21% of the top's cell area.
-Shift-mode hold repair and detailed routing were started after this and
-had not ended when this record was written.
+Shift-mode hold repair then took 682 s and added 3,726 buffers
+(``10_shift_hold.hold_buffers.rpt``)::
+
+   source        buffers   area_um2    share
+   scan_shift       3816     278.33    5.47%
+   all              3866     281.98    5.54%
+
+and left hold at FF at -34.1 ps, on ``request_toggle`` (hclk) into
+``u_registers.u_request_sync.stage1`` (eq_clk), a synchronizer's first
+stage that shift mode times as one scan clock, with two more misses of
+-2.3 and -2.2 ps. Detailed routing was started after this and had not
+ended when this record was written.
 
 Not reached: detailed routing, GDS, the whole sign-off run of the top, and
 the own checks that need a routed top (flat timing with extracted

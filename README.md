@@ -59,7 +59,7 @@ run at the commit given.
 | Insertion delay, corner pin to any flop | 595 ps | 515.3 ps at SS (flow, after the tree) | r007 |
 | Skew, all lanes and top | 100 ps | 118.3 ps at SS, 97.7 at TT, 87.1 at FF (flow, after the tree) | r007 |
 | Hold buffers, lane | under 8% of cell area | 4.14% (scan shift 2.55%, ports 0.93%) | r006 |
-| Hold buffers, top | under 8% of cell area | 0.15% after the tree; not measured after routing | r007 |
+| Hold buffers, top | under 8% of cell area | 5.54% after shift-mode hold repair (scan shift 5.47%); not measured after detailed routing | r007 |
 | Sample hold from the adc_clk pin | no violation | lane +11.8 ps at FF (flow, after the tree) | r006 |
 | Lane routing | no violation | 0 router violations, DRC and LVS clean | r006 |
 | Static IR drop, lane | 0.5% | VDD 0.372%, VSS 0.333% | r006 |
