@@ -104,6 +104,22 @@ if {$mode eq "func"} {
   # threshold swaps, which change no wire, and the full repair on
   # whatever is left.
   repair_design
+
+  # Scan flops are on the dont-use list, so the repair never swaps
+  # them. A flop that launches a failing path goes to its SLVT twin
+  # here, which keeps its outline and every wire.
+  set flop_swaps {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin_ps \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set cell [get_cells -quiet -of_objects [get_property $path startpoint]]
+    if {$cell eq "" || [lsearch -exact $flop_swaps [get_full_name $cell]] >= 0} continue
+    if {[regexp {^(SDF\w+_ASAP7_75t)_(R|L)$} [get_property $cell ref_name] -> family]} {
+      replace_cell $cell ${family}_SL
+      lappend flop_swaps [get_full_name $cell]
+    }
+  }
+  puts "eco: [llength $flop_swaps] launching flops swapped to SLVT: [join $flop_swaps {, }]"
+
   repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap
   repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
 }
