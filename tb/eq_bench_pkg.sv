@@ -1323,10 +1323,14 @@ package eq_bench_pkg;
       close_window(port, 15);
 
       // a silent ONU, then a window on its own record
+      strobes = lanes[port].strobes;
       open_window(port, 12, FULL_RATE, 0);
       wait_cycles(30);
       close_window(port, 12);
       wait_cycles(30);
+      check("phase_strobe_once", lanes[port].strobes == strobes + 1 && lanes[port].strobe_phase == 7'h00,
+            $sformatf("port %0d: %0d strobes for one record into an empty stage and its removal, phase %02h",
+                      port, lanes[port].strobes - strobes, lanes[port].strobe_phase));
       window(port, 13, FULL_RATE, 0, plan[next++]);
 
       // the close of ONU 20 arrives while the burst of ONU 21 runs
