@@ -42,6 +42,7 @@ package eq_bench_pkg;
     string              test_name;
     real                eq_period;
     real                adc_phase [PORTS];
+    int                 adc_drift [PORTS];
     bit                 monitors_on = 0;
     realtime            release_time;
 
@@ -65,6 +66,8 @@ package eq_bench_pkg;
 
       // sample clock phases to eq_clk, in periods
       adc_phase = '{0.0, 0.95, 0.25, 0.5, 0.75, 0.125, 0.625, 0.375};
+      foreach (adc_drift[p])
+        adc_drift[p] = 0;
 
       foreach (lanes[p])
         lanes[p] = new();
@@ -705,6 +708,8 @@ package eq_bench_pkg;
     // workload: sustained full-rate traffic on every port
     // ----------------------------------------------------------------------
 
+    // The sample clock of even ports falls one period behind during the
+    // steady burst, and that of odd ports gains one.
     task workload_port(int port, Burst train, Burst steady);
       int onu;
       onu = 16 + port;
@@ -712,7 +717,14 @@ package eq_bench_pkg;
       open_window(port, onu, FULL_RATE, 2);
       wait_cycles(40);
       barrier(PORTS);
-      send_burst(port, steady);
+      queue_burst(port, steady);
+      while (steady.driven < 100)
+        @(posedge pins.eq_clk);
+      adc_drift[port] = (port % 2 == 0) ? 1 : -1;
+      while (!steady.done)
+        @(posedge pins.eq_clk);
+      check("r1_phase_drift", adc_drift[port] == 0,
+            $sformatf("port %0d: the sample clock drift outlasted the burst", port));
       wait_cycles(30);
       close_window(port, onu);
     endtask
@@ -784,6 +796,7 @@ package eq_bench_pkg;
         compare_record(p, 16 + p, "records");
       end
       info("r1_elastic_buffer", "sample clock phases 0, 0.95, 0.25, 0.5, 0.75, 0.125, 0.625, 0.375");
+      info("r1_phase_drift", "one period over 884 half periods in each steady burst, late on even ports");
     endtask
 
     // ----------------------------------------------------------------------

@@ -183,11 +183,19 @@ module lantana_eq_tb;
     assign smp_first[n] = first;
     assign smp_phase[n] = phase;
 
+    // A drift moves the phase by one period in steps of 1 ps per half
+    // period, so it stays exact in the 1 ps time precision.
     initial begin : sample_clock
       wait (clocks_on);
       #(bench.adc_phase[n] * eq_period);
-      forever
-        #(eq_period / 2.0) clock = ~clock;
+      forever begin
+        if (bench.adc_drift[n] != 0) begin
+          repeat ($rtoi(eq_period * 1000.0 + 0.5))
+            #(eq_period / 2.0 + 0.001 * bench.adc_drift[n]) clock = ~clock;
+          bench.adc_drift[n] = 0;
+        end else
+          #(eq_period / 2.0) clock = ~clock;
+      end
     end
 
     task automatic drive(Burst burst);
