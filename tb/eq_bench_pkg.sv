@@ -22,6 +22,9 @@ package eq_bench_pkg;
   localparam int AHB_TIMEOUT   = 2000;
   localparam int CORE_START    = 10;
 
+  // words of the early-closed burst of the taps run, all of them preamble
+  localparam int TAPS_LAST_WORDS = 50;
+
   localparam logic [31:0] ID_VALUE   = 32'h4C45_0100;
   localparam logic [31:0] CTRL_RESET = 32'h0028_0731;
 
@@ -1655,16 +1658,42 @@ package eq_bench_pkg;
 
     // The second window trains with full steps toward an amplitude that the
     // samples cannot reach, so the main tap runs into its upper limit.
-    task taps_port(int port, Burst first, Burst second);
+    task taps_port(int port, Burst first, Burst second, Burst last);
       window(port, 70, FULL_RATE, 0, first);
       ctrl_settings(port, 1'b1, 0, 0, 255);
       wait_cycles(20);
       window(port, 70, FULL_RATE, 10, second);
+
+      // Every data word trains with the smallest step and the flush word
+      // tracks with the largest, so the last update moves every tap by one.
+      // The close comes during the burst, so the window is stored at its
+      // snapshot.
+      ctrl_settings(port, 1'b1, 8, 0, 40);
+      open_window(port, 71, FULL_RATE, TAPS_LAST_WORDS);
+      wait_cycles(40);
+      queue_burst(port, last);
+      while (last.driven < 5)
+        @(posedge pins.eq_clk);
+      close_window(port, 71);
+      while (!last.done)
+        @(posedge pins.eq_clk);
+      wait_cycles(30);
+
+      // seven silent windows bring the window number round, and the close
+      // of ONU 71 then only removes its staged record
+      for (int i = 0; i < WINDOWS - 1; i++) begin
+        open_window(port, 72, FULL_RATE, 0);
+        close_window(port, 72);
+      end
+      open_window(port, 71, FULL_RATE, 0);
+      wait_cycles(30);
+      close_window(port, 71);
     endtask
 
     task test_taps();
       Burst   first [PORTS];
       Burst   second [PORTS];
+      Burst   last [PORTS];
       longint values [COUNTERS];
       int     clamps;
 
@@ -1679,6 +1708,8 @@ package eq_bench_pkg;
         record    = make_record(taps, source.range(-128, 127), source.range(0, 127), 1'b1);
         first[p]  = Burst::make("random taps", source, noise, FULL_RATE, 0, 150, 8 * p);
         second[p] = Burst::make("full steps", source, clean_channel(15.0), FULL_RATE, 10, 60, 8 * p + 4);
+        last[p]   = Burst::make("closed early", source, clean_channel(8.0), FULL_RATE, TAPS_LAST_WORDS,
+                                TAPS_LAST_WORDS, 8 * p + 6);
         record_write(p, 70, record);
         ctrl_settings(p, 1'b1, 8, 8, source.range(0, 255));
       end
@@ -1688,7 +1719,7 @@ package eq_bench_pkg;
         automatic int port = p;
         fork
           begin
-            taps_port(port, first[port], second[port]);
+            taps_port(port, first[port], second[port], last[port]);
             threads_done++;
           end
         join_none
@@ -1704,8 +1735,14 @@ package eq_bench_pkg;
         check("taps_saturate", second[p].result.clamps > 0,
               $sformatf("port %0d: no accumulator reached its limit", p));
         clamps += second[p].result.clamps;
+
+        // one write-back of the early-closed window, with the flush word's update
+        compare_record(p, 71, "store_at_snapshot");
+        check("store_at_snapshot", values[CNT_STORE] == 3 && lanes[p].model.counter[CNT_STORE] == 3,
+              $sformatf("port %0d: %0d windows stored, 3 expected", p, values[CNT_STORE]));
       end
       info("taps_saturate", $sformatf("%0d clamped accumulator updates over the eight lanes", clamps));
+      info("store_at_snapshot", "ONU 71 closed during its burst, then its window number reused after seven silent windows");
     endtask
 
     // ----------------------------------------------------------------------
