@@ -1658,11 +1658,16 @@ package eq_bench_pkg;
 
     // The second window trains with full steps toward an amplitude that the
     // samples cannot reach, so the main tap runs into its upper limit.
-    task taps_port(int port, Burst first, Burst second, Burst last);
+    task taps_port(int port, Burst first, Burst second, Burst near_zero, Burst last);
       window(port, 70, FULL_RATE, 0, first);
       ctrl_settings(port, 1'b1, 0, 0, 255);
       wait_cycles(20);
       window(port, 70, FULL_RATE, 10, second);
+
+      // Small taps on noise keep the slicer input near zero, so a product
+      // bit of any tap at any position shows in the decisions.
+      ctrl_settings(port, 1'b1, 8, 8, 40);
+      window(port, 73, FULL_RATE, 0, near_zero);
 
       // Every data word trains with the smallest step and the flush word
       // tracks with the largest, so the last update moves every tap by one.
@@ -1693,6 +1698,7 @@ package eq_bench_pkg;
     task test_taps();
       Burst   first [PORTS];
       Burst   second [PORTS];
+      Burst   near_zero [PORTS];
       Burst   last [PORTS];
       longint values [COUNTERS];
       int     clamps;
@@ -1705,12 +1711,16 @@ package eq_bench_pkg;
         noise = new(0.0, 9.0);
         foreach (taps[k])
           taps[k] = source.range(-128, 127);
-        record    = make_record(taps, source.range(-128, 127), source.range(0, 127), 1'b1);
-        first[p]  = Burst::make("random taps", source, noise, FULL_RATE, 0, 150, 8 * p);
-        second[p] = Burst::make("full steps", source, clean_channel(15.0), FULL_RATE, 10, 60, 8 * p + 4);
-        last[p]   = Burst::make("closed early", source, clean_channel(8.0), FULL_RATE, TAPS_LAST_WORDS,
-                                TAPS_LAST_WORDS, 8 * p + 6);
+        record       = make_record(taps, source.range(-128, 127), source.range(0, 127), 1'b1);
+        first[p]     = Burst::make("random taps", source, noise, FULL_RATE, 0, 150, 8 * p);
+        second[p]    = Burst::make("full steps", source, clean_channel(15.0), FULL_RATE, 10, 60, 8 * p + 4);
+        near_zero[p] = Burst::make("small taps", source, noise, FULL_RATE, 0, 150, 8 * p + 5);
+        last[p]      = Burst::make("closed early", source, clean_channel(8.0), FULL_RATE, TAPS_LAST_WORDS,
+                                   TAPS_LAST_WORDS, 8 * p + 6);
         record_write(p, 70, record);
+        foreach (taps[k])
+          taps[k] = source.range(-4, 4);
+        record_write(p, 73, make_record(taps, source.range(-3, 3), source.range(0, 127), 1'b1));
         ctrl_settings(p, 1'b1, 8, 8, source.range(0, 255));
       end
 
@@ -1719,7 +1729,7 @@ package eq_bench_pkg;
         automatic int port = p;
         fork
           begin
-            taps_port(port, first[port], second[port], last[port]);
+            taps_port(port, first[port], second[port], near_zero[port], last[port]);
             threads_done++;
           end
         join_none
@@ -1735,11 +1745,12 @@ package eq_bench_pkg;
         check("taps_saturate", second[p].result.clamps > 0,
               $sformatf("port %0d: no accumulator reached its limit", p));
         clamps += second[p].result.clamps;
+        compare_record(p, 73, "records");
 
         // one write-back of the early-closed window, with the flush word's update
         compare_record(p, 71, "store_at_snapshot");
-        check("store_at_snapshot", values[CNT_STORE] == 3 && lanes[p].model.counter[CNT_STORE] == 3,
-              $sformatf("port %0d: %0d windows stored, 3 expected", p, values[CNT_STORE]));
+        check("store_at_snapshot", values[CNT_STORE] == 4 && lanes[p].model.counter[CNT_STORE] == 4,
+              $sformatf("port %0d: %0d windows stored, 4 expected", p, values[CNT_STORE]));
       end
       info("taps_saturate", $sformatf("%0d clamped accumulator updates over the eight lanes", clamps));
       info("store_at_snapshot", "ONU 71 closed during its burst, then its window number reused after seven silent windows");
