@@ -21,8 +21,8 @@ that covers it. A run that has not been made yet is marked as open.
    No.   Failing case                            Severity  Fix                                          Covered by
    ====  ======================================  ========  ===========================================  ==========================================
    R1    Elastic buffer reading at half full     high      Reads start at 2 entries seen, fill near 4;  workload: eight phase offsets including
-         settles at 6 to 7 of 8 and the write              overflow and underflow judged on the read    0.95 period, no overflow, underflow or
-         side drops words                                  side and counted                             lost word
+         settles at 6 to 7 of 8 and the write              overflow and underflow judged on the read    0.95 period and a drift of one period,
+         side drops words                                  side and counted                             no overflow, underflow or lost word
    R2    Back-to-back windows of one ONU fetch   high      Snapshot replaces staged and later loaded    latency: close-to-open spacing swept from
          the record before the write-back                  records of the same ONU                      -8 to +8 cycles
    R3    A close stores another ONU's taps       high      Closes carry ONU and window number; write-   windows, reset_eq: silent ONU, short

@@ -360,12 +360,12 @@ committed vectors. The runs are listed below.
    ==========  ======================================================================
    Run         Content
    ==========  ======================================================================
-   workload    eight ports at 24.8832 Gb/s, eight sample clock phases, throughput
+   workload    eight ports at 24.8832 Gb/s, sample clock phases and drift, throughput
    half_rate   12.4416 Gb/s bursts with odd and even word counts, mixed rates
    isi_noise   ISI channel with noise, convergence on the preamble, model vectors
    latency     DFE loop, LMS latency, grant latency, back-to-back windows, phase
    windows     every record hazard on all eight lanes
-   taps        tap loading and write-back of trained records
+   taps        tap loading, small taps near the slicer, write-back of trained records
    ahb         register map, errors, statistics, record access on every port
    reset_eq    eq_rst_n alone in mid-traffic, AHB under reset, stale close
    reset_adc   one adc_rstN_n alone in mid-burst
