@@ -71,7 +71,7 @@ run at the commit given.
 | DFE loop | next cycle | 1 cycle | bench `latency` |
 | Error to FFE taps | 11 cycles | 10 cycles | bench `latency` |
 | Grant to staged record | 14 cycles | 8 cycles | bench `latency` |
-| Coverage, both levels | 90% of lines and branches | 98.7% of lines, 98.6% of branches | sign-off coverage, in CI |
+| Coverage, both levels | 90% of lines and branches | 98.8% of lines, 98.7% of branches (lane and top) | sign-off coverage, in CI |
 | Lane cells (estimate) | 27,000 | 27,146 synthesized, FFE_TAPS 4 (27,165 before commit f15c319) | run 14 (r009) |
 | Top cells (estimate) | 16,000 | about 25,400 synthesized | run 1 |
 | Lane starting utilization | 53% | 52.8% | run 2 |
@@ -97,21 +97,40 @@ What is open is listed in `signoff/pending` with its figure.
 These were found by tests, reviews of the code or reasoning, and are not
 fixed yet:
 
-- Mutants that survive the bench (sign-off mutants, this session's CI
-  groups). In the top's draw: a low partial-product bit of one FFE tap (it
-  moves y by one LSB at one position), the eq_clk stage of the mac_clk
-  reset synchronizer stuck at 1 (release one cycle later), bit 1 of a
-  silent-window close comparison in one lane, a statistics counter's
-  middle segment cleared in every cycle and one of its bits stuck at 0 (no
-  short run carries past 16 bits), and a record controller's
-  access-in-flight flag inverted (it only delays AHB record accesses, whose
-  wait states the datasheet leaves free). In the lane's draw: the DFE's
-  fourth-stage valid stuck at 1, the first stage of the write pointer's
-  synchronizer without reset, the preamble unit's step tracking enabled on
-  every cycle, the elastic buffer's single-entry flag inverted, the record
-  port's early-entry flag inverted, and three snapshot and store
-  conditions of the record port. The draws pass the sign-off bars at both
-  levels; these survivors have no better test yet.
+- Mutants that survive the bench (sign-off mutants, default draw). The
+  taps run catches the record port's store-taps and snapshot-stored
+  conditions (a window closed during its burst, then its window number
+  reused) and the top's FFE partial-product bit (small taps on noise);
+  the windows run's strobe count catches the record port's early-entry
+  flag, and the workload's sample clock drift catches the elastic
+  buffer's single-entry test. The survivors below change nothing that
+  the datasheet specifies, or need a long count:
+  - The DFE's fourth-stage valid stuck at 1 applies the last word's
+    decision function again in a gap. At half rate every update lands on
+    a word cycle, so the gap has that word's y and b, and a function that
+    is constant or the identity gives the same decision again. Only a gap
+    after a full-rate underflow would show it.
+  - The write pointer synchronizer's first stage without reset differs
+    only in the first cycle after an eq_clk reset, while the ready
+    synchronizer still holds the read side, so only the entry register
+    loads, with entry_valid low.
+  - The preamble unit's tracking step loaded in every cycle holds the
+    same value whenever it is used, because the packer changes it only
+    at a burst's start and that burst's first word enters next.
+  - The record port's st_onu loaded in every cycle differs only while
+    st_valid is low, which the record controller does not sample.
+  - The mac_clk reset's eq_clk synchronizer with its first stage stuck at
+    1 releases the grant FIFO's read side one cycle early. The datasheet
+    gives no release latency for mac_rst_n.
+  - Port 1's words-decided counter with its middle segment cleared in
+    every cycle needs 65,536 decision words on one port, at least 65,536
+    eq_clk cycles or five times the longest run, and bit 8 of the middle
+    segment of its open counter stuck at 0 needs 2^24 opens.
+  - A record controller's access-in-flight flag inverted repeats an AHB
+    record access while its request is held. The repeats carry the same
+    address and data, so they could change only the order of an AHB write
+    against a write-back, which the datasheet leaves free while the port
+    is granted.
 - The 4-entry grant FIFO sustains 0.65 messages per mac_clk cycle. Eight
   ports with 32-cycle windows need 0.73, so grant_ready then applies back
   pressure; the 14-cycle limit counts from the handshake and still holds.
