@@ -106,9 +106,9 @@ reason = "a domain's synchronized reset, taken into the reset synchronizer of th
 
 [[crossing]]
 scheme = "other"
-from   = ["request_address[2]", "u_grant_fifo.input_message[7]"]
+from   = ["request_address[*]", "u_grant_fifo.input_message[*]"]
 to     = ["scan_out"]
-reason = "scan path only, listed ahead of the qualified AHB request entry, which would take it: the last hclk register of top chain 0 and the last mac_clk register of top chain 8 drive scan_out[0] and scan_out[8], which function mode times on eq_clk, and scan_en holds the chains off in function mode"
+reason = "scan path only, listed ahead of the qualified AHB request entry, which would take it: the last hclk register of top chain 0 and the last mac_clk register of top chain 8 drive scan_out[0] and scan_out[8], which function mode times on eq_clk, and scan_en holds the chains off in function mode; which bit ends each chain follows the stitch by placement"
 
 [[crossing]]
 scheme = "qualified"
