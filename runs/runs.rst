@@ -39,6 +39,9 @@ macros. Runs that decided something have a record of their own.
    16    77d35d6      lantana_eq  repair 1       +7.9      0.0        -13.7    n/a       0      4,866.3      r009
    17    5fa4daa      lantana_eq  repair 2       +7.7      0.0        -1.8     n/a       0      4,868.1      r009
    18    94b55a1      lantana_eq  detail route   -12.5     -34.6      -5.2     n/a       0      4,864.4      r009
+   19    80b1a47      lantana_eq  repair 1       -7.1      -10.4      +8.0     n/a       0      4,868.0      r010
+   20    80b1a47      lantana_eq  sign-off       -7.2      -10.6      +10.7    0         0      4,865.7      r010
+   21    d48a0da      lantana_eq  flop swap      +11.0     0.0        +10.7    n/a       n/a    4,865.7      r010
    ====  ===========  ==========  =============  ========  =========  =======  ========  =====  ===========  ======
 
 Run 1 is the first synthesis of the full lane at FFE_TAPS 5, made on the RTL
@@ -60,3 +63,9 @@ from sign-off's ``--only`` runs (hold: the worst of both modes at FF,
 shift mode in run 17) and their DRC figure the router's violations.
 Run 18 is the top of ``make signoff`` routed on the new grid, timed by
 the repair stage on its own extraction before repair (function mode).
+Run 19 is the first repair round of ``make signoff`` at 80b1a47, timed by
+the second round on its own extraction (function mode). Run 20 is that
+run's top after its three repair rounds, a whole sign-off run (hold: the
+worst of both modes; DRC: sign-off's deck). Run 21 is run 20's database
+with one launching flop swapped to SLVT, judged by sign-off's
+``--only slack,corners,electrical``.

@@ -26,16 +26,16 @@ lantana_eq,bench_lms_latency_cycles,10
 lantana_eq,bench_steady_end_ns,1422.8
 lantana_eq,bench_steady_start_ns,625.4
 lantana_eq,bench_throughput_gbps,199.1
-lantana_eq,cell_area_um2,4858.81
+lantana_eq,cell_area_um2,4865.65
 lantana_eq,core_area_um2,95281
 lantana_eq,die_area_um2,96606.5
 lantana_eq,excepted_endpoints,1166
 lantana_eq,exceptions,12
-lantana_eq,hold_slack_ns,-0.00761
+lantana_eq,hold_slack_ns,0.0107
 lantana_eq,max_delays_ns,0.884
 lantana_eq,period_ns,0.884
-lantana_eq,power_mw,232.883
-lantana_eq,setup_slack_ns,-0.003138
+lantana_eq,power_mw,231.99
+lantana_eq,setup_slack_ns,-0.007172
 lantana_eq,synth_cells,27720
 lantana_eq,timed_endpoints,31472
-lantana_eq,wire_length_um,411641
+lantana_eq,wire_length_um,411761

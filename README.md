@@ -11,37 +11,33 @@ statistics and an AHB-Lite slave.
 
 ![Routed top level: eight lanes around the spine, its SRAMs and the top's wiring](doc/images/lantana_eq_routed.png)
 
-The picture is the routed top level of r008 (run 13 of `runs/runs.rst`),
-drawn by `make pictures` (`scripts/layout_picture.py`) from its final
+The picture is the routed top level of r010 (run 20 of `runs/runs.rst`,
+the top of `make signoff`), drawn by `make pictures` (`scripts/layout_picture.py`) from its final
 database; the lanes stand as their abstracts. The routed lane of r009
 (run 14, `make signoff` from the frozen RTL), in its upper metals and
 supply straps:
 
 ![Routed lane: M5 and M6 wiring over the supply straps](doc/images/eq_lane_routed.png)
 
-**Status: not signed off.** `make signoff RECORD=1` at commit 94b55a1
-(r009) rebuilt the lane from the frozen RTL, and the lane's whole
-sign-off run ends **SIGNOFF PASS** (26 checks; setup +11.3 ps, hold
-+2.1 ps, 19.91 mW). The run went on to build the top on the power grid
-with the M8 cuts and four-cut stacks and routed it with 0 violations;
-the session's end stopped it in the top's first repair round, so
-`make signoff` has not run end to end.
-The top's only whole sign-off run is r008's, on the older grid: SIGNOFF
-FAIL with 22 checks passing, among them gate simulation, equivalence,
-power and static IR drop (VDD 1.338%, VSS 1.973%). What failed there: a
-VDD to VSS short in r007's grid (routing, LVS), 764 M7 shapes over the
-width limit in the DRC deck's sampled windows (that grid's stacks), the
-edge clock groups' phase registers 53 ps before the mean at SS (clocks,
-limit 44 ps), slack misses of 1.1 to 7.6 ps, and 22 pins over the slew
-limit. The repair stage on the routed database (commits 77d35d6 to
-167f561) was tried on r008's routed top (r009): after its two
-function-mode rounds, sign-off's slack, electrical and corners checks
-(`--only`) find setup and slews met at every corner and one shift-mode
-hold miss of 1.8 ps at FF, on a synchronizer input, which the
-shift-mode round is there to repair; that round was not run. Its first round's clock group trim came
-out 19 to 39 ps late; the trim's stage count was changed after it and
-has not been routed. Every open item is in `signoff/pending` with its
-figure.
+**Status: not signed off.** `make signoff RECORD=1` ran end to end at
+commit 80b1a47 (r010), going on from r009's build folder: the lane,
+rebuilt from the frozen RTL in r009, ends its whole sign-off run with
+**SIGNOFF PASS** (26 checks; setup +11.3 ps, hold +2.1 ps, 19.91 mW).
+The top, on the power grid with the M8 cuts and four-cut stacks, went
+through two function-mode repair rounds and one shift-mode round and
+ends SIGNOFF FAIL with 21 checks passing, among them routing, DRC, LVS,
+clocks, gate simulation, equivalence and power. What is open there:
+setup -7.2 ps at SS from one RVT scan flop into lanes 7 and 3, VSS drop
+2.568% against 2.5% (VDD 1.83%), and the port buffer check's `tool:`
+row. Crossings failed only on its entry for the scan chain ends, which
+named a bit that the new stitch no longer ends on; the entry takes the
+bus since commit 1a3db85 and passes on this top. The repair stage swaps
+such a launching flop to SLVT since commit d48a0da; that swap on this
+run's top gave setup +11.0 ps and hold +10.7 ps in sign-off's slack
+check, but has not run inside `make signoff`. The project's own checks (scan
+shift and four-state runs of both levels, hold buffers, SLVT share, flat
+timing, the IR sum and the bump sources) pass on this run's results.
+Every open item is in `signoff/pending` with its figure.
 
 The RTL is frozen at commit f15c319. Its last change moved only the
 lanes' checks under `ifndef SYNTHESIS`, so the function is the same, but
@@ -62,12 +58,12 @@ run at the commit given.
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, the lane rebuilt from the frozen RTL by `make signoff` | run 14 (r009) |
 | Lane setup, every corner | no violation | +11.3 ps at SS (sign-off, extracted) | run 14 (r009) |
 | Lane hold, every corner and mode | no violation | +2.1 ps, shift mode at FF on a scan input; +11.5 ps in function mode (sign-off, extracted) | run 14 (r009) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; routing, DRC, LVS and electrical open, slack, clocks and crossings fail (crossings passes since commit 1f1be73) | r008 |
-| Top setup, every corner and mode | no violation | -3.1 ps at SS (sign-off, extracted): one path into port 7's SRAM address register; output `dec0_data[3]` -1.1 ps. After the repair stage's two function-mode rounds on that database: +7.7 ps at SS, both modes (sign-off, `--only`) | run 13 (r008); run 17 (r009) |
-| Top hold, every corner and mode | no violation | -4.7 ps at FF in function mode (a phase register's scan output into a control register); -7.6 ps at FF in shift mode, four synchronizer inputs; removal -4.5 ps at FF in shift mode. After the repair stage's first round: -13.7 ps at FF, five endpoints behind the late clock group trim; after its second: function mode +10.2 ps at FF, shift mode -1.8 ps at FF on one synchronizer input, removal +1.2 ps (sign-off, `--only`) | run 13 (r008); runs 16 and 17 (r009) |
-| Top routing | no violation | 0 router violations; one VDD to VSS short on M8 from the power grid (`signoff/pending`). On the grid with the M8 cuts: 0 router violations, not yet judged by sign-off | run 13 (r008); run 18 (r009) |
-| Top global routing | no overflow | 0 overflow, 478,626 um | run 12 (r008) |
-| Throughput | 199 Gb/s | 199.1 Gb/s (`FIGURE throughput_gbps`) | bench `workload`, sign-off runs of r008 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass, routing, DRC and LVS among them; slack open, IR drop fails (VSS), electrical fails on its `tool:` row and on a pending row left from r008, crossings on the chain-end entry (passes since commit 1a3db85) | run 20 (r010) |
+| Top setup, every corner and mode | no violation | -7.2 ps at SS (sign-off, extracted): `end_win[2]`, an RVT scan flop, into lane 7's `ld_win[2]`, and -3.4 ps into lane 3's. With that flop swapped to SLVT (commit d48a0da) on the same database: +11.0 ps (sign-off, `--only`) | run 20; run 21 (r010) |
+| Top hold, every corner and mode | no violation | +10.7 ps at FF in function mode, and met in shift mode, removal included (sign-off, extracted) | run 20 (r010) |
+| Top routing | no violation | 0 router violations; sign-off's routing, DRC (sampled windows) and LVS pass on the grid with the M8 cuts | run 20 (r010) |
+| Top global routing | no overflow | 0 overflow, 478,821 um | run 15 (r009) |
+| Throughput | 199 Gb/s | 199.1 Gb/s (`FIGURE throughput_gbps`) | bench `workload`, sign-off runs of r010 |
 | DFE loop | next cycle | 1 cycle | bench `latency` |
 | Error to FFE taps | 11 cycles | 10 cycles | bench `latency` |
 | Grant to staged record | 14 cycles | 8 cycles | bench `latency` |
@@ -76,19 +72,19 @@ run at the commit given.
 | Top cells (estimate) | 16,000 | about 25,400 synthesized | run 1 |
 | Lane starting utilization | 53% | 52.8% | run 2 |
 | Channels | 10 um at most | 8 um | run 3 |
-| SLVT share | 35% at most | lane 4.70%, top 7.98%, flat 5.07% (routed) | r008 |
+| SLVT share | 35% at most | lane 4.85%, top 8.13%, flat 5.23% (routed) | r010 |
 | eq_clk insertion inside a lane | 220 ps (budget) | 164.6 to 190.0 ps at SS, skew 25.4 ps | r006 |
-| Insertion delay, corner pin to any flop | 595 ps | 501.9 ps at SS, 405.6 at TT, 357.0 at FF (`scripts/flat_timing.py`, sign-off's netlists and SPEF) | r008 |
-| Skew, all lanes and top | 100 ps | 91.6 ps at SS, 70.8 at TT, 59.9 at FF over 31,182 registers (flat) | r008 |
-| Hold buffers, lane | under 8% of cell area | 4.14% (scan shift 2.55%, ports 0.93%) | r006, r008 |
-| Hold buffers, top | under 8% of cell area | 0.72% routed (ports 0.52%, shift repair 0.37%) | run 13 (r008) |
-| Sample hold from the adc_clk pin | no violation | +16.8 ps at FF (flat, all eight ports); boundary hold between top and lanes +4.8 ps at FF | r008 |
+| Insertion delay, corner pin to any flop | 595 ps | 489.8 ps at SS, 394.9 at TT, 350.1 at FF (`scripts/flat_timing.py`, sign-off's netlists and SPEF) | r010 |
+| Skew, all lanes and top | 100 ps | 53.2 ps at SS, 43.5 at TT, 41.1 at FF over 31,182 registers (flat) | r010 |
+| Hold buffers, lane | under 8% of cell area | 4.07% (scan shift 2.30%, lane boundary 1.06%) | r010 |
+| Hold buffers, top | under 8% of cell area | 0.75% routed (ports 0.52%, shift repair 0.37%) | run 20 (r010) |
+| Sample hold from the adc_clk pin | no violation | +17.0 ps at FF (flat, all eight ports); boundary hold between top and lanes +3.5 ps at FF (lane 5's `dec_data[2]` into the decision bank) | r010 |
 | Lane routing | no violation | 0 router violations, DRC and LVS clean | run 14 (r009) |
 | Static IR drop, lane | 0.5% | VDD 0.365%, VSS 0.353% | run 14 (r009) |
-| Static IR drop, top | 2.5% | VDD 1.338%, VSS 1.973% (sign-off, r007's grid) | r008 |
-| Static IR drop, top and lane added | 3% per rail | VDD 1.710%, VSS 2.306% (`scripts/ir_sum.py`) | r008 |
-| Scan shift, every chain | flushed | lane 2 chains of 2,028 and 2,027 flops (`make signoff`); top 16 chains of 2,423 or 2,424 cells on the routed top | r009, r008 |
-| Four-state reset check | no unknown control output | lane and top pass (`make signoff`) | r009 |
+| Static IR drop, top | 2.5% | VDD 1.83%, VSS 2.568% at lane 7 (sign-off; r008 on the older grid: 1.338%, 1.973%) | run 20 (r010) |
+| Static IR drop, top and lane added | 3% per rail | VDD 2.199%, VSS 2.921% (`scripts/ir_sum.py`) | r010 |
+| Scan shift, every chain | flushed | lane 2 chains of 2,028 and 2,027 flops; top 16 chains of 2,423 or 2,424 cells on the routed top (`make signoff`) | r010 |
+| Four-state reset check | no unknown control output | lane and top pass (`make signoff`) | r010 |
 
 What is open is listed in `signoff/pending` with its figure.
 
@@ -141,56 +137,46 @@ fixed yet:
   burst's taps (interface datasheet, Section 6.3).
 - The top's own logic is about 25,400 cells against the estimate of 16,000,
   mostly the 3,072 statistics flops and their segmented adders.
-- The routed top of r008 carries r007's power grid. Its M8 straps short
-  VDD to VSS over the other net's stacks from M9 to M6 (1,112 vias under
-  the north lanes), and those stacks carry M7 pads over the M7 width
-  limit. The flow cuts the straps around the other net's vias and keeps
-  the stacks four cuts wide since commits ba56397 and 349bc7a; the top of
-  r009's `make signoff` run carries that grid and is routed with 0
-  violations, but has not been signed off or analysed for IR drop on it.
+- The top's static drop on VSS is 2.568% at lane 7, over the 2.5% limit,
+  and 1.83% on VDD (r010). On r007's grid at the same power it was
+  1.973% and 1.338% (r008). The grid since commits ba56397 and 349bc7a
+  cuts the M8 straps around the other net's vias and keeps the stacks
+  four cuts wide, which removed r007's short and M7 width markers; how
+  much of the added drop each change causes has not been analysed.
 - The column and edge clock groups are trimmed on placement estimates at
-  the tree stage; routed, r008's edge groups came 41 to 47 ps before
-  their lanes' mean at SS, and their phase registers 53 ps before the
-  mean (sign-off allows 44). The repair stage trims them again on the
-  routed database. Its first trial timed each new stage at 2 to 5 ps
-  (no parasitics on the new short nets) and added too many: routed, the
-  groups came 19 to 39 ps late and left hold misses of up to 13.7 ps at
-  FF. The stage count now comes from the groups' own routed stages
-  (22.3 ps each at SS), checked as a count on r008's top but not routed.
-  Trimming at global routing, before the timing repair there, would
-  avoid the extra round.
+  the tree stage and again by the repair stage on the routed database,
+  at 22.2 ps a stage from the groups' own routed stages. In r010 the
+  edge groups stood 27 to 48 ps before their lanes' mean at SS and
+  landed within 12 ps of it after one round. A trim only adds stages, so
+  column 0's group stays 17.6 ps late, and its `end_win[2]` register
+  launched the two setup misses. Trimming at global routing, before the
+  timing repair there, would spare the second function-mode round.
 - The repair stage's detailed routing sweeps the whole top in its first
-  pass: a round took 49 to 73 minutes in r009, and the top has three
-  rounds. The router stopped on scan enable pins without access points
-  (DRT-1231) until the nets of the cells around such a pin were routed
-  again; that was seen on one pin.
+  two passes: a round took 46 to 61 minutes in r010, and the top has
+  three rounds. The router stopped on scan enable pins without access
+  points (DRT-1231) until the nets of the cells around such a pin were
+  routed again; that was seen on one pin in r009 and on none in r010.
 - `make signoff` from an empty build folder takes longer than a session
-  here: by r009's stage times, over two hours for the lane, about three
-  hours for the top to detailed routing, about an hour for each of the
+  here: by r009's and r010's stage times, over two hours for the lane,
+  about three hours for the top to detailed routing, 2.7 hours for the
   three repair rounds, then both sign-off runs and the top's hour-long
   scan shift, some nine hours in all. It completes only over more than one
   session, with the build folder kept, whose stamps skip finished
-  stages.
+  stages; r010 is such a run.
 - The rebuilt lane's hold in shift mode at FF is +2.1 ps on a scan input
-  (r009); the top's flat timing found hold inside a lane 4 to 6 ps worse
-  than the lane alone on other designs, and has not run on this lane.
+  (r009). Flat timing on r010's top reports hold across the lanes'
+  boundaries (+3.5 ps at FF at the least, out of lane 5) and from the
+  sample pins, but not on paths inside a lane, where flat hold can read
+  a few picoseconds worse than the lane's own run.
 - mac_clk and hclk are delayed at their pins to eq_clk's mean arrival at
   FF for shift mode, on the tree's placement estimates. After global
   routing their registers come 28 ps after eq_clk's mean at FF (r008),
   which shift-mode hold repair covers with 245 buffers; the stages are
   not trimmed again on routed estimates.
-- The scan_out crossing entries name the last hclk and mac_clk registers
-  of top chains 0 and 8 (`request_address[2]`,
-  `u_grant_fifo.input_message[7]`); a new stitch that ends those chains
-  elsewhere needs them renamed.
 - The sample and adc reset ports run to the lanes' pins with no top
   buffer, which sign-off's electrical check reports (a `tool:` row): the
   lane's own input buffer at each pin stands in, checked by the lane's
   own run.
-- `make signoff` has not run end to end: r008's run was stopped at the
-  top's detailed routing, and r009's, which rebuilt and signed off the
-  lane and routed the top, at the session's end in the top's first
-  repair round.
 
 ## Tools
 
