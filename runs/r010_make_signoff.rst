@@ -157,6 +157,21 @@ are real:
   stacks. Which of the two causes how much has not been analysed, and
   no grid change was made in this run.
 
+With the files of commit 0e13e23 (the crossing entry, the pending rows
+for this top, and the bench's new checks), a whole ``signoff run
+signoff/lantana_eq.toml -j 8`` of the same top, its lane's sign-off
+report alongside, ends::
+
+   OPEN  electrical   12 of 13 items passed, 436 s
+   OPEN  slack        44 of 45 items passed, 438 s
+   OPEN  ir           1 of 2 items passed, 1201 s
+   PASS  drc          3 of 3 items passed, 2968 s
+   SIGNOFF OPEN lantana_eq (not signed off): 27 passed; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+so every miss on this top stands in ``signoff/pending``. Gate
+simulation, bench, coverage and mutants passed there with the new
+checks.
+
 The figures against r008's sign-off run:
 
 .. table:: Top sign-off, r008 against r010

@@ -37,7 +37,10 @@ run's top gave setup +11.0 ps and hold +10.7 ps in sign-off's slack
 check, but has not run inside `make signoff`. The project's own checks (scan
 shift and four-state runs of both levels, hold buffers, SLVT share, flat
 timing, the IR sum and the bump sources) pass on this run's results.
-Every open item is in `signoff/pending` with its figure.
+With the files landed after the run, a whole sign-off run of the same
+top ends SIGNOFF OPEN (27 checks pass; slack, IR drop and the port
+buffer row open). Every open item is in `signoff/pending` with its
+figure.
 
 The RTL is frozen at commit f15c319. Its last change moved only the
 lanes' checks under `ifndef SYNTHESIS`, so the function is the same, but
