@@ -7,11 +7,14 @@ SHELL := /bin/bash
 
 # ---------------------------------------------------------------- flow
 
-# Runs repeat exactly only with a fixed thread count. Routing has its
-# own, which its stamps record.
-THREADS ?= 4
+# Runs repeat exactly only with a fixed thread count, which each stage's
+# stamp records. On the 15-core build machine the stages on the critical
+# path take 8 threads, and routing and the routed repair rounds 12, so
+# that the simulations that make signoff runs beside them keep three
+# cores.
+THREADS ?= 8
 export THREADS
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 12
 
 OPENROAD := openroad -no_init -exit
 YOSYS    := yosys -c

@@ -88,3 +88,21 @@ output_ns = [0.0, 1.375]
 [[goal]]
 figure = "bench_throughput_gbps"
 min    = 199.0
+
+# latencies that the architecture fixes, from the latency run, in eq_clk cycles
+[[goal]]
+figure = "bench_dfe_loop_cycles"
+max    = 1
+
+[[goal]]
+figure = "bench_lms_latency_cycles"
+max    = 11
+
+[[goal]]
+figure = "bench_grant_latency_cycles"
+max    = 14
+
+# outline at RTL freeze: lanes at 53% starting utilization, 2:1 die of 439.56 x 219.78 um
+[[goal]]
+figure = "die_area_um2"
+max    = 96607
