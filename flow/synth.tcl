@@ -34,6 +34,14 @@ foreach pattern $sync_stage_wires {
   setattr -set sync_stage 1 w:$pattern %ci1 t:\$*dff* %i
 }
 
+# Registers that a block keeps one per port are marked before flattening
+# lets the merge see their equal inputs.
+if {[info exists port_register_wires]} {
+  foreach pattern $port_register_wires {
+    setattr -set keep 1 w:$pattern %ci1 t:\$*dff* %i
+  }
+}
+
 # ---------------------------------------------------------------- generic
 
 synth -flatten -top $design_top -noabc

@@ -18,6 +18,14 @@ set abc_delay_ps 884
 # flops that drive these RTL wires stay off the scan chains
 set sync_stage_wires {*u_*sync*stage*}
 
+# Each port's record controller loads the same delayed message fields,
+# so flat synthesis would merge the eight ports' copies into one
+# register that drives lanes across the die (r010: end_win[2] fed lanes
+# 7 and 3, -7.2 ps at SS). These registers stay one per port, so that
+# each is placed by its own lane's inner edge.
+set port_register_wires {*u_record_controller.ld_onu *u_record_controller.ld_rate
+                         *u_record_controller.ld_pre *u_record_controller.ld_win}
+
 # reset pins bounded by set_max_delay alone, with no input delay
 set async_ports {eq_rst_n adc_rst0_n adc_rst1_n adc_rst2_n adc_rst3_n adc_rst4_n adc_rst5_n adc_rst6_n adc_rst7_n mac_rst_n hresetn}
 
