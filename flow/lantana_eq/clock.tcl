@@ -491,6 +491,23 @@ proc add_delay_stage {group} {
   [$first findITerm A] connect $net
 }
 
+# The stage at the tap end comes out, and the next one takes its input.
+proc remove_delay_stage {group} {
+  global tree_block
+  set stages [delay_stages $group]
+  if {![llength $stages]} {
+    error "clock group $group has no delay stage to take out"
+  }
+  set first  [lindex $stages 0]
+  set input  [[$first findITerm A] getNet]
+  set output [[$first findITerm Y] getNet]
+  set next   [expr {[llength $stages] > 1 ? [lindex $stages 1] : [$tree_block findInst eq_clk_${group}_root]}]
+  [$next findITerm A] disconnect
+  odb::dbInst_destroy $first
+  odb::dbNet_destroy $output
+  [$next findITerm A] connect $input
+}
+
 # ---------------------------------------------------------------- report
 
 # eq_clk from the corner pin to every flop, lanes included: a lane's

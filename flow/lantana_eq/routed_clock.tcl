@@ -1,25 +1,26 @@
 # ----------------------------------------------------------------------
 # routed_clock.tcl
-# Top clock groups trimmed again on the routed database
+# Top clock groups trimmed again on routed wires
 # ----------------------------------------------------------------------
 
-# Sourced by the ECO stage after clock.tcl, whose procedures it uses.
+# Sourced after clock.tcl, whose procedures it uses, by the global route
+# stage on its routes and by the repair stage on extracted parasitics.
 
-# On the routed database, with extracted parasitics, each group gets
-# the delay stages that bring its registers' mean arrival at SS nearest
-# its lanes' mean, as at the tree stage. The groups were trimmed there on
-# placement estimates with M5 wires; routed resistance-aware, the edge
-# groups' long wires came out faster, and their registers reached 41 to
-# 47 ps before their lanes' mean at SS (r008). A new stage's short nets
-# have no parasitics until the next extraction, and timed so a stage
-# added 2 to 5 ps; routed, each added 19 to 27 ps, and the edge groups of
-# a first trial came out up to 39 ps late (r009). The stages are counted
-# instead from the routed delay per stage of the groups that have two
-# stages or more, whose stages stand close together as new ones do: the
-# smallest of those (22.3 ps at SS on r008's top) serves every group.
-# They all go in at once and are not timed again. A group that comes late
-# is reported and left, since a stage taken out would leave a net
-# without a route behind.
+# Each group gets the delay stages that bring its registers' mean arrival
+# at SS nearest its lanes' mean, as at the tree stage. The tree stage
+# counts on placement estimates with M5 wires. Routed, the edge groups'
+# long wires came out faster, and their registers reached 41 to 47 ps
+# before their lanes' mean at SS (r008), while column 0's group came
+# 17.6 ps late (r010). A trim therefore takes stages out as well as
+# adding them.
+#
+# A new stage's short nets have no parasitics until they are routed and
+# extracted, and timed so a stage added 2 to 5 ps; routed, each added 19
+# to 27 ps, and the edge groups of a first trial came out up to 39 ps
+# late (r009). The stages are counted instead from the routed delay per
+# stage of the groups that have two stages or more, whose stages stand
+# close together as new ones do: the smallest of those (22.3 ps at SS
+# on r008's top) serves every group. They all go in or out at once.
 proc routed_stage_delay {group} {
   global tree_block
   set stages [delay_stages $group]
@@ -32,7 +33,9 @@ proc routed_stage_delay {group} {
   return [expr {($last - $first) / [llength $stages]}]
 }
 
-proc eco_trim_clock_groups {report} {
+# Each group's sink count and its registers' mean arrival at SS less
+# its lanes' mean, in ps.
+proc clock_group_errors {} {
   global tree_block
   sta::worst_slack_cmd max
   set column_pins {}
@@ -49,14 +52,20 @@ proc eco_trim_clock_groups {report} {
   }
   set insertion [lane_insertion SS]
 
-  # Every group's error and stage delay first, before any stage goes in
   set errors {}
-  set steps  {}
   foreach group [tree_groups] {
     regexp {^column(\d)} $group -> column
     set pins [lmap iterm [group_sinks $group] { sta_pin $iterm }]
     set target [expr {[rise_arrival [dict get $lane_pin $column] ss] + $insertion}]
     dict set errors $group [list [llength $pins] [expr {[mean_arrival $pins ss] - $target}]]
+  }
+  return $errors
+}
+
+proc trim_routed_clock_groups {report} {
+  set errors [clock_group_errors]
+  set steps  {}
+  foreach group [dict keys $errors] {
     if {[llength [delay_stages $group]] >= 2} {
       lappend steps [routed_stage_delay $group]
     }
@@ -67,18 +76,33 @@ proc eco_trim_clock_groups {report} {
   set step [tcl::mathfunc::min {*}$steps]
 
   set channel [open $report w]
-  puts $channel [format "%-16s %6s %8s %8s %8s %10s %10s" group sinks stages added step_ps before_ps expected_ps]
+  puts $channel [format "%-16s %6s %8s %8s %8s %10s %10s" group sinks stages change step_ps before_ps expected_ps]
   dict for {group entry} $errors {
     lassign $entry sinks before
-    set added [expr {$before < 0.0 ? int(round(-$before / $step)) : 0}]
-    for {set index 0} {$index < $added} {incr index} {
+    set change [expr {max(int(round(-$before / $step)), -[llength [delay_stages $group]])}]
+    for {set index 0} {$index < $change} {incr index} {
       add_delay_stage $group
     }
-    set expected [expr {$before + $added * $step}]
-    puts $channel [format "%-16s %6d %8d %8d %8.1f %10.1f %10.1f" $group $sinks \
-      [llength [delay_stages $group]] $added $step $before $expected]
-    puts [format "eco trim: %s, %d stages of %.1f ps added, %.1f ps from the lanes' mean at SS, %.1f expected" \
-      $group $added $step $before $expected]
+    for {set index 0} {$index > $change} {incr index -1} {
+      remove_delay_stage $group
+    }
+    set expected [expr {$before + $change * $step}]
+    puts $channel [format "%-16s %6d %8d %+8d %8.1f %10.1f %10.1f" $group $sinks \
+      [llength [delay_stages $group]] $change $step $before $expected]
+    puts [format "trim: %s, %+d stages of %.1f ps, %.1f ps from the lanes' mean at SS, %.1f expected" \
+      $group $change $step $before $expected]
+  }
+  close $channel
+}
+
+# The errors once the new stages are routed
+proc report_clock_group_errors {report} {
+  set channel [open $report w]
+  puts $channel [format "%-16s %6s %8s %10s" group sinks stages error_ps]
+  dict for {group entry} [clock_group_errors] {
+    lassign $entry sinks error
+    puts $channel [format "%-16s %6d %8d %10.1f" $group $sinks [llength [delay_stages $group]] $error]
+    puts [format "trim: %s now %.1f ps from the lanes' mean at SS" $group $error]
   }
   close $channel
 }

@@ -97,8 +97,8 @@ foreach inst [$block_db getInsts] {
 global_route -start_incremental
 
 if {$mode eq "func"} {
-  if {[info procs eco_trim_clock_groups] ne ""} {
-    eco_trim_clock_groups $report_dir/$stage.trim.rpt
+  if {[info procs trim_routed_clock_groups] ne ""} {
+    trim_routed_clock_groups $report_dir/$stage.trim.rpt
   }
   # Slews first, whose buffers change path delays; then setup by
   # threshold swaps, which change no wire, and the full repair on

@@ -11,6 +11,9 @@ set ::clock_tree_built 1
 
 open_stage $out_dir/8_cts.odb $timing_corners
 source flow/$block/clock.tcl
+if {[file exists flow/$block/routed_clock.tcl]} {
+  source flow/$block/routed_clock.tcl
+}
 set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
 # The platform's own reduction on every routing layer, then a block's
 # own on the layers that its route settings name
@@ -43,10 +46,6 @@ pin_access
 global_route -congestion_report_file $report_dir/9_grt.congestion.rpt -verbose {*}$global_route_options
 
 estimate_parasitics -global_routing
-report_corners 9_grt_before_repair
-report_stage 9_grt_before_repair
-
-# ---------------------------------------------------------------- repair
 
 # Each repair moves cells, so the nets that it touches are routed again
 # before the next estimate.
@@ -57,6 +56,24 @@ proc reroute {step} {
   global_route -end_incremental -congestion_report_file $report_dir/9_grt.$step.rpt
   estimate_parasitics -global_routing
 }
+
+# ---------------------------------------------------------------- clock groups
+
+# A block's clock groups are trimmed on the routes, ahead of repair, so
+# that the routed repair round finds them near their targets.
+if {[info procs trim_routed_clock_groups] ne ""} {
+  global_route -start_incremental
+  trim_routed_clock_groups $report_dir/9_grt.trim.rpt
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/9_grt.trim_congestion.rpt
+  estimate_parasitics -global_routing
+  report_clock_group_errors $report_dir/9_grt.trimmed.rpt
+}
+
+report_corners 9_grt_before_repair
+report_stage 9_grt_before_repair
+
+# ---------------------------------------------------------------- repair
 
 repair_design
 reroute repair_design
