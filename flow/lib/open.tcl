@@ -101,6 +101,12 @@ proc report_stage {stage} {
   report_design_area
   report_wns
   report_tns
+
+  global block
+  if {[file exists flow/$block/budgets.tcl]} {
+    source flow/$block/budgets.tcl
+    report_lane_inputs $stage
+  }
 }
 
 # ---------------------------------------------------------------- checks
