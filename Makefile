@@ -74,7 +74,7 @@ $(call stage,$(1),5_gpl.odb,global_place,build/$(1)/4_scan.odb flow/stages/globa
 $(call stage,$(1),6_stitch.odb,scan_stitch,build/$(1)/5_gpl.odb flow/stages/scan_stitch.tcl $(2))
 $(call stage,$(1),7_dpl.odb,detail_place,build/$(1)/6_stitch.odb flow/stages/detail_place.tcl flow/$(1)/eco.tcl $(2))
 $(call stage,$(1),8_cts.odb,cts,build/$(1)/7_dpl.odb flow/stages/cts.tcl flow/$(1)/clock.tcl flow/lib/tree.tcl $(2))
-$(call route_stage,$(1),9_grt.odb,global_route,build/$(1)/8_cts.odb flow/stages/global_route.tcl flow/$(1)/clock.tcl flow/lib/tree.tcl $(wildcard flow/$(1)/route.tcl) $(2))
+$(call route_stage,$(1),9_grt.odb,global_route,build/$(1)/8_cts.odb flow/stages/global_route.tcl flow/$(1)/clock.tcl flow/lib/tree.tcl $(wildcard flow/$(1)/route.tcl) $(wildcard flow/$(1)/routed_clock.tcl) $(2))
 $(call route_stage,$(1),10_shift_hold.odb,shift_hold,build/$(1)/9_grt.odb flow/stages/shift_hold.tcl flow/$(1)/clock.tcl flow/lib/tree.tcl constraints/$(1).shift.sdc $(2))
 $(call route_stage,$(1),11_drt.odb,detail_route,build/$(1)/10_shift_hold.odb flow/stages/detail_route.tcl $(2))
 $(call stage,$(1),final.odb,finish,build/$(1)/$(3) flow/stages/finish.tcl flow/lib/tree.tcl flow/lib/clean.tcl $(2),FINISH_INPUT=$(3))
@@ -89,33 +89,36 @@ build/$(1)/final.gds: build/$(1)/final.odb flow/stream.py
 endef
 
 LANE_INPUTS := $(FLOW_LIB) flow/eq_lane/setup.tcl $(LANE)/1_synth.v constraints/eq_lane.func.sdc
-TOP_INPUTS  := $(FLOW_LIB) flow/lantana_eq/setup.tcl $(TOP)/1_synth.v constraints/lantana_eq.func.sdc $(VIEWS)
+TOP_INPUTS  := $(FLOW_LIB) flow/lantana_eq/setup.tcl flow/lantana_eq/budgets.tcl $(TOP)/1_synth.v constraints/lantana_eq.func.sdc $(VIEWS)
 
-# The lane is finished as routed; the top after its timing repair on
-# the routed database: two rounds in function mode, since the first one's
-# clock group trim times its new stages without parasitics, and one in
-# shift mode.
-$(eval $(call block_stages,eq_lane,$(LANE_INPUTS),11_drt.odb))
-$(eval $(call block_stages,lantana_eq,$(TOP_INPUTS),14_eco_shift.odb))
+# The lane is finished after one repair round in shift mode on the
+# routed database; the top after one round in function mode and one in
+# shift mode. Its clock groups are trimmed at global routing, so the function
+# round's trim moves few stages.
+$(eval $(call block_stages,eq_lane,$(LANE_INPUTS),12_eco_shift.odb))
+$(eval $(call block_stages,lantana_eq,$(TOP_INPUTS),13_eco_shift.odb))
 
-ECO_INPUTS := flow/stages/eco.tcl flow/stages/extract.tcl flow/lib/tree.tcl flow/lantana_eq/clock.tcl flow/lantana_eq/routed_clock.tcl $(TOP_INPUTS)
-
-# eco_stage output input mode
+# eco_stage block output input mode: a repair round on the routed
+# database, on extracted parasitics
 define eco_stage
-$(TOP)/$(1): $(TOP)/hash/$(1)
-	@mkdir -p $(TOP)/logs
+build/$(1)/$(2): build/$(1)/hash/$(2)
+	@mkdir -p build/$(1)/logs
 	@start=$$$$(date +%s); \
-	  THREADS=$(ROUTE_THREADS) ECO_MODE=$(3) ECO_INPUT=$(2) ECO_OUTPUT=$(1) BLOCK=lantana_eq \
-	    $(OPENROAD) flow/stages/eco.tcl > $(TOP)/logs/$(basename $(1)).log 2>&1 \
-	  || { tail -n 30 $(TOP)/logs/$(basename $(1)).log; exit 1; }; \
-	  echo "lantana_eq: eco $(3) -> $(1) in $$$$(( $$$$(date +%s) - start )) s"
-$(TOP)/hash/$(1): $(TOP)/$(2) constraints/lantana_eq.$(3).sdc $(ECO_INPUTS) $(FORCE)
+	  THREADS=$(ROUTE_THREADS) ECO_MODE=$(4) ECO_INPUT=$(3) ECO_OUTPUT=$(2) BLOCK=$(1) \
+	    $(OPENROAD) flow/stages/eco.tcl > build/$(1)/logs/$(basename $(2)).log 2>&1 \
+	  || { tail -n 30 build/$(1)/logs/$(basename $(2)).log; exit 1; }; \
+	  echo "$(1): eco $(4) -> $(2) in $$$$(( $$$$(date +%s) - start )) s"
+build/$(1)/hash/$(2): build/$(1)/$(3) constraints/$(1).$(4).sdc flow/stages/eco.tcl flow/stages/extract.tcl \
+                      flow/lib/tree.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/routed_clock.tcl) $(5) $(FORCE)
 	@THREADS=$(ROUTE_THREADS) $(STAMP) $$@ $$(filter-out $(FORCE),$$^)
 endef
 
-$(eval $(call eco_stage,12_eco.odb,11_drt.odb,func))
-$(eval $(call eco_stage,13_eco.odb,12_eco.odb,func))
-$(eval $(call eco_stage,14_eco_shift.odb,13_eco.odb,shift))
+# The lane's shift-mode hold, repaired on global routes, lost up to 13 ps
+# to extraction on a scan input (r009); one shift round on the routed
+# lane keeps the hold margin there.
+$(eval $(call eco_stage,eq_lane,12_eco_shift.odb,11_drt.odb,shift,$(LANE_INPUTS)))
+$(eval $(call eco_stage,lantana_eq,12_eco.odb,11_drt.odb,func,$(TOP_INPUTS)))
+$(eval $(call eco_stage,lantana_eq,13_eco_shift.odb,12_eco.odb,shift,$(TOP_INPUTS)))
 
 # Lane views for the top from the routed lane: abstract, and Liberty and
 # parasitics per corner, each corner in a session of its own; netlist
@@ -182,7 +185,7 @@ top-place:      $(TOP)/7_dpl.odb
 	$(CHECK_FLOORPLAN) lantana_eq $(TOP)/7_dpl.odb flow/lantana_eq/setup.tcl
 top-cts:        $(TOP)/8_cts.odb
 top-route:      $(TOP)/11_drt.odb
-top-eco:        $(TOP)/14_eco_shift.odb
+top-eco:        $(TOP)/13_eco_shift.odb
 top-final:      $(TOP)/final.gds
 
 # The top's GDS takes in the routed lane's.

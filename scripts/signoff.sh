@@ -50,31 +50,38 @@ collect() {
   echo "$name: exit $status in $(( $(date +%s) - ${starts[$name]} )) s"
 }
 
-# The lane is built and signed off before the top, which takes in its
-# views and reads its sign-off run. The checks that read the RTL or the
-# flow's own databases alone run beside the sign-off runs: the scan
-# shift of the top takes about an hour in Icarus.
+# The checks that read the RTL alone start at once. The lane is built
+# first; its sign-off run and scan shift go beside the top's build, since
+# the top takes in only the lane's views. The top's sign-off run reads
+# the lane's, so it waits for it. The top's scan shift, about an hour in
+# Icarus, runs beside the top's sign-off run.
+background own-rtl make --no-print-directory -k -j 2 check-four-state-lane check-four-state-top
 if ! step build-lane make --no-print-directory lane-final; then
   tail -n 30 build/logs/build-lane.log
+  collect own-rtl
   exit 1
 fi
-background own-early make --no-print-directory -k own-checks-early
-step signoff-lane signoff run signoff/eq_lane.toml $record
-tail -n 3 build/logs/signoff-lane.log
+background signoff-lane signoff run signoff/eq_lane.toml $record
+background own-scan-lane make --no-print-directory check-scan-lane
 
 if ! step build-top make --no-print-directory top-final; then
   tail -n 30 build/logs/build-top.log
-  collect own-early
+  collect signoff-lane
+  collect own-scan-lane
+  collect own-rtl
   exit 1
 fi
 background own-scan-top make --no-print-directory check-scan-top
+collect signoff-lane
+tail -n 3 build/logs/signoff-lane.log
 step signoff-top signoff run signoff/lantana_eq.toml $record
 tail -n 3 build/logs/signoff-top.log
-collect own-early
+collect own-rtl
+collect own-scan-lane
 
 # The checks that read the sign-off runs' netlists, parasitics and
-# reports come after them.
-step own-late make --no-print-directory -k own-checks-late \
+# reports come after them, side by side.
+step own-late make --no-print-directory -k -j 5 own-checks-late \
   OWN_TOP_NETLIST=build/signoff/lantana_eq/layout/final.v \
   OWN_LANE_NETLIST=build/signoff/eq_lane/layout/final.v \
   OWN_TOP_SPEF='build/signoff/lantana_eq/parasitics/{CORNER}.spef' \
