@@ -175,8 +175,41 @@ check-bump-sources-bad: $(OWN_TOP_DB)
 
 # ---------------------------------------------------------------- pictures
 
+# Pictures by unit carry the run that built their database in their
+# name and title, for example: make pictures PICTURE_RUN=r012
+PICTURE_RUN   ?= r011
+LANE_UNITS_DB ?= $(OWN_LANE)/7_dpl.odb
+TOP_UNITS_DB  ?= $(OWN_TOP)/7_dpl.odb
+UNIT_PICTURES := doc/images/eq_lane_$(PICTURE_RUN)_placed_units.png \
+                 doc/images/eq_lane_$(PICTURE_RUN)_placed_small.png \
+                 doc/images/lantana_eq_$(PICTURE_RUN)_placed_units.png \
+                 doc/images/lantana_eq_$(PICTURE_RUN)_placed_small.png
+
 pictures: doc/images/lantana_eq_placed.png doc/images/eq_lane_placed.png doc/images/eq_lane_routed.png \
-          doc/images/lantana_eq_routed.png
+          doc/images/lantana_eq_routed.png $(UNIT_PICTURES)
+
+$(OWN)/picture/eq_lane_$(PICTURE_RUN).units: $(LANE_UNITS_DB) scripts/layout_picture.py $(RTL)
+	@mkdir -p $(OWN)/picture
+	$(OPENROAD_PY) scripts/layout_picture.py eq_lane $(LANE_UNITS_DB) $@
+
+$(OWN)/picture/lantana_eq_$(PICTURE_RUN).units: $(TOP_UNITS_DB) scripts/layout_picture.py $(RTL)
+	@mkdir -p $(OWN)/picture
+	$(OPENROAD_PY) scripts/layout_picture.py lantana_eq $(TOP_UNITS_DB) $@
+
+doc/images/eq_lane_$(PICTURE_RUN)_placed_units.png: $(OWN)/picture/eq_lane_$(PICTURE_RUN).units
+	klayout -zz -r scripts/layout_picture.py -rd units=$< -rd png=$@ -rd width=1000 \
+	  -rd title="eq_lane, $(PICTURE_RUN), placed ($(notdir $(LANE_UNITS_DB)))"
+
+doc/images/lantana_eq_$(PICTURE_RUN)_placed_units.png: $(OWN)/picture/lantana_eq_$(PICTURE_RUN).units
+	klayout -zz -r scripts/layout_picture.py -rd units=$< -rd png=$@ -rd width=1200 \
+	  -rd title="lantana_eq, $(PICTURE_RUN), placed ($(notdir $(TOP_UNITS_DB)))"
+
+# small ones for the README
+doc/images/eq_lane_$(PICTURE_RUN)_placed_small.png: $(OWN)/picture/eq_lane_$(PICTURE_RUN).units
+	klayout -zz -r scripts/layout_picture.py -rd units=$< -rd png=$@ -rd width=520
+
+doc/images/lantana_eq_$(PICTURE_RUN)_placed_small.png: $(OWN)/picture/lantana_eq_$(PICTURE_RUN).units
+	klayout -zz -r scripts/layout_picture.py -rd units=$< -rd png=$@ -rd width=640
 
 # The routed lane, from its final database.
 doc/images/eq_lane_routed.png: $(OWN_LANE)/final.odb scripts/layout_picture.py

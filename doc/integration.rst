@@ -1,0 +1,370 @@
+.. ----------------------------------------------------------------------
+.. integration.rst
+.. Integration notes for placing Lantana-EQ on a chip
+.. ----------------------------------------------------------------------
+
+===============================
+Lantana-EQ integration notes
+===============================
+
+1. Design
+=========
+
+Lantana-EQ (``lantana_eq``) is a hard block of 439.56 x 219.78 um in ASAP7.
+It holds eight lane partitions (``eq_lane``), one per 50G-PON port, in two
+rows of four around a spine with the eight record SRAMs and the top logic.
+Each lane's outer edge faces its port's front end, which sends samples with
+their own clock and receives the timing phase. Decisions leave on the east
+edge toward the FEC, and the MAC, the AHB-Lite fabric, the clock, reset and
+scan enter on the west edge. The ports and the behaviour seen at them are
+specified in the interface datasheet, and the floorplan, clocking and budgets
+are derived in the specification.
+
+Every figure below names the run that measured it, as listed in the table of
+runs. r010 is the latest run of both levels to GDS and through sign-off.
+
+.. figure:: images/lantana_eq_routed.png
+   :width: 100%
+
+   The routed top of r010 (``final.odb``), with the lanes as abstracts.
+
+.. figure:: images/eq_lane_r011_placed_units.png
+   :width: 100%
+
+   The placed lane of r011 (``7_dpl.odb``), its cells coloured by unit. The
+   outer edge, with the sample pins, is at the top. Decisions, records and
+   eq_clk enter on the inner edge at the bottom.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The outline below is fixed since RTL freeze and is held by the sign-off
+configuration's die area goal.
+
+.. table:: Outline
+
+   ====================================  ===========================================
+   Item                                  Value
+   ====================================  ===========================================
+   die                                   439.56 x 219.78 um (96,606 um2)
+   lane                                  99.792 x 80.460 um
+   north row (lanes 0 to 3)              R0, y from 137.16 to 217.62 um
+   south row (lanes 4 to 7)              MX, y from 2.16 to 82.62 um
+   channels (west, between lanes, east)  8.0 um
+   spine                                 54.54 um, y from 82.62 to 137.16 um
+   SRAM                                  16.72 x 42.00 um, upright, 2.0 um keep-out
+   signal layers                         M1 to M7 (lanes M1 to M6)
+   supply layers                         M8 and M9 over the whole die
+   ====================================  ===========================================
+
+The block must be placed R0, MX, MY or R180 on the chip. Gates in this kit
+run one way, so a rotation by 90 degrees is not allowed. Every layer from M1
+to M9 is used over the die, so the chip must route no signal across the block.
+The edges named below are those of the block at R0.
+
+2.2 Pins
+--------
+
+Signal pins are 0.024 x 0.240 um rectangles on the die edge, M5 on the north
+and south edges and M4 on the west and east edges. They are listed by edge
+below.
+
+.. table:: Pin sides
+
+   ======  =====  ==============================================  =====================================
+   Edge    Layer  Ports                                           Position
+   ======  =====  ==============================================  =====================================
+   north   M5     smpN_*, adc_clkN, adc_rstN_n, phsN_* (N 0-3)    over lane N's own pins
+   south   M5     smpN_*, adc_clkN, adc_rstN_n, phsN_* (N 4-7)    over lane N's own pins
+   west    M4     eq_rst_n, eq_clk                                y 1.74 and 3.23 um (southwest corner)
+   west    M4     scan_en, scan_in, scan_out                      y 83.8 to 95.1 um
+   west    M4     mac_rst_n, mac_clk, grant_*                     y 95.5 to 103.3 um
+   west    M4     hresetn, hclk, AHB-Lite                         y 103.7 to 136.0 um
+   east    M4     decN_data, decN_valid (N 0-7)                   y 83.8 to 136.0 um
+   ======  =====  ==============================================  =====================================
+
+Sample, sample clock and reset pins stand right over the lane pins that they
+drive, with no top buffer between. The chip's wires to them therefore load
+the lane's own input buffers directly. The exact coordinates are those of the
+routed database (``final.def``).
+
+3. Power
+========
+
+3.1 Supply pins and grid
+------------------------
+
+VDD and VSS enter on M9. The M9 straps run north to south over the whole die,
+1.6 um wide with 2.0 um between a VDD and a VSS strap, and each net repeats
+every 10.8 um. They are the block's supply pins, and the chip's bumps or
+upper grid must land on them. Below them, M8 straps run east to west,
+alternating VSS and VDD every 5.4 um and cut 0.8 um clear of the other net's
+vias. The spine and channels have M1 and M2 rails and M5 and M6 straps at a
+5.4 um pitch, and each SRAM has an M5 grid over its M4 supply pins. A lane's
+supply pins are its own M6 straps, which the M9 straps reach through via
+stacks at most four cuts wide. The grid is built by ``flow/lantana_eq/pdn.tcl``.
+
+3.2 Bump pattern
+----------------
+
+Sign-off computes static IR drop with the supply entering through 16 um bump
+pads on a 50 um grid per rail. The pad centres are listed below.
+
+.. table:: Modelled bump pads
+
+   ====  ==============================  =====  ==============
+   Rail  Pad centres (um)                Pads   Source points
+   ====  ==============================  =====  ==============
+   VDD   (25 + 50i, 25 + 50j)            36     156
+   VSS   (50 + 50i, 50 + 50j)            32     132
+   ====  ==============================  =====  ==============
+
+Only pads wholly inside the die are counted. Each M9 strap of the rail under
+a pad is fed at the pad's centre line and 6 um to either side. The points
+are written into the top's sign-off configuration by
+``scripts/bump_sources.py``, which also checks them against the routed
+straps. A chip whose bumps are sparser than this pattern must run the
+block's IR analysis again with its own sources.
+
+3.3 Static IR drop
+------------------
+
+The specification's 3% per rail is shared between the levels, because their
+drops add. The shares and the measured drops are listed below. Sign-off takes
+the power of the sustained workload, with each SRAM at 3 mW.
+
+.. table:: Static IR drop
+
+   =================  ======  ==================  ==================  ======
+   Level              Share   VDD                 VSS                 Run
+   =================  ======  ==================  ==================  ======
+   top                2.5%    1.83%               2.568% (lane 7)     r010
+   lane               0.5%    0.365%              0.353%              r009
+   sum of the two     3%      2.199%              2.921%              r010
+   =================  ======  ==================  ==================  ======
+
+The block draws 232.0 mW in the workload (r010), of which each lane takes
+19.91 mW (r009). The top's VSS drop is over its share and is open
+(Section 9). The 3% is counted from the modelled pads, which are held at the
+nominal supply. Drop ahead of them, in the package, the bumps and the chip's
+own distribution, is not in these figures and must be covered by the chip's
+budget. Against the 3%, r010 leaves 0.80% on VDD and 0.08% on VSS for any
+difference between the chip's bumps and the modelled ones.
+
+4. Clocks
+=========
+
+4.1 Entry points
+----------------
+
+Each clock enters on its own pin, as listed below. Every crossing between
+the clocks is asynchronous, and adc_clkN, which has the period of eq_clk,
+is treated as asynchronous as well.
+
+.. table:: Clock pins
+
+   =========  ========  ======================  ==================================================
+   Clock      Period    Pin                     Tree
+   =========  ========  ======================  ==================================================
+   eq_clk     0.884 ns  west, southwest corner  trunk up the west channel, H-tree along the spine
+                                                to four column taps, then each lane's own tree
+   adc_clkN   0.884 ns  over lane N             lane N's own tree, no top buffer
+   mac_clk    1.286 ns  west                    local tree behind delay stages at the pin
+   hclk       2.5 ns    west                    local tree behind delay stages at the pin
+   scan_clk   10 ns     every clock pin         shift mode only (Section 7)
+   =========  ========  ======================  ==================================================
+
+The delay stages on mac_clk and hclk bring their registers to eq_clk's mean
+arrival at FF, so that the trees meet edge to edge when one test clock drives
+every pin in shift. Each SRAM clock pin hangs on a node about 50 ps (at FF)
+ahead of the registers that launch its inputs.
+
+4.2 Insertion and skew
+----------------------
+
+eq_clk's arrival from the corner pin at all 31,182 registers of the top and
+the eight lanes, in function mode, is given below by corner. The figures are
+from the flat timing script on sign-off's netlists and extracted parasitics.
+
+.. table:: eq_clk insertion and skew (r010)
+
+   ======  ===========  ===========  =========  ==================
+   Corner  First (ps)   Last (ps)    Skew (ps)  Boundary hold (ps)
+   ======  ===========  ===========  =========  ==================
+   SS      436.6        489.8        53.2       +49.8
+   TT      351.4        394.9        43.5       +18.8
+   FF      309.0        350.1        41.1       +3.5
+   ======  ===========  ===========  =========  ==================
+
+The limits are 595 ps of insertion and 100 ps of skew. Boundary hold is the
+worst hold slack between a lane and the top. The other clocks were measured
+as listed below.
+
+.. table:: Other clock trees
+
+   =========  ===============================================  ======
+   Clock      Arrival at the registers                         Run
+   =========  ===============================================  ======
+   adc_clkN   157.4 to 170.6 ps at SS, skew 13.3 ps            r006
+   mac_clk    317.9 ps mean at FF (placement estimates)        r009
+   hclk       310.9 ps mean at FF (placement estimates)        r009
+   =========  ===============================================  ======
+
+The adc_clk figure is the lane's own flow after routing, on the lane netlist
+before the RTL freeze. mac_clk and hclk have not been measured at SS or TT,
+nor after routing.
+
+5. Port timing
+==============
+
+The port budgets below are the specification's. Each counts from its
+clock's mean arrival at the block's own registers, not from the pin, so the
+logic on the other side of a port must be clocked with the same arrival, or
+the insertion of Section 4 added to its own budget. Inputs are driven by
+BUFx2_ASAP7_75t_R and outputs drive 4 fF in every mode.
+
+.. table:: Port budgets in function mode
+
+   ===============================================  ========  =========  ==========  ==========
+   Ports                                            Clock     Direction  Min (ps)    Max (ps)
+   ===============================================  ========  =========  ==========  ==========
+   smpN_data, smpN_valid, smpN_first, smpN_phase    adc_clkN  input      40          354
+   phsN_data, phsN_valid                            eq_clk    output     0           354
+   decN_data, decN_valid                            eq_clk    output     -20         400
+   grant_* other than grant_ready                   mac_clk   input      0           640
+   grant_ready                                      mac_clk   output     0           640
+   AHB-Lite inputs (hsel to hready)                 hclk      input      0           1,375
+   AHB-Lite outputs (hreadyout, hresp, hrdata)      hclk      output     0           1,375
+   scan_in                                          eq_clk    input      10          100
+   scan_out                                         eq_clk    output     0           100
+   ===============================================  ========  =========  ==========  ==========
+
+Min and max are the input and output delays of the constraints. Decisions
+therefore hold for 20 ps after the edge. The scan ports carry nothing in
+function mode and are timed only so that no path through them goes
+unchecked. Reset pins have no input delay. They are bounded by a maximum
+delay of 884 ps and have no hold check. Setup uncertainty is 3% of each
+period and hold uncertainty 10 ps.
+
+The samples are also timed from the adc_clkN pin edge, because the front end
+changes them 40 ps after that edge. The chip must route each port's samples
+and adc_clkN together, and deliver no sample change earlier than 40 ps after
+the adc_clkN edge at the block's pin. Sample hold from the pin is +17.0 ps at
+FF on all eight ports (r010).
+
+Every port budget is met at SS, TT and FF in both modes in r010's sign-off
+run. Its one setup miss is inside the block (Section 9).
+
+6. Resets
+=========
+
+Each clock domain has its own active-low reset pin (eq_rst_n, adc_rstN_n,
+mac_rst_n, hresetn). A reset is asserted asynchronously and released through
+a two-stage synchronizer in its own domain, so its clock must run for the
+release to be seen. All other registers have a synchronous reset or none,
+and eq_rst_n reaches them through three matched stages. A reset must
+therefore be held low while the clocks run. The testbench holds eq_rst_n for
+10 eq_clk cycles, adc_rstN_n for 40, mac_rst_n for 20 mac_clk cycles and
+hresetn for 5 hclk cycles, and shorter resets are not verified.
+
+The resets may be released in any order, because every crossing resets both
+of its sides when either domain is reset. The testbench asserts all four
+together with the clocks running, releases hresetn, mac_rst_n and
+adc_rstN_n, and then eq_rst_n. After eq_rst_n is released, the eq_clk logic
+leaves reset 5 cycles later, and each record controller then writes zero to
+all 256 records. grant_ready stays low and AHB record accesses wait until
+the clear is done, so grant_ready rises no sooner than about 261 eq_clk
+cycles after the release, plus its crossing into mac_clk.
+
+The effect of each reset alone, as the neighbours see it, is listed below.
+The interface datasheet, Section 2, gives the full rule.
+
+.. table:: Reset of one domain alone
+
+   ===========  ===================================================================
+   Reset        Seen by the chip
+   ===========  ===================================================================
+   eq_rst_n     Every lane and the top logic reset, grant FIFO and elastic buffers
+                emptied, records cleared after release. grant_ready low, AHB
+                transfers that wait or start meanwhile end with ERROR.
+   adc_rstN_n   Lane N's elastic buffer emptied and its samples ignored. Other
+                ports run on.
+   mac_rst_n    Grant FIFO emptied and grant_ready low. Messages in the FIFO are
+                lost, messages already dispatched complete.
+   hresetn      AHB side reset, a transfer in its data phase abandoned. Registers
+                and records keep their values.
+   ===========  ===================================================================
+
+7. Scan
+=======
+
+All functional flops are scan flops (SDFHx1), stitched into chains after
+global placement, each chain taking its slice of the registers from west to
+east. Each lane has two chains, and top chain 2k+j enters at scan_in[2k+j],
+runs through lane k's chain j and then through top registers, and leaves at
+scan_out[2k+j]. A DLLx1 lockup latch on the launching clock follows the last
+cell of each clock in a chain and ends every lane chain. A top chain ends on
+a top register, with no lockup after it. Synchronizers and reset
+synchronizers are not on the chains, and the ICGx1 clock gates are enabled by
+scan_en. The chains are listed below.
+
+.. table:: Scan chains
+
+   ==========================  ========================================  =======================  ======
+   Chain                       Order                                     Length                   Run
+   ==========================  ========================================  =======================  ======
+   lane chain 0 and 1          adc_clk flops, lockup, eq_clk flops,      2,028 and 2,027 flops    r009
+                               lockup
+   top chain 0 to 15           lane chain, then top eq_clk registers     2,423 or 2,424 cells     r010
+   ==========================  ========================================  =======================  ======
+
+Shift runs at 100 MHz with one test clock, scan_clk, applied to eq_clk,
+adc_clk0 to adc_clk7, mac_clk and hclk at once, and scan_en held at 1. The
+hclk and mac_clk registers each end a chain of their own (chains 0 and 8 in
+r010), after a lockup. The tester changes inputs and samples outputs within
+3 ns after the edge. A load takes 2,424 cycles, or 24.24 us. The scan shift
+simulation flushed all 16 chains of the routed top and both chains of the
+lane (r010).
+
+scan_en is a constant in both timed modes, so its own transitions are not
+timed, and the chip's test controller must change it in a cycle with no
+scan_clk edge. The capture cycle is not timed, and no test patterns are
+generated in this project.
+
+8. SRAM model
+=============
+
+The record SRAM (``fakeram_256x64``) has a typical-only timing view. It is
+used at every corner with a 10% derate, twice that of the logic, and each
+SRAM's power is taken as 3 mW. Every figure that rests on it is an estimate:
+setup and hold at the SRAM pins, the 50 ps hold requirement met by the early
+SRAM clock, the record read paths, and the block's power and IR drop.
+
+9. Sign-off status
+==================
+
+The block is not signed off. The lane ends its whole sign-off run with
+SIGNOFF PASS (r009, again in r010). The top ends SIGNOFF FAIL in r010 and
+SIGNOFF OPEN with the files landed after it, with the items below open. Each
+stands in ``signoff/pending`` with its figure.
+
+.. table:: Open at the top (r010)
+
+   ===========================  ===========================================================
+   Item                         Figure
+   ===========================  ===========================================================
+   setup at SS                  -7.2 ps, ``end_win[2]`` into lane 7's ``ld_win[2]``, and
+                                -3.4 ps into lane 3's
+   static IR drop, VSS          2.568% at lane 7, limit 2.5%
+   port buffers                 960 sample and adc reset ports reach the lanes' pins with
+                                no top buffer, which the check cannot see inside the lane
+   ===========================  ===========================================================
+
+A swap of the launching flop to SLVT gave setup +11.0 ps and hold +10.7 ps
+on the same database, judged by sign-off's slack, corners and electrical
+checks alone. Routing, DRC, LVS and clocks were not run on it, and it has not
+run inside a whole build. DRC of the top is judged in the deck's sampled
+windows, and the antenna check does not apply to either level.

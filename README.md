@@ -229,6 +229,7 @@ so runs repeat exactly.
 - `doc/spec.rst`: the specification, with floorplan, clocking and budgets
 - `doc/interface.rst`: ports, registers, records and their outcomes
 - `doc/design_review.rst`: review findings and the tests that cover them
+- `doc/integration.rst`: integration notes for placing the block on a chip
 - `runs/`: the table of runs and a record of each run that decided something
 
 The generated vectors in `tests/cases/isi_*` come from `model/gen_vectors.py`.
