@@ -299,8 +299,12 @@ height is set by the SRAMs and the outline rather than by the logic.
 
 Lanes have M1 and M2 rails, M5 and M6 straps and VDD and VSS pins on M6. The
 top has rails in the spine and channels, M5 and M6 straps over its logic, an M5
-macro grid over each SRAM's M4 pins, and M8 and M9 straps over the whole die
-that reach the lane pins through via stacks, leaving M7 to signals. The 3%
+macro grid over each SRAM's M4 pins, and M8 and M9 straps over the whole die,
+leaving M7 to signals. The M9 straps follow the bump grid, VDD at x = 10k um
+and VSS at x = 10k + 5 um, so every pad lies over two straps of its rail. The
+M8 straps lie in the bands between the pairs of M6 supply straps, so no stack
+of the other net cuts them inside a lane. The M9 straps reach the lanes' pins
+and the top's M6 straps through via stacks at most three cuts wide. The 3%
 static IR limit is shared as 2.5% at the top and 0.5% in a lane, because the
 drops add. Power enters through 16 um bump pads on a 50 um grid per rail,
 modelled as source points on every M9 strap under each pad. Each SRAM is

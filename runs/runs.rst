@@ -42,6 +42,7 @@ macros. Runs that decided something have a record of their own.
    19    80b1a47      lantana_eq  repair 1       -7.1      -10.4      +8.0     n/a       0      4,868.0      r010
    20    80b1a47      lantana_eq  sign-off       -7.2      -10.6      +10.7    0         0      4,865.7      r010
    21    d48a0da      lantana_eq  flop swap      +11.0     0.0        +10.7    n/a       n/a    4,865.7      r010
+   22    be4c600+     lantana_eq  power grid     n/a       n/a        n/a      n/a       n/a    n/a          r012
    ====  ===========  ==========  =============  ========  =========  =======  ========  =====  ===========  ======
 
 Run 1 is the first synthesis of the full lane at FFE_TAPS 5, made on the RTL

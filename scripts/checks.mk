@@ -165,7 +165,7 @@ check-bump-sources: $(OWN_TOP_DB)
 # One source point moved by 1 um must be reported.
 check-bump-sources-bad: $(OWN_TOP_DB)
 	@mkdir -p $(OWN)
-	@sed '0,/\["M9",  17.264,   19.0\]/s//["M9",  18.264,   19.0]/' signoff/lantana_eq.toml > $(OWN)/bump_bad.toml
+	@sed '0,/\["M9",  20.000,   19.0\]/s//["M9",  21.000,   19.0]/' signoff/lantana_eq.toml > $(OWN)/bump_bad.toml
 	@BUMP_CONFIG=$(OWN)/bump_bad.toml BUMP_DB=$(OWN_TOP_DB) $(OPENROAD_PY) scripts/bump_sources.py \
 	  > $(OWN)/bump_bad.log 2>&1 || true
 	@grep '^FAIL' $(OWN)/bump_bad.log || true

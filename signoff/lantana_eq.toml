@@ -156,80 +156,111 @@ to_ns    = "steady_end_ns"
 # Each rail enters through 16 um bump pads on a 50 um grid, VDD pads
 # centred at (25 + 50i, 25 + 50j) um and VSS pads at (50 + 50i,
 # 50 + 50j) um. Every M9 strap of the rail that runs under a pad is fed
-# at the pad's centre line and 6 um to either side.
+# at the pad's centre line and 6 um to either side. The straps stand
+# 5 um either side of each pad's centre, so every pad feeds two.
 sources.VDD = [
-  ["M9",  17.264,   19.0], ["M9",  17.264,   25.0], ["M9",  17.264,   31.0], ["M9",  28.064,   19.0],
-  ["M9",  28.064,   25.0], ["M9",  28.064,   31.0], ["M9",  17.264,   69.0], ["M9",  17.264,   75.0],
-  ["M9",  17.264,   81.0], ["M9",  28.064,   69.0], ["M9",  28.064,   75.0], ["M9",  28.064,   81.0],
-  ["M9",  17.264,  119.0], ["M9",  17.264,  125.0], ["M9",  17.264,  131.0], ["M9",  28.064,  119.0],
-  ["M9",  28.064,  125.0], ["M9",  28.064,  131.0], ["M9",  17.264,  169.0], ["M9",  17.264,  175.0],
-  ["M9",  17.264,  181.0], ["M9",  28.064,  169.0], ["M9",  28.064,  175.0], ["M9",  28.064,  181.0],
-  ["M9",  71.264,   19.0], ["M9",  71.264,   25.0], ["M9",  71.264,   31.0], ["M9",  82.064,   19.0],
-  ["M9",  82.064,   25.0], ["M9",  82.064,   31.0], ["M9",  71.264,   69.0], ["M9",  71.264,   75.0],
-  ["M9",  71.264,   81.0], ["M9",  82.064,   69.0], ["M9",  82.064,   75.0], ["M9",  82.064,   81.0],
-  ["M9",  71.264,  119.0], ["M9",  71.264,  125.0], ["M9",  71.264,  131.0], ["M9",  82.064,  119.0],
-  ["M9",  82.064,  125.0], ["M9",  82.064,  131.0], ["M9",  71.264,  169.0], ["M9",  71.264,  175.0],
-  ["M9",  71.264,  181.0], ["M9",  82.064,  169.0], ["M9",  82.064,  175.0], ["M9",  82.064,  181.0],
-  ["M9", 125.264,   19.0], ["M9", 125.264,   25.0], ["M9", 125.264,   31.0], ["M9", 125.264,   69.0],
-  ["M9", 125.264,   75.0], ["M9", 125.264,   81.0], ["M9", 125.264,  119.0], ["M9", 125.264,  125.0],
-  ["M9", 125.264,  131.0], ["M9", 125.264,  169.0], ["M9", 125.264,  175.0], ["M9", 125.264,  181.0],
-  ["M9", 168.464,   19.0], ["M9", 168.464,   25.0], ["M9", 168.464,   31.0], ["M9", 179.264,   19.0],
-  ["M9", 179.264,   25.0], ["M9", 179.264,   31.0], ["M9", 168.464,   69.0], ["M9", 168.464,   75.0],
-  ["M9", 168.464,   81.0], ["M9", 179.264,   69.0], ["M9", 179.264,   75.0], ["M9", 179.264,   81.0],
-  ["M9", 168.464,  119.0], ["M9", 168.464,  125.0], ["M9", 168.464,  131.0], ["M9", 179.264,  119.0],
-  ["M9", 179.264,  125.0], ["M9", 179.264,  131.0], ["M9", 168.464,  169.0], ["M9", 168.464,  175.0],
-  ["M9", 168.464,  181.0], ["M9", 179.264,  169.0], ["M9", 179.264,  175.0], ["M9", 179.264,  181.0],
-  ["M9", 222.464,   19.0], ["M9", 222.464,   25.0], ["M9", 222.464,   31.0], ["M9", 222.464,   69.0],
-  ["M9", 222.464,   75.0], ["M9", 222.464,   81.0], ["M9", 222.464,  119.0], ["M9", 222.464,  125.0],
-  ["M9", 222.464,  131.0], ["M9", 222.464,  169.0], ["M9", 222.464,  175.0], ["M9", 222.464,  181.0],
-  ["M9", 276.464,   19.0], ["M9", 276.464,   25.0], ["M9", 276.464,   31.0], ["M9", 276.464,   69.0],
-  ["M9", 276.464,   75.0], ["M9", 276.464,   81.0], ["M9", 276.464,  119.0], ["M9", 276.464,  125.0],
-  ["M9", 276.464,  131.0], ["M9", 276.464,  169.0], ["M9", 276.464,  175.0], ["M9", 276.464,  181.0],
-  ["M9", 319.664,   19.0], ["M9", 319.664,   25.0], ["M9", 319.664,   31.0], ["M9", 330.464,   19.0],
-  ["M9", 330.464,   25.0], ["M9", 330.464,   31.0], ["M9", 319.664,   69.0], ["M9", 319.664,   75.0],
-  ["M9", 319.664,   81.0], ["M9", 330.464,   69.0], ["M9", 330.464,   75.0], ["M9", 330.464,   81.0],
-  ["M9", 319.664,  119.0], ["M9", 319.664,  125.0], ["M9", 319.664,  131.0], ["M9", 330.464,  119.0],
-  ["M9", 330.464,  125.0], ["M9", 330.464,  131.0], ["M9", 319.664,  169.0], ["M9", 319.664,  175.0],
-  ["M9", 319.664,  181.0], ["M9", 330.464,  169.0], ["M9", 330.464,  175.0], ["M9", 330.464,  181.0],
-  ["M9", 373.664,   19.0], ["M9", 373.664,   25.0], ["M9", 373.664,   31.0], ["M9", 373.664,   69.0],
-  ["M9", 373.664,   75.0], ["M9", 373.664,   81.0], ["M9", 373.664,  119.0], ["M9", 373.664,  125.0],
-  ["M9", 373.664,  131.0], ["M9", 373.664,  169.0], ["M9", 373.664,  175.0], ["M9", 373.664,  181.0],
-  ["M9", 427.664,   19.0], ["M9", 427.664,   25.0], ["M9", 427.664,   31.0], ["M9", 427.664,   69.0],
-  ["M9", 427.664,   75.0], ["M9", 427.664,   81.0], ["M9", 427.664,  119.0], ["M9", 427.664,  125.0],
-  ["M9", 427.664,  131.0], ["M9", 427.664,  169.0], ["M9", 427.664,  175.0], ["M9", 427.664,  181.0],
+  ["M9",  20.000,   19.0], ["M9",  20.000,   25.0], ["M9",  20.000,   31.0], ["M9",  30.000,   19.0],
+  ["M9",  30.000,   25.0], ["M9",  30.000,   31.0], ["M9",  20.000,   69.0], ["M9",  20.000,   75.0],
+  ["M9",  20.000,   81.0], ["M9",  30.000,   69.0], ["M9",  30.000,   75.0], ["M9",  30.000,   81.0],
+  ["M9",  20.000,  119.0], ["M9",  20.000,  125.0], ["M9",  20.000,  131.0], ["M9",  30.000,  119.0],
+  ["M9",  30.000,  125.0], ["M9",  30.000,  131.0], ["M9",  20.000,  169.0], ["M9",  20.000,  175.0],
+  ["M9",  20.000,  181.0], ["M9",  30.000,  169.0], ["M9",  30.000,  175.0], ["M9",  30.000,  181.0],
+  ["M9",  70.000,   19.0], ["M9",  70.000,   25.0], ["M9",  70.000,   31.0], ["M9",  80.000,   19.0],
+  ["M9",  80.000,   25.0], ["M9",  80.000,   31.0], ["M9",  70.000,   69.0], ["M9",  70.000,   75.0],
+  ["M9",  70.000,   81.0], ["M9",  80.000,   69.0], ["M9",  80.000,   75.0], ["M9",  80.000,   81.0],
+  ["M9",  70.000,  119.0], ["M9",  70.000,  125.0], ["M9",  70.000,  131.0], ["M9",  80.000,  119.0],
+  ["M9",  80.000,  125.0], ["M9",  80.000,  131.0], ["M9",  70.000,  169.0], ["M9",  70.000,  175.0],
+  ["M9",  70.000,  181.0], ["M9",  80.000,  169.0], ["M9",  80.000,  175.0], ["M9",  80.000,  181.0],
+  ["M9", 120.000,   19.0], ["M9", 120.000,   25.0], ["M9", 120.000,   31.0], ["M9", 130.000,   19.0],
+  ["M9", 130.000,   25.0], ["M9", 130.000,   31.0], ["M9", 120.000,   69.0], ["M9", 120.000,   75.0],
+  ["M9", 120.000,   81.0], ["M9", 130.000,   69.0], ["M9", 130.000,   75.0], ["M9", 130.000,   81.0],
+  ["M9", 120.000,  119.0], ["M9", 120.000,  125.0], ["M9", 120.000,  131.0], ["M9", 130.000,  119.0],
+  ["M9", 130.000,  125.0], ["M9", 130.000,  131.0], ["M9", 120.000,  169.0], ["M9", 120.000,  175.0],
+  ["M9", 120.000,  181.0], ["M9", 130.000,  169.0], ["M9", 130.000,  175.0], ["M9", 130.000,  181.0],
+  ["M9", 170.000,   19.0], ["M9", 170.000,   25.0], ["M9", 170.000,   31.0], ["M9", 180.000,   19.0],
+  ["M9", 180.000,   25.0], ["M9", 180.000,   31.0], ["M9", 170.000,   69.0], ["M9", 170.000,   75.0],
+  ["M9", 170.000,   81.0], ["M9", 180.000,   69.0], ["M9", 180.000,   75.0], ["M9", 180.000,   81.0],
+  ["M9", 170.000,  119.0], ["M9", 170.000,  125.0], ["M9", 170.000,  131.0], ["M9", 180.000,  119.0],
+  ["M9", 180.000,  125.0], ["M9", 180.000,  131.0], ["M9", 170.000,  169.0], ["M9", 170.000,  175.0],
+  ["M9", 170.000,  181.0], ["M9", 180.000,  169.0], ["M9", 180.000,  175.0], ["M9", 180.000,  181.0],
+  ["M9", 220.000,   19.0], ["M9", 220.000,   25.0], ["M9", 220.000,   31.0], ["M9", 230.000,   19.0],
+  ["M9", 230.000,   25.0], ["M9", 230.000,   31.0], ["M9", 220.000,   69.0], ["M9", 220.000,   75.0],
+  ["M9", 220.000,   81.0], ["M9", 230.000,   69.0], ["M9", 230.000,   75.0], ["M9", 230.000,   81.0],
+  ["M9", 220.000,  119.0], ["M9", 220.000,  125.0], ["M9", 220.000,  131.0], ["M9", 230.000,  119.0],
+  ["M9", 230.000,  125.0], ["M9", 230.000,  131.0], ["M9", 220.000,  169.0], ["M9", 220.000,  175.0],
+  ["M9", 220.000,  181.0], ["M9", 230.000,  169.0], ["M9", 230.000,  175.0], ["M9", 230.000,  181.0],
+  ["M9", 270.000,   19.0], ["M9", 270.000,   25.0], ["M9", 270.000,   31.0], ["M9", 280.000,   19.0],
+  ["M9", 280.000,   25.0], ["M9", 280.000,   31.0], ["M9", 270.000,   69.0], ["M9", 270.000,   75.0],
+  ["M9", 270.000,   81.0], ["M9", 280.000,   69.0], ["M9", 280.000,   75.0], ["M9", 280.000,   81.0],
+  ["M9", 270.000,  119.0], ["M9", 270.000,  125.0], ["M9", 270.000,  131.0], ["M9", 280.000,  119.0],
+  ["M9", 280.000,  125.0], ["M9", 280.000,  131.0], ["M9", 270.000,  169.0], ["M9", 270.000,  175.0],
+  ["M9", 270.000,  181.0], ["M9", 280.000,  169.0], ["M9", 280.000,  175.0], ["M9", 280.000,  181.0],
+  ["M9", 320.000,   19.0], ["M9", 320.000,   25.0], ["M9", 320.000,   31.0], ["M9", 330.000,   19.0],
+  ["M9", 330.000,   25.0], ["M9", 330.000,   31.0], ["M9", 320.000,   69.0], ["M9", 320.000,   75.0],
+  ["M9", 320.000,   81.0], ["M9", 330.000,   69.0], ["M9", 330.000,   75.0], ["M9", 330.000,   81.0],
+  ["M9", 320.000,  119.0], ["M9", 320.000,  125.0], ["M9", 320.000,  131.0], ["M9", 330.000,  119.0],
+  ["M9", 330.000,  125.0], ["M9", 330.000,  131.0], ["M9", 320.000,  169.0], ["M9", 320.000,  175.0],
+  ["M9", 320.000,  181.0], ["M9", 330.000,  169.0], ["M9", 330.000,  175.0], ["M9", 330.000,  181.0],
+  ["M9", 370.000,   19.0], ["M9", 370.000,   25.0], ["M9", 370.000,   31.0], ["M9", 380.000,   19.0],
+  ["M9", 380.000,   25.0], ["M9", 380.000,   31.0], ["M9", 370.000,   69.0], ["M9", 370.000,   75.0],
+  ["M9", 370.000,   81.0], ["M9", 380.000,   69.0], ["M9", 380.000,   75.0], ["M9", 380.000,   81.0],
+  ["M9", 370.000,  119.0], ["M9", 370.000,  125.0], ["M9", 370.000,  131.0], ["M9", 380.000,  119.0],
+  ["M9", 380.000,  125.0], ["M9", 380.000,  131.0], ["M9", 370.000,  169.0], ["M9", 370.000,  175.0],
+  ["M9", 370.000,  181.0], ["M9", 380.000,  169.0], ["M9", 380.000,  175.0], ["M9", 380.000,  181.0],
+  ["M9", 420.000,   19.0], ["M9", 420.000,   25.0], ["M9", 420.000,   31.0], ["M9", 430.000,   19.0],
+  ["M9", 430.000,   25.0], ["M9", 430.000,   31.0], ["M9", 420.000,   69.0], ["M9", 420.000,   75.0],
+  ["M9", 420.000,   81.0], ["M9", 430.000,   69.0], ["M9", 430.000,   75.0], ["M9", 430.000,   81.0],
+  ["M9", 420.000,  119.0], ["M9", 420.000,  125.0], ["M9", 420.000,  131.0], ["M9", 430.000,  119.0],
+  ["M9", 430.000,  125.0], ["M9", 430.000,  131.0], ["M9", 420.000,  169.0], ["M9", 420.000,  175.0],
+  ["M9", 420.000,  181.0], ["M9", 430.000,  169.0], ["M9", 430.000,  175.0], ["M9", 430.000,  181.0],
 ]
 sources.VSS = [
-  ["M9",  46.064,   44.0], ["M9",  46.064,   50.0], ["M9",  46.064,   56.0], ["M9",  56.864,   44.0],
-  ["M9",  56.864,   50.0], ["M9",  56.864,   56.0], ["M9",  46.064,   94.0], ["M9",  46.064,  100.0],
-  ["M9",  46.064,  106.0], ["M9",  56.864,   94.0], ["M9",  56.864,  100.0], ["M9",  56.864,  106.0],
-  ["M9",  46.064,  144.0], ["M9",  46.064,  150.0], ["M9",  46.064,  156.0], ["M9",  56.864,  144.0],
-  ["M9",  56.864,  150.0], ["M9",  56.864,  156.0], ["M9",  46.064,  194.0], ["M9",  46.064,  200.0],
-  ["M9",  46.064,  206.0], ["M9",  56.864,  194.0], ["M9",  56.864,  200.0], ["M9",  56.864,  206.0],
-  ["M9", 100.064,   44.0], ["M9", 100.064,   50.0], ["M9", 100.064,   56.0], ["M9", 100.064,   94.0],
-  ["M9", 100.064,  100.0], ["M9", 100.064,  106.0], ["M9", 100.064,  144.0], ["M9", 100.064,  150.0],
-  ["M9", 100.064,  156.0], ["M9", 100.064,  194.0], ["M9", 100.064,  200.0], ["M9", 100.064,  206.0],
-  ["M9", 143.264,   44.0], ["M9", 143.264,   50.0], ["M9", 143.264,   56.0], ["M9", 154.064,   44.0],
-  ["M9", 154.064,   50.0], ["M9", 154.064,   56.0], ["M9", 143.264,   94.0], ["M9", 143.264,  100.0],
-  ["M9", 143.264,  106.0], ["M9", 154.064,   94.0], ["M9", 154.064,  100.0], ["M9", 154.064,  106.0],
-  ["M9", 143.264,  144.0], ["M9", 143.264,  150.0], ["M9", 143.264,  156.0], ["M9", 154.064,  144.0],
-  ["M9", 154.064,  150.0], ["M9", 154.064,  156.0], ["M9", 143.264,  194.0], ["M9", 143.264,  200.0],
-  ["M9", 143.264,  206.0], ["M9", 154.064,  194.0], ["M9", 154.064,  200.0], ["M9", 154.064,  206.0],
-  ["M9", 197.264,   44.0], ["M9", 197.264,   50.0], ["M9", 197.264,   56.0], ["M9", 197.264,   94.0],
-  ["M9", 197.264,  100.0], ["M9", 197.264,  106.0], ["M9", 197.264,  144.0], ["M9", 197.264,  150.0],
-  ["M9", 197.264,  156.0], ["M9", 197.264,  194.0], ["M9", 197.264,  200.0], ["M9", 197.264,  206.0],
-  ["M9", 251.264,   44.0], ["M9", 251.264,   50.0], ["M9", 251.264,   56.0], ["M9", 251.264,   94.0],
-  ["M9", 251.264,  100.0], ["M9", 251.264,  106.0], ["M9", 251.264,  144.0], ["M9", 251.264,  150.0],
-  ["M9", 251.264,  156.0], ["M9", 251.264,  194.0], ["M9", 251.264,  200.0], ["M9", 251.264,  206.0],
-  ["M9", 294.464,   44.0], ["M9", 294.464,   50.0], ["M9", 294.464,   56.0], ["M9", 305.264,   44.0],
-  ["M9", 305.264,   50.0], ["M9", 305.264,   56.0], ["M9", 294.464,   94.0], ["M9", 294.464,  100.0],
-  ["M9", 294.464,  106.0], ["M9", 305.264,   94.0], ["M9", 305.264,  100.0], ["M9", 305.264,  106.0],
-  ["M9", 294.464,  144.0], ["M9", 294.464,  150.0], ["M9", 294.464,  156.0], ["M9", 305.264,  144.0],
-  ["M9", 305.264,  150.0], ["M9", 305.264,  156.0], ["M9", 294.464,  194.0], ["M9", 294.464,  200.0],
-  ["M9", 294.464,  206.0], ["M9", 305.264,  194.0], ["M9", 305.264,  200.0], ["M9", 305.264,  206.0],
-  ["M9", 348.464,   44.0], ["M9", 348.464,   50.0], ["M9", 348.464,   56.0], ["M9", 348.464,   94.0],
-  ["M9", 348.464,  100.0], ["M9", 348.464,  106.0], ["M9", 348.464,  144.0], ["M9", 348.464,  150.0],
-  ["M9", 348.464,  156.0], ["M9", 348.464,  194.0], ["M9", 348.464,  200.0], ["M9", 348.464,  206.0],
-  ["M9", 402.464,   44.0], ["M9", 402.464,   50.0], ["M9", 402.464,   56.0], ["M9", 402.464,   94.0],
-  ["M9", 402.464,  100.0], ["M9", 402.464,  106.0], ["M9", 402.464,  144.0], ["M9", 402.464,  150.0],
-  ["M9", 402.464,  156.0], ["M9", 402.464,  194.0], ["M9", 402.464,  200.0], ["M9", 402.464,  206.0],
+  ["M9",  45.000,   44.0], ["M9",  45.000,   50.0], ["M9",  45.000,   56.0], ["M9",  55.000,   44.0],
+  ["M9",  55.000,   50.0], ["M9",  55.000,   56.0], ["M9",  45.000,   94.0], ["M9",  45.000,  100.0],
+  ["M9",  45.000,  106.0], ["M9",  55.000,   94.0], ["M9",  55.000,  100.0], ["M9",  55.000,  106.0],
+  ["M9",  45.000,  144.0], ["M9",  45.000,  150.0], ["M9",  45.000,  156.0], ["M9",  55.000,  144.0],
+  ["M9",  55.000,  150.0], ["M9",  55.000,  156.0], ["M9",  45.000,  194.0], ["M9",  45.000,  200.0],
+  ["M9",  45.000,  206.0], ["M9",  55.000,  194.0], ["M9",  55.000,  200.0], ["M9",  55.000,  206.0],
+  ["M9",  95.000,   44.0], ["M9",  95.000,   50.0], ["M9",  95.000,   56.0], ["M9", 105.000,   44.0],
+  ["M9", 105.000,   50.0], ["M9", 105.000,   56.0], ["M9",  95.000,   94.0], ["M9",  95.000,  100.0],
+  ["M9",  95.000,  106.0], ["M9", 105.000,   94.0], ["M9", 105.000,  100.0], ["M9", 105.000,  106.0],
+  ["M9",  95.000,  144.0], ["M9",  95.000,  150.0], ["M9",  95.000,  156.0], ["M9", 105.000,  144.0],
+  ["M9", 105.000,  150.0], ["M9", 105.000,  156.0], ["M9",  95.000,  194.0], ["M9",  95.000,  200.0],
+  ["M9",  95.000,  206.0], ["M9", 105.000,  194.0], ["M9", 105.000,  200.0], ["M9", 105.000,  206.0],
+  ["M9", 145.000,   44.0], ["M9", 145.000,   50.0], ["M9", 145.000,   56.0], ["M9", 155.000,   44.0],
+  ["M9", 155.000,   50.0], ["M9", 155.000,   56.0], ["M9", 145.000,   94.0], ["M9", 145.000,  100.0],
+  ["M9", 145.000,  106.0], ["M9", 155.000,   94.0], ["M9", 155.000,  100.0], ["M9", 155.000,  106.0],
+  ["M9", 145.000,  144.0], ["M9", 145.000,  150.0], ["M9", 145.000,  156.0], ["M9", 155.000,  144.0],
+  ["M9", 155.000,  150.0], ["M9", 155.000,  156.0], ["M9", 145.000,  194.0], ["M9", 145.000,  200.0],
+  ["M9", 145.000,  206.0], ["M9", 155.000,  194.0], ["M9", 155.000,  200.0], ["M9", 155.000,  206.0],
+  ["M9", 195.000,   44.0], ["M9", 195.000,   50.0], ["M9", 195.000,   56.0], ["M9", 205.000,   44.0],
+  ["M9", 205.000,   50.0], ["M9", 205.000,   56.0], ["M9", 195.000,   94.0], ["M9", 195.000,  100.0],
+  ["M9", 195.000,  106.0], ["M9", 205.000,   94.0], ["M9", 205.000,  100.0], ["M9", 205.000,  106.0],
+  ["M9", 195.000,  144.0], ["M9", 195.000,  150.0], ["M9", 195.000,  156.0], ["M9", 205.000,  144.0],
+  ["M9", 205.000,  150.0], ["M9", 205.000,  156.0], ["M9", 195.000,  194.0], ["M9", 195.000,  200.0],
+  ["M9", 195.000,  206.0], ["M9", 205.000,  194.0], ["M9", 205.000,  200.0], ["M9", 205.000,  206.0],
+  ["M9", 245.000,   44.0], ["M9", 245.000,   50.0], ["M9", 245.000,   56.0], ["M9", 255.000,   44.0],
+  ["M9", 255.000,   50.0], ["M9", 255.000,   56.0], ["M9", 245.000,   94.0], ["M9", 245.000,  100.0],
+  ["M9", 245.000,  106.0], ["M9", 255.000,   94.0], ["M9", 255.000,  100.0], ["M9", 255.000,  106.0],
+  ["M9", 245.000,  144.0], ["M9", 245.000,  150.0], ["M9", 245.000,  156.0], ["M9", 255.000,  144.0],
+  ["M9", 255.000,  150.0], ["M9", 255.000,  156.0], ["M9", 245.000,  194.0], ["M9", 245.000,  200.0],
+  ["M9", 245.000,  206.0], ["M9", 255.000,  194.0], ["M9", 255.000,  200.0], ["M9", 255.000,  206.0],
+  ["M9", 295.000,   44.0], ["M9", 295.000,   50.0], ["M9", 295.000,   56.0], ["M9", 305.000,   44.0],
+  ["M9", 305.000,   50.0], ["M9", 305.000,   56.0], ["M9", 295.000,   94.0], ["M9", 295.000,  100.0],
+  ["M9", 295.000,  106.0], ["M9", 305.000,   94.0], ["M9", 305.000,  100.0], ["M9", 305.000,  106.0],
+  ["M9", 295.000,  144.0], ["M9", 295.000,  150.0], ["M9", 295.000,  156.0], ["M9", 305.000,  144.0],
+  ["M9", 305.000,  150.0], ["M9", 305.000,  156.0], ["M9", 295.000,  194.0], ["M9", 295.000,  200.0],
+  ["M9", 295.000,  206.0], ["M9", 305.000,  194.0], ["M9", 305.000,  200.0], ["M9", 305.000,  206.0],
+  ["M9", 345.000,   44.0], ["M9", 345.000,   50.0], ["M9", 345.000,   56.0], ["M9", 355.000,   44.0],
+  ["M9", 355.000,   50.0], ["M9", 355.000,   56.0], ["M9", 345.000,   94.0], ["M9", 345.000,  100.0],
+  ["M9", 345.000,  106.0], ["M9", 355.000,   94.0], ["M9", 355.000,  100.0], ["M9", 355.000,  106.0],
+  ["M9", 345.000,  144.0], ["M9", 345.000,  150.0], ["M9", 345.000,  156.0], ["M9", 355.000,  144.0],
+  ["M9", 355.000,  150.0], ["M9", 355.000,  156.0], ["M9", 345.000,  194.0], ["M9", 345.000,  200.0],
+  ["M9", 345.000,  206.0], ["M9", 355.000,  194.0], ["M9", 355.000,  200.0], ["M9", 355.000,  206.0],
+  ["M9", 395.000,   44.0], ["M9", 395.000,   50.0], ["M9", 395.000,   56.0], ["M9", 405.000,   44.0],
+  ["M9", 405.000,   50.0], ["M9", 405.000,   56.0], ["M9", 395.000,   94.0], ["M9", 395.000,  100.0],
+  ["M9", 395.000,  106.0], ["M9", 405.000,   94.0], ["M9", 405.000,  100.0], ["M9", 405.000,  106.0],
+  ["M9", 395.000,  144.0], ["M9", 395.000,  150.0], ["M9", 395.000,  156.0], ["M9", 405.000,  144.0],
+  ["M9", 405.000,  150.0], ["M9", 405.000,  156.0], ["M9", 395.000,  194.0], ["M9", 395.000,  200.0],
+  ["M9", 395.000,  206.0], ["M9", 405.000,  194.0], ["M9", 405.000,  200.0], ["M9", 405.000,  206.0],
 ]

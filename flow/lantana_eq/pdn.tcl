@@ -14,13 +14,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and M5/M6 straps serve the top's own rows in the spine and the
 # channels. M9 covers the whole die and carries the supply pins, and M7
 # is left to signals.
+#
+# The M9 straps follow the bump grid. Each rail's pads stand on a 50 um
+# pitch, VDD at x = 25 + 50i um and VSS at x = 50 + 50i um, so with VDD
+# straps at x = 10k um and VSS straps at x = 10k + 5 um every pad lies
+# over two straps of its own net, 5 um either side of its centre. The
+# offset is counted from the core's west edge to the first VSS strap.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 2.000 -pitch 10.80 -offset 2.000
+add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 3.400 -pitch 10.00 -offset 4.136
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -28,8 +34,9 @@ add_pdn_connect -grid top -layers {M5 M6}
 
 # M6 reaches the M9 straps through via stacks. Vias above M6 are spread
 # wider than the generator's default, which breaks the cut spacing of
-# the V6 and V8 layers.
-add_pdn_connect -grid top -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 4
+# the V6 and V8 layers. A stack is at most three cuts wide, so that its
+# M7 pads stay within the M7 width limit and block fewer M7 tracks.
+add_pdn_connect -grid top -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 3
 
 # ---------------------------------------------------------------- SRAMs
 
@@ -49,7 +56,7 @@ add_pdn_connect -grid sram -layers {M5 M6}
 # and drop onto them through via stacks.
 define_pdn_grid -name lane -macro -cells eq_lane -voltage_domains CORE
 
-add_pdn_connect -grid lane -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 4
+add_pdn_connect -grid lane -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 3
 
 pdngen
 
@@ -57,24 +64,97 @@ pdngen
 
 # The generator rejects M8 straps in the same grid as the M6 straps that
 # they run parallel to: it reports every area outside the macros as a
-# channel that it cannot repair. The M8 straps are therefore drawn here,
-# alternating VSS and VDD every 5.4 um, and joined to M9 by a second
-# grid built on the shapes that exist.
+# channel that it cannot repair. The M8 straps are therefore drawn here
+# and joined to M9 by a second grid built on the shapes that exist.
 #
-# The generator's stacks from M9 down to the M6 straps and the lanes' M6
-# pins were already drawn, and an M8 strap drawn straight across the
-# die shorted the other net's stacks: the north lanes' VDD and VSS pins
-# lie in pairs right under the straps, and 1,112 vias of the two nets
-# overlapped (a VDD-VSS short in sign-off, r008). Each M8 strap is
-# therefore cut around the other net's vias, 0.8 um clear of them. Every
-# piece between two cuts still crosses an M9 strap of its own net.
+# Every stack from M9 comes down on a pair of M6 straps, VSS and VDD
+# 0.096 um apart, a lane's pins or the top's own straps. An M8 strap
+# drawn over or near a pair must be cut around the other net's stacks,
+# and those cuts cost r010 half a point of static drop or more (r011).
+# Each M8 strap therefore lies in the middle of a band between two
+# pairs, alternating VSS and VDD, and runs the whole width of a lane
+# uncut. Only in the channels, where the top's straps and the lanes'
+# pins are out of step, is a strap still cut around the other net's
+# stacks, 0.8 um clear of them.
 set block_db [ord::get_db_block]
 set dbu      [[ord::get_db_tech] getDbUnitsPerMicron]
+set m6       [[ord::get_db_tech] findLayer M6]
 set m8       [[ord::get_db_tech] findLayer M8]
 set core     [$block_db getCoreArea]
 set half     [expr {round(0.8 * $dbu)}]
-set step     [expr {round(5.4 * $dbu)}]
 set clear    [expr {round(0.8 * $dbu)}]
+set long     [expr {round(20.0 * $dbu)}]
+set pair_gap [expr {round(0.2 * $dbu)}]
+
+# Spans in y of the lanes' M6 pins and the top's long M6 straps
+set spans {}
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] ne "eq_lane"} continue
+  set box    [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX}} {
+    error "pdn: lane [$inst getName] is placed $orient, the M8 plan knows R0 and MX"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne $m6 || [$shape getDX] < $long} continue
+        if {$orient eq "R0"} {
+          lappend spans [list [expr {[$box yMin] + [$shape yMin]}] [expr {[$box yMin] + [$shape yMax]}]]
+        } else {
+          lappend spans [list [expr {[$box yMax] - [$shape yMax]}] [expr {[$box yMax] - [$shape yMin]}]]
+        }
+      }
+    }
+  }
+}
+foreach name {VDD VSS} {
+  foreach swire [[$block_db findNet $name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $m6 || [$shape getDX] < $long} continue
+      lappend spans [list [$shape yMin] [$shape yMax]]
+    }
+  }
+}
+
+# Pairs, merged from the spans
+set pairs {}
+foreach span [lsort -integer -index 0 [lsort -unique $spans]] {
+  lassign $span low high
+  if {[llength $pairs] && $low <= [lindex $pairs end 1] + $pair_gap} {
+    lset pairs end 1 [expr {max([lindex $pairs end 1], $high)}]
+  } else {
+    lappend pairs [list $low $high]
+  }
+}
+
+# Strap centres, one in each band wide enough for a strap and its
+# clearance on both sides
+set edges [list [$core yMin]]
+foreach pair $pairs {
+  lappend edges {*}$pair
+}
+lappend edges [$core yMax]
+set centres {}
+foreach {low high} $edges {
+  if {$high - $low >= 2 * ($half + $clear)} {
+    lappend centres [expr {($low + $high) / 2}]
+  }
+}
+
+# Spans in x of the M9 straps, by net
+set m9_spans {}
+foreach name {VDD VSS} {
+  dict set m9_spans $name {}
+  foreach swire [[$block_db findNet $name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M9"} {
+        dict lappend m9_spans $name [list [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+}
 
 # Boxes of every supply via with a shape on M8, by net
 set m8_vias {}
@@ -93,7 +173,7 @@ foreach name {VDD VSS} {
 
 set index 0
 set cuts  0
-for {set y [expr {[$core yMin] + $step / 2}]} {$y + $half < [$core yMax]} {incr y $step} {
+foreach y $centres {
   set name  [lindex {VSS VDD} [expr {$index % 2}]]
   set other [expr {$name eq "VDD" ? "VSS" : "VDD"}]
   set gaps {}
@@ -103,22 +183,34 @@ for {set y [expr {[$core yMin] + $step / 2}]} {$y + $half < [$core yMax]} {incr 
       lappend gaps [list [expr {$x0 - $clear}] [expr {$x1 + $clear}]]
     }
   }
-  set wire [odb::dbSWire_create [$block_db findNet $name] ROUTED]
+  set pieces {}
   set x [$core xMin]
   foreach gap [lsort -integer -index 0 $gaps] {
     lassign $gap g0 g1
     if {$g0 > $x} {
-      odb::dbSBox_create $wire $m8 $x [expr {$y - $half}] $g0 [expr {$y + $half}] STRIPE
+      lappend pieces [list $x $g0]
     }
     set x [expr {max($x, $g1)}]
     incr cuts
   }
   if {$x < [$core xMax]} {
-    odb::dbSBox_create $wire $m8 $x [expr {$y - $half}] [$core xMax] [expr {$y + $half}] STRIPE
+    lappend pieces [list $x [$core xMax]]
+  }
+
+  # A piece that crosses no M9 strap of its net would hang loose.
+  set wire [odb::dbSWire_create [$block_db findNet $name] ROUTED]
+  foreach piece $pieces {
+    lassign $piece x0 x1
+    foreach span [dict get $m9_spans $name] {
+      if {[lindex $span 0] >= $x0 && [lindex $span 1] <= $x1} {
+        odb::dbSBox_create $wire $m8 $x0 [expr {$y - $half}] $x1 [expr {$y + $half}] STRIPE
+        break
+      }
+    }
   }
   incr index
 }
-puts "pdn: $index M8 straps, cut around $cuts vias of the other net"
+puts "pdn: [llength $pairs] M6 pairs, $index M8 straps between them, cut around $cuts vias of the other net"
 
 pdngen -reset
 define_pdn_grid -name upper -existing
