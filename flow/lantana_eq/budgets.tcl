@@ -8,8 +8,8 @@
 # Every stage's report holds the top's arrival at each such lane pin
 # against that window, the latest at SS and the earliest at FF, so that
 # a breach shows from placement on.
-set lane_input_pins   {ld_* end_* cfg_* eq_rst_n}
-set lane_input_window {10.0 200.0}
+set ::lane_input_pins   {ld_* end_* cfg_* eq_rst_n}
+set ::lane_input_window {10.0 200.0}
 
 # Latest or earliest arrival at a pin at one corner, over the edges
 # given, in ps; empty where no path reaches it.
