@@ -91,11 +91,10 @@ endef
 LANE_INPUTS := $(FLOW_LIB) flow/eq_lane/setup.tcl $(LANE)/1_synth.v constraints/eq_lane.func.sdc
 TOP_INPUTS  := $(FLOW_LIB) flow/lantana_eq/setup.tcl flow/lantana_eq/budgets.tcl $(TOP)/1_synth.v constraints/lantana_eq.func.sdc $(VIEWS)
 
-# The lane is finished after one repair round in shift mode on the
-# routed database; the top after one round in function mode and one in
-# shift mode. Its clock groups are trimmed at global routing, so the function
+# The lane is finished as routed; the top after one repair round in
+# function mode and one in shift mode on the routed database. Its clock groups are trimmed at global routing, so the function
 # round's trim moves few stages.
-$(eval $(call block_stages,eq_lane,$(LANE_INPUTS),12_eco_shift.odb))
+$(eval $(call block_stages,eq_lane,$(LANE_INPUTS),11_drt.odb))
 $(eval $(call block_stages,lantana_eq,$(TOP_INPUTS),13_eco_shift.odb))
 
 # eco_stage block output input mode: a repair round on the routed
@@ -113,10 +112,6 @@ build/$(1)/hash/$(2): build/$(1)/$(3) constraints/$(1).$(4).sdc flow/stages/eco.
 	@THREADS=$(ROUTE_THREADS) $(STAMP) $$@ $$(filter-out $(FORCE),$$^)
 endef
 
-# The lane's shift-mode hold, repaired on global routes, lost up to 13 ps
-# to extraction on a scan input (r009); one shift round on the routed
-# lane keeps the hold margin there.
-$(eval $(call eco_stage,eq_lane,12_eco_shift.odb,11_drt.odb,shift,$(LANE_INPUTS)))
 $(eval $(call eco_stage,lantana_eq,12_eco.odb,11_drt.odb,func,$(TOP_INPUTS)))
 $(eval $(call eco_stage,lantana_eq,13_eco_shift.odb,12_eco.odb,shift,$(TOP_INPUTS)))
 

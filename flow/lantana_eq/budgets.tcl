@@ -94,12 +94,16 @@ proc report_lane_inputs {stage} {
         }
       }
     }
-    puts $channel [format "%-8s %8d %10.1f %-28s %10.1f %-28s %6d" $lane $count {*}$late {*}$early $over]
+    set late_text  [expr {[lindex $late 1] eq "none" ? [format "%10s %-28s" - -] : [format "%10.1f %-28s" {*}$late]}]
+    set early_text [expr {[lindex $early 1] eq "none" ? [format "%10s %-28s" - -] : [format "%10.1f %-28s" {*}$early]}]
+    puts $channel [format "%-8s %8d %s %s %6d" $lane $count $late_text $early_text $over]
     incr total_over $over
     set worst_late  [expr {max($worst_late, [lindex $late 0])}]
     set worst_early [expr {min($worst_early, [lindex $early 0])}]
   }
   close $channel
-  puts [format "lane inputs: latest %.1f ps at SS (budget %.0f), earliest %.1f ps at FF (budget %.0f), %d pin checks outside%s" \
-    $worst_late $high $worst_early $low $total_over [expr {$propagated ? "" : ", ideal clocks"}]]
+  set late_text  [expr {"ss" in $scenes ? [format "latest %.1f ps at SS" $worst_late] : "SS not loaded"}]
+  set early_text [expr {"ff" in $scenes ? [format "earliest %.1f ps at FF" $worst_early] : "FF not loaded"}]
+  puts [format "lane inputs: %s, %s, window %.0f to %.0f ps, %d pin checks outside%s" \
+    $late_text $early_text $low $high $total_over [expr {$propagated ? "" : ", ideal clocks"}]]
 }
