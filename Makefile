@@ -249,3 +249,4 @@ signoff:
 # ---------------------------------------------------------------- own checks
 
 include scripts/checks.mk
+include scripts/views.mk
