@@ -42,6 +42,8 @@ set_load 4 [all_outputs]
 
 # ---------------------------------------------------------------- adc_clkN ports
 
+# Each sample port reaches its lane pin through a port buffer of its
+# own in the edge band, which the lane's sample budget allows for.
 foreach port $ports {
   set adc_side [at_mean_arrival adc_clk$port]
   set samples [get_ports "smp${port}_data\[*\] smp${port}_valid smp${port}_first smp${port}_phase\[*\]"]

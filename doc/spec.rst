@@ -186,7 +186,11 @@ channel to the spine and east to the spine's centre, and a balanced H-tree
 along the spine feeds the four column taps. Each tap drives the north lane's
 eq_clk pin, the south lane's pin and the column's top logic and SRAM clocks.
 Top registers at a tap are given branch delay equal to the routed lane's
-measured insertion at each corner, so lanes and top share one arrival. The
+measured insertion at each corner, so lanes and top share one arrival. Each
+group's delay stages are first set on placement estimates and then trimmed
+again on the global routes and on the routed database, where stages are both
+added and taken out. A routed stage is counted at the smallest per-stage delay
+measured on the groups that have two stages or more. The
 lane's timing views are written from the routed lane, from an SDC without a
 driving cell on the clock, one corner per session. The lane keeps 5 ps of hold
 margin for the flat timing check.
@@ -278,6 +282,7 @@ front end.
    spine height                          54.54 um
    SRAM (upright)                        16.72 x 42.00 um
    SRAM keep-out                         2.0 um
+   port buffer rows in each edge band    3 of 0.27 um
    ====================================  =====================
 
 The die width is four lanes and five channels. The spine takes the height
@@ -290,6 +295,14 @@ their pin edges facing each other (the north lane's MY, the south lane's
 R0), so the record controllers and statistics between them reach both their
 SRAM pins and their lane's inner edge. The grant FIFO, dispatcher and AHB
 slave sit at the spine's west end, and the decision bank at its east end.
+
+Every sample and adc reset port drives its lane pin through a port buffer of
+its own (port_buffer_<port>, BUFx3_ASAP7_75t_SL), placed and fixed in the edge
+band directly under the lane pin. The tap step cuts every row within 2 um of a
+macro, so the floorplan adds the band rows again under the lanes and places
+the taps once more. The row that abuts the lane is left out, because its rail
+would lie on the lane's M1 obstruction. The buffers and their nets are
+dont_touch, so repair and legalization leave them as placed.
 
 The top's standard cells fill about 23% of its rows, because the spine's
 height is set by the SRAMs and the outline rather than by the logic.
@@ -346,6 +359,17 @@ register stages between the lane and the top's ports, as listed below.
    adc_rst_n                               none       max delay 884 ps       asynchronous reset input
    all ports (shift)                       scan_clk   [0, 3000] ps           shift at 100 MHz
    ======================================  =========  =====================  ==============================================
+
+The 20 ps between the top's and the lane's sample windows covers the port
+buffer and its wires. BUFx3_ASAP7_75t_SL is the fastest buffer of the kit into
+the lane pin's 0.7 to 1.6 fF, and its delay counts from its input, because
+both levels model the front end's BUFx2_ASAP7_75t_R at their inputs. The flow
+reports this delay at placement and after the clock tree, and the flat timing
+check holds it within 20 ps at SS, TT and FF and above zero.
+
+Per-port registers are kept one per lane in synthesis, so that each is placed
+at its own lane's inner edge. Every flow stage of the top reports the data
+arrival at each lane input against the lane's input window.
 
 Crossings are bounded by set_max_delay of one eq_clk period with the clock
 latency ignored, and their hold checks are removed, because the clocks have

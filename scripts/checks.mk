@@ -38,7 +38,7 @@ PICTURE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_
         check-scan-lane check-scan-top check-scan-bad \
         check-four-state-lane check-four-state-top check-four-state-bad \
         check-hold-buffers check-hold-buffers-bad check-slvt check-slvt-bad \
-        check-flat-timing check-flat-timing-bad check-ir-sum check-ir-sum-bad \
+        check-flat-timing check-flat-timing-bad check-port-buffers-bad check-ir-sum check-ir-sum-bad \
         check-bump-sources check-bump-sources-bad pictures
 
 own-checks: own-checks-early check-scan-top own-checks-late
@@ -49,7 +49,7 @@ own-checks-early: check-scan-lane check-four-state-lane check-four-state-top
 own-checks-late: check-hold-buffers check-slvt check-flat-timing check-ir-sum check-bump-sources
 
 own-checks-bad: check-scan-bad check-four-state-bad check-hold-buffers-bad check-slvt-bad \
-                check-flat-timing-bad check-ir-sum-bad check-bump-sources-bad
+                check-flat-timing-bad check-port-buffers-bad check-ir-sum-bad check-bump-sources-bad
 
 # ---------------------------------------------------------------- scan shift
 
@@ -140,6 +140,19 @@ check-flat-timing-bad: $(OWN_TOP_DB) $(OWN_LANE_DB)
 	@grep -q '^FAIL flat_timing FF func: sample hold from the pin missed on 1 of 8 ports, .* (smp3)' $(OWN)/flat_timing_bad.log \
 	  && echo "flat_timing rejected the late sample clock of lane 3, as it must" \
 	  || { echo "flat_timing did not report the late sample clock of lane 3"; exit 1; }
+
+# One sample port wired straight to its lane pin must be reported.
+check-port-buffers-bad: $(OWN_TOP_DB) $(OWN_LANE_DB)
+	@mkdir -p $(OWN)
+	@EDIT_DB=$(OWN_TOP_DB) EDIT_OUT=$(OWN)/port_buffer_bad.odb openroad -no_init -exit \
+	  tests/cases/port_buffer_removed.tcl > $(OWN)/port_buffer_bad_edit.log 2>&1
+	@python3 scripts/flat_timing.py --top $(OWN)/port_buffer_bad.odb --lane $(OWN_LANE_DB) --ideal \
+	  --corners FF --modes func --work $(OWN)/port_buffer_bad > $(OWN)/port_buffer_bad.log 2>&1 || true
+	@grep '^FAIL' $(OWN)/port_buffer_bad.log || true
+	@grep -q '^FAIL flat_timing FF func: 1 of 960 sample and adc reset ports have no port buffer of their own (first smp5_data\[7\])' \
+	  $(OWN)/port_buffer_bad.log \
+	  && echo "flat_timing rejected the sample port without a buffer, as it must" \
+	  || { echo "flat_timing did not report the sample port without a buffer"; exit 1; }
 
 # ---------------------------------------------------------------- IR drop
 

@@ -16,6 +16,7 @@ from concurrent.futures import ThreadPoolExecutor
 
 INSERTION_LIMIT_PS = 595.0
 SKEW_LIMIT_PS = 100.0
+PORT_ALLOWANCE_PS = 20.0
 CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift"]
 
@@ -79,6 +80,8 @@ def judge(corner, mode, lines, ideal):
     arrivals = {}
     holds = []
     pin_holds = []
+    buffered = None
+    port_delays = {}
     for words in lines:
         if words[0] == "tree":
             clock, sinks, unclocked = words[1], int(words[3]), int(words[5])
@@ -90,6 +93,10 @@ def judge(corner, mode, lines, ideal):
         elif words[0] == "hold":
             holds.append((words[1], words[2], None if words[3] == "none" else float(words[3]),
                           " -> ".join(words[4:6])))
+        elif words[0] == "port_buffers":
+            buffered = (int(words[1]), int(words[2]), words[3])
+        elif words[0] == "port_delay":
+            port_delays[words[1]] = (float(words[2]), words[3])
         elif words[0] == "parasitics" and words[1] != "extracted":
             notes.append("no SPEF, wires have no parasitics")
 
@@ -144,6 +151,29 @@ def judge(corner, mode, lines, ideal):
             if misses:
                 failures.append(f"{label}: sample hold from the pin missed on {len(misses)} of 8 ports, "
                                 f"worst {slack:.1f} ps ({port})")
+
+    if buffered is None:
+        failures.append(f"{label}: port buffers not counted")
+    else:
+        found, ports, first = buffered
+        print(f"  {label}: {found} of {ports} sample and adc reset ports meet a port buffer of their own")
+        if not ports or found != ports:
+            failures.append(f"{label}: {ports - found} of {ports} sample and adc reset ports have no port buffer "
+                            f"of their own (first {first})")
+    if mode == "func":
+        if set(port_delays) != {"max", "min"}:
+            failures.append(f"{label}: sample port delay to the lane not measured")
+        else:
+            longest, longest_port = port_delays["max"]
+            shortest, shortest_port = port_delays["min"]
+            print(f"  {label}: sample port to lane delay {shortest:.1f} ps ({shortest_port}) to "
+                  f"{longest:.1f} ps ({longest_port}), allowance {PORT_ALLOWANCE_PS:.0f} ps")
+            if longest > PORT_ALLOWANCE_PS:
+                failures.append(f"{label}: sample port to lane delay {longest:.1f} ps ({longest_port}), "
+                                f"allowance {PORT_ALLOWANCE_PS:.0f} ps")
+            if shortest <= 0:
+                failures.append(f"{label}: sample port to lane delay {shortest:.1f} ps ({shortest_port}), "
+                                f"so the samples reach the lane ahead of the port")
     for note in notes:
         print(f"  note: {note}")
     return failures
@@ -189,7 +219,8 @@ def main():
             print(f"FAIL flat_timing {failure}")
         return 1
     print(f"PASS flat_timing: insertion within {INSERTION_LIMIT_PS:.0f} ps, skew within "
-          f"{SKEW_LIMIT_PS:.0f} ps, boundary hold and sample hold from the pin met at every corner and mode")
+          f"{SKEW_LIMIT_PS:.0f} ps, boundary hold and sample hold from the pin met, every sample and adc reset "
+          f"port on a buffer of its own, samples within {PORT_ALLOWANCE_PS:.0f} ps of the lane, at every corner and mode")
     return 0
 
 

@@ -182,4 +182,86 @@ if {$mode eq "func"} {
     puts "RESULT pin_hold smp$port [worst_hold -from $samples]"
   }
 }
+
+# ---------------------------------------------------------------- port buffers
+
+# Each sample and adc reset port meets one buffer of its own, which
+# drives nothing but its lane pin. The samples' delay from the buffer's
+# input to the first cell in the lane is reported at its longest and
+# shortest over the ports, in function mode.
+set ports   0
+set bare    {}
+set buffers {}
+foreach port [get_ports {smp* adc_rst*}] {
+  incr ports
+  set name  [get_full_name $port]
+  set loads [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"]
+  set buffer ""
+  if {[llength $loads] == 1} {
+    set cell [get_cells -of_objects $loads]
+    set output [get_pins -quiet [get_full_name $cell]/Y]
+    if {[string match port_buffer_* [get_full_name $cell]] && [string match BUF* [get_property $cell ref_name]]
+        && [llength $output] == 1} {
+      set lane_loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"]
+      set top_loads 0
+      foreach pin $lane_loads {
+        if {[lane_of [get_full_name $pin]] eq "top"} {
+          incr top_loads
+        }
+      }
+      if {[llength $lane_loads] && !$top_loads} {
+        set buffer $output
+      }
+    }
+  }
+  if {$buffer eq ""} {
+    lappend bare $name
+  } elseif {[string match smp* $name]} {
+    lappend buffers $loads $buffer
+  }
+}
+puts "RESULT port_buffers [expr {$ports - [llength $bare]}] $ports [expr {[llength $bare] ? [lindex $bare 0] : "none"}]"
+
+# Latest or earliest arrival at a pin over both edges, in ps
+proc pin_arrival {pin side} {
+  set found ""
+  foreach edge {rise fall} {
+    set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set time [sta::time_sta_ui [[$paths next] arrival]]
+      if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
+        set found $time
+      }
+    }
+    $paths finish
+  }
+  return $found
+}
+
+if {$mode eq "func"} {
+  foreach side {max min} {
+    set worst ""
+    set worst_port ""
+    foreach {input buffer} $buffers {
+      set start [pin_arrival $input $side]
+      set edges [[lindex [$buffer vertices] 0] out_edge_iterator]
+      while {[$edges has_next]} {
+        set load [[$edges next] to_pin]
+        set end [pin_arrival $load $side]
+        if {$start eq "" || $end eq ""} {
+          error "no $side arrival at [get_full_name $input] or [get_full_name $load]"
+        }
+        set delay [expr {$end - $start}]
+        if {$worst eq "" || ($side eq "max" ? $delay > $worst : $delay < $worst)} {
+          set worst $delay
+          set worst_port [get_full_name [get_nets -of_objects $input]]
+        }
+      }
+      $edges finish
+    }
+    if {$worst ne ""} {
+      puts [format "RESULT port_delay %s %.1f %s" $side $worst $worst_port]
+    }
+  }
+}
 puts "RESULT done"

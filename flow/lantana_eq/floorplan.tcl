@@ -149,3 +149,8 @@ foreach bterm [$block_db getBTerms] {
     error "port [$bterm getName] has no edge in the pin order"
   }
 }
+
+# ---------------------------------------------------------------- port buffers
+
+set port_stage 2_floorplan
+source flow/lantana_eq/port_buffers.tcl

@@ -82,4 +82,12 @@ report_hold_buffers 8_cts
 report_corners 8_cts
 report_port_hold 8_cts
 report_stage 8_cts
+
+# ---------------------------------------------------------------- port buffers
+
+if {[file exists flow/$block/port_buffers.tcl]} {
+  set port_stage 8_cts
+  source flow/$block/port_buffers.tcl
+}
+
 write_db $out_dir/8_cts.odb

@@ -25,4 +25,12 @@ check_supplies 1
 
 estimate_parasitics -placement
 report_stage 7_dpl
+
+# ---------------------------------------------------------------- port buffers
+
+if {[file exists flow/$block/port_buffers.tcl]} {
+  set port_stage 7_dpl
+  source flow/$block/port_buffers.tcl
+}
+
 write_db $out_dir/7_dpl.odb
