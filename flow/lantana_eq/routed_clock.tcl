@@ -62,7 +62,11 @@ proc clock_group_errors {} {
   return $errors
 }
 
-proc trim_routed_clock_groups {report} {
+# Returns the number of stages that went in or out. A caller whose
+# parasitics come from global routes switches to placement estimates
+# before the edits (before_edit), because the global-route estimate
+# stops the next repair (EST-0104) once cells go in or out under it.
+proc trim_routed_clock_groups {report {before_edit {}}} {
   set errors [clock_group_errors]
   set steps  {}
   foreach group [dict keys $errors] {
@@ -75,11 +79,20 @@ proc trim_routed_clock_groups {report} {
   }
   set step [tcl::mathfunc::min {*}$steps]
 
-  set channel [open $report w]
-  puts $channel [format "%-16s %6s %8s %8s %8s %10s %10s" group sinks stages change step_ps before_ps expected_ps]
+  set changes {}
   dict for {group entry} $errors {
     lassign $entry sinks before
-    set change [expr {max(int(round(-$before / $step)), -[llength [delay_stages $group]])}]
+    dict set changes $group [expr {max(int(round(-$before / $step)), -[llength [delay_stages $group]])}]
+  }
+  eval $before_edit
+
+  set channel [open $report w]
+  puts $channel [format "%-16s %6s %8s %8s %8s %10s %10s" group sinks stages change step_ps before_ps expected_ps]
+  set moved 0
+  dict for {group entry} $errors {
+    lassign $entry sinks before
+    set change [dict get $changes $group]
+    incr moved [expr {abs($change)}]
     for {set index 0} {$index < $change} {incr index} {
       add_delay_stage $group
     }
@@ -93,6 +106,7 @@ proc trim_routed_clock_groups {report} {
       $group $change $step $before $expected]
   }
   close $channel
+  return $moved
 }
 
 # The errors once the new stages are routed

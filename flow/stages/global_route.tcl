@@ -60,13 +60,21 @@ proc reroute {step} {
 # ---------------------------------------------------------------- clock groups
 
 # A block's clock groups are trimmed on the routes, ahead of repair, so
-# that the routed repair round finds them near their targets.
+# that the routed repair round finds them near their targets. A stage in
+# or out changes the route of the tap net that the group shares with its
+# lanes, which moved the lanes' own arrival and the other groups' by up
+# to 38 ps in a first trial (r011), so the trim is measured again after
+# each pass, three passes at most.
 if {[info procs trim_routed_clock_groups] ne ""} {
-  global_route -start_incremental
-  trim_routed_clock_groups $report_dir/9_grt.trim.rpt
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/9_grt.trim_congestion.rpt
-  estimate_parasitics -global_routing
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    global_route -start_incremental
+    set moved [trim_routed_clock_groups $report_dir/9_grt.trim_$pass.rpt {estimate_parasitics -placement}]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/9_grt.trim_congestion.rpt
+    estimate_parasitics -global_routing
+    puts "trim: pass $pass moved $moved stages"
+    if {!$moved} break
+  }
   report_clock_group_errors $report_dir/9_grt.trimmed.rpt
 }
 
