@@ -231,6 +231,28 @@ every corner and mode. The top's share is budgeted by source below.
    reserve                              0.5%
    ===================================  ============
 
+The flow repairs hold for SS, TT and FF together, so the share that each
+corner and mode needs is measured on each level's final database
+(``make hold-by-corner``). A hold buffer counts at a corner and mode when some
+hold path there misses once the delay of every buffer that does not count is
+taken as zero. Only the buffers that the flow placed are counted, with wires,
+loads and slews as built, and the greedy choice is not proven smallest. The
+lane's figures from run r011 are given below, against 4,389.6 um2 of cells and
+the 4.07% that all its hold buffers take.
+
+.. table:: Lane hold-buffer area by corner and mode (r011)
+
+   ======  =====  ========  =========  ======
+   Corner  Mode   Buffers   Area um2   Share
+   ======  =====  ========  =========  ======
+   SS      func   618       45.05      1.03%
+   SS      shift  58        4.23       0.10%
+   TT      func   658       47.97      1.09%
+   TT      shift  75        5.47       0.12%
+   FF      func   797       58.10      1.32%
+   FF      shift  194       14.14      0.32%
+   ======  =====  ========  =========  ======
+
 6. Floorplan
 ============
 

@@ -60,7 +60,7 @@ check-scan-lane: $(OWN_LANE_DB)
 check-scan-top: $(OWN_TOP_DB) $(OWN_LANE_DB)
 	python3 scripts/scan_shift.py lantana_eq --db $(OWN_TOP_DB) \
 	  --chains $(OWN_TOP_CHAINS) --lane-db $(OWN_LANE_DB) \
-	  --lane-chains $(OWN_LANE_CHAINS) --work $(OWN)/scan_lantana_eq --timeout 5400
+	  --lane-chains $(OWN_LANE_CHAINS) --work $(OWN)/scan_lantana_eq --timeout 900
 
 check-scan-bad: $(OWN_LANE_DB)
 	@mkdir -p $(OWN)

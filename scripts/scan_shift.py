@@ -5,17 +5,25 @@
 # ----------------------------------------------------------------------
 
 # Run as: python3 scripts/scan_shift.py {eq_lane|lantana_eq} [--db X.odb] [--edit X.sed]
+#         [--simulator verilator|icarus]
 
 import argparse
+import glob
+import gzip
 import json
 import os
 import random
 import re
+import shutil
 import subprocess
 import sys
 
-CELL_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
+CELL_DIR = os.path.join(PLATFORM, "verilog/stdcell")
+LIBERTY_DIR = os.path.join(PLATFORM, "lib/NLDM")
+LIBERTY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DLL|DHL)")
+POWER_UP = {"zeros": 0, "ones": 1, "random": 2}
 PERIOD_NS = 10.0
 OUTPUT_DELAY_NS = 0.01
 MARGIN_CYCLES = 128
@@ -138,6 +146,59 @@ def write_cells(path):
     return [path] + others
 
 
+# Verilator rejects the platform's models (UDPs and specify blocks), so
+# its cells are built from the kit's Liberty. Yosys leaves out the clock
+# gates, whose function is a state table, and those are written here.
+def write_liberty_cells(path):
+    sources = []
+    for group in LIBERTY_GROUPS:
+        found = glob.glob(os.path.join(LIBERTY_DIR, f"asap7sc7p5t_{group}_RVT_TT_nldm_*.lib*"))
+        if len(found) != 1:
+            raise CheckError(f"{len(found)} RVT TT Liberty files of group {group} in {LIBERTY_DIR}, one expected")
+        sources += found
+
+    script = " ".join(f"read_liberty -ignore_miss_func {source};" for source in sources)
+    run(["yosys", "-q", "-p", f"{script} write_verilog -noattr {path}"], path + ".log", 300)
+    with open(need(path)) as channel:
+        written = set(re.findall(r"^module (\w+)", channel.read(), re.M))
+
+    gates = set()
+    for source in sources:
+        opener = gzip.open if source.endswith(".gz") else open
+        with opener(source, "rt") as channel:
+            gates.update(re.findall(r"cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{[^{}]*clock_gating_integrated_cell\s*:\s*\"?latch_posedge",
+                                    channel.read()))
+    if not gates:
+        raise CheckError(f"no clock gate found in the Liberty files of {LIBERTY_DIR}")
+
+    with open(path, "a") as channel:
+        for name in sorted(gates - written):
+            channel.write(f"""
+module {name} (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA, SE, CLK;
+  reg    enable;
+  always @* if (!CLK) enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+""")
+    return [path]
+
+
+def check_models(netlists, cells):
+    defined = set()
+    used = set()
+    for path in netlists + cells:
+        with open(path) as channel:
+            text = channel.read()
+        defined.update(re.findall(r"^\s*module\s+(\w+)", text, re.M))
+        if path in netlists:
+            used.update(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", text, re.M))
+    missing = sorted(used - defined)
+    if missing:
+        raise CheckError(f"no model for {len(missing)} cells, such as {', '.join(missing[:8])}")
+
+
 # ---------------------------------------------------------------- chains
 
 def read_chains(report):
@@ -239,6 +300,17 @@ endmodule
 
 # ---------------------------------------------------------------- analysis
 
+def read_samples(log, cycles, width):
+    with open(need(log)) as channel:
+        lines = channel.read().splitlines()
+    if "DONE" not in lines:
+        raise CheckError(f"simulation did not finish, see {log}")
+    rows = [line[4:].strip().lower() for line in lines if line.startswith("OUT ")]
+    if len(rows) != cycles or any(len(row) != width for row in rows):
+        raise CheckError(f"{log} holds {len(rows)} samples, {cycles} expected")
+    return ["".join(row[width - 1 - chain] for row in rows) for chain in range(width)]
+
+
 def invert(bits):
     return bits.translate(str.maketrans("01", "10"))
 
@@ -260,8 +332,10 @@ def describe(seen):
     if not known:
         return "scan_out never known"
     first = next(index for index, bit in enumerate(seen) if bit in "01")
-    if len(set(seen[first:])) == 1:
-        return f"scan_out stuck at {seen[first]} from cycle {first}"
+    last = len(seen.rstrip(seen[-1]))
+    if len(set(seen[first:])) == 1 or (seen[-1] in "01" and len(seen) - last >= MIN_OVERLAP):
+        start = max(first, last)
+        return f"scan_out stuck at {seen[start]} from cycle {start}"
     return f"scan_out known from cycle {first}, no delay matches the input"
 
 
@@ -278,6 +352,8 @@ def main():
     parser.add_argument("--edit", help="sed script applied to the level's netlist")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--simulator", choices=["verilator", "icarus"], default="verilator")
+    parser.add_argument("--jobs", type=int, default=3, help="Verilator build jobs")
     args = parser.parse_args()
 
     level = args.level
@@ -323,36 +399,68 @@ def main():
 
     bench = os.path.join(work, "scan_tb.v")
     write_bench(bench, level, ports, design, width, cycles, os.path.abspath(stimulus))
-    cells = write_cells(os.path.join(work, "cells.v"))
 
-    # Simulation
-    image = os.path.join(work, "scan_tb.vvp")
-    run(["iverilog", "-g2012", "-o", image, "-s", "scan_tb", bench] + sources + cells,
-        os.path.join(work, "compile.log"), 1200)
-    simulation_log = os.path.join(work, "simulate.log")
-    run(["vvp", "-n", image], simulation_log, args.timeout)
+    # Simulation on Icarus
+    if args.simulator == "icarus":
+        cells = write_cells(os.path.join(work, "cells.v"))
+        image = os.path.join(work, "scan_tb.vvp")
+        run(["iverilog", "-g2012", "-o", image, "-s", "scan_tb", bench] + sources + cells,
+            os.path.join(work, "compile.log"), 1200)
+        simulation_log = os.path.join(work, "simulate.log")
+        run(["vvp", "-n", image], simulation_log, args.timeout)
+        samples = {None: read_samples(simulation_log, cycles, width)}
 
-    rows = []
-    with open(simulation_log) as channel:
-        lines = channel.read().splitlines()
-    if "DONE" not in lines:
-        raise CheckError(f"simulation did not finish, see {simulation_log}")
-    for line in lines:
-        if line.startswith("OUT "):
-            rows.append(line[4:].strip().lower())
-    if len(rows) != cycles or any(len(row) != width for row in rows):
-        raise CheckError(f"{simulation_log} holds {len(rows)} samples, {cycles} expected")
-    seen = ["".join(row[width - 1 - chain] for row in rows) for chain in range(width)]
+    # Simulation on Verilator
+    # Its scheduler settles every clock, gated ones too, before any flop
+    # takes a new value, so the cells need no output delay and the bench
+    # alone is timed.
+    else:
+        cells = write_liberty_cells(os.path.join(work, "liberty_cells.v"))
+        check_models(sources, cells)
+        build = os.path.join(work, "verilator")
+        shutil.rmtree(build, ignore_errors=True)
+        options = ["--binary", "-j", str(args.jobs), "--top-module", "scan_tb", "-Mdir", build,
+                   "--timescale", "1ns/1ps", "-Wno-lint", "-Wno-style",
+                   "--x-assign", "unique", "--x-initial", "unique"]
+
+        # The model runs for seconds, so its C++ is built without
+        # optimisation, which halves the build.
+        options += ["-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
+
+        # The lane is built once for its eight instances, since the flat
+        # top takes three times as long.
+        if level == "lantana_eq":
+            config = os.path.join(work, "hierarchy.vlt")
+            with open(config, "w") as channel:
+                channel.write('`verilator_config\nhier_block -module "eq_lane"\n')
+            options += ["--hierarchical", config]
+
+        run(["verilator"] + options + [bench] + sources + cells, os.path.join(work, "compile.log"), 1800)
+        image = need(os.path.join(build, "Vscan_tb"))
+
+        # Flops are two-state here, so every chain must flush from all
+        # three power-up states, where Icarus would fail it on an unknown.
+        samples = {}
+        for state, code in POWER_UP.items():
+            simulation_log = os.path.join(work, f"simulate_{state}.log")
+            run([image, f"+verilator+rand+reset+{code}", f"+verilator+seed+{args.seed}"],
+                simulation_log, args.timeout)
+            samples[state] = read_samples(simulation_log, cycles, width)
 
     # Results
     failures = 0
     print(f"scan shift of {level}: {width} chains, {cycles} cycles at {PERIOD_NS:.0f} ns")
+    if args.simulator == "verilator":
+        print(f"verilator from power-up states {', '.join(POWER_UP)}")
     print(f"{'chain':>5}  {'flops':>6}  {'lockups':>7}  {'measured':>8}  {'inverts':>7}  result")
     for chain in range(width):
         flops, lockups = chains[chain]
-        found = measure(sent[chain], seen[chain])
-        expected_inversion = flops % 2
-        if len(found) == 1 and found[0] == (flops, expected_inversion):
+        expected = (flops, flops % 2)
+        for state, seen in samples.items():
+            found = measure(sent[chain], seen[chain])
+            if found != [expected]:
+                break
+        if found == [expected]:
             measured, inverts, result = found[0][0], "yes" if found[0][1] else "no", "pass"
         else:
             failures += 1
@@ -362,6 +470,8 @@ def main():
                 result = "FAIL"
             else:
                 measured, inverts, result = "-", "-", f"FAIL {describe(seen[chain])}"
+            if state:
+                result = result.replace("FAIL", f"FAIL (power-up {state})", 1)
         print(f"{chain:>5}  {flops:>6}  {lockups:>7}  {measured:>8}  {inverts:>7}  {result}")
 
     if failures:
