@@ -43,6 +43,9 @@ macros. Runs that decided something have a record of their own.
    20    80b1a47      lantana_eq  sign-off       -7.2      -10.6      +10.7    0         0      4,865.7      r010
    21    d48a0da      lantana_eq  flop swap      +11.0     0.0        +10.7    n/a       n/a    4,865.7      r010
    22    be4c600+     lantana_eq  power grid     n/a       n/a        n/a      n/a       n/a    n/a          r012
+   23    7425278      eq_lane     sign-off       +11.3     0.0        +2.1     0         0      4,389.6      r011
+   24    60806c8      lantana_eq  clock tree     +9.2      0.0        +9.6     n/a       n/a    4,843.8      r011
+   25    52ae952      lantana_eq  global route   +10.1     0.0        +10.1    0         n/a    4,882.3      r011
    ====  ===========  ==========  =============  ========  =========  =======  ========  =====  ===========  ======
 
 Run 1 is the first synthesis of the full lane at FFE_TAPS 5, made on the RTL
@@ -69,4 +72,10 @@ the second round on its own extraction (function mode). Run 20 is that
 run's top after its three repair rounds, a whole sign-off run (hold: the
 worst of both modes; DRC: sign-off's deck). Run 21 is run 20's database
 with one launching flop swapped to SLVT, judged by sign-off's
-``--only slack,corners,electrical``.
+``--only slack,corners,electrical``. Run 22 is the grid study of r012 on a
+placed top, with the grid as landed in commit 60806c8. Run 23 is the
+lane built from an empty folder on a new machine, a whole sign-off run,
+SIGNOFF PASS with r009's figures. Runs 24 and 25 are the top built on
+run 23's lane with each port's own registers, the new grid, and the trim
+at global routing of commit 52ae952 (run 25 only), on the flow's
+estimates.

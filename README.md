@@ -9,6 +9,13 @@ decisions per cycle to the FEC. The top (`lantana_eq`) holds the grant
 manager, one 256x64 SRAM of taps and timing phase per port, per-port
 statistics and an AHB-Lite slave.
 
+![Placed lane, cells coloured by unit](doc/images/eq_lane_r011_placed_small.png)
+
+The placed lane of r011, its cells coloured by unit: samples enter at
+the outer edge (top), pass the elastic buffer and word packer, the FFE
+and DFE, and leave as decisions at the inner edge (bottom), where the
+LMS unit and the record port sit.
+
 ![Routed top level: eight lanes around the spine, its SRAMs and the top's wiring](doc/images/lantana_eq_routed.png)
 
 The picture is the routed top level of r010 (run 20 of `runs/runs.rst`,
@@ -19,28 +26,38 @@ supply straps:
 
 ![Routed lane: M5 and M6 wiring over the supply straps](doc/images/eq_lane_routed.png)
 
-**Status: not signed off.** `make signoff RECORD=1` ran end to end at
-commit 80b1a47 (r010), going on from r009's build folder: the lane,
-rebuilt from the frozen RTL in r009, ends its whole sign-off run with
-**SIGNOFF PASS** (26 checks; setup +11.3 ps, hold +2.1 ps, 19.91 mW).
-The top, on the power grid with the M8 cuts and four-cut stacks, went
-through two function-mode repair rounds and one shift-mode round and
-ends SIGNOFF FAIL with 21 checks passing, among them routing, DRC, LVS,
-clocks, gate simulation, equivalence and power. What is open there:
-setup -7.2 ps at SS from one RVT scan flop into lanes 7 and 3, VSS drop
-2.568% against 2.5% (VDD 1.83%), and the port buffer check's `tool:`
-row. Crossings failed only on its entry for the scan chain ends, which
-named a bit that the new stitch no longer ends on; the entry takes the
-bus since commit 1a3db85 and passes on this top. The repair stage swaps
-such a launching flop to SLVT since commit d48a0da; that swap on this
-run's top gave setup +11.0 ps and hold +10.7 ps in sign-off's slack
-check, but has not run inside `make signoff`. The project's own checks (scan
-shift and four-state runs of both levels, hold buffers, SLVT share, flat
-timing, the IR sum and the bump sources) pass on this run's results.
-With the files landed after the run, a whole sign-off run of the same
-top ends SIGNOFF OPEN (27 checks pass; slack, IR drop and the port
-buffer row open). Every open item is in `signoff/pending` with its
-figure.
+**Status: not signed off.** The last whole sign-off of both levels is
+r010 (commit 80b1a47): the lane ends **SIGNOFF PASS** (26 checks; setup
++11.3 ps, hold +2.1 ps, 19.91 mW), and the top SIGNOFF FAIL with setup
+-7.2 ps at SS, VSS drop 2.568% against 2.5%, and the port buffer row
+open. Each of those now has a fix at its cause, landed and judged at
+placement or global routing in r011 and r012, but no `make signoff` has
+yet run with them:
+
+- The top's setup miss came from flat synthesis merging the eight ports'
+  `ld_*` registers into one that drove lanes 330 um apart. Each port now
+  keeps its own (commit be4c600), and their drivers lie within 62 um of
+  the lane pins (r011). Every top stage reports the data arrival at each
+  lane input against the lane's input window.
+- The clock group trim now removes stages as well as adding them, and
+  trims at global routing in up to three passes: every group ends within
+  7 ps of its lanes' mean at SS (r011). The top has one function-mode
+  and one shift-mode repair round on the routed database.
+- The top's grid puts the M9 straps on the bump columns and lays uncut
+  M8 straps between the lane rows' supply pin pairs: 1.178% on VDD and
+  1.457% on VSS on a placed top, against 1.804% and 2.491% for r010's
+  grid by the same analysis (r012; sign-off's ir check needs a routed
+  top).
+- Every sample and adc reset port drives its lane pin through a BUFx3
+  under the pin, at most 18.6 ps at SS against the 20 ps that the lane's
+  window allows (trial through the clock tree).
+- The lane repairs shift-mode hold to 20 ps at global routing, because a
+  scan input lost 13 ps from there to sign-off (+2.1 ps at FF, r009 and
+  r011).
+
+The top of r011, on the first three fixes, was being routed when this
+was written; its results are in `runs/r011_fixes_at_cause.rst`. Every
+open item is in `signoff/pending` with its figure.
 
 The RTL is frozen at commit f15c319. Its last change moved only the
 lanes' checks under `ifndef SYNTHESIS`, so the function is the same, but
@@ -140,46 +157,63 @@ fixed yet:
   burst's taps (interface datasheet, Section 6.3).
 - The top's own logic is about 25,400 cells against the estimate of 16,000,
   mostly the 3,072 statistics flops and their segmented adders.
-- The top's static drop on VSS is 2.568% at lane 7, over the 2.5% limit,
-  and 1.83% on VDD (r010). On r007's grid at the same power it was
-  1.973% and 1.338% (r008). The grid since commits ba56397 and 349bc7a
-  cuts the M8 straps around the other net's vias and keeps the stacks
-  four cuts wide, which removed r007's short and M7 width markers; how
-  much of the added drop each change causes has not been analysed.
-- The column and edge clock groups are trimmed on placement estimates at
-  the tree stage and again by the repair stage on the routed database,
-  at 22.2 ps a stage from the groups' own routed stages. In r010 the
-  edge groups stood 27 to 48 ps before their lanes' mean at SS and
-  landed within 12 ps of it after one round. A trim only adds stages, so
-  column 0's group stays 17.6 ps late, and its `end_win[2]` register
-  launched the two setup misses. Trimming at global routing, before the
-  timing repair there, would spare the second function-mode round.
-- The repair stage's detailed routing sweeps the whole top in its first
-  two passes: a round took 46 to 61 minutes in r010, and the top has
-  three rounds. The router stopped on scan enable pins without access
-  points (DRT-1231) until the nets of the cells around such a pin were
-  routed again; that was seen on one pin in r009 and on none in r010.
-- `make signoff` from an empty build folder takes longer than a session
-  here: by r009's and r010's stage times, over two hours for the lane,
-  about three hours for the top to detailed routing, 2.7 hours for the
-  three repair rounds, then both sign-off runs and the top's hour-long
-  scan shift, some nine hours in all. It completes only over more than one
-  session, with the build folder kept, whose stamps skip finished
-  stages; r010 is such a run.
-- The rebuilt lane's hold in shift mode at FF is +2.1 ps on a scan input
-  (r009). Flat timing on r010's top reports hold across the lanes'
-  boundaries (+3.5 ps at FF at the least, out of lane 5) and from the
-  sample pins, but not on paths inside a lane, where flat hold can read
-  a few picoseconds worse than the lane's own run.
+- The top's static drop on VSS was 2.568% at lane 7, over the 2.5%
+  limit, and 1.83% on VDD (r010). r012 traced it to the M8 straps, which
+  were cut around every stack of the other net, so that in the lane rows
+  almost every piece spanned one M9 strap, and to M9 straps that did not
+  follow the bump columns. The new grid reads 1.178% and 1.457% on a
+  placed top by OpenROAD's analysis, which read r010's grid 0.03 and 0.08
+  points under sign-off; sign-off has not judged it on a routed top.
+- The clock group trim at global routing counts a routed stage at the
+  smallest per-stage delay of the groups, and a stage in or out reroutes
+  the tap net shared with the lanes, which moved other groups by up to
+  38 ps after the first pass (r011). Three passes brought every group
+  within 7 ps; the routed repair round trims once more in one pass.
+- The top delivers several lane inputs outside the lane's input window
+  of 10 to 200 ps: `eq_rst_n` (one net to all lanes) up to 561 ps at SS,
+  `cfg_*` and `ld_record` up to 333 ps, and `ld_*`/`end_*` from the
+  per-port registers a few picoseconds early at FF (r011, global
+  routing). Timing closes through the lane's timing model, which carries
+  the lane's real paths, so the lane's own sign-off does not cover these
+  pins at their real arrival and flat timing does.
+- Every repair round's detailed routing sweeps the whole design again:
+  a top round took 46 to 61 minutes in r010, and a shift-mode round on
+  the routed lane spent 20 minutes in its first pass at three threads
+  (r011), close to a full route. The router stopped on scan enable pins
+  without access points (DRT-1231) until the nets of the cells around
+  such a pin were routed again; that was seen on one pin in r009 and on
+  none in r010.
+- `make signoff` has not yet run from an empty build folder in one
+  session. By r011's stage times, with other runs on the machine: the
+  lane and its views 72 minutes, the top to global routing about 56
+  minutes, then one detailed route and two repair rounds of about 50
+  minutes each, the top's sign-off run about 30 minutes, with the lane's
+  sign-off and scan shift beside the top's build and the top's scan
+  shift (3 minutes on Verilator) beside its sign-off run: some five and
+  a half hours.
+- The lane's hold in shift mode at FF is +2.1 ps on a scan input (r009,
+  r011), under the 5 ps that it keeps for flat timing. The shift repair
+  now keeps 20 ps at global routing; its routed result has not been
+  signed off. Flat timing reports hold across the lanes' boundaries and
+  from the sample pins, but not on paths inside a lane, where flat hold
+  can read a few picoseconds worse than the lane's own run.
 - mac_clk and hclk are delayed at their pins to eq_clk's mean arrival at
   FF for shift mode, on the tree's placement estimates. After global
   routing their registers come 28 ps after eq_clk's mean at FF (r008),
   which shift-mode hold repair covers with 245 buffers; the stages are
   not trimmed again on routed estimates.
-- The sample and adc reset ports run to the lanes' pins with no top
-  buffer, which sign-off's electrical check reports (a `tool:` row): the
-  lane's own input buffer at each pin stands in, checked by the lane's
-  own run.
+- The port buffers have not been routed, so sign-off's port buffer
+  check has not judged them, and its `tool:` row stays until a routed
+  top passes. `scripts/hold_buffers.py` attributes a hold buffer behind
+  a port buffer to a pin rather than to a port.
+- The scan flush runs on Verilator, which has no unknown values: each
+  chain must flush from all-zero, all-one and random power-up states,
+  which stands in for Icarus's check that no unknown reaches scan_out.
+  `--simulator icarus` runs the four-state form.
+- `make hold-by-corner` counts, on the final database, the buffers
+  without which a path misses hold at a corner and mode; it does not
+  estimate what a repair at that corner alone would place, and its
+  greedy choice is not proven smallest.
 
 ## Tools
 
@@ -188,7 +222,9 @@ The project needs these tools, as installed on the ASAP7 machine:
 - `signoff`, the project's sign-off command (`signoff help`); only SIGNOFF
   PASS counts as signed off
 - OpenROAD and OpenSTA, Yosys with `read_slang`, KLayout
-- Verilator 5 and Icarus Verilog 13
+- Verilator 5 (scan shift, with cell models built from the kit's Liberty
+  by Yosys) and Icarus Verilog 13 (four-state check, and scan shift with
+  `--simulator icarus`)
 - Python 3.11 with pytest (installed by `.ci/run`)
 - the ASAP7 platform in `$FLOW_HOME/platforms/asap7`
 
@@ -204,11 +240,13 @@ with one line, `N passed, N failed`.
 `make signoff` builds both levels from the sources to GDS, runs a whole
 sign-off of the lane and then of the top, and the project's own checks on
 what they built, and lists each step's verdict (`RECORD=1` renews
-`runs/signoff.csv`). The checks that read the RTL or the flow's own
-databases run beside the sign-off runs. From an empty build folder it
-takes some nine hours on this machine by r009's stage times, longer than
-a session; a stage runs again only when its inputs' content changes, so
-a run with the build folder kept goes on where the last one stopped.
+`runs/signoff.csv`). The four-state runs start at once, the lane's
+sign-off run and scan shift run beside the top's build, the top's scan
+shift beside its sign-off run, and the checks that read the sign-off runs
+side by side at the end. By r011's stage times it takes some five and a
+half hours from an empty build folder; a stage runs again only when its
+inputs' content changes, so a run with the build folder kept goes on
+where the last one stopped.
 
 | Target | Builds |
 |---|---|
@@ -219,10 +257,13 @@ a run with the build folder kept goes on where the last one stopped.
 | `make own-checks` | scan shift, four-state, hold buffers, SLVT, flat timing, IR sum, bump sources |
 | `make own-checks-bad` | each own check on its bad input, which it must reject |
 | `make pictures` | the layout pictures in `doc/images` |
+| `make views` | each level's hand-off views, read back by the tools that use them |
+| `make hold-by-corner` | the hold-buffer area that each corner and mode needs, per level |
 
 `build/` holds every result and is not committed. Stages rebuild when the
-content of their inputs changes. `THREADS` (default 4) pins the thread count,
-so runs repeat exactly.
+content of their inputs changes. `THREADS` (default 8) and `ROUTE_THREADS`
+(default 12, for routing and the routed repair rounds) pin the thread
+counts, so runs repeat exactly.
 
 ## Documents
 
