@@ -87,8 +87,10 @@ below.
    ======  =====  ==============================================  =====================================
 
 Sample, sample clock and reset pins stand right over the lane pins that they
-drive, with no top buffer between. The chip's wires to them therefore load
-the lane's own input buffers directly. The exact coordinates are those of the
+drive. Each sample and adc reset pin drives one BUFx3_ASAP7_75t_SL in the
+edge band under it, which drives the lane pin, so the chip's wire to the pin
+loads that buffer alone; the sample clocks go straight to the lanes' own
+trees. The exact coordinates are those of the
 routed database (``final.def``).
 
 3. Power
@@ -98,14 +100,16 @@ routed database (``final.def``).
 ------------------------
 
 VDD and VSS enter on M9. The M9 straps run north to south over the whole die,
-1.6 um wide with 2.0 um between a VDD and a VSS strap, and each net repeats
-every 10.8 um. They are the block's supply pins, and the chip's bumps or
-upper grid must land on them. Below them, M8 straps run east to west,
-alternating VSS and VDD every 5.4 um and cut 0.8 um clear of the other net's
-vias. The spine and channels have M1 and M2 rails and M5 and M6 straps at a
-5.4 um pitch, and each SRAM has an M5 grid over its M4 supply pins. A lane's
-supply pins are its own M6 straps, which the M9 straps reach through via
-stacks at most four cuts wide. The grid is built by ``flow/lantana_eq/pdn.tcl``.
+1.6 um wide, on the bump columns: VDD straps at x = 10k um and VSS straps at
+x = 10k + 5 um, so every pad of the pattern below lies over two straps of its
+rail. They are the block's supply pins, and the chip's bumps or upper grid
+must land on them. Below them, M8 straps run east to west in the bands
+between the lane rows' pairs of M6 supply straps, alternating nets, so that
+no stack of the other net cuts them inside a lane. The spine and channels
+have M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, and each SRAM
+has an M5 grid over its M4 supply pins. A lane's supply pins are its own M6
+straps, which the M9 straps reach through via stacks at most three cuts
+wide. The grid is built by ``flow/lantana_eq/pdn.tcl``.
 
 3.2 Bump pattern
 ----------------
@@ -118,8 +122,8 @@ pads on a 50 um grid per rail. The pad centres are listed below.
    ====  ==============================  =====  ==============
    Rail  Pad centres (um)                Pads   Source points
    ====  ==============================  =====  ==============
-   VDD   (25 + 50i, 25 + 50j)            36     156
-   VSS   (50 + 50i, 50 + 50j)            32     132
+   VDD   (25 + 50i, 25 + 50j)            36     216
+   VSS   (50 + 50i, 50 + 50j)            32     192
    ====  ==============================  =====  ==============
 
 Only pads wholly inside the die are counted. Each M9 strap of the rail under
@@ -138,21 +142,23 @@ the power of the sustained workload, with each SRAM at 3 mW.
 
 .. table:: Static IR drop
 
-   =================  ======  ==================  ==================  ======
-   Level              Share   VDD                 VSS                 Run
-   =================  ======  ==================  ==================  ======
-   top                2.5%    1.83%               2.568% (lane 7)     r010
-   lane               0.5%    0.365%              0.353%              r009
-   sum of the two     3%      2.199%              2.921%              r010
-   =================  ======  ==================  ==================  ======
+   ========================  ======  ==================  ==================  ======
+   Level                     Share   VDD                 VSS                 Run
+   ========================  ======  ==================  ==================  ======
+   top, grid as built        2.5%    1.178% (estimate)   1.457% (estimate)   r012
+   top, r010's grid          2.5%    1.83%               2.568% (lane 7)     r010
+   lane                      0.5%    0.365%              0.353%              r009
+   ========================  ======  ==================  ==================  ======
 
-The block draws 232.0 mW in the workload (r010), of which each lane takes
-19.91 mW (r009). The top's VSS drop is over its share and is open
-(Section 9). The 3% is counted from the modelled pads, which are held at the
-nominal supply. Drop ahead of them, in the package, the bumps and the chip's
-own distribution, is not in these figures and must be covered by the chip's
-budget. Against the 3%, r010 leaves 0.80% on VDD and 0.08% on VSS for any
-difference between the chip's bumps and the modelled ones.
+The top's figures for the grid as built are OpenROAD's static analysis on a
+placed top at r010's power, with sign-off's resistances and sources; on
+r010's grid the same analysis read 0.03 and 0.08 points under sign-off.
+Sign-off has not yet judged the grid as built on a routed top. The block draws
+232.0 mW in the workload (r010), of which each lane takes 19.91 mW (r009).
+The 3% is counted from the modelled pads, which are held at the nominal
+supply. Drop ahead of them, in the package, the bumps and the chip's own
+distribution, is not in these figures and must be covered by the chip's
+budget.
 
 4. Clocks
 =========
@@ -347,24 +353,24 @@ SRAM clock, the record read paths, and the block's power and IR drop.
 ==================
 
 The block is not signed off. The lane ends its whole sign-off run with
-SIGNOFF PASS (r009, again in r010). The top ends SIGNOFF FAIL in r010 and
-SIGNOFF OPEN with the files landed after it, with the items below open. Each
-stands in ``signoff/pending`` with its figure.
+SIGNOFF PASS (r009, again in r010 and r011). The top's last whole sign-off
+run is r010's, which ended SIGNOFF FAIL with the items below. Each has a fix
+at its cause since, judged at placement or global routing, and each stands in
+``signoff/pending`` until a whole sign-off run of a top built with the fixes.
 
-.. table:: Open at the top (r010)
+.. table:: Open at the top
 
    ===========================  ===========================================================
-   Item                         Figure
+   Item                         r010, and the fix since
    ===========================  ===========================================================
-   setup at SS                  -7.2 ps, ``end_win[2]`` into lane 7's ``ld_win[2]``, and
-                                -3.4 ps into lane 3's
-   static IR drop, VSS          2.568% at lane 7, limit 2.5%
-   port buffers                 960 sample and adc reset ports reach the lanes' pins with
-                                no top buffer, which the check cannot see inside the lane
+   setup at SS                  -7.2 ps, ``end_win[2]`` into lanes 7 and 3; each port keeps
+                                its own registers beside its lane (r011)
+   static IR drop, VSS          2.568% at lane 7, limit 2.5%; the new grid reads 1.457%
+                                on a placed top by OpenROAD's analysis (r012)
+   port buffers                 960 sample and adc reset ports reached the lanes' pins
+                                with no top buffer; each has one under its pin since
+                                the port buffer change (trial through the clock tree)
    ===========================  ===========================================================
 
-A swap of the launching flop to SLVT gave setup +11.0 ps and hold +10.7 ps
-on the same database, judged by sign-off's slack, corners and electrical
-checks alone. Routing, DRC, LVS and clocks were not run on it, and it has not
-run inside a whole build. DRC of the top is judged in the deck's sampled
-windows, and the antenna check does not apply to either level.
+DRC of the top is judged in the deck's sampled windows, and the antenna check
+does not apply to either level.
