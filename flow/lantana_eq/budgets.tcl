@@ -50,6 +50,10 @@ proc lane_mean_insertion {corner} {
 proc report_lane_inputs {stage} {
   global report_dir lane_input_pins lane_input_window
   lassign $lane_input_window low high
+  if {![llength [get_clocks -quiet eq_clk]]} {
+    puts "lane inputs: eq_clk is not a clock in this mode, whose windows are the shift ones"
+    return
+  }
   sta::worst_slack_cmd max
   set propagated [get_property [get_clocks eq_clk] is_propagated]
   set scenes [sta::scenes]
