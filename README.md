@@ -16,6 +16,13 @@ the outer edge (top), pass the elastic buffer and word packer, the FFE
 and DFE, and leave as decisions at the inner edge (bottom), where the
 LMS unit and the record port sit.
 
+![Placed top, spine cells coloured by unit](doc/images/lantana_eq_r011_placed_small.png)
+
+The placed top of r011 (`7_dpl.odb`), its spine cells coloured by unit:
+the grant FIFO, dispatcher and AHB slave at the west end, the statistics
+in the middle, the decision bank toward the east end, and each port's
+record controller between its two SRAMs.
+
 ![Routed top level: eight lanes around the spine, its SRAMs and the top's wiring](doc/images/lantana_eq_routed.png)
 
 The picture is the routed top level of r010 (run 20 of `runs/runs.rst`,
