@@ -193,7 +193,13 @@ added and taken out. A routed stage is counted at the smallest per-stage delay
 measured on the groups that have two stages or more. The
 lane's timing views are written from the routed lane, from an SDC without a
 driving cell on the clock, one corner per session. The lane keeps 5 ps of hold
-margin for the flat timing check.
+margin on its register-to-register paths for the flat timing check, which
+times them inside the top and can read a few picoseconds worse. A path from a
+lane input keeps no margin beyond zero in the lane's own run, because its hold
+rests on the top's driver of the pin, which the top's sign-off times through
+the lane's timing model. In r011 the lane's worst register-to-register hold is
++11.5 ps at FF, and its worst input paths are scan_in[1] into an elastic
+buffer entry (+2.1 ps, shift mode at FF) and end_onu[6] (+7.5 ps).
 
 .. table:: Insertion and skew budget
 

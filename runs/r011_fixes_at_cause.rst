@@ -57,10 +57,35 @@ tried:
   first pass alone took 20 minutes at three threads, close to a full
   route. It was stopped, and the stage is not in the flow.
 - A shift-mode margin of 20 ps at the shift hold stage, 5 ps for flat
-  timing plus the 13 ps lost plus 2 ps (commit f38ce34). On r011's
-  global routes it added 677 shift-mode buffers against 113, and the
-  lane's hold buffers rise from 4.07% to 4.96% of cell area (limit 8%).
-  Its routed result is in Section 5.
+  timing plus the 13 ps lost plus 2 ps. On r011's global routes it added
+  677 shift-mode buffers against 113, and the lane's hold buffers rose
+  from 4.07% to 4.96% of cell area. Routed (1 h 42 min at four threads
+  beside the top) and judged by sign-off's slack check, the path read
+  +1.9 ps at FF, so the margin moved it not at all, and it was taken out
+  again.
+
+The margin cannot reach this path, for two reasons found on the routed
+lane in OpenSTA. With ``scan_en`` held at 1, as sign-off holds it, the
+entry's clock gate passes no rising edge in OpenSTA, so the path is
+untimed (``No paths found``); the flow therefore repairs shift mode with
+``scan_en`` free, where the capture clock comes through the gate's
+normal arc. There it reads +6.1 ps at FF on the extracted parasitics:
+the launch reference (``u_record_port.close_onu[2]`` on the eq_clk tree,
+the register at the mean arrival) and the capture clock (three buffers
+below the entry's gate on the adc_clk tree) move apart between the
+global routes and extraction, and sign-off's own timing of the gated
+clock reads 4 ps less again::
+
+   hold/shift/FF 0.001909 ns (at least 0), scan_in[1] to u_elastic_buffer.entries[709]$_DFF_P_/SI
+
+In shift mode at FF the lane's register-to-register paths keep +11.5 ps
+at least, and the only paths under 5 ps start at input ports
+(``scan_in[1]`` +2.1 ps, ``end_onu[6]`` +7.5 ps). The specification
+(Section 5.1) now states that the 5 ps margin covers the
+register-to-register paths, which flat timing times inside the top, and
+that a path from a lane input keeps none beyond zero in the lane's own
+run, because its hold rests on the top's driver of the pin, which the
+top's sign-off times through the lane's timing model.
 
 2. Top setup into the lanes
 ===========================
@@ -167,8 +192,8 @@ grid by the same analysis. Its routed figures are in Section 5.
 
 This record was written while the top's detailed routing ran. Not yet
 measured on this build: the top's detailed routing and repair rounds,
-its sign-off run (setup, IR drop on the new grid, DRC and LVS on it),
-and the lane's routed result with the 20 ps shift-mode margin. The port
+and its sign-off run (setup, IR drop on the new grid, DRC and LVS on
+it). The port
 buffers of commit 855f58a are not in this build; they were judged in
 their own trial through the clock tree (Section 6).
 

@@ -33,12 +33,6 @@ set clock_roots_at_pins {eq_clk adc_clk}
 set setup_margin_ps 30
 set hold_margin_ps  15
 
-# Shift-mode hold on a scan input read 13 ps less at sign-off than on the
-# global routes where it is repaired (r009, r011: +2.1 ps at FF), so the
-# shift repair keeps that loss on top of the 5 ps that the lane keeps for
-# flat timing, and 2 ps more.
-set shift_hold_margin_ps 20
-
 # Broadcast nets of more than this fanout whose loads read over the
 # split slew on the global routes get a buffer among their far loads.
 # The estimate read 265 ps where extraction found 342 ps.

@@ -38,10 +38,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 global_route -start_incremental
-if {![info exists shift_hold_margin_ps]} {
-  set shift_hold_margin_ps $hold_margin_ps
-}
-repair_timing -hold -hold_margin $shift_hold_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
 
 # Buffers added here are named for the mode, so that the hold buffer
 # report can tell them from the function-mode ones.

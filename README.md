@@ -58,9 +58,11 @@ yet run with them:
 - Every sample and adc reset port drives its lane pin through a BUFx3
   under the pin, at most 18.6 ps at SS against the 20 ps that the lane's
   window allows (trial through the clock tree).
-- The lane repairs shift-mode hold to 20 ps at global routing, because a
-  scan input lost 13 ps from there to sign-off (+2.1 ps at FF, r009 and
-  r011).
+- The lane's worst hold, +2.1 ps on `scan_in[1]` in shift mode at FF,
+  is an input path, which a 20 ps shift margin did not move (r011): the
+  specification now gives the lane's 5 ps flat-timing margin to its
+  register-to-register paths (+11.5 ps at least) and leaves input paths
+  to the top's sign-off, which times them through the lane's model.
 
 The top of r011, on the first three fixes, was being routed when this
 was written; its results are in `runs/r011_fixes_at_cause.rst`. Every
@@ -198,12 +200,16 @@ fixed yet:
   sign-off and scan shift beside the top's build and the top's scan
   shift (3 minutes on Verilator) beside its sign-off run: some five and
   a half hours.
-- The lane's hold in shift mode at FF is +2.1 ps on a scan input (r009,
-  r011), under the 5 ps that it keeps for flat timing. The shift repair
-  now keeps 20 ps at global routing; its routed result has not been
-  signed off. Flat timing reports hold across the lanes' boundaries and
-  from the sample pins, but not on paths inside a lane, where flat hold
-  can read a few picoseconds worse than the lane's own run.
+- The lane's hold in shift mode at FF is +2.1 ps on `scan_in[1]` into
+  an elastic buffer entry (r009, r011). With `scan_en` held at 1 the
+  entry's clock gate passes no edge in OpenSTA, so the flow repairs with
+  `scan_en` free and reads that path 4 ps better than sign-off, and the
+  skew between the entry's gated adc_clk branch and the eq_clk reference
+  register moves by some 14 ps from global routing to extraction. A
+  repair round on the routed lane would cost a second detailed route.
+  Flat timing reports hold across the lanes' boundaries and from the
+  sample pins, but not on paths inside a lane, where flat hold can read
+  a few picoseconds worse than the lane's own run.
 - mac_clk and hclk are delayed at their pins to eq_clk's mean arrival at
   FF for shift mode, on the tree's placement estimates. After global
   routing their registers come 28 ps after eq_clk's mean at FF (r008),
