@@ -84,14 +84,14 @@ run at the commit given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, the lane rebuilt from the frozen RTL by `make signoff` | run 14 (r009) |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, the lane built from an empty folder on a new machine, r009's figures again | run 23 (r011) |
 | Lane setup, every corner | no violation | +11.3 ps at SS (sign-off, extracted) | run 14 (r009) |
 | Lane hold, every corner and mode | no violation | +2.1 ps, shift mode at FF on a scan input; +11.5 ps in function mode (sign-off, extracted) | run 14 (r009) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass, routing, DRC and LVS among them; slack open, IR drop fails (VSS), electrical fails on its `tool:` row and on a pending row left from r008, crossings on the chain-end entry (passes since commit 1a3db85) | run 20 (r010) |
 | Top setup, every corner and mode | no violation | -7.2 ps at SS (sign-off, extracted): `end_win[2]`, an RVT scan flop, into lane 7's `ld_win[2]`, and -3.4 ps into lane 3's. With that flop swapped to SLVT (commit d48a0da) on the same database: +11.0 ps (sign-off, `--only`) | run 20; run 21 (r010) |
 | Top hold, every corner and mode | no violation | +10.7 ps at FF in function mode, and met in shift mode, removal included (sign-off, extracted) | run 20 (r010) |
 | Top routing | no violation | 0 router violations; sign-off's routing, DRC (sampled windows) and LVS pass on the grid with the M8 cuts | run 20 (r010) |
-| Top global routing | no overflow | 0 overflow, 478,821 um | run 15 (r009) |
+| Top global routing | no overflow | 0 overflow, 479,999 um, on the new grid with each port's own registers; setup +10.1 ps, hold +10.1 ps after repair (flow estimates); clock groups within 7 ps of their lanes' mean at SS | run 25 (r011) |
 | Throughput | 199 Gb/s | 199.1 Gb/s (`FIGURE throughput_gbps`) | bench `workload`, sign-off runs of r010 |
 | DFE loop | next cycle | 1 cycle | bench `latency` |
 | Error to FFE taps | 11 cycles | 10 cycles | bench `latency` |
@@ -105,7 +105,7 @@ run at the commit given.
 | eq_clk insertion inside a lane | 220 ps (budget) | 164.6 to 190.0 ps at SS, skew 25.4 ps | r006 |
 | Insertion delay, corner pin to any flop | 595 ps | 489.8 ps at SS, 394.9 at TT, 350.1 at FF (`scripts/flat_timing.py`, sign-off's netlists and SPEF) | r010 |
 | Skew, all lanes and top | 100 ps | 53.2 ps at SS, 43.5 at TT, 41.1 at FF over 31,182 registers (flat) | r010 |
-| Hold buffers, lane | under 8% of cell area | 4.07% (scan shift 2.30%, lane boundary 1.06%) | r010 |
+| Hold buffers, lane | under 8% of cell area | 4.07% (scan shift 2.30%, lane boundary 1.06%); by corner and mode at most 1.32% (FF, function mode, `make hold-by-corner`) | r010; r011 |
 | Hold buffers, top | under 8% of cell area | 0.75% routed (ports 0.52%, shift repair 0.37%) | run 20 (r010) |
 | Sample hold from the adc_clk pin | no violation | +17.0 ps at FF (flat, all eight ports); boundary hold between top and lanes +3.5 ps at FF (lane 5's `dec_data[2]` into the decision bank) | r010 |
 | Lane routing | no violation | 0 router violations, DRC and LVS clean | run 14 (r009) |
