@@ -491,9 +491,12 @@ proc add_delay_stage {group} {
   [$first findITerm A] connect $net
 }
 
-# The stage at the tap end comes out, and the next one takes its input.
+# The stage at the tap end comes out, and every load of its output, the
+# next stage and any SRAM clock buffer hung on that node, takes its
+# input, so that they all move one stage earlier together. The first
+# form moved only the next stage and left two SRAM clocks undriven
+# (r011).
 proc remove_delay_stage {group} {
-  global tree_block
   set stages [delay_stages $group]
   if {![llength $stages]} {
     error "clock group $group has no delay stage to take out"
@@ -501,11 +504,44 @@ proc remove_delay_stage {group} {
   set first  [lindex $stages 0]
   set input  [[$first findITerm A] getNet]
   set output [[$first findITerm Y] getNet]
-  set next   [expr {[llength $stages] > 1 ? [lindex $stages 1] : [$tree_block findInst eq_clk_${group}_root]}]
-  [$next findITerm A] disconnect
+  set loads  {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $first} continue
+    lappend loads $iterm
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
   odb::dbInst_destroy $first
   odb::dbNet_destroy $output
-  [$next findITerm A] connect $input
+  foreach iterm $loads {
+    $iterm connect $input
+  }
+}
+
+# Every SRAM clock pin must still reach the eq_clk port, through buffers
+# and inverters only, after the trims.
+proc check_sram_clocks {} {
+  global tree_block sram_master
+  foreach inst [$tree_block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set net [[$inst findITerm clk] getNet]
+    for {set depth 0} {$depth < 100} {incr depth} {
+      if {$net eq "NULL"} {
+        error "the clock of [$inst getName] is open"
+      }
+      if {[llength [$net getBTerms]]} break
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        error "the clock of [$inst getName] has no driver on [$net getName]"
+      }
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL"} {
+        error "the clock of [$inst getName] comes from [[$driver getInst] getName], which is no buffer"
+      }
+      set net [$input getNet]
+    }
+  }
 }
 
 # ---------------------------------------------------------------- report

@@ -106,6 +106,7 @@ proc trim_routed_clock_groups {report {before_edit {}}} {
       $group $change $step $before $expected]
   }
   close $channel
+  check_sram_clocks
   return $moved
 }
 
