@@ -185,17 +185,46 @@ The top was built on the grid of record r012 (commit 60806c8): M9
 straps on the bump columns, and M8 straps between the lane rows' supply
 pin pairs, uncut across the lanes. r012 measured it on a placed top at
 1.178% on VDD and 1.457% on VSS, against 1.804% and 2.491% for r010's
-grid by the same analysis. Its routed figures are in Section 5.
+grid by the same analysis. Sign-off's ir check could not judge it on r011's routed top (Section 5).
 
-5. Not run here
-===============
+5. Detailed routing and what sign-off found
+===========================================
 
-This record was written while the top's detailed routing ran. Not yet
-measured on this build: the top's detailed routing and repair rounds,
-and its sign-off run (setup, IR drop on the new grid, DRC and LVS on
-it). The port
-buffers of commit 855f58a are not in this build; they were judged in
-their own trial through the clock tree (Section 6).
+The top's shift hold stage added 245 buffers (338 s) and its detailed
+routing took 3,168 s at 12 threads beside other runs, with no violation
+left. The routed database went through the finish stage in a copy and
+into sign-off's ``--only ir,routing,slack``::
+
+   OPEN  slack        44 of 45 items passed, 289 s
+           fail setup/func/SS: -0.001113 ns (at least 0), u_registers.selected_port[0]$_DFFE_PP_/QN to response_data[26]$_DFFE_PP_/D; 1 of 15399 endpoints miss
+   ERROR ir           0 of 1 items passed, 326 s
+           error run: the workload test=workload fails on the final netlist: BENCH FAIL, after: CHECK phase_before_burst             FAIL  14 passed, 2 missed
+   FAIL  routing      5 of 6 items passed, 838 s
+           fail rules/Min_Area/M1: 2 in .../routing/violations.txt: gen_port_0__u_record_ram_u_sram_clock_0_out at 59.949 110.745 um, gen_port_4__u_record_ram_u_sram_clock_0_out at 60.129 111.087 um
+
+The lane inputs no longer miss: the worst setup path is one AHB response
+register, before any repair round. But the gate-level workload missed
+the trained phase and the stored record of ports 0 and 4, the two ports
+whose SRAM clock buffers hung on column 0's first delay stage. The trim's
+first pass at global routing took that stage out and handed its input to
+the next stage alone, so the two SRAM clock buffers were left with an
+open input, their wires ended in M1 stubs (the two Min_Area markers),
+and the finish stage removed them as dead. The stage removal now hands
+every load of the stage's output to its input, SRAM clock buffers
+included, and the trim fails if an SRAM clock no longer reaches the
+eq_clk port (commit 154cc25); that check fails on the first form and
+passes on the second, on r011's tree. With the SRAMs of two ports
+unclocked, this database's slack and its drop are no guide, and the ir
+check did not run. Its routed wire is 413,926 um.
+
+The function-mode repair round on this database had started, with a
+trim on the extracted parasitics that added two stages each to the
+north groups of columns 0 and 2 (-40.3 and -37.2 ps at SS), so the
+long edge wires still come out some 40 ps faster routed than on the
+global routes. It swapped ``u_registers.selected_port[0]`` to SLVT and
+met one pin without access (DRT-1231), which the round's retry
+handled. It was stopped, since its database carries the open SRAM
+clocks.
 
 6. Port buffers, hand-off scripts and scan shift
 ================================================

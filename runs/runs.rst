@@ -46,6 +46,7 @@ macros. Runs that decided something have a record of their own.
    23    7425278      eq_lane     sign-off       +11.3     0.0        +2.1     0         0      4,389.6      r011
    24    60806c8      lantana_eq  clock tree     +9.2      0.0        +9.6     n/a       n/a    4,843.8      r011
    25    52ae952      lantana_eq  global route   +10.1     0.0        +10.1    0         n/a    4,882.3      r011
+   26    52ae952      lantana_eq  detail route   -1.1      -1.1       +2.8     n/a       2      n/a          r011
    ====  ===========  ==========  =============  ========  =========  =======  ========  =====  ===========  ======
 
 Run 1 is the first synthesis of the full lane at FFE_TAPS 5, made on the RTL
@@ -78,4 +79,7 @@ lane built from an empty folder on a new machine, a whole sign-off run,
 SIGNOFF PASS with r009's figures. Runs 24 and 25 are the top built on
 run 23's lane with each port's own registers, the new grid, and the trim
 at global routing of commit 52ae952 (run 25 only), on the flow's
-estimates.
+estimates. Run 26 is run 25 routed in detail, judged by sign-off's
+``--only ir,routing,slack`` (DRC: the routing check's Min_Area markers);
+two SRAM clocks were open on it, so its slack leaves their paths out and
+its ir check did not run.

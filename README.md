@@ -64,9 +64,14 @@ yet run with them:
   register-to-register paths (+11.5 ps at least) and leaves input paths
   to the top's sign-off, which times them through the lane's model.
 
-The top of r011, on the first three fixes, was being routed when this
-was written; its results are in `runs/r011_fixes_at_cause.rst`. Every
-open item is in `signoff/pending` with its figure.
+The top of r011, on the first three fixes, was routed in detail without
+a violation, and sign-off's slack check then found one endpoint 1.1 ps
+short at SS (an AHB response register) and no lane input short. Its
+gate-level workload failed on ports 0 and 4: the trim's first stage
+removal at global routing had left those two SRAM clocks open, which
+commit 154cc25 fixes and now checks, so that top's sign-off is no guide
+and its drop was not judged (`runs/r011_fixes_at_cause.rst`). Every open
+item is in `signoff/pending` with its figure.
 
 The RTL is frozen at commit f15c319. Its last change moved only the
 lanes' checks under `ifndef SYNTHESIS`, so the function is the same, but
