@@ -215,7 +215,12 @@ included, and the trim fails if an SRAM clock no longer reaches the
 eq_clk port (commit 154cc25); that check fails on the first form and
 passes on the second, on r011's tree. With the SRAMs of two ports
 unclocked, this database's slack and its drop are no guide, and the ir
-check did not run. Its routed wire is 413,926 um.
+check did not run. The global routing stage, run again on r011's tree
+with the fix (1,500 s), took the same stages in and out in the same
+three passes, found every SRAM clock reaching eq_clk, left every group
+within 7 ps of its lanes' mean (column 0 at +5.6 ps), and read setup
++10.3 ps at SS and hold +10.1 ps at FF after repair. It was not routed
+in detail. Its routed wire is 413,926 um.
 
 The function-mode repair round on this database had started, with a
 trim on the extracted parasitics that added two stages each to the
