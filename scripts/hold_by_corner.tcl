@@ -69,7 +69,10 @@ dict for {name area} $areas {
   foreach edge {rise fall} {
     set in  [get_property [get_pins $name/A] arrival_min_$edge]
     set out [get_property [get_pins $name/Y] arrival_min_$edge]
-    if {[string is double -strict $in] && [string is double -strict $out]} {
+    # A pin on no timed path reads an infinite arrival, which Tcl takes
+    # as a double too.
+    if {[string is double -strict $in] && [string is double -strict $out]
+        && abs($in) < 1e30 && abs($out) < 1e30} {
       lappend steps [expr {$out - $in}]
     }
   }
