@@ -52,16 +52,18 @@ collect() {
 
 # The checks that read the RTL alone start at once. The lane is built
 # first; its sign-off run and scan shift go beside the top's build, since
-# the top takes in only the lane's views. The top's sign-off run reads
-# the lane's, so it waits for it. The top's scan shift, about an hour in
-# Icarus, runs beside the top's sign-off run.
+# the top takes in only the lane's views. The sign-off run gets four
+# cores: on all of them, with other runs beside, the top's stages up to
+# the tree took 48 minutes in r013 against 33 in r011. The top's sign-off
+# run reads the lane's, so it waits for it. The top's scan shift, three
+# minutes on Verilator, runs beside the top's sign-off run.
 background own-rtl make --no-print-directory -k -j 2 check-four-state-lane check-four-state-top
 if ! step build-lane make --no-print-directory lane-final; then
   tail -n 30 build/logs/build-lane.log
   collect own-rtl
   exit 1
 fi
-background signoff-lane signoff run signoff/eq_lane.toml $record
+background signoff-lane signoff run signoff/eq_lane.toml $record -j 4
 background own-scan-lane make --no-print-directory check-scan-lane
 
 if ! step build-top make --no-print-directory top-final; then

@@ -287,7 +287,14 @@ proc route_eco {drc_report} {
   }
   error "detailed routing stopped in five rounds on pins without access"
 }
-route_eco $report_dir/$stage.drc.rpt
+# A round that changed nothing routes nothing: the router's first passes
+# sweep the whole block however small the change (17 to 19 minutes each
+# at the top in r010).
+if {[dict size $dirty]} {
+  route_eco $report_dir/$stage.drc.rpt
+} else {
+  puts "eco: no cell and no net changed, so nothing is routed again"
+}
 
 set unrouted 0
 foreach net [$block_db getNets] {
