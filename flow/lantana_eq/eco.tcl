@@ -47,5 +47,18 @@ proc remove_unloaded_buffers {} {
 }
 
 remove_unloaded_buffers
+
+# Long wires get repeaters. A lane's input pins carry no slew limit in
+# its timing model, so slew repair leaves a wire into them as long as it
+# runs: scan_in[7] reached lane 3's scan_in[1], some 400 um east, from
+# one BUFx24 with a slew of 1,441 ps at the pin (r013), and timing
+# repair, which found that net with one load, added nothing on it, so
+# the path stayed 159 ps over its 884 ps bound after the tree. In r013's
+# second build this put 109 repeaters on 66 nets, and the path met its
+# bound after the tree with the others (setup +10.6 ps, margin 10 ps).
+# The resizer warns that a length under 151 um adds wire delay
+# (RSZ-0065); 150 um is the length of the trial that led here.
+estimate_parasitics -placement
+repair_design -max_wire_length 150
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -skip_pin_swap
