@@ -188,9 +188,12 @@ eq_clk pin, the south lane's pin and the column's top logic and SRAM clocks.
 Top registers at a tap are given branch delay equal to the routed lane's
 measured insertion at each corner, so lanes and top share one arrival. Each
 group's delay stages are first set on placement estimates and then trimmed
-again on the global routes and on the routed database, where stages are both
+again on the routed database's extracted parasitics, where stages are both
 added and taken out. A routed stage is counted at the smallest per-stage delay
-measured on the groups that have two stages or more. The
+measured on the groups that have two stages or more. The groups are not
+trimmed on global routes: once a stage goes in or out, the estimate of the
+incrementally routed clock nets moved the edge groups by 46 to 57 ps the wrong
+way (r013). The
 lane's timing views are written from the routed lane, from an SDC without a
 driving cell on the clock, one corner per session. The lane keeps 5 ps of hold
 margin on its register-to-register paths for the flat timing check, which

@@ -59,23 +59,18 @@ proc reroute {step} {
 
 # ---------------------------------------------------------------- clock groups
 
-# A block's clock groups are trimmed on the routes, ahead of repair, so
-# that the routed repair round finds them near their targets. A stage in
-# or out changes the route of the tap net that the group shares with its
-# lanes, which moved the lanes' own arrival and the other groups' by up
-# to 38 ps in a first trial (r011), so the trim is measured again after
-# each pass, three passes at most.
-if {[info procs trim_routed_clock_groups] ne ""} {
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    global_route -start_incremental
-    set moved [trim_routed_clock_groups $report_dir/9_grt.trim_$pass.rpt {estimate_parasitics -placement}]
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/9_grt.trim_congestion.rpt
-    estimate_parasitics -global_routing
-    puts "trim: pass $pass moved $moved stages"
-    if {!$moved} break
-  }
-  report_clock_group_errors $report_dir/9_grt.trimmed.rpt
+# The clock groups are not trimmed here. Once a stage goes in or out and
+# its nets are routed again incrementally, global routing's estimate
+# moved the small edge groups the wrong way: taking a stage out of
+# column0_north left it 46 ps later, not 22 ps earlier, and after three
+# passes the groups stood from -10 to +85 ps of their lanes' mean, while
+# placement estimates of the same database put the column groups within
+# 15 ps and the edge groups, which had lost their stages, 25 to 56 ps
+# early (r013). The groups that r011 trimmed here came out 40 ps early
+# on extraction. The tree stage trims on placement estimates and the
+# function-mode repair round on extracted parasitics.
+if {[info procs check_sram_clocks] ne ""} {
+  check_sram_clocks
 }
 
 report_corners 9_grt_before_repair
