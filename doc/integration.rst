@@ -21,7 +21,9 @@ specified in the interface datasheet, and the floorplan, clocking and budgets
 are derived in the specification.
 
 Every figure below names the run that measured it, as listed in the table of
-runs. r010 is the latest run of both levels to GDS and through sign-off.
+runs. r010 is the latest run of both levels to GDS and through sign-off,
+and r013 the latest of the lane, built from an empty folder, signed off and
+released.
 
 .. figure:: images/lantana_eq_routed.png
    :width: 100%
@@ -262,7 +264,7 @@ the adc_clkN edge at the block's pin. Sample hold from the pin is +17.0 ps at
 FF on all eight ports (r010).
 
 Every port budget is met at SS, TT and FF in both modes in r010's sign-off
-run. Its one setup miss is inside the block (Section 9).
+run. Its one setup miss is inside the block (Section 11).
 
 6. Resets
 =========
@@ -349,14 +351,85 @@ SRAM's power is taken as 3 mW. Every figure that rests on it is an estimate:
 setup and hold at the SRAM pins, the 50 ps hold requirement met by the early
 SRAM clock, the record read paths, and the block's power and IR drop.
 
-9. Sign-off status
+9. Hold buffers
+===============
+
+The requirements hold each level's hold-buffer area under 8% of its
+standard-cell area at every corner and mode. The flow repairs hold for SS,
+TT and FF together, so the share that each corner and mode needs is counted
+on the final database by ``make hold-by-corner``
+(``scripts/hold_by_corner.py``): a hold buffer counts at a corner and mode
+when some hold path there misses once the delay of every buffer that does
+not count is taken as zero. Only the buffers that the flow placed are
+counted, with wires, loads and slews as built; the count does not say what a
+repair at that corner alone would have placed, and its greedy choice is not
+proven smallest. The top is timed with the lane's timing models, so its
+figures are estimates at the lane boundary.
+
+.. table:: Hold-buffer area by corner and mode, lane (r013)
+
+   ======  =====  ========  =========  ======
+   Corner  Mode   Buffers   Area um2   Share
+   ======  =====  ========  =========  ======
+   SS      func   618       45.05      1.03%
+   SS      shift  58        4.23       0.10%
+   TT      func   658       47.97      1.09%
+   TT      shift  75        5.47       0.12%
+   FF      func   797       58.10      1.32%
+   FF      shift  194       14.14      0.32%
+   ======  =====  ========  =========  ======
+
+The lane has 4,389.6 um2 of standard cells, and all its 2,449 hold buffers
+take 178.55 um2 (4.07%).
+
+The top's table comes from its final database, which no run has yet
+released. On the top that r011 finished from its routed database, whose
+ports 0 and 4 had no SRAM clock, so that those SRAMs' input hold paths
+went untimed, the script's first run read at most 0.49% (TT, shift mode).
+
+10. Hand-off views
 ==================
 
+``make views`` builds each level's views from its final database and
+reads each back with the tool that consumes it (``scripts/read_views.py``);
+the target fails when a view can't be read. None of the files is
+committed.
+
+.. table:: Hand-off views per level
+
+   =======================  ==================================  =============================
+   View                     File                                Read back by
+   =======================  ==================================  =============================
+   layout                   ``NAME.gds``                        KLayout
+   abstract                 ``NAME.lef``                        OpenROAD, against the netlist
+   timing, SS, TT and FF    ``NAME_ss.lib`` and so on           OpenSTA, with the netlist
+   netlist                  ``NAME.v``                          OpenROAD
+   parasitics (one set)     ``NAME.spef``                       OpenSTA, every driven net
+   constraints per mode     ``NAME.func.sdc``, ``NAME.shift.sdc``  OpenSTA, with the netlist
+   =======================  ==================================  =============================
+
+Each Liberty view is written in a session of its own corner, since with
+several corners loaded the fast view gets the slow corner's
+clock-to-output. Input drivers are left out of the constraints while a
+view is written. The top's views mark every arc through a lane or an
+SRAM as an estimate in the file's first line, because they rest on the
+lane's timing model and on the SRAM's typical-only model. All nine views
+of the lane were read back from r013's lane; the top's views were read
+back in full only on r011's finished top, where the parasitics check
+failed on twelve buffers that drove nothing, since removed by the flow.
+
+11. Sign-off status
+===================
+
 The block is not signed off. The lane ends its whole sign-off run with
-SIGNOFF PASS (r009, again in r010 and r011). The top's last whole sign-off
-run is r010's, which ended SIGNOFF FAIL with the items below. Each has a fix
-at its cause since, judged at placement or global routing, and each stands in
-``signoff/pending`` until a whole sign-off run of a top built with the fixes.
+SIGNOFF PASS (r009, and again in r010, r011 and r013, built from an empty
+folder in r013), and its release run on r013's database with SIGNOFF PASS
+as well. The top's last whole sign-off run is r010's, which ended
+SIGNOFF FAIL with the items below. Each has a fix at its cause since,
+judged at placement or global routing, and each stands in
+``signoff/pending`` until a whole sign-off run of a top built with the
+fixes. r013's build of the top stopped at global routing on two further
+causes, both fixed (the record of r013).
 
 .. table:: Open at the top
 
@@ -369,7 +442,7 @@ at its cause since, judged at placement or global routing, and each stands in
                                 on a placed top by OpenROAD's analysis (r012)
    port buffers                 960 sample and adc reset ports reached the lanes' pins
                                 with no top buffer; each has one under its pin since
-                                the port buffer change (trial through the clock tree)
+                                (at most 18.6 ps at SS after the tree, r013)
    ===========================  ===========================================================
 
 DRC of the top is judged in the deck's sampled windows, and the antenna check

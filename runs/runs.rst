@@ -47,6 +47,11 @@ macros. Runs that decided something have a record of their own.
    24    60806c8      lantana_eq  clock tree     +9.2      0.0        +9.6     n/a       n/a    4,843.8      r011
    25    52ae952      lantana_eq  global route   +10.1     0.0        +10.1    0         n/a    4,882.3      r011
    26    52ae952      lantana_eq  detail route   -1.1      -1.1       +2.8     n/a       2      n/a          r011
+   27    97fcf5e      eq_lane     sign-off       +11.3     0.0        +2.1     0         0      4,389.6      r013
+   28    1f1e8eb      lantana_eq  clock tree     -159.2    -159.2     +6.9     n/a       n/a    4,945.6      r013
+   29    292b1f1      lantana_eq  clock tree     +10.6     0.0        +6.9     n/a       n/a    4,979.3      r013
+   30    292b1f1+     lantana_eq  global route   +10.1     0.0        -5.2     n/a       n/a    5,013.8      r013
+   31    b5d5572      lantana_eq  global route   +10.0     0.0        +10.1    0         n/a    5,000.3      r013
    ====  ===========  ==========  =============  ========  =========  =======  ========  =====  ===========  ======
 
 Run 1 is the first synthesis of the full lane at FFE_TAPS 5, made on the RTL
@@ -82,4 +87,12 @@ at global routing of commit 52ae952 (run 25 only), on the flow's
 estimates. Run 26 is run 25 routed in detail, judged by sign-off's
 ``--only ir,routing,slack`` (DRC: the routing check's Min_Area markers);
 two SRAM clocks were open on it, so its slack leaves their paths out and
-its ir check did not run.
+its ir check did not run. Run 27 is the lane of ``make signoff`` from an
+empty build folder, a whole sign-off run, SIGNOFF PASS with r011's
+figures, and SIGNOFF PASS again with ``--release``. Runs 28 to 31 are the
+top of the same run and the two builds after it in its folder, on the
+flow's estimates: run 28 stopped at global routing, run 29 adds the
+repeaters at detailed placement, run 30 routes run 29's tree with the
+clock group trim at global routing and a closing incremental route after
+its last pass (not landed; its overflow was not kept), and run 31 routes
+it with no trim at global routing.

@@ -33,45 +33,55 @@ supply straps:
 
 ![Routed lane: M5 and M6 wiring over the supply straps](doc/images/eq_lane_routed.png)
 
-**Status: not signed off.** The last whole sign-off of both levels is
-r010 (commit 80b1a47): the lane ends **SIGNOFF PASS** (26 checks; setup
-+11.3 ps, hold +2.1 ps, 19.91 mW), and the top SIGNOFF FAIL with setup
--7.2 ps at SS, VSS drop 2.568% against 2.5%, and the port buffer row
-open. Each of those now has a fix at its cause, landed and judged at
-placement or global routing in r011 and r012, but no `make signoff` has
-yet run with them:
+**Status: not signed off.** The top has no whole sign-off run since
+r010 (commit 80b1a47), which ended SIGNOFF FAIL with setup -7.2 ps at SS,
+VSS drop 2.568% against 2.5%, and the port buffer row open. r013 ran
+`make signoff RECORD=1` from a fresh clone into an empty build folder
+(`runs/r013_make_signoff.rst`):
 
-- The top's setup miss came from flat synthesis merging the eight ports'
-  `ld_*` registers into one that drove lanes 330 um apart. Each port now
-  keeps its own (commit be4c600), and their drivers lie within 62 um of
-  the lane pins (r011). Every top stage reports the data arrival at each
-  lane input against the lane's input window.
-- The clock group trim now removes stages as well as adding them, and
-  trims at global routing in up to three passes: every group ends within
-  7 ps of its lanes' mean at SS (r011). The top has one function-mode
-  and one shift-mode repair round on the routed database.
+- The lane was built from empty, signed off and released: **SIGNOFF
+  PASS** (setup +11.3 ps, hold +2.1 ps, 19.91 mW), `signoff run --release`
+  **SIGNOFF PASS** (26 checks), its nine hand-off views read back, and
+  its hold buffers at most 1.32% of cell area at any corner and mode.
+- The top stopped at global routing. After the tree, `scan_in[7]` was
+  159 ps over its bound into lane 3, 400 um east, on one unbuffered
+  wire; global routing's clock group trim then moved the groups the
+  wrong way on its own estimates and ended on an inconsistent
+  parasitics state (EST-0104).
+- Fixed since: the top's detailed placement removes the 47 buffers that
+  the scan stitch left driving nothing, which the hand-off check of the
+  parasitics caught on r011's top, and puts repeaters on every wire over
+  150 um (the scan input then met its bound after the tree, setup +10.6
+  ps); the clock groups are trimmed on placement estimates and on
+  extracted parasitics, no longer on global routes.
+
+The top was then built again in the same folder with both fixes: setup
++10.6 ps and hold +6.9 ps after the tree (run 29), and setup +10.0 ps and
+hold +10.1 ps at global routing with 0 overflow (run 31). Its detailed
+routing stood at 13 M5 spacing markers from its 6th iteration to its 31st,
+all between sample nets and VDD in the north edge band between the port
+buffers' row and the north lanes, and was stopped unfinished to land in
+time, so no top was routed, signed off or handed off in r013. The
+markers are the next item.
+
+Each of r010's three open items has a fix at its cause (r011, r012),
+none yet judged by a whole sign-off run of the top:
+
+- Each port keeps its own `ld_*` registers, within 62 um of its lane
+  (r011), in place of the one merged register behind r010's setup miss.
 - The top's grid puts the M9 straps on the bump columns and lays uncut
   M8 straps between the lane rows' supply pin pairs: 1.178% on VDD and
   1.457% on VSS on a placed top, against 1.804% and 2.491% for r010's
-  grid by the same analysis (r012; sign-off's ir check needs a routed
-  top).
+  grid by the same analysis (r012).
 - Every sample and adc reset port drives its lane pin through a BUFx3
   under the pin, at most 18.6 ps at SS against the 20 ps that the lane's
-  window allows (trial through the clock tree).
-- The lane's worst hold, +2.1 ps on `scan_in[1]` in shift mode at FF,
-  is an input path, which a 20 ps shift margin did not move (r011): the
-  specification now gives the lane's 5 ps flat-timing margin to its
-  register-to-register paths (+11.5 ps at least) and leaves input paths
-  to the top's sign-off, which times them through the lane's model.
+  window allows (r013, after the tree).
 
-The top of r011, on the first three fixes, was routed in detail without
-a violation, and sign-off's slack check then found one endpoint 1.1 ps
-short at SS (an AHB response register) and no lane input short. Its
-gate-level workload failed on ports 0 and 4: the trim's first stage
-removal at global routing had left those two SRAM clocks open, which
-commit 154cc25 fixes and now checks, so that top's sign-off is no guide
-and its drop was not judged (`runs/r011_fixes_at_cause.rst`). Every open
-item is in `signoff/pending` with its figure.
+`make signoff` took 78 minutes for the lane and its views in r013, and 48
+minutes for the top's stages up to the tree with the lane's sign-off run
+on all cores beside them. By r011's and r013's stage times the whole run
+is some six hours, over the six-hour aim; Section "Known weaknesses"
+gives the parts.
 
 The RTL is frozen at commit f15c319. Its last change moved only the
 lanes' checks under `ifndef SYNTHESIS`, so the function is the same, but
@@ -89,14 +99,14 @@ run at the commit given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks, the lane built from an empty folder on a new machine, r009's figures again | run 23 (r011) |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks, built by `make signoff` from an empty folder; `signoff run --release` SIGNOFF PASS, 26 checks, on the same database | run 27 (r013) |
 | Lane setup, every corner | no violation | +11.3 ps at SS (sign-off, extracted) | run 14 (r009) |
 | Lane hold, every corner and mode | no violation | +2.1 ps, shift mode at FF on a scan input; +11.5 ps in function mode (sign-off, extracted) | run 14 (r009) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass, routing, DRC and LVS among them; slack open, IR drop fails (VSS), electrical fails on its `tool:` row and on a pending row left from r008, crossings on the chain-end entry (passes since commit 1a3db85) | run 20 (r010) |
 | Top setup, every corner and mode | no violation | -7.2 ps at SS (sign-off, extracted): `end_win[2]`, an RVT scan flop, into lane 7's `ld_win[2]`, and -3.4 ps into lane 3's. With that flop swapped to SLVT (commit d48a0da) on the same database: +11.0 ps (sign-off, `--only`) | run 20; run 21 (r010) |
 | Top hold, every corner and mode | no violation | +10.7 ps at FF in function mode, and met in shift mode, removal included (sign-off, extracted) | run 20 (r010) |
 | Top routing | no violation | 0 router violations; sign-off's routing, DRC (sampled windows) and LVS pass on the grid with the M8 cuts | run 20 (r010) |
-| Top global routing | no overflow | 0 overflow, 479,999 um, on the new grid with each port's own registers; setup +10.1 ps, hold +10.1 ps after repair (flow estimates); clock groups within 7 ps of their lanes' mean at SS | run 25 (r011) |
+| Top global routing | no overflow | 0 overflow, 482,258 um, with repeaters on long wires and no clock group trim there; setup +10.0 ps, hold +10.1 ps after repair (flow estimates) | run 31 (r013) |
 | Throughput | 199 Gb/s | 199.1 Gb/s (`FIGURE throughput_gbps`) | bench `workload`, sign-off runs of r010 |
 | DFE loop | next cycle | 1 cycle | bench `latency` |
 | Error to FFE taps | 11 cycles | 10 cycles | bench `latency` |
@@ -110,7 +120,7 @@ run at the commit given.
 | eq_clk insertion inside a lane | 220 ps (budget) | 164.6 to 190.0 ps at SS, skew 25.4 ps | r006 |
 | Insertion delay, corner pin to any flop | 595 ps | 489.8 ps at SS, 394.9 at TT, 350.1 at FF (`scripts/flat_timing.py`, sign-off's netlists and SPEF) | r010 |
 | Skew, all lanes and top | 100 ps | 53.2 ps at SS, 43.5 at TT, 41.1 at FF over 31,182 registers (flat) | r010 |
-| Hold buffers, lane | under 8% of cell area | 4.07% (scan shift 2.30%, lane boundary 1.06%); by corner and mode at most 1.32% (FF, function mode, `make hold-by-corner`) | r010; r011 |
+| Hold buffers, lane | under 8% of cell area | 4.07% (2,449 buffers); by corner and mode at most 1.32% (FF, function mode, `make hold-by-corner`) | r013 |
 | Hold buffers, top | under 8% of cell area | 0.75% routed (ports 0.52%, shift repair 0.37%) | run 20 (r010) |
 | Sample hold from the adc_clk pin | no violation | +17.0 ps at FF (flat, all eight ports); boundary hold between top and lanes +3.5 ps at FF (lane 5's `dec_data[2]` into the decision bank) | r010 |
 | Lane routing | no violation | 0 router violations, DRC and LVS clean | run 14 (r009) |
@@ -121,6 +131,23 @@ run at the commit given.
 | Four-state reset check | no unknown control output | lane and top pass (`make signoff`) | r010 |
 
 What is open is listed in `signoff/pending` with its figure.
+
+Hold-buffer area of the lane by corner and mode, on r013's final lane
+(`make hold-by-corner`; a buffer counts where some hold path misses
+without it), against 8% of its 4,389.6 um2 of standard cells:
+
+| Corner | Mode | Buffers | Area (um2) | Share |
+|---|---|---|---|---|
+| SS | func | 618 | 45.05 | 1.03% |
+| SS | shift | 58 | 4.23 | 0.10% |
+| TT | func | 658 | 47.97 | 1.09% |
+| TT | shift | 75 | 5.47 | 0.12% |
+| FF | func | 797 | 58.10 | 1.32% |
+| FF | shift | 194 | 14.14 | 0.32% |
+
+The top's table needs its final database, which r013 did not reach; the
+script's first top run, on r011's finished top with two SRAM clocks
+open, read at most 0.49%.
 
 ## Known weaknesses
 
@@ -178,11 +205,17 @@ fixed yet:
   follow the bump columns. The new grid reads 1.178% and 1.457% on a
   placed top by OpenROAD's analysis, which read r010's grid 0.03 and 0.08
   points under sign-off; sign-off has not judged it on a routed top.
-- The clock group trim at global routing counts a routed stage at the
-  smallest per-stage delay of the groups, and a stage in or out reroutes
-  the tap net shared with the lanes, which moved other groups by up to
-  38 ps after the first pass (r011). Three passes brought every group
-  within 7 ps; the routed repair round trims once more in one pass.
+- Global routing's estimate of a clock net that was routed again
+  incrementally is no measure to trim the clock groups by: in r013 a
+  stage taken out of an edge group left it 46 ps later, and groups that
+  no pass touched moved 51 to 57 ps. The groups are now set on placement
+  estimates at the tree and trimmed on extracted parasitics in the
+  function-mode repair round; the edge groups of columns 0 and 2 stood
+  19 to 23 ps late at the first global-route reading (r013).
+- The lane's timing model gives its input pins no slew limit, so the
+  top's slew repair does not see the slew at a lane pin: a scan input
+  reached lane 3 at 1,441 ps (r013). Repeaters on every wire over 150 um
+  stand in; a limit on the lane pins would be the check.
 - The top delivers several lane inputs outside the lane's input window
   of 10 to 200 ps: `eq_rst_n` (one net to all lanes) up to 561 ps at SS,
   `cfg_*` and `ld_record` up to 333 ps, and `ld_*`/`end_*` from the
@@ -197,14 +230,15 @@ fixed yet:
   without access points (DRT-1231) until the nets of the cells around
   such a pin were routed again; that was seen on one pin in r009 and on
   none in r010.
-- `make signoff` has not yet run from an empty build folder in one
-  session. By r011's stage times, with other runs on the machine: the
-  lane and its views 72 minutes, the top to global routing about 56
-  minutes, then one detailed route and two repair rounds of about 50
-  minutes each, the top's sign-off run about 30 minutes, with the lane's
-  sign-off and scan shift beside the top's build and the top's scan
-  shift (3 minutes on Verilator) beside its sign-off run: some five and
-  a half hours.
+- `make signoff` ran from an empty build folder in r013, but the top
+  stopped at global routing, so the whole run has not yet ended in one
+  session. By r013's stage times: the lane and its views 78 minutes, the
+  top to global routing some 75 minutes, its detailed routing and one
+  function-mode and one shift-mode repair round about 50 minutes each,
+  the top's sign-off run about 30 and the checks after it 27: some six
+  hours, over the aim. A repair round that changes nothing now routes
+  nothing, and the lane's sign-off run takes four cores beside the top's
+  build.
 - The lane's hold in shift mode at FF is +2.1 ps on `scan_in[1]` into
   an elastic buffer entry (r009, r011). With `scan_en` held at 1 the
   entry's clock gate passes no edge in OpenSTA, so the flow repairs with
@@ -220,10 +254,13 @@ fixed yet:
   routing their registers come 28 ps after eq_clk's mean at FF (r008),
   which shift-mode hold repair covers with 245 buffers; the stages are
   not trimmed again on routed estimates.
-- The port buffers have not been routed, so sign-off's port buffer
-  check has not judged them, and its `tool:` row stays until a routed
-  top passes. `scripts/hold_buffers.py` attributes a hold buffer behind
-  a port buffer to a pin rather than to a port.
+- The port buffers have not been routed clean: in r013's third build
+  detailed routing left 13 M5 spacing markers between sample nets and
+  VDD in the north edge band, between the buffers' row and the north
+  lanes (ports 0 to 3), and none in the south band. Sign-off's port
+  buffer check has not judged them. `scripts/hold_buffers.py`
+  attributes a hold buffer behind a port buffer to a pin rather than to
+  a port.
 - The scan flush runs on Verilator, which has no unknown values: each
   chain must flush from all-zero, all-one and random power-up states,
   which stands in for Icarus's check that no unknown reaches scan_out.
@@ -261,8 +298,8 @@ what they built, and lists each step's verdict (`RECORD=1` renews
 `runs/signoff.csv`). The four-state runs start at once, the lane's
 sign-off run and scan shift run beside the top's build, the top's scan
 shift beside its sign-off run, and the checks that read the sign-off runs
-side by side at the end. By r011's stage times it takes some five and a
-half hours from an empty build folder; a stage runs again only when its
+side by side at the end. By r011's and r013's stage times it takes some
+six hours from an empty build folder; a stage runs again only when its
 inputs' content changes, so a run with the build folder kept goes on
 where the last one stopped.
 
