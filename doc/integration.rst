@@ -397,16 +397,16 @@ committed.
 
 .. table:: Hand-off views per level
 
-   =======================  ==================================  =============================
-   View                     File                                Read back by
-   =======================  ==================================  =============================
-   layout                   ``NAME.gds``                        KLayout
-   abstract                 ``NAME.lef``                        OpenROAD, against the netlist
-   timing, SS, TT and FF    ``NAME_ss.lib`` and so on           OpenSTA, with the netlist
-   netlist                  ``NAME.v``                          OpenROAD
-   parasitics (one set)     ``NAME.spef``                       OpenSTA, every driven net
-   constraints per mode     ``NAME.func.sdc``, ``NAME.shift.sdc``  OpenSTA, with the netlist
-   =======================  ==================================  =============================
+   =======================  =======================================  =============================
+   View                     File                                     Read back by
+   =======================  =======================================  =============================
+   layout                   ``NAME.gds``                             KLayout
+   abstract                 ``NAME.lef``                             OpenROAD, against the netlist
+   timing, SS, TT and FF    ``NAME_ss.lib`` and so on                OpenSTA, with the netlist
+   netlist                  ``NAME.v``                               OpenROAD
+   parasitics (one set)     ``NAME.spef``                            OpenSTA, every driven net
+   constraints per mode     ``NAME.func.sdc``, ``NAME.shift.sdc``    OpenSTA, with the netlist
+   =======================  =======================================  =============================
 
 Each Liberty view is written in a session of its own corner, since with
 several corners loaded the fast view gets the slow corner's

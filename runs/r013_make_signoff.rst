@@ -319,19 +319,19 @@ r011's where this run did not get so far:
 
 .. table:: make signoff, stage times (minutes)
 
-   ============================================  =======  ==================
-   Part                                          Minutes  From
-   ============================================  =======  ==================
-   lane to GDS and its views                     78       r013
-   top to the tree                               48       r013, first build
-   top global routing and shift-mode hold        24       r013, third build
-   top detailed routing                          53       r011
-   function-mode repair round                    about 50 r010
-   shift-mode repair round                       about 50 r010
-   finish and stream                             4        r010
-   top sign-off run                              30       r010
-   checks after it                               27       r010
-   ============================================  =======  ==================
+   ============================================  ========  ==================
+   Part                                          Minutes   From
+   ============================================  ========  ==================
+   lane to GDS and its views                     78        r013
+   top to the tree                               48        r013, first build
+   top global routing and shift-mode hold        24        r013, third build
+   top detailed routing                          53        r011
+   function-mode repair round                    about 50  r010
+   shift-mode repair round                       about 50  r010
+   finish and stream                             4         r010
+   top sign-off run                              30        r010
+   checks after it                               27        r010
+   ============================================  ========  ==================
 
 That is some six hours, over the six-hour aim, with the lane's sign-off
 run and other runs beside the top's build. Two changes since cut it: the
