@@ -308,8 +308,15 @@ the north lanes' outer edge (217.62 um), on ports 0 to 3::
 
 No marker lies in the south band, whose buffer row stands at y = 1.62 um.
 The port buffers and the grid of r012 had been tried together through
-detailed placement only; which VDD shape the sample nets meet there was
-not read. It is the first item for the next build.
+detailed placement only. Read from the database that the route started
+from, the VDD shapes at the first marker are an M6 strap along the north
+band (y = 217.833 to 218.121 um, the whole die's width) and an M5 strap
+piece below it (x = 71.496 to 71.616, y = 217.833 to 218.453 um), next to
+the M1 and M2 rails of the buffers' row (y = 217.881 to 217.899 um). The
+marker lies right under that M5 piece's lower end, where the sample net
+runs down on M5 to the lane's pin. The south band was not read. Keeping
+the band's M5 supply pieces off the lanes' sample pin columns, or the
+sample nets off M5 there, is the first item for the next build.
 
 7. Time
 =======

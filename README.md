@@ -60,9 +60,10 @@ The top was then built again in the same folder with both fixes: setup
 hold +10.1 ps at global routing with 0 overflow (run 31). Its detailed
 routing stood at 13 M5 spacing markers from its 6th iteration to its 31st,
 all between sample nets and VDD in the north edge band between the port
-buffers' row and the north lanes, and was stopped unfinished to land in
-time, so no top was routed, signed off or handed off in r013. The
-markers are the next item.
+buffers' row and the north lanes, under the lower ends of the band's
+M5 supply pieces, and was stopped unfinished to land in time, so no top
+was routed, signed off or handed off in r013. The markers are the next
+item.
 
 Each of r010's three open items has a fix at its cause (r011, r012),
 none yet judged by a whole sign-off run of the top:
