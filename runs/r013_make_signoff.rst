@@ -314,9 +314,13 @@ band (y = 217.833 to 218.121 um, the whole die's width) and an M5 strap
 piece below it (x = 71.496 to 71.616, y = 217.833 to 218.453 um), next to
 the M1 and M2 rails of the buffers' row (y = 217.881 to 217.899 um). The
 marker lies right under that M5 piece's lower end, where the sample net
-runs down on M5 to the lane's pin. The south band was not read. Keeping
-the band's M5 supply pieces off the lanes' sample pin columns, or the
-sample nets off M5 there, is the first item for the next build.
+runs down on M5 to the lane's pin. In the south band, which has no marker, the same M5 piece
+(x = 71.496 to 71.616 um) ends at y = 1.913 um, 0.247 um from the south
+lanes' edge at 2.16 um, where the north piece starts 0.213 um from the
+north lanes' edge; the north band's M6 strap is 0.288 um wide, the south
+band's 0.032 um. Keeping the band's M5 supply pieces off the lanes'
+sample pin columns, or as far from the lane edge as in the south band,
+is the first item for the next build.
 
 7. Time
 =======
