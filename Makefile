@@ -89,7 +89,7 @@ build/$(1)/final.gds: build/$(1)/final.odb flow/stream.py
 endef
 
 LANE_INPUTS := $(FLOW_LIB) flow/eq_lane/setup.tcl $(LANE)/1_synth.v constraints/eq_lane.func.sdc
-TOP_INPUTS  := $(FLOW_LIB) flow/lantana_eq/setup.tcl flow/lantana_eq/budgets.tcl flow/lantana_eq/port_buffers.tcl $(TOP)/1_synth.v constraints/lantana_eq.func.sdc $(VIEWS)
+TOP_INPUTS  := $(FLOW_LIB) flow/lantana_eq/setup.tcl flow/lantana_eq/edge_band.tcl flow/lantana_eq/budgets.tcl flow/lantana_eq/port_buffers.tcl $(TOP)/1_synth.v constraints/lantana_eq.func.sdc $(VIEWS)
 
 # The lane is finished as routed; the top after one repair round in
 # function mode and one in shift mode on the routed database. Its clock groups are trimmed at global routing, so the function

@@ -216,3 +216,8 @@ pdngen -reset
 define_pdn_grid -name upper -existing
 add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch {0.114 0.114}
 pdngen
+
+
+# ---------------------------------------------------------------- edge bands
+
+source flow/lantana_eq/edge_band.tcl
