@@ -28,6 +28,29 @@ add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -offs
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
 add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 3.400 -pitch 10.00 -offset 4.136
 
+# Edge bands. Between the core's edge and the lanes' outer edges lie
+# four rows of port buffers and clock roots. The pair above leaves each
+# band one net whole across the lanes, VSS at y 1.449-1.737 um in the
+# south and VDD at 217.833-218.121 um in the north. The other net's
+# strap is cut near the lanes, and over them the generator's channel
+# repair puts only 0.032 um slivers that take no via from M5 (80
+# PDN-0110 on each net in r014). The band's rails of that net then
+# reach the grid only along 0.018 um M2 rails from the channels: r014
+# sign-off read 17.94 % VDD drop in the south band and 16.77 % VSS drop
+# in the north band. Each band therefore gets one full-width strap of
+# the missing net. The generator removes a strap that comes within
+# 0.144 um of the other net's strap (a 0.288 um strap at 0.072 um, the
+# M6 spacing, was dropped), so the south strap is 0.160 um wide at
+# y 1.089-1.249 um, the widest that fits between the core's edge
+# (1.080) and that limit, and the north strap is 0.288 um wide at
+# 218.313-218.601 um, below the core's edge at 218.700. The offset
+# is counted from the core's lower edge to the strap's centre. The
+# generator's offset check counts it to the strap's lower edge instead
+# and rejects the north strap (PDN-0185), so that strap is allowed out
+# of the core; it still ends 0.099 um inside it.
+add_pdn_stripe -grid top -layer M6 -width 0.160 -pitch 5.40 -offset 0.089 -number_of_straps 1 -nets VDD
+add_pdn_stripe -grid top -layer M6 -width 0.288 -pitch 5.40 -offset 217.377 -number_of_straps 1 -nets VSS -allow_out_of_core
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -171,8 +194,10 @@ foreach name {VDD VSS} {
   }
 }
 
-set index 0
-set cuts  0
+set index  0
+set cuts   0
+set joined 0
+set near   [expr {round(0.3 * $dbu)}]
 foreach y $centres {
   set name  [lindex {VSS VDD} [expr {$index % 2}]]
   set other [expr {$name eq "VDD" ? "VSS" : "VDD"}]
@@ -204,13 +229,28 @@ foreach y $centres {
     foreach span [dict get $m9_spans $name] {
       if {[lindex $span 0] >= $x0 && [lindex $span 1] <= $x1} {
         odb::dbSBox_create $wire $m8 $x0 [expr {$y - $half}] $x1 [expr {$y + $half}] STRIPE
+        # The M8 pad of a via of the same net that ends a hair short of
+        # the strap leaves a gap under the kit's M8 spacing: r014's
+        # sign-off DRC marked one at (435.00, 39.53) um, a VSS pad 0.045
+        # um below a VSS strap (M8.S.1). Such a gap is filled.
+        foreach box [dict get $m8_vias $name] {
+          lassign $box v0 w0 v1 w1
+          if {$v1 <= $x0 || $v0 >= $x1} continue
+          if {$w1 < $y - $half && $y - $half - $w1 < $near} {
+            odb::dbSBox_create $wire $m8 [expr {max($v0, $x0)}] $w1 [expr {min($v1, $x1)}] [expr {$y - $half}] STRIPE
+            incr joined
+          } elseif {$w0 > $y + $half && $w0 - $y - $half < $near} {
+            odb::dbSBox_create $wire $m8 [expr {max($v0, $x0)}] [expr {$y + $half}] [expr {min($v1, $x1)}] $w0 STRIPE
+            incr joined
+          }
+        }
         break
       }
     }
   }
   incr index
 }
-puts "pdn: [llength $pairs] M6 pairs, $index M8 straps between them, cut around $cuts vias of the other net"
+puts "pdn: [llength $pairs] M6 pairs, $index M8 straps between them, cut around $cuts vias of the other net, $joined gaps to pads of their own net filled"
 
 pdngen -reset
 define_pdn_grid -name upper -existing
