@@ -21,14 +21,14 @@ specified in the interface datasheet, and the floorplan, clocking and budgets
 are derived in the specification.
 
 Every figure below names the run that measured it, as listed in the table of
-runs. r010 is the latest run of both levels to GDS and through sign-off,
-and r013 the latest of the lane, built from an empty folder, signed off and
-released.
+runs. r014 is the latest run of both levels to GDS and through sign-off,
+built from an empty folder by ``make signoff``; its lane was signed off and
+released, and its top was not signed off (Section 11).
 
 .. figure:: images/lantana_eq_routed.png
    :width: 100%
 
-   The routed top of r010 (``final.odb``), with the lanes as abstracts.
+   The routed top of r014 (``final.odb``), with the lanes as abstracts.
 
 .. figure:: images/eq_lane_r011_placed_units.png
    :width: 100%
@@ -147,16 +147,19 @@ the power of the sustained workload, with each SRAM at 3 mW.
    ========================  ======  ==================  ==================  ======
    Level                     Share   VDD                 VSS                 Run
    ========================  ======  ==================  ==================  ======
-   top, grid as built        2.5%    1.178% (estimate)   1.457% (estimate)   r012
+   top, bands excluded       2.5%    1.23%               1.61%               r014
+   top, edge bands           2.5%    17.94% (south)      16.766% (north)     r014
    top, r010's grid          2.5%    1.83%               2.568% (lane 7)     r010
    lane                      0.5%    0.365%              0.353%              r009
    ========================  ======  ==================  ==================  ======
 
-The top's figures for the grid as built are OpenROAD's static analysis on a
-placed top at r010's power, with sign-off's resistances and sources; on
-r010's grid the same analysis read 0.03 and 0.08 points under sign-off.
-Sign-off has not yet judged the grid as built on a routed top. The block draws
-232.0 mW in the workload (r010), of which each lane takes 19.91 mW (r009).
+The top's figures for the grid as built are sign-off's, on r014's routed
+top: its worst nodes lie in the edge bands, where one rail in each band has
+no M6 strap over the lanes and no via to its M5 pieces, and the figures
+without the bands are read from the same analysis's node voltages. The top
+therefore misses its share in the bands, and the grid of the bands is to be
+changed (``signoff/pending``). The block draws 233.63 mW in the workload
+(r014), of which each lane takes 19.91 mW.
 The 3% is counted from the modelled pads, which are held at the nominal
 supply. Drop ahead of them, in the package, the bumps and the chip's own
 distribution, is not in these figures and must be covered by the chip's
@@ -193,22 +196,25 @@ ahead of the registers that launch its inputs.
 4.2 Insertion and skew
 ----------------------
 
-eq_clk's arrival from the corner pin at all 31,182 registers of the top and
+eq_clk's arrival from the corner pin at all 31,308 registers of the top and
 the eight lanes, in function mode, is given below by corner. The figures are
 from the flat timing script on sign-off's netlists and extracted parasitics.
 
-.. table:: eq_clk insertion and skew (r010)
+.. table:: eq_clk insertion and skew (r014)
 
    ======  ===========  ===========  =========  ==================
    Corner  First (ps)   Last (ps)    Skew (ps)  Boundary hold (ps)
    ======  ===========  ===========  =========  ==================
-   SS      436.6        489.8        53.2       +49.8
-   TT      351.4        394.9        43.5       +18.8
-   FF      309.0        350.1        41.1       +3.5
+   SS      429.0        536.4        107.4      +54.9
+   TT      342.3        448.1        105.8      +20.9
+   FF      299.8        403.7        103.9      +4.9
    ======  ===========  ===========  =========  ==================
 
 The limits are 595 ps of insertion and 100 ps of skew. Boundary hold is the
-worst hold slack between a lane and the top. The other clocks were measured
+worst hold slack between a lane and the top. The skew misses its limit at every
+corner by 3.9 to 7.4 ps: the latest register, ``gen_port[3].u_statistics.low[8]``,
+hangs on a slow leaf of column 1's south edge group (Section 11); the lanes
+span 438.9 to 481.8 ps at SS. The other clocks were measured
 as listed below.
 
 .. table:: Other clock trees
@@ -260,11 +266,13 @@ period and hold uncertainty 10 ps.
 The samples are also timed from the adc_clkN pin edge, because the front end
 changes them 40 ps after that edge. The chip must route each port's samples
 and adc_clkN together, and deliver no sample change earlier than 40 ps after
-the adc_clkN edge at the block's pin. Sample hold from the pin is +17.0 ps at
-FF on all eight ports (r010).
+the adc_clkN edge at the block's pin. Sample hold from the pin is +25.2 ps at
+FF on all eight ports, each sample through a port buffer of its own, 7.9 to
+16.2 ps from port to lane pin (r014).
 
-Every port budget is met at SS, TT and FF in both modes in r010's sign-off
-run. Its one setup miss is inside the block (Section 11).
+Every port budget is met at SS, TT and FF in both modes in r014's sign-off
+run, with setup +3.6 ps and hold +9.3 ps; what fails there lies inside the
+block (Section 11).
 
 6. Resets
 =========
@@ -326,16 +334,16 @@ scan_en. The chains are listed below.
    ==========================  ========================================  =======================  ======
    lane chain 0 and 1          adc_clk flops, lockup, eq_clk flops,      2,028 and 2,027 flops    r009
                                lockup
-   top chain 0 to 15           lane chain, then top eq_clk registers     2,423 or 2,424 cells     r010
+   top chain 0 to 15           lane chain, then top eq_clk registers     2,431 to 2,534 cells     r014
    ==========================  ========================================  =======================  ======
 
 Shift runs at 100 MHz with one test clock, scan_clk, applied to eq_clk,
 adc_clk0 to adc_clk7, mac_clk and hclk at once, and scan_en held at 1. The
 hclk and mac_clk registers each end a chain of their own (chains 0 and 8 in
-r010), after a lockup. The tester changes inputs and samples outputs within
-3 ns after the edge. A load takes 2,424 cycles, or 24.24 us. The scan shift
-simulation flushed all 16 chains of the routed top and both chains of the
-lane (r010).
+r014, 2,520 and 2,534 cells with three lockups each), after a lockup. The
+tester changes inputs and samples outputs within 3 ns after the edge. A load
+takes 2,534 cycles, or 25.34 us. The scan shift simulation flushed all 16
+chains of the routed top and both chains of the lane (r014).
 
 scan_en is a constant in both timed modes, so its own transitions are not
 timed, and the chip's test controller must change it in a cycle with no
@@ -366,7 +374,7 @@ repair at that corner alone would have placed, and its greedy choice is not
 proven smallest. The top is timed with the lane's timing models, so its
 figures are estimates at the lane boundary.
 
-.. table:: Hold-buffer area by corner and mode, lane (r013)
+.. table:: Hold-buffer area by corner and mode, lane (r014)
 
    ======  =====  ========  =========  ======
    Corner  Mode   Buffers   Area um2   Share
@@ -382,10 +390,22 @@ figures are estimates at the lane boundary.
 The lane has 4,389.6 um2 of standard cells, and all its 2,449 hold buffers
 take 178.55 um2 (4.07%).
 
-The top's table comes from its final database, which no run has yet
-released. On the top that r011 finished from its routed database, whose
-ports 0 and 4 had no SRAM clock, so that those SRAMs' input hold paths
-went untimed, the script's first run read at most 0.49% (TT, shift mode).
+.. table:: Hold-buffer area by corner and mode, top (r014)
+
+   ======  =====  ========  =========  ======
+   Corner  Mode   Buffers   Area um2   Share
+   ======  =====  ========  =========  ======
+   SS      func   80        5.83       0.12%
+   SS      shift  284       20.70      0.41%
+   TT      func   165       12.03      0.24%
+   TT      shift  372       27.12      0.54%
+   FF      func   266       19.39      0.39%
+   FF      shift  445       32.44      0.65%
+   ======  =====  ========  =========  ======
+
+The top has 5,021.8 um2 of standard cells, and all its 749 hold buffers take
+54.60 um2 (1.09%). The lane's table is from r014's lane, the same to the
+buffer as r013's.
 
 10. Hand-off views
 ==================
@@ -413,36 +433,37 @@ several corners loaded the fast view gets the slow corner's
 clock-to-output. Input drivers are left out of the constraints while a
 view is written. The top's views mark every arc through a lane or an
 SRAM as an estimate in the file's first line, because they rest on the
-lane's timing model and on the SRAM's typical-only model. All nine views
-of the lane were read back from r013's lane; the top's views were read
-back in full only on r011's finished top, where the parasitics check
-failed on twelve buffers that drove nothing, since removed by the flow.
+lane's timing model and on the SRAM's typical-only model. All nine views of
+each level were read back from r014's final databases, the top's with the
+lane's own hand-off views for its macros.
 
 11. Sign-off status
 ===================
 
-The block is not signed off. The lane ends its whole sign-off run with
-SIGNOFF PASS (r009, and again in r010, r011 and r013, built from an empty
-folder in r013), and its release run on r013's database with SIGNOFF PASS
-as well. The top's last whole sign-off run is r010's, which ended
-SIGNOFF FAIL with the items below. Each has a fix at its cause since,
-judged at placement or global routing, and each stands in
-``signoff/pending`` until a whole sign-off run of a top built with the
-fixes. r013's build of the top stopped at global routing on two further
-causes, both fixed (the record of r013).
+The block is not signed off. r014 built both levels from an empty folder
+with ``make signoff`` and ran each level's whole sign-off run on them. The
+lane ends SIGNOFF PASS, and its release run SIGNOFF PASS with the locked
+limits compared. The top ends SIGNOFF FAIL with 25 checks passed, setup
+(+3.6 ps), hold (+9.3 ps), the port buffers, routing and LVS among them, and
+three failed, listed below with their causes; each stands in
+``signoff/pending``.
 
-.. table:: Open at the top
+.. table:: Open at the top (r014)
 
    ===========================  ===========================================================
-   Item                         r010, and the fix since
+   Item                         Figure and cause
    ===========================  ===========================================================
-   setup at SS                  -7.2 ps, ``end_win[2]`` into lanes 7 and 3; each port keeps
-                                its own registers beside its lane (r011)
-   static IR drop, VSS          2.568% at lane 7, limit 2.5%; the new grid reads 1.457%
-                                on a placed top by OpenROAD's analysis (r012)
-   port buffers                 960 sample and adc reset ports reached the lanes' pins
-                                with no top buffer; each has one under its pin since
-                                (at most 18.6 ps at SS after the tree, r013)
+   static IR drop               VDD 17.94% in the south edge band, VSS 16.766% in the
+                                north one, limit 2.5%: one rail in each band has only
+                                0.032 um M6 slivers over the lanes, with no via to M5.
+                                Outside the bands 1.23% and 1.61%.
+   DRC, M8 spacing              2 markers at (435.00, 39.53) um: a VSS M8 strap 0.045 um
+                                from the M8 pad of a VSS via
+   clock slew at TT             106.5 ps against 60 ps on 133 clock pins: eq_clk's column
+                                1 edge groups, whose buffers stand in the edge bands, and
+                                the SRAM clock pins
+   flat skew (own check)        107.4 ps at SS against 100 ps, the latest register on
+                                the same slow leaf; insertion 536.4 ps within 595 ps
    ===========================  ===========================================================
 
 DRC of the top is judged in the deck's sampled windows, and the antenna check

@@ -348,7 +348,18 @@ leaving M7 to signals. The M9 straps follow the bump grid, VDD at x = 10k um
 and VSS at x = 10k + 5 um, so every pad lies over two straps of its rail. The
 M8 straps lie in the bands between the pairs of M6 supply straps, so no stack
 of the other net cuts them inside a lane. The M9 straps reach the lanes' pins
-and the top's M6 straps through via stacks at most three cuts wide. The 3%
+and the top's M6 straps through via stacks at most three cuts wide. In the edge
+bands no M5 supply piece ends within 0.30 um of a lane's outer edge over one of
+its M5 pin columns: the router's M4-M5 via on such a pin reaches 0.143 um past
+the edge, and M5 keeps 0.072 um from a strap 0.120 um wide (r014). Such a
+piece is moved east with its stack, by up to 0.384 um on the built
+floorplan, until it clears the pin columns by 0.10 um. Each edge
+band also gets a full-width M6 strap of the rail that the pattern leaves cut
+over the lanes (VDD in the south band, 0.160 um wide; VSS in the north band,
+0.288 um wide): without it r014's band cells on that rail drew their current
+along M2 rails from the channels, 17.94% and 16.77% of drop. An M8 strap
+that passes within 0.3 um of a via pad of its own net is joined to it (r014's
+two M8 spacing markers). No top has been routed on these two changes yet. The 3%
 static IR limit is shared as 2.5% at the top and 0.5% in a lane, because the
 drops add. Power enters through 16 um bump pads on a 50 um grid per rail,
 modelled as source points on every M9 strap under each pad. Each SRAM is

@@ -52,6 +52,8 @@ macros. Runs that decided something have a record of their own.
    29    292b1f1      lantana_eq  clock tree     +10.6     0.0        +6.9     n/a       n/a    4,979.3      r013
    30    292b1f1+     lantana_eq  global route   +10.1     0.0        -5.2     n/a       n/a    5,013.8      r013
    31    b5d5572      lantana_eq  global route   +10.0     0.0        +10.1    0         n/a    5,000.3      r013
+   32    7d18b1f      eq_lane     sign-off       +11.3     0.0        +2.1     0         0      4,389.6      r014
+   33    fc6e833      lantana_eq  sign-off       +3.6      0.0        +9.3     0         2      5,021.8      r014
    ====  ===========  ==========  =============  ========  =========  =======  ========  =====  ===========  ======
 
 Run 1 is the first synthesis of the full lane at FFE_TAPS 5, made on the RTL
@@ -95,4 +97,9 @@ flow's estimates: run 28 stopped at global routing, run 29 adds the
 repeaters at detailed placement, run 30 routes run 29's tree with the
 clock group trim at global routing and a closing incremental route after
 its last pass (not landed; its overflow was not kept), and run 31 routes
-it with no trim at global routing.
+it with no trim at global routing. Runs 32 and 33 are both levels of
+``make signoff`` from an empty build folder in r014, each a whole
+sign-off run: the lane SIGNOFF PASS with r011's figures (and SIGNOFF PASS
+with ``--release``), the top SIGNOFF FAIL on the static drop in its edge
+bands, two M8 spacing markers and clock slew at TT (DRC: sign-off's
+deck; the router left 0 violations).

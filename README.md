@@ -25,64 +25,70 @@ record controller between its two SRAMs.
 
 ![Routed top level: eight lanes around the spine, its SRAMs and the top's wiring](doc/images/lantana_eq_routed.png)
 
-The picture is the routed top level of r010 (run 20 of `runs/runs.rst`,
-the top of `make signoff`), drawn by `make pictures` (`scripts/layout_picture.py`) from its final
-database; the lanes stand as their abstracts. The routed lane of r009
+The picture is the routed top level of r014 (run 33 of `runs/runs.rst`,
+the top of `make signoff` from an empty build folder), drawn by
+`scripts/layout_picture.py` from its final database as the `pictures`
+target does; the lanes stand as their abstracts. The routed lane of r009
 (run 14, `make signoff` from the frozen RTL), in its upper metals and
 supply straps:
 
 ![Routed lane: M5 and M6 wiring over the supply straps](doc/images/eq_lane_routed.png)
 
-**Status: not signed off.** The top has no whole sign-off run since
-r010 (commit 80b1a47), which ended SIGNOFF FAIL with setup -7.2 ps at SS,
-VSS drop 2.568% against 2.5%, and the port buffer row open. r013 ran
-`make signoff RECORD=1` from a fresh clone into an empty build folder
-(`runs/r013_make_signoff.rst`):
+**Status: not signed off.** r014 ran `make signoff RECORD=1` from a
+fresh clone into an empty build folder, and it ran to the end within the
+session (`runs/r014_make_signoff.rst`):
 
-- The lane was built from empty, signed off and released: **SIGNOFF
-  PASS** (setup +11.3 ps, hold +2.1 ps, 19.91 mW), `signoff run --release`
-  **SIGNOFF PASS** (26 checks), its nine hand-off views read back, and
-  its hold buffers at most 1.32% of cell area at any corner and mode.
-- The top stopped at global routing. After the tree, `scan_in[7]` was
-  159 ps over its bound into lane 3, 400 um east, on one unbuffered
-  wire; global routing's clock group trim then moved the groups the
-  wrong way on its own estimates and ended on an inconsistent
-  parasitics state (EST-0104).
-- Fixed since: the top's detailed placement removes the 47 buffers that
-  the scan stitch left driving nothing, which the hand-off check of the
-  parasitics caught on r011's top, and puts repeaters on every wire over
-  150 um (the scan input then met its bound after the tree, setup +10.6
-  ps); the clock groups are trimmed on placement estimates and on
-  extracted parasitics, no longer on global routes.
+- The lane: **SIGNOFF PASS** (setup +11.3 ps, hold +2.1 ps, 19.91 mW),
+  and `signoff run --release` from the checkout, with the locked limits
+  compared: **SIGNOFF PASS**, 27 checks. All nine hand-off views were
+  read back, and the hold buffers are at most 1.32% of cell area at any
+  corner and mode.
+- The top: **SIGNOFF FAIL** on three checks, with 25 others passed,
+  setup, hold, the port buffers, routing, LVS and the bench among them:
+  - static drop (`ir`): VDD 17.94% in the south edge band and VSS 16.77%
+    in the north one, against 2.5%. Outside the bands the same analysis
+    reads 1.23% and 1.61%. In each band one rail has no M6 strap over the
+    lanes, only a 0.032 um sliver with no via to M5, so the port buffers
+    and the clock cells there draw their current along 0.018 um M2 rails
+    from the channels.
+  - clock slew (`clocks`): 106.5 ps at TT against 60 ps, on 133 of 6,686
+    clock pins: the leaves of eq_clk's column 1 edge groups, whose buffers
+    stand in the edge bands, 50 to 90 um from their flops, and the SRAM
+    clock pins.
+  - DRC (`drc`): 2 M8 spacing markers at (435.00, 39.53) um, where a VSS
+    M8 strap of the grid's M8 step ends 0.045 um from the M8 pad of a
+    VSS via.
 
-The top was then built again in the same folder with both fixes: setup
-+10.6 ps and hold +6.9 ps after the tree (run 29), and setup +10.0 ps and
-hold +10.1 ps at global routing with 0 overflow (run 31). Its detailed
-routing stood at 13 M5 spacing markers from its 6th iteration to its 31st,
-all between sample nets and VDD in the north edge band between the port
-buffers' row and the north lanes, under the lower ends of the band's
-M5 supply pieces, and was stopped unfinished to land in time, so no top
-was routed, signed off or handed off in r013. The markers are the next
-item.
+  All three are in `signoff/pending` with their figures. The project's
+  own checks after the sign-off run failed on two of them: the IR sum
+  (18.305% and 17.119% of 3%) and flat skew (107.4 ps at SS against 100
+  ps, the latest register on the same slow column 1 leaf). Scan shift,
+  four-state, hold buffers, SLVT share and bump sources passed. The
+  top's release run on the same database: RELEASE_TOP.
+- r013's 13 routing markers in the north edge band are gone: the grid no
+  longer ends an M5 supply piece 0.213 um from a lane's edge over one of
+  its pins (commit 7d18b1f), and the top's detailed routing ended with 0
+  violations.
+- Since r014 (commit f5b56a7) the grid adds the missing M6 strap in each
+  edge band, moves the band's M5 pieces off the lane pin columns instead
+  of removing them, and joins an M8 strap to a near via pad of its own
+  net. An IR estimate on a copy of r014's routed top with the new band
+  grid read VDD 1.34% and VSS 1.64% at worst (the record's Section 10).
+  No top has been built on these changes; the clock slew item has no fix
+  yet.
 
-Each of r010's three open items has a fix at its cause (r011, r012),
-none yet judged by a whole sign-off run of the top:
+**Release 1.0** is made from r014's databases, which commit fc6e833
+built (`make signoff RECORD=1` from an empty folder): each level's GDS,
+abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC per mode, all
+read back (`make views`), with the hold-buffer tables above. The lane is
+signed off. The top is **not signed off**: its static drop in the edge
+bands, two M8 spacing markers and clock slew at TT fail (above), and its
+figures stand as measured, not as met. The grid fixes of commit f5b56a7
+are not in the release.
 
-- Each port keeps its own `ld_*` registers, within 62 um of its lane
-  (r011), in place of the one merged register behind r010's setup miss.
-- The top's grid puts the M9 straps on the bump columns and lays uncut
-  M8 straps between the lane rows' supply pin pairs: 1.178% on VDD and
-  1.457% on VSS on a placed top, against 1.804% and 2.491% for r010's
-  grid by the same analysis (r012).
-- Every sample and adc reset port drives its lane pin through a BUFx3
-  under the pin, at most 18.6 ps at SS against the 20 ps that the lane's
-  window allows (r013, after the tree).
-
-`make signoff` took 78 minutes for the lane and its views in r013, and 48
-minutes for the top's stages up to the tree with the lane's sign-off run
-on all cores beside them. By r011's and r013's stage times the whole run
-is some six hours, over the six-hour aim; Section "Known weaknesses"
-gives the parts.
+`make signoff` took 5 hours 10 minutes in r014: the lane and its views 66 minutes,
+the top's build 178 minutes, the top's sign-off run 39 minutes and the checks
+after it 26 minutes.
 
 The RTL is frozen at commit f15c319. Its last change moved only the
 lanes' checks under `ifndef SYNTHESIS`, so the function is the same, but
@@ -100,14 +106,14 @@ run at the commit given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks, built by `make signoff` from an empty folder; `signoff run --release` SIGNOFF PASS, 26 checks, on the same database | run 27 (r013) |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks, built by `make signoff` from an empty folder; `signoff run --release` from the checkout, locked limits compared: SIGNOFF PASS, 27 checks, on the same database | run 32 (r014) |
 | Lane setup, every corner | no violation | +11.3 ps at SS (sign-off, extracted) | run 14 (r009) |
 | Lane hold, every corner and mode | no violation | +2.1 ps, shift mode at FF on a scan input; +11.5 ps in function mode (sign-off, extracted) | run 14 (r009) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass, routing, DRC and LVS among them; slack open, IR drop fails (VSS), electrical fails on its `tool:` row and on a pending row left from r008, crossings on the chain-end entry (passes since commit 1a3db85) | run 20 (r010) |
-| Top setup, every corner and mode | no violation | -7.2 ps at SS (sign-off, extracted): `end_win[2]`, an RVT scan flop, into lane 7's `ld_win[2]`, and -3.4 ps into lane 3's. With that flop swapped to SLVT (commit d48a0da) on the same database: +11.0 ps (sign-off, `--only`) | run 20; run 21 (r010) |
-| Top hold, every corner and mode | no violation | +10.7 ps at FF in function mode, and met in shift mode, removal included (sign-off, extracted) | run 20 (r010) |
-| Top routing | no violation | 0 router violations; sign-off's routing, DRC (sampled windows) and LVS pass on the grid with the M8 cuts | run 20 (r010) |
-| Top global routing | no overflow | 0 overflow, 482,258 um, with repeaters on long wires and no clock group trim there; setup +10.0 ps, hold +10.1 ps after repair (flow estimates) | run 31 (r013) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, slack, electrical (port buffers), routing and LVS among them; ir fails in the edge bands, drc on 2 M8 spacing markers, clocks on slew at TT | run 33 (r014) |
+| Top setup, every corner and mode | no violation | +3.6 ps (sign-off, extracted) | run 33 (r014) |
+| Top hold, every corner and mode | no violation | +9.3 ps (sign-off, extracted, both modes) | run 33 (r014) |
+| Top routing | no violation | 0 router violations; sign-off's routing and LVS pass; DRC (194 sampled windows) 2 M8 spacing markers at (435.00, 39.53) | run 33 (r014) |
+| Top global routing | no overflow | 0 overflow, with repeaters on long wires and no clock group trim there; setup +10.0 ps, hold +10.1 ps after repair (flow estimates) | run 31 (r013), run 33 (r014) |
 | Throughput | 199 Gb/s | 199.1 Gb/s (`FIGURE throughput_gbps`) | bench `workload`, sign-off runs of r010 |
 | DFE loop | next cycle | 1 cycle | bench `latency` |
 | Error to FFE taps | 11 cycles | 10 cycles | bench `latency` |
@@ -117,24 +123,24 @@ run at the commit given.
 | Top cells (estimate) | 16,000 | about 25,400 synthesized | run 1 |
 | Lane starting utilization | 53% | 52.8% | run 2 |
 | Channels | 10 um at most | 8 um | run 3 |
-| SLVT share | 35% at most | lane 4.85%, top 8.13%, flat 5.23% (routed) | r010 |
+| SLVT share | 35% at most | lane 4.85%, top 10.28%, flat 5.50% (routed) | r014 |
 | eq_clk insertion inside a lane | 220 ps (budget) | 164.6 to 190.0 ps at SS, skew 25.4 ps | r006 |
-| Insertion delay, corner pin to any flop | 595 ps | 489.8 ps at SS, 394.9 at TT, 350.1 at FF (`scripts/flat_timing.py`, sign-off's netlists and SPEF) | r010 |
-| Skew, all lanes and top | 100 ps | 53.2 ps at SS, 43.5 at TT, 41.1 at FF over 31,182 registers (flat) | r010 |
-| Hold buffers, lane | under 8% of cell area | 4.07% (2,449 buffers); by corner and mode at most 1.32% (FF, function mode, `make hold-by-corner`) | r013 |
-| Hold buffers, top | under 8% of cell area | 0.75% routed (ports 0.52%, shift repair 0.37%) | run 20 (r010) |
-| Sample hold from the adc_clk pin | no violation | +17.0 ps at FF (flat, all eight ports); boundary hold between top and lanes +3.5 ps at FF (lane 5's `dec_data[2]` into the decision bank) | r010 |
+| Insertion delay, corner pin to any flop | 595 ps | 536.4 ps at SS, 448.1 at TT, 403.7 at FF (`scripts/flat_timing.py`, sign-off's netlists and SPEF) | r014 |
+| Skew, all lanes and top | 100 ps | 107.4 ps at SS, 105.8 at TT, 103.9 at FF over 31,308 registers (flat): fails, the latest register on the slow column 1 edge group leaf of the clock slew item | r014 |
+| Hold buffers, lane | under 8% of cell area | 4.07% (2,449 buffers); by corner and mode at most 1.32% (FF, function mode, `scripts/hold_by_corner.py`) | r014 |
+| Hold buffers, top | under 8% of cell area | 1.09% (749 buffers); by corner and mode at most 0.65% (FF, shift mode, `scripts/hold_by_corner.py`) | r014 |
+| Sample hold from the adc_clk pin | no violation | +25.2 ps at FF (flat, all eight ports, each through its own port buffer, 7.9 to 16.2 ps from port to lane pin against 20 ps); boundary hold between top and lanes +4.9 ps at FF (lane 2's `dec_data[3]` into the decision bank) | r014 |
 | Lane routing | no violation | 0 router violations, DRC and LVS clean | run 14 (r009) |
 | Static IR drop, lane | 0.5% | VDD 0.365%, VSS 0.353% | run 14 (r009) |
-| Static IR drop, top | 2.5% | VDD 1.83%, VSS 2.568% at lane 7 (sign-off; r008 on the older grid: 1.338%, 1.973%) | run 20 (r010) |
-| Static IR drop, top and lane added | 3% per rail | VDD 2.199%, VSS 2.921% (`scripts/ir_sum.py`) | r010 |
-| Scan shift, every chain | flushed | lane 2 chains of 2,028 and 2,027 flops; top 16 chains of 2,423 or 2,424 cells on the routed top (`make signoff`) | r010 |
-| Four-state reset check | no unknown control output | lane and top pass (`make signoff`) | r010 |
+| Static IR drop, top | 2.5% | VDD 17.94% in the south edge band, VSS 16.766% in the north one (sign-off); outside the bands 1.23% and 1.61% by the same analysis | run 33 (r014) |
+| Static IR drop, top and lane added | 3% per rail | VDD 18.305%, VSS 17.119% (`scripts/ir_sum.py`, the top's worst nodes in its edge bands) | r014 |
+| Scan shift, every chain | flushed | lane 2 chains of 2,028 and 2,027 flops; top 16 chains of 2,431 to 2,534 cells on the routed top (`make signoff`) | r014 |
+| Four-state reset check | no unknown control output | lane and top pass (`make signoff`) | r014 |
 
 What is open is listed in `signoff/pending` with its figure.
 
-Hold-buffer area of the lane by corner and mode, on r013's final lane
-(`make hold-by-corner`; a buffer counts where some hold path misses
+Hold-buffer area of the lane by corner and mode, on r014's final lane
+(`scripts/hold_by_corner.py`, as `make hold-by-corner` runs it; a buffer counts where some hold path misses
 without it), against 8% of its 4,389.6 um2 of standard cells:
 
 | Corner | Mode | Buffers | Area (um2) | Share |
@@ -146,9 +152,17 @@ without it), against 8% of its 4,389.6 um2 of standard cells:
 | FF | func | 797 | 58.10 | 1.32% |
 | FF | shift | 194 | 14.14 | 0.32% |
 
-The top's table needs its final database, which r013 did not reach; the
-script's first top run, on r011's finished top with two SRAM clocks
-open, read at most 0.49%.
+And of the top, on r014's final top timed with the lane's views, against
+8% of its 5,021.8 um2:
+
+| Corner | Mode | Buffers | Area (um2) | Share |
+|---|---|---|---|---|
+| SS | func | 80 | 5.83 | 0.12% |
+| SS | shift | 284 | 20.70 | 0.41% |
+| TT | func | 165 | 12.03 | 0.24% |
+| TT | shift | 372 | 27.12 | 0.54% |
+| FF | func | 266 | 19.39 | 0.39% |
+| FF | shift | 445 | 32.44 | 0.65% |
 
 ## Known weaknesses
 
@@ -199,13 +213,30 @@ fixed yet:
   burst's taps (interface datasheet, Section 6.3).
 - The top's own logic is about 25,400 cells against the estimate of 16,000,
   mostly the 3,072 statistics flops and their segmented adders.
-- The top's static drop on VSS was 2.568% at lane 7, over the 2.5%
-  limit, and 1.83% on VDD (r010). r012 traced it to the M8 straps, which
-  were cut around every stack of the other net, so that in the lane rows
-  almost every piece spanned one M9 strap, and to M9 straps that did not
-  follow the bump columns. The new grid reads 1.178% and 1.457% on a
-  placed top by OpenROAD's analysis, which read r010's grid 0.03 and 0.08
-  points under sign-off; sign-off has not judged it on a routed top.
+- The top's static drop fails in its edge bands: VDD 17.94% in the
+  south band and VSS 16.77% in the north one (r014, sign-off). In each
+  band one rail has only 0.032 um M6 slivers over the lanes, with no via
+  to M5, so its cells draw their current along M2 rails from the
+  channels. Outside the bands the drop is 1.23% (VDD) and 1.61% (VSS),
+  against r010's 1.83% and 2.568% on the older grid, so the grid of
+  r012 holds there. The grid now has a full-width M6 strap of the
+  missing rail in each band (commit f5b56a7, an estimate of 1.34% and
+  1.64%); no top has been built on it.
+- Two M8 spacing markers (M8.S.1) at (435.00, 39.53) um: a VSS M8 strap
+  drawn by the grid's M8 step ends 0.045 um from the M8 pad of a VSS
+  M8-M9 via. The step cleared only the other net's vias (r014); it now
+  joins a strap to a pad of its own net within 0.3 um (commit f5b56a7),
+  not yet built.
+- Clock slew at TT reaches 106.5 ps against 60 ps on 133 clock pins
+  (r014): the leaves of eq_clk's column 1 edge groups, whose buffers and
+  five slew repair buffers stand in the edge bands 50 to 90 um from
+  their flops, and the SRAM clock pins. Not analysed further.
+- The top's grid generator left a VSS M6 sliver in the north band at y
+  218.240 um in r013 and at y 218.432 um in r014 from the same
+  floorplan (the same DEF) and the same script, so the grid stage does
+  not repeat exactly; the M8 step then found 46 and 47 supply pairs.
+  The M8 straps came out the same in number. The cause was not looked
+  for.
 - Global routing's estimate of a clock net that was routed again
   incrementally is no measure to trim the clock groups by: in r013 a
   stage taken out of an edge group left it 46 ps later, and groups that
@@ -231,15 +262,11 @@ fixed yet:
   without access points (DRT-1231) until the nets of the cells around
   such a pin were routed again; that was seen on one pin in r009 and on
   none in r010.
-- `make signoff` ran from an empty build folder in r013, but the top
-  stopped at global routing, so the whole run has not yet ended in one
-  session. By r013's stage times: the lane and its views 78 minutes, the
-  top to global routing some 75 minutes, its detailed routing and one
-  function-mode and one shift-mode repair round about 50 minutes each,
-  the top's sign-off run about 30 and the checks after it 27: some six
-  hours, over the aim. A repair round that changes nothing now routes
-  nothing, and the lane's sign-off run takes four cores beside the top's
-  build.
+- `make signoff` from an empty build folder took 5 hours 10 minutes in r014, within
+  a session but close to its six-hour aim: the lane and its views 66
+  minutes, the top's build 178 (the tree 26, global routing 19,
+  detailed routing 40, the function-mode round 37, the shift-mode round
+  35), its sign-off run 39 and the checks after it 26.
 - The lane's hold in shift mode at FF is +2.1 ps on `scan_in[1]` into
   an elastic buffer entry (r009, r011). With `scan_en` held at 1 the
   entry's clock gate passes no edge in OpenSTA, so the flow repairs with
@@ -255,13 +282,8 @@ fixed yet:
   routing their registers come 28 ps after eq_clk's mean at FF (r008),
   which shift-mode hold repair covers with 245 buffers; the stages are
   not trimmed again on routed estimates.
-- The port buffers have not been routed clean: in r013's third build
-  detailed routing left 13 M5 spacing markers between sample nets and
-  VDD in the north edge band, between the buffers' row and the north
-  lanes (ports 0 to 3), and none in the south band. Sign-off's port
-  buffer check has not judged them. `scripts/hold_buffers.py`
-  attributes a hold buffer behind a port buffer to a pin rather than to
-  a port.
+- `scripts/hold_buffers.py` attributes a hold buffer behind a port
+  buffer to a pin rather than to a port.
 - The scan flush runs on Verilator, which has no unknown values: each
   chain must flush from all-zero, all-one and random power-up states,
   which stands in for Icarus's check that no unknown reaches scan_out.
