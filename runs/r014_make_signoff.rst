@@ -348,7 +348,16 @@ The top's release run, from the checkout with its ``build/`` linked to
 this run's folder (``signoff run signoff/lantana_eq.toml --release -j 4
 --out build/signoff_release/lantana_eq``)::
 
-RELEASE_TOP_LINES
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  ir           0 of 2 items passed, 2301 s
+   FAIL  clocks       14 of 16 items passed, 2934 s
+   PASS  mutants      2 of 2 items passed, 4667 s
+   FAIL  drc          3 of 4 items passed, 5546 s
+   SIGNOFF FAIL lantana_eq (not signed off): 27 passed; failed: ir, drc, clocks; not applicable: frozen, antenna, rebuilt, faults
+
+The release run took 92 minutes at four jobs beside the top's sign-off
+run and the checks after it. It failed on the same three checks, with
+the same figures, and passed the lock and the goals.
 
 8. Time
 =======

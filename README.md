@@ -64,7 +64,9 @@ session (`runs/r014_make_signoff.rst`):
   (18.305% and 17.119% of 3%) and flat skew (107.4 ps at SS against 100
   ps, the latest register on the same slow column 1 leaf). Scan shift,
   four-state, hold buffers, SLVT share and bump sources passed. The
-  top's release run on the same database: RELEASE_TOP.
+  top's release run on the same database, from the checkout with the
+  lock compared: **SIGNOFF FAIL**, 27 checks passed, the same three
+  failed.
 - r013's 13 routing markers in the north edge band are gone: the grid no
   longer ends an M5 supply piece 0.213 um from a lane's edge over one of
   its pins (commit 7d18b1f), and the top's detailed routing ended with 0
@@ -80,7 +82,8 @@ session (`runs/r014_make_signoff.rst`):
 **Release 1.0** is made from r014's databases, which commit fc6e833
 built (`make signoff RECORD=1` from an empty folder): each level's GDS,
 abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC per mode, all
-read back (`make views`), with the hold-buffer tables above. The lane is
+read back by the steps that `make views` runs, called one by one, with
+the hold-buffer tables above. The lane is
 signed off. The top is **not signed off**: its static drop in the edge
 bands, two M8 spacing markers and clock slew at TT fail (above), and its
 figures stand as measured, not as met. The grid fixes of commit f5b56a7
