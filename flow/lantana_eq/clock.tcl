@@ -19,6 +19,10 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set trunk_buffer      BUFx24_ASAP7_75t_SL
 set trunk_inverter    INVx11_ASAP7_75t_SL
 set delay_buffer      BUFx4_ASAP7_75t_SL
+# The SRAM's clock pin takes 25 fF. From a BUFx4 at the tap, 35 to 55 um
+# away, its slew was 58 to 83 ps at TT (r014), against 60; its buffers
+# now stand at the pin.
+set sram_clock_buffer BUFx12_ASAP7_75t_SL
 set repeater_um       70.0
 set sram_lead_ps      50.0     ;# SRAM clock ahead of its launching flops, at FF
 set column_count      4
@@ -186,6 +190,15 @@ if {[$eq_pin_net getITermCount] > 1} {
     error "lane clock pins stand in [llength $tap_xs] columns, not $column_count"
   }
 
+  # The lane rows' outer edges, beyond which the edge bands lie
+  set lanes_low  1e9
+  set lanes_high 0.0
+  foreach iterm $lane_pins {
+    set box [[$iterm getInst] getBBox]
+    set lanes_low  [expr {min($lanes_low, [to_um [$box yMin]])}]
+    set lanes_high [expr {max($lanes_high, [to_um [$box yMax]])}]
+  }
+
   # The west channel runs between the core's edge and the west lanes.
   set west_lane_x 1e9
   foreach iterm $lane_pins {
@@ -198,6 +211,7 @@ if {[$eq_pin_net getITermCount] > 1} {
   # Sinks other than the lanes and SRAMs go to the column whose span
   # holds them; the spine's west and east ends fall to the outer columns.
   set sinks_by_group {}
+  set root_home {}
   set tree_nets {}
   set held_srams {}
   set trunk_input [add_buffer eq_clk_trunk_0 $trunk_buffer $channel_x $pin_y $eq_pin_net]
@@ -219,12 +233,20 @@ if {[$eq_pin_net getITermCount] > 1} {
     # Registers beyond the spine, in the channels between lanes and at
     # the die's north and south edges, get a branch of their own: from
     # the column's tree they came 40 to 95 ps after its median (r007).
+    # Those in the channels and those in the edge bands, beyond the
+    # lanes' outer edges, are separate groups: with both in one, the
+    # builder centred its tree over a lane and pushed every buffer into
+    # the band, up to 80 um from the channel's flops, whose clock slew
+    # then reached 106 ps at TT (r014).
     lassign [box_centre [$inst getBBox]] x y
     set group column$column
     if {$y > $spine_high + $edge_margin_um} {
       set group column${column}_north
     } elseif {$y < $spine_low - $edge_margin_um} {
       set group column${column}_south
+    }
+    if {$y > $lanes_high || $y < $lanes_low} {
+      append group _band
     }
     dict lappend sinks_by_group $group $iterm
   }
@@ -249,14 +271,19 @@ if {[$eq_pin_net getITermCount] > 1} {
 
       # The column root leaves room for delay stages ahead of it, which
       # are added once the column's own tree stands.
-      # Each group's root stands at the tap, the edge groups' a row to
-      # either side of the column's, and drives the wire to its sinks.
+      # Each group's root stands at the tap, the edge groups' one to
+      # five rows to either side of the column's, and drives the wire to
+      # its sinks.
       set offset 1.0
-      foreach group [list column$column column${column}_north column${column}_south] {
+      foreach group [list column$column column${column}_north column${column}_south \
+                       column${column}_north_band column${column}_south_band] {
         if {![dict exists $sinks_by_group $group]} continue
-        set leaf [add_buffer eq_clk_${group}_root $clock_buffer \
-          {*}[clear_of_srams $tap_x [expr {$spine_y + $offset}]] $tap]
-        set offset [expr {-$offset - 1.0}]
+        set home [clear_of_srams $tap_x [expr {$spine_y + $offset}]]
+        set leaf [add_buffer eq_clk_${group}_root $clock_buffer {*}$home $tap]
+        if {$group ne "column$column"} {
+          dict set root_home eq_clk_${group}_root $home
+        }
+        set offset [expr {$offset > 0 ? -$offset - 1.0 : -$offset + 1.0}]
         $leaf rename eq_clk_$group
         foreach iterm [dict get $sinks_by_group $group] {
           $iterm connect $leaf
@@ -282,7 +309,17 @@ if {[$eq_pin_net getITermCount] > 1} {
 # meets the lane's at SS, then each SRAM clock pin is hung on the stage
 # nearest 50 ps ahead of the flops that launch its inputs at FF.
 proc finish_eq_clk_tree {args} {
-  global column_count tree_block delay_buffer sram_lead_ps sram_master
+  global column_count tree_block sram_clock_buffer sram_lead_ps sram_master root_home tree_dbu
+  # The builder moves each root buffer to the middle of its sinks. An
+  # edge group's sinks lie beyond a lane, so its root went to the edge
+  # band and took the tap's wire 108 um across the lane with it; the
+  # lanes' clock pins on that tap then had up to 89 ps of slew at TT
+  # (r014). The edge groups' roots go back to the tap, and drive the
+  # wire to their trees themselves.
+  dict for {name home} $root_home {
+    lassign $home x y
+    [$tree_block findInst $name] setLocation [expr {round($x * $tree_dbu)}] [expr {round($y * $tree_dbu)}]
+  }
   # Wires of ideal clocks get no parasitics, so the clocks are
   # propagated before the estimate.
   detailed_placement
@@ -310,7 +347,8 @@ proc finish_eq_clk_tree {args} {
   # SRAM clock pins on the early nodes. Each pin gets a buffer of its
   # own at the latest node from which it is still 50 ps ahead, so that
   # the SRAM's load stays off the column's path, and more buffers in
-  # front of the pin bring it close to 50.
+  # front of the pin bring it close to 50. The buffers stand at the pin,
+  # so that the last one drives no long wire.
   foreach inst [$tree_block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     set iterm [$inst findITerm clk]
@@ -321,8 +359,8 @@ proc finish_eq_clk_tree {args} {
     set clock_pin [sta_pin $iterm]
     set name [string map {\\ {} [ _ ] _ . _} [$inst getName]]
     set nodes [lreverse [group_nodes column$column]]
-    lassign [box_centre [[[[lindex $nodes 0] getFirstOutput] getInst] getBBox]] x y
-    $iterm connect [add_buffer ${name}_clock_0 $delay_buffer $x $y [lindex $nodes 0]]
+    lassign [box_centre [$iterm getBBox]] x y
+    $iterm connect [add_buffer ${name}_clock_0 $sram_clock_buffer $x $y [lindex $nodes 0]]
     set first [$tree_block findInst ${name}_clock_0]
     foreach node $nodes {
       [$first findITerm A] disconnect
@@ -336,7 +374,7 @@ proc finish_eq_clk_tree {args} {
     for {set count 1} {$count < 6 && $lead - $sram_lead_ps > $step / 2} {incr count} {
       set driver [$iterm getNet]
       $iterm disconnect
-      $iterm connect [add_buffer ${name}_clock_$count $delay_buffer $x $y $driver]
+      $iterm connect [add_buffer ${name}_clock_$count $sram_clock_buffer $x $y $driver]
       estimate_parasitics -placement
       sta::worst_slack_cmd max
       set before $lead
@@ -377,7 +415,7 @@ proc tree_groups {} {
   global tree_block
   set groups {}
   foreach net [$tree_block getNets] {
-    if {[regexp {^eq_clk_(column\d(_north|_south)?)$} [$net getName] -> group]} {
+    if {[regexp {^eq_clk_(column\d(_north|_south)?(_band)?)$} [$net getName] -> group]} {
       lappend groups $group
     }
   }
