@@ -186,7 +186,16 @@ channel to the spine and east to the spine's centre, and a balanced H-tree
 along the spine feeds the four column taps. Each tap drives the north lane's
 eq_clk pin, the south lane's pin and the column's top logic and SRAM clocks.
 Top registers at a tap are given branch delay equal to the routed lane's
-measured insertion at each corner, so lanes and top share one arrival. Each
+measured insertion at each corner, so lanes and top share one arrival.
+Each column's registers fall into up to five groups, each with a tree of
+its own: the spine's, the channel's north and south of the spine, and the
+edge bands' beyond the lanes' outer edges. The tree builder centres a
+tree on its sinks and moves its root there; a group that held channel
+and band registers together was centred over a lane and built in the
+band, 50 to 90 um from the channel's flops (106.5 ps of clock slew at
+TT, r014). Each group's root is put back at the tap once the builder has
+run, so that the tap's net stays in the spine. The buffers that drive an
+SRAM's clock pin (25 fF) are BUFx12 and stand at the pin. Each
 group's delay stages are first set on placement estimates and then trimmed
 again on the routed database's extracted parasitics, where stages are both
 added and taken out. A routed stage is counted at the smallest per-stage delay

@@ -34,7 +34,23 @@ supply straps:
 
 ![Routed lane: M5 and M6 wiring over the supply straps](doc/images/eq_lane_routed.png)
 
-**Status: not signed off.** r014 ran `make signoff RECORD=1` from a
+**Status: not signed off.** r015 (`runs/r015_make_signoff.rst`)
+started `make signoff RECORD=1` from an empty folder with three fixes:
+
+- the edge band grid (commit f5b56a7);
+- the clock tree's channel and edge band groups, with SRAM clock
+  buffers at the SRAM's pin (commit 9467834).
+
+On its routed top before repair, clock pin slew at TT read 25.9 ps
+(r014: 106.5 ps), and the sign-off run's own static analysis, with
+r014's instance powers, read 1.33% on VDD and 1.63% on VSS (r014: 17.94%
+and 16.77%). Its repair rounds' detailed routing met pins without an
+access point and left 27 router violations. The run was still in the
+top's sign-off run when the session landed, so the stop ended it: the
+top was not judged. The lane signed off again, with the release run
+giving SIGNOFF PASS on 27 checks. The figures below are r014's.
+
+r014 ran `make signoff RECORD=1` from a
 fresh clone into an empty build folder, and it ran to the end within the
 session (`runs/r014_make_signoff.rst`):
 
