@@ -107,7 +107,7 @@ build/$(1)/$(2): build/$(1)/hash/$(2)
 	    $(OPENROAD) flow/stages/eco.tcl > build/$(1)/logs/$(basename $(2)).log 2>&1 \
 	  || { tail -n 30 build/$(1)/logs/$(basename $(2)).log; exit 1; }; \
 	  echo "$(1): eco $(4) -> $(2) in $$$$(( $$$$(date +%s) - start )) s"
-build/$(1)/hash/$(2): build/$(1)/$(3) constraints/$(1).$(4).sdc flow/stages/eco.tcl flow/stages/extract.tcl \
+build/$(1)/hash/$(2): build/$(1)/$(3) constraints/$(1).$(4).sdc flow/stages/eco.tcl flow/stages/eco_route.tcl flow/stages/extract.tcl \
                       flow/lib/tree.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/routed_clock.tcl) $(5) $(FORCE)
 	@THREADS=$(ROUTE_THREADS) $(STAMP) $$@ $$(filter-out $(FORCE),$$^)
 endef

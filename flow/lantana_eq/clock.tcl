@@ -33,6 +33,12 @@ set clock_roots_at_pins {mac_clk hclk}
 # repair margins
 set setup_margin_ps 10
 set hold_margin_ps  10
+# Shift-mode hold at global routing keeps 5 ps more than the routed
+# round asks for. In r015 the shift-mode round on the routed top found 3
+# endpoints under 10 ps and their 3 buffers cost a detailed routing pass
+# of 67 minutes; with this margin the round should find none and route
+# nothing.
+set shift_hold_margin_ps 15
 
 # ---------------------------------------------------------------- geometry
 

@@ -229,84 +229,73 @@ check_supplies 1
 
 # ---------------------------------------------------------------- route
 
-# A pin that still has no access point stops the router (DRT-1231). In
-# the trials its own net's wires going did not help: the same pin
-# stopped the next round too. The wires of every signal net of the
-# cells within 1.5 um of its cell go then, whose shapes may stand on
-# the pin's access points, and the router runs again. Clock nets keep
-# their wires: with them routed again too, the registers of those leaf
-# nets missed hold by up to 13.7 ps at FF (r009).
-proc route_eco {drc_report} {
-  set block_db [ord::get_db_block]
-  set reach [expr {round(1.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-  for {set round 1} {$round <= 5} {incr round} {
-    utl::teeStringBegin
+report_hold_buffers $stage
+
+# The database goes to flow/stages/eco_route.tcl, one attempt a session,
+# which writes it back. An attempt that stops on pins without an access
+# point (DRT-1231) takes the wires of the signal nets around them away,
+# and the next attempt routes them. An attempt that leaves violations is
+# followed by one more, which starts from its wires; what is left after
+# that is logged and judged by the sign-off run's routing and DRC checks.
+proc route_eco {database drc_report} {
+  global block log_dir stage
+  set attempt 0
+  set stops 0
+  set again 0
+  while 1 {
+    incr attempt
+    file delete $database.pins $database.violations
+    set start [clock seconds]
+    set log $log_dir/$stage.route$attempt.log
     set failed [catch {
-      detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {![llength $pins]} {
-      error "detailed routing stopped: $message"
-    }
-    set boxes {}
-    set names {}
-    foreach {line pin} $pins {
-      if {$pin in $names} continue
-      lappend names $pin
-      set inst [$block_db findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "detailed routing stopped on pin $pin, whose cell is not in the database"
-      }
-      set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-                          [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-    set nets {}
-    foreach inst [$block_db getInsts] {
-      if {[[$inst getMaster] isBlock]} continue
-      set box [$inst getBBox]
-      foreach area $boxes {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set nets [$net getName] $net
-          }
-        }
+      exec env BLOCK=$block THREADS=$::env(THREADS) ECO_ROUTE_DB=$database ECO_ROUTE_DRC=$drc_report \
+        openroad -no_init -exit flow/stages/eco_route.tcl > $log 2>@1
+    } message options]
+    set seconds [expr {[clock seconds] - $start}]
+    set status 0
+    if {$failed} {
+      lassign [dict get $options -errorcode] kind pid status
+      if {$kind ne "CHILDSTATUS"} {
+        error "routing attempt $attempt did not run: $message"
       }
     }
-    dict for {name net} $nets {
-      reroute_net $net
+    if {$status == 3 && [file exists $database.pins]} {
+      incr stops
+      set channel [open $database.pins]
+      set pins [split [string trim [read $channel]] \n]
+      close $channel
+      puts "eco: attempt $attempt stopped in $seconds s on [llength $pins] pins without access ([join $pins {, }])"
+      if {$stops >= 5} {
+        error "detailed routing stopped five times on pins without access"
+      }
+      continue
     }
-    puts "eco: round $round, [llength $boxes] pins without access ([join $names {, }]), [dict size $nets] nets around them routed again"
+    if {$status != 0 || ![file exists $database.violations]} {
+      error "routing attempt $attempt failed (exit $status); see $log"
+    }
+    set channel [open $database.violations]
+    set violations [string trim [read $channel]]
+    close $channel
+    puts "eco: attempt $attempt routed in $seconds s with $violations violations left"
+    if {$violations == 0 || $again} {
+      return $violations
+    }
+    set again 1
   }
-  error "detailed routing stopped in five rounds on pins without access"
 }
+
+set routed $out_dir/$stage.route.odb
+write_db $routed
 # A round that changed nothing routes nothing: the router's first passes
 # sweep the whole block however small the change (17 to 19 minutes each
 # at the top in r010).
 if {[dict size $dirty]} {
-  route_eco $report_dir/$stage.drc.rpt
+  set violations [route_eco $routed $report_dir/$stage.drc.rpt]
+  if {$violations} {
+    puts "eco: WARNING $violations routing violations left, listed in $report_dir/$stage.drc.rpt"
+  }
 } else {
   puts "eco: no cell and no net changed, so nothing is routed again"
 }
-
-set unrouted 0
-foreach net [$block_db getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} continue
-  if {[$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-if {$unrouted} {
-  error "$unrouted nets have no wire after the ECO's detailed routing"
-}
-
-report_hold_buffers $stage
-write_db $output
-file delete $spef
+file rename -force $routed $output
+file delete $spef $routed.pins $routed.violations

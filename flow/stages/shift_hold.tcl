@@ -37,8 +37,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] 1
 }
 
+# A block may keep more margin here than its routed repair round asks
+# for, so that the round has nothing to route.
+if {![info exists shift_hold_margin_ps]} {
+  set shift_hold_margin_ps $hold_margin_ps
+}
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $shift_hold_margin_ps
 
 # Buffers added here are named for the mode, so that the hold buffer
 # report can tell them from the function-mode ones.
