@@ -34,6 +34,15 @@ supply straps:
 
 ![Routed lane: M5 and M6 wiring over the supply straps](doc/images/eq_lane_routed.png)
 
+**Status: not signed off.** r016 (`runs/r016_make_signoff.rst`),
+`make signoff RECORD=1` from an empty folder at commit 10049d3, took
+about 2 hours 20 minutes. The lane ends SIGNOFF PASS. The top ends
+SIGNOFF FAIL with 26 checks passed (slack, clocks, ir, routing, lvs
+among them) and two failed: one gate-level latency run (seed 2, one
+counter of 64) and 12 M8 minimum-length markers; both are rows in
+`signoff/pending`. The project's scan shift check of the top failed to
+compile. The text below on r015 stands as its record.
+
 **Status: not signed off.** r015 (`runs/r015_make_signoff.rst`)
 started `make signoff RECORD=1` from an empty folder with three fixes:
 
