@@ -419,23 +419,34 @@ def main():
         check_models(sources, cells)
         build = os.path.join(work, "verilator")
         shutil.rmtree(build, ignore_errors=True)
-        options = ["--binary", "-j", str(args.jobs), "--top-module", "scan_tb", "-Mdir", build,
+        options = ["--cc", "--exe", "--main", "--timing", "-j", str(args.jobs),
+                   "--top-module", "scan_tb", "-Mdir", build,
                    "--timescale", "1ns/1ps", "-Wno-lint", "-Wno-style",
                    "--x-assign", "unique", "--x-initial", "unique"]
 
-        # The model runs for seconds, so its C++ is built without
-        # optimisation, which halves the build.
-        options += ["-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
-
         # The lane is built once for its eight instances, since the flat
         # top takes three times as long.
+        makefile = "Vscan_tb.mk"
+        target = []
         if level == "lantana_eq":
             config = os.path.join(work, "hierarchy.vlt")
             with open(config, "w") as channel:
                 channel.write('`verilator_config\nhier_block -module "eq_lane"\n')
             options += ["--hierarchical", config]
+            makefile, target = "Vscan_tb_hier.mk", ["hier_build"]
 
+        # Verilator only writes the C++ here, and make builds it. Verilator
+        # 5.046's own build (--binary) runs its hierarchical makefile with
+        # -j, whose rule for a block's files has two targets, so that two
+        # verilations of eq_lane wrote the same headers at once: r016's
+        # build stopped on a cut-off Veq_lane___024root.h ('unterminated
+        # #ifndef'). The verilation without a build runs each block once.
+        # The model runs for seconds, so its C++ is built without
+        # optimisation, which halves the build.
         run(["verilator"] + options + [bench] + sources + cells, os.path.join(work, "compile.log"), 1800)
+        run(["make", "-C", build, "-f", makefile, "-j", str(args.jobs),
+             "OPT_FAST=-O0", "OPT_SLOW=-O0", "OPT_GLOBAL=-O0"] + target,
+            os.path.join(work, "build.log"), 1800)
         image = need(os.path.join(build, "Vscan_tb"))
 
         # Flops are two-state here, so every chain must flush from all
