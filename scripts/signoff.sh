@@ -74,6 +74,12 @@ if ! step build-top make --no-print-directory top-final; then
   exit 1
 fi
 background own-scan-top make --no-print-directory check-scan-top
+
+# The hand-off views of both levels, read back by the tools that take
+# them, and the hold-buffer area by corner and mode, from the final
+# databases, beside the top's sign-off run.
+background views make --no-print-directory views
+background hold-by-corner make --no-print-directory -k hold-by-corner
 collect signoff-lane
 tail -n 3 build/logs/signoff-lane.log
 step signoff-top signoff run signoff/lantana_eq.toml $record
@@ -89,6 +95,8 @@ step own-late make --no-print-directory -k -j 5 own-checks-late \
   OWN_TOP_SPEF='build/signoff/lantana_eq/parasitics/{CORNER}.spef' \
   OWN_LANE_SPEF='build/signoff/eq_lane/parasitics/{CORNER}.spef'
 collect own-scan-top
+collect views
+collect hold-by-corner
 
 failed=0
 echo "==== make signoff"

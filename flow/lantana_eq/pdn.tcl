@@ -232,17 +232,41 @@ foreach y $centres {
         # The M8 pad of a via of the same net that ends a hair short of
         # the strap leaves a gap under the kit's M8 spacing: r014's
         # sign-off DRC marked one at (435.00, 39.53) um, a VSS pad 0.045
-        # um below a VSS strap (M8.S.1). Such a gap is filled.
+        # um below a VSS strap (M8.S.1). Such a gap is filled. The fill
+        # covers the box around every M8 pad of the stack, since filling
+        # each pad's gap alone left steps of 13 and 33 nm between a
+        # one-cut stack's pads of 0.080 and 0.054 um: r016's sign-off DRC
+        # marked 12 of them under the M8 minimum length (M8.L.1) at x
+        # 215.7 um, where a channel's M6 strap overlaps an M9 strap by
+        # 0.08 um.
+        set filled {}
         foreach box [dict get $m8_vias $name] {
           lassign $box v0 w0 v1 w1
           if {$v1 <= $x0 || $v0 >= $x1} continue
-          if {$w1 < $y - $half && $y - $half - $w1 < $near} {
-            odb::dbSBox_create $wire $m8 [expr {max($v0, $x0)}] $w1 [expr {min($v1, $x1)}] [expr {$y - $half}] STRIPE
-            incr joined
-          } elseif {$w0 > $y + $half && $w0 - $y - $half < $near} {
-            odb::dbSBox_create $wire $m8 [expr {max($v0, $x0)}] [expr {$y + $half}] [expr {min($v1, $x1)}] $w0 STRIPE
-            incr joined
+          set below [expr {$w1 < $y - $half && $y - $half - $w1 < $near}]
+          set above [expr {$w0 > $y + $half && $w0 - $y - $half < $near}]
+          if {!$below && !$above} continue
+          # the box around the pads of the stack that this pad touches
+          lassign $box c0 d0 c1 d1
+          foreach pad [dict get $m8_vias $name] {
+            lassign $pad p0 q0 p1 q1
+            if {$p1 < $v0 || $p0 > $v1 || $q1 < $w0 || $q0 > $w1} continue
+            set c0 [expr {min($c0, $p0)}]
+            set d0 [expr {min($d0, $q0)}]
+            set c1 [expr {max($c1, $p1)}]
+            set d1 [expr {max($d1, $q1)}]
           }
+          set c0 [expr {max($c0, $x0)}]
+          set c1 [expr {min($c1, $x1)}]
+          if {$below} {
+            set fill [list $c0 $d0 $c1 [expr {$y - $half}]]
+          } else {
+            set fill [list $c0 [expr {$y + $half}] $c1 $d1]
+          }
+          if {$fill in $filled} continue
+          lappend filled $fill
+          odb::dbSBox_create $wire $m8 {*}$fill STRIPE
+          incr joined
         }
         break
       }
