@@ -278,8 +278,10 @@ module eq_record_port
       run_valid <= 1'b0;
       run_close <= 1'b0;
     end else if (burst_apply) begin
+      // only a close that arrives now: the close registers keep the last
+      // close, which may carry this burst's ONU and window number
       run_valid <= 1'b1;
-      run_close <= close_apply;
+      run_close <= close_applied & close_apply;
     end else if (burst_finish) begin
       run_valid <= 1'b0;
       run_close <= 1'b0;

@@ -1486,6 +1486,32 @@ package eq_bench_pkg;
               $sformatf("port %0d: the model drops %0d messages, not the five intended", p,
                         lanes[p].model.counter[CNT_DROP]));
       end
+
+      // A burst whose ONU and window equal those of the port's last close
+      // must not be taken as closed when it starts: window numbers repeat
+      // after eight opens, so ONU 11 gets its closed window's number again
+      // after seven windows of ONU 51 that are left open. Its record is
+      // stored at its own close, and nothing is dropped.
+      stale_close(0);
+    endtask
+
+    task stale_close(int port);
+      Channel channel;
+      Burst   burst;
+      longint values[COUNTERS];
+      channel = mild_channel(6.5, 0.3);
+      for (int k = 0; k < 9; k++) begin
+        burst = Burst::make("stale close", source, channel, FULL_RATE, 0, 16, 120 + k);
+        open_window(port, (k % 8 == 0) ? 11 : 51, FULL_RATE, 0);
+        wait_cycles(40);
+        send_burst(port, burst);
+        wait_cycles(30);
+        if (k % 8 == 0)
+          close_window(port, 11);
+      end
+      drain();
+      compare_record(port, 11, "stale_close");
+      compare_counters(port, "stale_close", values);
     endtask
 
     // ----------------------------------------------------------------------
