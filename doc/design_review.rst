@@ -82,4 +82,9 @@ was worked against the design as built.
          phase during a burst                              bursts; phsN_valid strobes apply at once     second open, and shown after it
    S6    An odd half-rate burst loses its last   high      Fixed. An end entry flushes the held half    half_rate: odd entry counts, pad bits 0
          11 symbols                                        word with zero pad symbols
+   S7    A burst that starts with the ONU and    medium    Fixed. A burst starts as closed only by a    windows: stale_close, ONU 11's window
+         window of the port's last close is                close that arrives in its first cycle; the   number again after seven open windows of
+         taken as closed: its record is stored             close registers, not reset, keep the last    ONU 51; gate-level runs from random
+         at the snapshot and its real close is             close. Found on r016's final netlist         power-up states (r017)
+         counted as a drop                                 (latency, one random power-up state)
    ====  ======================================  ========  ===========================================  ==========================================

@@ -241,24 +241,6 @@ fixed yet:
   burst's taps (interface datasheet, Section 6.3).
 - The top's own logic is about 25,400 cells against the estimate of 16,000,
   mostly the 3,072 statistics flops and their segmented adders.
-- The top's static drop fails in its edge bands: VDD 17.94% in the
-  south band and VSS 16.77% in the north one (r014, sign-off). In each
-  band one rail has only 0.032 um M6 slivers over the lanes, with no via
-  to M5, so its cells draw their current along M2 rails from the
-  channels. Outside the bands the drop is 1.23% (VDD) and 1.61% (VSS),
-  against r010's 1.83% and 2.568% on the older grid, so the grid of
-  r012 holds there. The grid now has a full-width M6 strap of the
-  missing rail in each band (commit f5b56a7, an estimate of 1.34% and
-  1.64%); no top has been built on it.
-- Two M8 spacing markers (M8.S.1) at (435.00, 39.53) um: a VSS M8 strap
-  drawn by the grid's M8 step ends 0.045 um from the M8 pad of a VSS
-  M8-M9 via. The step cleared only the other net's vias (r014); it now
-  joins a strap to a pad of its own net within 0.3 um (commit f5b56a7),
-  not yet built.
-- Clock slew at TT reaches 106.5 ps against 60 ps on 133 clock pins
-  (r014): the leaves of eq_clk's column 1 edge groups, whose buffers and
-  five slew repair buffers stand in the edge bands 50 to 90 um from
-  their flops, and the SRAM clock pins. Not analysed further.
 - The top's grid generator left a VSS M6 sliver in the north band at y
   218.240 um in r013 and at y 218.432 um in r014 from the same
   floorplan (the same DEF) and the same script, so the grid stage does
@@ -290,11 +272,18 @@ fixed yet:
   without access points (DRT-1231) until the nets of the cells around
   such a pin were routed again; that was seen on one pin in r009 and on
   none in r010.
-- `make signoff` from an empty build folder took 5 hours 10 minutes in r014, within
-  a session but close to its six-hour aim: the lane and its views 66
-  minutes, the top's build 178 (the tree 26, global routing 19,
-  detailed routing 40, the function-mode round 37, the shift-mode round
-  35), its sign-off run 39 and the checks after it 26.
+- The checks in the record controllers start at the first reset that
+  they see, and a power-up state that holds the synchronized top reset
+  low for one cycle counts as one: on the RTL bench from random
+  power-up states (Verilator's `+verilator+rand+reset+2`, 40 seeds of
+  the latency run), seed 14 stopped at 2 ns on the grant-while-clearing
+  assertion, before the bench's reset. Sign-off's RTL runs start from
+  zeros and its gate-level runs carry no assertions, so neither sees it.
+- Where a channel's M6 supply strap overlaps an M9 strap by 0.08 um, at
+  x 215.72 um on 30 rows, the grid generator puts a stack one cut wide.
+  Its M8 pads are now covered by one fill rectangle up to the M8 strap
+  (the M8.L.1 markers of r016); the stacks themselves stay, and carry
+  the channel's VSS straps to M9.
 - The lane's hold in shift mode at FF is +2.1 ps on `scan_in[1]` into
   an elastic buffer entry (r009, r011). With `scan_en` held at 1 the
   entry's clock gate passes no edge in OpenSTA, so the flow repairs with
