@@ -412,7 +412,9 @@ this order.
    ==================================================  ==========================================
 
 A write-back stores the snapshot at address o. Only one write-back is made per
-window.
+window. A close acts only on what stands when it arrives: window numbers repeat
+after eight opens, so a later burst of the same ONU and window number is not
+closed by an earlier close.
 
 6.5 Timing phase
 ----------------

@@ -54,6 +54,9 @@ macros. Runs that decided something have a record of their own.
    31    b5d5572      lantana_eq  global route   +10.0     0.0        +10.1    0         n/a    5,000.3      r013
    32    7d18b1f      eq_lane     sign-off       +11.3     0.0        +2.1     0         0      4,389.6      r014
    33    fc6e833      lantana_eq  sign-off       +3.6      0.0        +9.3     0         2      5,021.8      r014
+   34    c0232a4      eq_lane     sign-off       +11.3     0.0        +2.1     0         0      4,389.6      r015
+   35    10049d3      eq_lane     sign-off       +11.3     0.0        +2.1     0         0      4,389.6      r016
+   36    10049d3      lantana_eq  sign-off       +8.3      0.0        +12.4    0         12     5,015.2      r016
    ====  ===========  ==========  =============  ========  =========  =======  ========  =====  ===========  ======
 
 Run 1 is the first synthesis of the full lane at FFE_TAPS 5, made on the RTL
@@ -102,4 +105,9 @@ it with no trim at global routing. Runs 32 and 33 are both levels of
 sign-off run: the lane SIGNOFF PASS with r011's figures (and SIGNOFF PASS
 with ``--release``), the top SIGNOFF FAIL on the static drop in its edge
 bands, two M8 spacing markers and clock slew at TT (DRC: sign-off's
-deck; the router left 0 violations).
+deck; the router left 0 violations). Run 34 is the lane of r015's ``make
+signoff``, SIGNOFF PASS and SIGNOFF PASS with ``--release``; its top was
+not judged. Runs 35 and 36 are both levels of r016's ``make signoff``
+from an empty build folder, each a whole sign-off run: the lane SIGNOFF
+PASS, the top SIGNOFF FAIL on one gate-level latency run and 12 M8.L.1
+markers (DRC: sign-off's deck).
