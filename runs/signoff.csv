@@ -6,19 +6,19 @@ eq_lane,bench_lms_latency_cycles,10
 eq_lane,bench_steady_end_ns,1422.8
 eq_lane,bench_steady_start_ns,625.4
 eq_lane,bench_throughput_gbps,199.1
-eq_lane,cell_area_um2,4389.62
+eq_lane,cell_area_um2,4396.41
 eq_lane,core_area_um2,7678.41
 eq_lane,die_area_um2,8029.26
 eq_lane,excepted_endpoints,268
 eq_lane,exceptions,10
-eq_lane,hold_slack_ns,0.002096
+eq_lane,hold_slack_ns,0.008817
 eq_lane,max_delays_ns,0.884
 eq_lane,period_ns,0.884
-eq_lane,power_mw,19.9109
-eq_lane,setup_slack_ns,0.011272
-eq_lane,synth_cells,27146
+eq_lane,power_mw,19.9968
+eq_lane,setup_slack_ns,0.021733
+eq_lane,synth_cells,27195
 eq_lane,timed_endpoints,16490
-eq_lane,wire_length_um,169030
+eq_lane,wire_length_um,171661
 lantana_eq,bench_cycles,5271
 lantana_eq,bench_dfe_loop_cycles,1
 lantana_eq,bench_grant_latency_cycles,8
