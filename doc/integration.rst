@@ -30,10 +30,10 @@ released, and its top was not signed off (Section 11).
 
    The routed top of r014 (``final.odb``), with the lanes as abstracts.
 
-.. figure:: images/eq_lane_r011_placed_units.png
+.. figure:: images/eq_lane_r017_placed_units.png
    :width: 100%
 
-   The placed lane of r011 (``7_dpl.odb``), its cells coloured by unit. The
+   The placed lane of r017 (``7_dpl.odb``), its cells coloured by unit. The
    outer edge, with the sample pins, is at the top. Decisions, records and
    eq_clk enter on the inner edge at the bottom.
 

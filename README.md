@@ -9,16 +9,16 @@ decisions per cycle to the FEC. The top (`lantana_eq`) holds the grant
 manager, one 256x64 SRAM of taps and timing phase per port, per-port
 statistics and an AHB-Lite slave.
 
-![Placed lane, cells coloured by unit](doc/images/eq_lane_r011_placed_small.png)
+![Placed lane, cells coloured by unit](doc/images/eq_lane_r017_placed_small.png)
 
-The placed lane of r011, its cells coloured by unit: samples enter at
+The placed lane of r017, its cells coloured by unit: samples enter at
 the outer edge (top), pass the elastic buffer and word packer, the FFE
 and DFE, and leave as decisions at the inner edge (bottom), where the
 LMS unit and the record port sit.
 
-![Placed top, spine cells coloured by unit](doc/images/lantana_eq_r011_placed_small.png)
+![Placed top, spine cells coloured by unit](doc/images/lantana_eq_r017_placed_small.png)
 
-The placed top of r011 (`7_dpl.odb`), its spine cells coloured by unit:
+The placed top of r017 (`7_dpl.odb`), its spine cells coloured by unit:
 the grant FIFO, dispatcher and AHB slave at the west end, the statistics
 in the middle, the decision bank toward the east end, and each port's
 record controller between its two SRAMs.
