@@ -33,6 +33,11 @@ set clock_roots_at_pins {mac_clk hclk}
 # repair margins
 set setup_margin_ps 10
 set hold_margin_ps  10
+# Slew repair at global routing and in the repair rounds treats the
+# limit as this share lower. With none, r017's sign-off read one pin at
+# 324.4 ps against 320 at SS (an AND4 input 120 um from its buffer),
+# where the flow's estimate had passed it. Not yet run.
+set slew_margin_pct 5
 # Shift-mode hold at global routing keeps 5 ps more than the routed
 # round asks for. In r015 the shift-mode round on the routed top found 3
 # endpoints under 10 ps and their 3 buffers cost a detailed routing pass

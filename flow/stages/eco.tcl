@@ -103,7 +103,10 @@ if {$mode eq "func"} {
   # Slews first, whose buffers change path delays; then setup by
   # threshold swaps, which change no wire, and the full repair on
   # whatever is left.
-  repair_design
+  if {![info exists slew_margin_pct]} {
+    set slew_margin_pct 0
+  }
+  repair_design -slew_margin $slew_margin_pct
 
   # Scan flops are on the dont-use list, so the repair never swaps
   # them. A flop that launches a failing path goes to its SLVT twin

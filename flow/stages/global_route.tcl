@@ -78,7 +78,11 @@ report_stage 9_grt_before_repair
 
 # ---------------------------------------------------------------- repair
 
-repair_design
+# A block's clock settings may keep a slew margin (slew_margin_pct).
+if {![info exists slew_margin_pct]} {
+  set slew_margin_pct 0
+}
+repair_design -slew_margin $slew_margin_pct
 reroute repair_design
 
 repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
