@@ -21,14 +21,20 @@ specified in the interface datasheet, and the floorplan, clocking and budgets
 are derived in the specification.
 
 Every figure below names the run that measured it, as listed in the table of
-runs. r014 is the latest run of both levels to GDS and through sign-off,
-built from an empty folder by ``make signoff``; its lane was signed off and
-released, and its top was not signed off (Section 11).
+runs. r017 is the latest run of both levels to GDS and through sign-off,
+built from an empty folder by ``make signoff`` at commit 1ae7702. Its lane is
+signed off and its top is not (Section 11). Release 1.0 is made from r017's
+databases.
+
+The RTL has changed once since its freeze at commit f15c319. In commit
+eabc4ec, the record port takes a burst as closed at its start only when a
+close arrives in that same cycle. The fault was found by r016's gate-level
+simulation.
 
 .. figure:: images/lantana_eq_routed.png
    :width: 100%
 
-   The routed top of r014 (``final.odb``), with the lanes as abstracts.
+   The routed top of r017 (``final.odb``), with the lanes as abstracts.
 
 .. figure:: images/eq_lane_r017_placed_units.png
    :width: 100%
@@ -147,19 +153,17 @@ the power of the sustained workload, with each SRAM at 3 mW.
    ========================  ======  ==================  ==================  ======
    Level                     Share   VDD                 VSS                 Run
    ========================  ======  ==================  ==================  ======
-   top, bands excluded       2.5%    1.23%               1.61%               r014
-   top, edge bands           2.5%    17.94% (south)      16.766% (north)     r014
-   top, r010's grid          2.5%    1.83%               2.568% (lane 7)     r010
-   lane                      0.5%    0.365%              0.353%              r009
+   top                       2.5%    1.329%              1.637%              r017
+   lane                      0.5%    0.361%              0.347%              r017
+   sum of both levels        3%      1.690%              1.984%              r017
    ========================  ======  ==================  ==================  ======
 
-The top's figures for the grid as built are sign-off's, on r014's routed
-top: its worst nodes lie in the edge bands, where one rail in each band has
-no M6 strap over the lanes and no via to its M5 pieces, and the figures
-without the bands are read from the same analysis's node voltages. The top
-therefore misses its share in the bands, and the grid of the bands is to be
-changed (``signoff/pending``). The block draws 233.63 mW in the workload
-(r014), of which each lane takes 19.91 mW.
+The top's figures are sign-off's on r017's routed top and cover the whole
+die, the edge bands included. The worst drop lies at eq_clk_trunk_0, near
+(5.08, 3.5) um. The lane's figures are those of its own sign-off, and the sum
+is formed by ``scripts/ir_sum.py``. Both levels meet their shares and the sum
+meets the 3%. The block draws 234.23 mW in the workload (r017), of which each
+lane takes about 20.0 mW.
 The 3% is counted from the modelled pads, which are held at the nominal
 supply. Drop ahead of them, in the package, the bumps and the chip's own
 distribution, is not in these figures and must be covered by the chip's
@@ -200,36 +204,40 @@ eq_clk's arrival from the corner pin at all 31,308 registers of the top and
 the eight lanes, in function mode, is given below by corner. The figures are
 from the flat timing script on sign-off's netlists and extracted parasitics.
 
-.. table:: eq_clk insertion and skew (r014)
+.. table:: eq_clk insertion and skew (r017)
 
    ======  ===========  ===========  =========  ==================
    Corner  First (ps)   Last (ps)    Skew (ps)  Boundary hold (ps)
    ======  ===========  ===========  =========  ==================
-   SS      429.0        536.4        107.4      +54.9
-   TT      342.3        448.1        105.8      +20.9
-   FF      299.8        403.7        103.9      +4.9
+   SS      427.0        473.7        46.7       +70.5
+   TT      345.0        379.3        34.3       +38.2
+   FF      302.2        334.2        32.0       +19.2
    ======  ===========  ===========  =========  ==================
 
-The limits are 595 ps of insertion and 100 ps of skew. Boundary hold is the
-worst hold slack between a lane and the top. The skew misses its limit at every
-corner by 3.9 to 7.4 ps: the latest register, ``gen_port[3].u_statistics.low[8]``,
-hangs on a slow leaf of column 1's south edge group (Section 11); the lanes
-span 438.9 to 481.8 ps at SS. The other clocks were measured
-as listed below.
+The limits are 595 ps of insertion and 100 ps of skew, and both are met at
+every corner. Boundary hold is the worst hold slack between a lane and the
+top. At FF it lies on u_lane4's dec_data[16] into the decision bank. Within
+a lane, eq_clk reaches the registers 178.2 ps after the lane pin on average
+at SS, and the lane's clock skew is 33.5 ps (r017).
 
-.. table:: Other clock trees
+The mean arrival of each clock at its registers is listed below, from
+sign-off on the extracted netlists in function mode.
+
+.. table:: Mean clock arrival at the registers
 
    =========  ===============================================  ======
    Clock      Arrival at the registers                         Run
    =========  ===============================================  ======
-   adc_clkN   157.4 to 170.6 ps at SS, skew 13.3 ps            r006
-   mac_clk    317.9 ps mean at FF (placement estimates)        r009
-   hclk       310.9 ps mean at FF (placement estimates)        r009
+   eq_clk     412.5, 330.9 and 289.4 ps mean at SS, TT and FF  r017
+   adc_clkN   163.5 ps mean at SS, from the lane pin           r017
+   mac_clk    485.3, 376.6 and 316.4 ps mean at SS, TT and FF  r017
+   hclk       490.6, 378.1 and 315.1 ps mean at SS, TT and FF  r017
    =========  ===============================================  ======
 
-The adc_clk figure is the lane's own flow after routing, on the lane netlist
-before the RTL freeze. mac_clk and hclk have not been measured at SS or TT,
-nor after routing.
+The adc_clk figure is the lane's own sign-off, and the others are the top's.
+The port registers of eq_clk lie within 22.0 ps of its mean at SS. The worst
+clock pin slew at TT is 28.2 ps against a limit of 60 ps, and none of the
+6,686 clock pins exceeds the limit (r017).
 
 5. Port timing
 ==============
@@ -266,13 +274,16 @@ period and hold uncertainty 10 ps.
 The samples are also timed from the adc_clkN pin edge, because the front end
 changes them 40 ps after that edge. The chip must route each port's samples
 and adc_clkN together, and deliver no sample change earlier than 40 ps after
-the adc_clkN edge at the block's pin. Sample hold from the pin is +25.2 ps at
-FF on all eight ports, each sample through a port buffer of its own, 7.9 to
-16.2 ps from port to lane pin (r014).
+the adc_clkN edge at the block's pin. The worst sample hold from the pin
+over the eight ports is +68.7 ps at SS, +43.6 ps at TT and +26.6 ps at FF
+(r017). All 960 sample and adc reset pins have a port buffer of their own,
+and the delay from port to lane pin is 13.4 to 16.2 ps at SS, 10.0 to 11.4
+ps at TT and 7.9 to 8.9 ps at FF, within an allowance of 20 ps (r017).
 
-Every port budget is met at SS, TT and FF in both modes in r014's sign-off
-run, with setup +3.6 ps and hold +9.3 ps; what fails there lies inside the
-block (Section 11).
+Every port budget is met at SS, TT and FF in both modes in r017's sign-off
+run, in which the top's worst setup slack is +7.8 ps (SS) and its worst hold
+slack +10.7 ps (FF, both modes). The one check that fails in that run lies
+inside the block (Section 11).
 
 6. Resets
 =========
@@ -332,18 +343,21 @@ scan_en. The chains are listed below.
    ==========================  ========================================  =======================  ======
    Chain                       Order                                     Length                   Run
    ==========================  ========================================  =======================  ======
-   lane chain 0 and 1          adc_clk flops, lockup, eq_clk flops,      2,028 and 2,027 flops    r009
+   lane chain 0 and 1          adc_clk flops, lockup, eq_clk flops,      2,028 and 2,027 flops    r017
                                lockup
-   top chain 0 to 15           lane chain, then top eq_clk registers     2,431 to 2,534 cells     r014
+   top chain 0 to 15           lane chain, then top eq_clk registers     2,431 to 2,534 cells     r017
    ==========================  ========================================  =======================  ======
 
 Shift runs at 100 MHz with one test clock, scan_clk, applied to eq_clk,
 adc_clk0 to adc_clk7, mac_clk and hclk at once, and scan_en held at 1. The
 hclk and mac_clk registers each end a chain of their own (chains 0 and 8 in
-r014, 2,520 and 2,534 cells with three lockups each), after a lockup. The
-tester changes inputs and samples outputs within 3 ns after the edge. A load
-takes 2,534 cycles, or 25.34 us. The scan shift simulation flushed all 16
-chains of the routed top and both chains of the lane (r014).
+r017, 2,520 and 2,534 cells with three lockups each), after a lockup. The
+other top chains have 2,431 or 2,432 cells and two lockups each, as do both
+lane chains (r017). The tester changes inputs and samples outputs within 3 ns
+after the edge. A load takes 2,534 cycles, or 25.34 us. The scan shift
+simulation (``scripts/scan_shift.py``) on the routed databases flushed all 16
+chains of the top and both chains of the lane at their stitched lengths, from
+all-zero, all-one and random power-up states (r017).
 
 scan_en is a constant in both timed modes, so its own transitions are not
 timed, and the chip's test controller must change it in a cycle with no
@@ -374,38 +388,37 @@ repair at that corner alone would have placed, and its greedy choice is not
 proven smallest. The top is timed with the lane's timing models, so its
 figures are estimates at the lane boundary.
 
-.. table:: Hold-buffer area by corner and mode, lane (r014)
+.. table:: Hold-buffer area by corner and mode, lane (r017)
 
    ======  =====  ========  =========  ======
    Corner  Mode   Buffers   Area um2   Share
    ======  =====  ========  =========  ======
-   SS      func   618       45.05      1.03%
-   SS      shift  58        4.23       0.10%
-   TT      func   658       47.97      1.09%
-   TT      shift  75        5.47       0.12%
-   FF      func   797       58.10      1.32%
-   FF      shift  194       14.14      0.32%
+   SS      func   608       44.32      1.01%
+   SS      shift  39        2.84       0.06%
+   TT      func   640       46.66      1.06%
+   TT      shift  60        4.37       0.10%
+   FF      func   756       55.11      1.25%
+   FF      shift  139       10.13      0.23%
    ======  =====  ========  =========  ======
 
-The lane has 4,389.6 um2 of standard cells, and all its 2,449 hold buffers
-take 178.55 um2 (4.07%).
+The lane has 4,396.4 um2 of standard cells, and all its 2,496 hold buffers
+take 181.96 um2 (4.14%).
 
-.. table:: Hold-buffer area by corner and mode, top (r014)
+.. table:: Hold-buffer area by corner and mode, top (r017)
 
    ======  =====  ========  =========  ======
    Corner  Mode   Buffers   Area um2   Share
    ======  =====  ========  =========  ======
-   SS      func   80        5.83       0.12%
-   SS      shift  284       20.70      0.41%
-   TT      func   165       12.03      0.24%
-   TT      shift  372       27.12      0.54%
-   FF      func   266       19.39      0.39%
-   FF      shift  445       32.44      0.65%
+   SS      func   69        5.03       0.10%
+   SS      shift  324       23.62      0.47%
+   TT      func   115       8.38       0.17%
+   TT      shift  361       26.32      0.52%
+   FF      func   156       11.37      0.23%
+   FF      shift  385       28.07      0.56%
    ======  =====  ========  =========  ======
 
-The top has 5,021.8 um2 of standard cells, and all its 749 hold buffers take
-54.60 um2 (1.09%). The lane's table is from r014's lane, the same to the
-buffer as r013's.
+The top has 5,018.2 um2 of standard cells, and all its 629 hold buffers take
+45.85 um2 (0.91%). Both tables were counted inside r017's ``make signoff``.
 
 10. Hand-off views
 ==================
@@ -430,40 +443,38 @@ committed.
 
 Each Liberty view is written in a session of its own corner, since with
 several corners loaded the fast view gets the slow corner's
-clock-to-output. Input drivers are left out of the constraints while a
-view is written. The top's views mark every arc through a lane or an
+clock-to-output. No driving cell is set on the clock ports while a view is
+written. The top's views mark every arc through a lane or an
 SRAM as an estimate in the file's first line, because they rest on the
 lane's timing model and on the SRAM's typical-only model. All nine views of
-each level were read back from r014's final databases, the top's with the
-lane's own hand-off views for its macros.
+each level were written from r017's final databases inside its
+``make signoff`` and read back, the top's with the lane's own hand-off views
+for its macros.
 
 11. Sign-off status
 ===================
 
-The block is not signed off. r014 built both levels from an empty folder
-with ``make signoff`` and ran each level's whole sign-off run on them. The
-lane ends SIGNOFF PASS, and its release run SIGNOFF PASS with the locked
-limits compared. The top ends SIGNOFF FAIL with 25 checks passed, setup
-(+3.6 ps), hold (+9.3 ps), the port buffers, routing and LVS among them, and
-three failed, listed below with their causes; each stands in
-``signoff/pending``.
+The block is not signed off. r017 built both levels from an empty folder
+with ``make signoff`` at commit 1ae7702 and ran each level's whole sign-off
+run on them. The lane ends SIGNOFF PASS with 25 checks, with setup +21.7 ps
+at SS and hold +8.8 ps (shift mode at FF), and its release run ends SIGNOFF
+PASS with 27 checks, the locked limits compared. The top ends SIGNOFF FAIL
+with 27 checks passed and one failed. Setup (+7.8 ps at SS), hold (+10.7 ps
+at FF), gate-level simulation (22 of 22), DRC (0 markers), LVS, routing and
+the clocks are among the checks passed. The failed check is listed below and
+stands in ``signoff/pending``.
 
-.. table:: Open at the top (r014)
+.. table:: Open at the top (r017)
 
    ===========================  ===========================================================
    Item                         Figure and cause
    ===========================  ===========================================================
-   static IR drop               VDD 17.94% in the south edge band, VSS 16.766% in the
-                                north one, limit 2.5%: one rail in each band has only
-                                0.032 um M6 slivers over the lanes, with no via to M5.
-                                Outside the bands 1.23% and 1.61%.
-   DRC, M8 spacing              2 markers at (435.00, 39.53) um: a VSS M8 strap 0.045 um
-                                from the M8 pad of a VSS via
-   clock slew at TT             106.5 ps against 60 ps on 133 clock pins: eq_clk's column
-                                1 edge groups, whose buffers stand in the edge bands, and
-                                the SRAM clock pins
-   flat skew (own check)        107.4 ps at SS against 100 ps, the latest register on
-                                the same slow leaf; insertion 536.4 ps within 595 ps
+   electrical, slew at SS       One pin over the slew limit at SS in both modes, the B
+                                input of the AND4x1 cell _26537_, with 324.4 ps against
+                                320 ps. It is the only load of the placement buffer
+                                place5942, which drives it over about 120 um of wire.
+                                The flow now keeps a 5% slew margin at global routing
+                                and in the repair rounds, and no run has used it yet.
    ===========================  ===========================================================
 
 DRC of the top is judged in the deck's sampled windows, and the antenna check

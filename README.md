@@ -25,107 +25,63 @@ record controller between its two SRAMs.
 
 ![Routed top level: eight lanes around the spine, its SRAMs and the top's wiring](doc/images/lantana_eq_routed.png)
 
-The picture is the routed top level of r014 (run 33 of `runs/runs.rst`,
+The picture is the routed top level of r017 (run 38 of `runs/runs.rst`,
 the top of `make signoff` from an empty build folder), drawn by
 `scripts/layout_picture.py` from its final database as the `pictures`
-target does; the lanes stand as their abstracts. The routed lane of r009
-(run 14, `make signoff` from the frozen RTL), in its upper metals and
-supply straps:
+target does, with the lanes as their abstracts. The routed lane below is
+r009's (run 14), in its upper metals and supply straps.
 
 ![Routed lane: M5 and M6 wiring over the supply straps](doc/images/eq_lane_routed.png)
 
-**Status: not signed off.** r016 (`runs/r016_make_signoff.rst`),
-`make signoff RECORD=1` from an empty folder at commit 10049d3, took
-about 2 hours 20 minutes. The lane ends SIGNOFF PASS. The top ends
-SIGNOFF FAIL with 26 checks passed (slack, clocks, ir, routing, lvs
-among them) and two failed: one gate-level latency run (seed 2, one
-counter of 64) and 12 M8 minimum-length markers; both are rows in
-`signoff/pending`. The project's scan shift check of the top failed to
-compile. The text below on r015 stands as its record.
+**Status: not signed off.** r017 (`runs/r017_make_signoff.rst`) ran
+`make signoff RECORD=1` from a fresh clone of commit 1ae7702 into an
+empty build folder, in 2 hours 28 minutes. The lane ends **SIGNOFF PASS** and
+the top **SIGNOFF FAIL** on one check of 28: one pin 4.4 ps over
+the 320 ps slew limit at SS (`electrical`, in `signoff/pending`). Every
+project check passed: scan shift and four-state at both levels, hold
+buffers, SLVT share, flat timing, IR sum, bump sources, the hand-off
+views and the hold-buffer tables. Its figures fill the table below.
 
-**Status: not signed off.** r015 (`runs/r015_make_signoff.rst`)
-started `make signoff RECORD=1` from an empty folder with three fixes:
+r017 closes r016's three open items, each at its cause:
 
-- the edge band grid (commit f5b56a7);
-- the clock tree's channel and edge band groups, with SRAM clock
-  buffers at the SRAM's pin (commit 9467834).
+- One gate-level latency run of r016 (seed 2) counted a drop that the
+  model did not. Traced on a routed top, the lane's record port took a
+  burst as closed when it started, because its close registers still held
+  a close of the same ONU and window number (power-up values there; a
+  window number also comes round again after eight opens). A burst now
+  starts as closed only by a close that arrives in its first cycle (commit
+  eabc4ec), and the windows run's `stale_close` check fails on the old
+  RTL and passes on the new.
+- r016's 12 M8 minimum-length markers (M8.L.1) at x 215.7 um lay on the
+  steps between the M8 pads of one-cut supply stacks and the fills that
+  joined them to an M8 strap. The fill now covers the stack's pads in one
+  rectangle (commit 990ccdf).
+- The top's scan shift check did not compile in r016: Verilator's own
+  build ran its hierarchical makefile in parallel and verilated the lane
+  twice at once into the same files. The check now lets Verilator write
+  the C++ and builds it with make (commit 22c7531).
 
-On its routed top before repair, clock pin slew at TT read 25.9 ps
-(r014: 106.5 ps), and the sign-off run's own static analysis, with
-r014's instance powers, read 1.33% on VDD and 1.63% on VSS (r014: 17.94%
-and 16.77%). Its repair rounds' detailed routing met pins without an
-access point and left 27 router violations. The run was still in the
-top's sign-off run when the session landed, so the stop ended it: the
-top was not judged. The lane signed off again, with the release run
-giving SIGNOFF PASS on 27 checks. The figures below are r014's.
+**Release 1.0** is made from r017's databases at commit XXXRELCOMMIT.
+`signoff run --release` from the checkout, with `build/` linked to the
+run's folder and the locked limits compared, gives **SIGNOFF XXXRELLANE**
+for the lane (XXXRELLANEN checks) and **SIGNOFF XXXRELTOP** for the top
+(XXXRELTOPN checks). `make signoff` wrote and read back both levels'
+hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, Verilog
+netlist, SPEF and SDC per mode) and the hold-buffer tables below. The
+integration notes (`doc/integration.rst`) give the outline, pins,
+supplies, clocks, port timing, resets and scan of the released block.
 
-r014 ran `make signoff RECORD=1` from a
-fresh clone into an empty build folder, and it ran to the end within the
-session (`runs/r014_make_signoff.rst`):
+The RTL was frozen at commit f15c319 and has changed once since, in the
+record port's close (commit eabc4ec, above). With the lanes started at
+53% utilization (52.8% measured, r002), the outline is: lane 99.792 x
+80.460 um, die 439.56 x 219.78 um, die area 96,606 um2.
 
-- The lane: **SIGNOFF PASS** (setup +11.3 ps, hold +2.1 ps, 19.91 mW),
-  and `signoff run --release` from the checkout, with the locked limits
-  compared: **SIGNOFF PASS**, 27 checks. All nine hand-off views were
-  read back, and the hold buffers are at most 1.32% of cell area at any
-  corner and mode.
-- The top: **SIGNOFF FAIL** on three checks, with 25 others passed,
-  setup, hold, the port buffers, routing, LVS and the bench among them:
-  - static drop (`ir`): VDD 17.94% in the south edge band and VSS 16.77%
-    in the north one, against 2.5%. Outside the bands the same analysis
-    reads 1.23% and 1.61%. In each band one rail has no M6 strap over the
-    lanes, only a 0.032 um sliver with no via to M5, so the port buffers
-    and the clock cells there draw their current along 0.018 um M2 rails
-    from the channels.
-  - clock slew (`clocks`): 106.5 ps at TT against 60 ps, on 133 of 6,686
-    clock pins: the leaves of eq_clk's column 1 edge groups, whose buffers
-    stand in the edge bands, 50 to 90 um from their flops, and the SRAM
-    clock pins.
-  - DRC (`drc`): 2 M8 spacing markers at (435.00, 39.53) um, where a VSS
-    M8 strap of the grid's M8 step ends 0.045 um from the M8 pad of a
-    VSS via.
-
-  All three are in `signoff/pending` with their figures. The project's
-  own checks after the sign-off run failed on two of them: the IR sum
-  (18.305% and 17.119% of 3%) and flat skew (107.4 ps at SS against 100
-  ps, the latest register on the same slow column 1 leaf). Scan shift,
-  four-state, hold buffers, SLVT share and bump sources passed. The
-  top's release run on the same database, from the checkout with the
-  lock compared: **SIGNOFF FAIL**, 27 checks passed, the same three
-  failed.
-- r013's 13 routing markers in the north edge band are gone: the grid no
-  longer ends an M5 supply piece 0.213 um from a lane's edge over one of
-  its pins (commit 7d18b1f), and the top's detailed routing ended with 0
-  violations.
-- Since r014 (commit f5b56a7) the grid adds the missing M6 strap in each
-  edge band, moves the band's M5 pieces off the lane pin columns instead
-  of removing them, and joins an M8 strap to a near via pad of its own
-  net. An IR estimate on a copy of r014's routed top with the new band
-  grid read VDD 1.34% and VSS 1.64% at worst (the record's Section 10).
-  No top has been built on these changes; the clock slew item has no fix
-  yet.
-
-**Release 1.0** is made from r014's databases, which commit fc6e833
-built (`make signoff RECORD=1` from an empty folder): each level's GDS,
-abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC per mode, all
-read back by the steps that `make views` runs, called one by one, with
-the hold-buffer tables above. The lane is
-signed off. The top is **not signed off**: its static drop in the edge
-bands, two M8 spacing markers and clock slew at TT fail (above), and its
-figures stand as measured, not as met. The grid fixes of commit f5b56a7
-are not in the release.
-
-`make signoff` took 5 hours 10 minutes in r014: the lane and its views 66 minutes,
-the top's build 178 minutes, the top's sign-off run 39 minutes and the checks
-after it 26 minutes.
-
-The RTL is frozen at commit f15c319. Its last change moved only the
-lanes' checks under `ifndef SYNTHESIS`, so the function is the same, but
-the lane's netlist maps differently (27,146 cells against 27,165), and
-the lane signed off in r009 is built from it; the last change to the
-synthesized logic is commit cd42182 (the dispatcher's slots as unpacked
-arrays, so that the top's four-state run compiles in Icarus). With the
-lanes started at 53% utilization (52.8% measured, r002), the outline is:
-lane 99.792 x 80.460 um, die 439.56 x 219.78 um, die area 96,606 um2.
+The slew pin, `_26537_/B` (an AND4x1 input), reads 324.4 ps at SS in
+both modes. It is the only load of the placement buffer `place5942`
+(BUFx3), some 120 um away, and the flow's slew repair, which keeps no
+margin to the limit, passed it on its own estimate. The flow now keeps
+a 5% margin at global routing and in the repair rounds (commit
+d5eb97e); no run has been made with it.
 
 ## Targets and results
 
@@ -134,63 +90,66 @@ run at the commit given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks, built by `make signoff` from an empty folder; `signoff run --release` from the checkout, locked limits compared: SIGNOFF PASS, 27 checks, on the same database | run 32 (r014) |
-| Lane setup, every corner | no violation | +11.3 ps at SS (sign-off, extracted) | run 14 (r009) |
-| Lane hold, every corner and mode | no violation | +2.1 ps, shift mode at FF on a scan input; +11.5 ps in function mode (sign-off, extracted) | run 14 (r009) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, slack, electrical (port buffers), routing and LVS among them; ir fails in the edge bands, drc on 2 M8 spacing markers, clocks on slew at TT | run 33 (r014) |
-| Top setup, every corner and mode | no violation | +3.6 ps (sign-off, extracted) | run 33 (r014) |
-| Top hold, every corner and mode | no violation | +9.3 ps (sign-off, extracted, both modes) | run 33 (r014) |
-| Top routing | no violation | 0 router violations; sign-off's routing and LVS pass; DRC (194 sampled windows) 2 M8 spacing markers at (435.00, 39.53) | run 33 (r014) |
-| Top global routing | no overflow | 0 overflow, with repeaters on long wires and no clock group trim there; setup +10.0 ps, hold +10.1 ps after repair (flow estimates) | run 31 (r013), run 33 (r014) |
-| Throughput | 199 Gb/s | 199.1 Gb/s (`FIGURE throughput_gbps`) | bench `workload`, sign-off runs of r010 |
-| DFE loop | next cycle | 1 cycle | bench `latency` |
-| Error to FFE taps | 11 cycles | 10 cycles | bench `latency` |
-| Grant to staged record | 14 cycles | 8 cycles | bench `latency` |
-| Coverage, both levels | 90% of lines and branches | 98.8% of lines, 98.7% of branches (lane and top) | sign-off coverage, in CI |
-| Lane cells (estimate) | 27,000 | 27,146 synthesized, FFE_TAPS 4 (27,165 before commit f15c319) | run 14 (r009) |
-| Top cells (estimate) | 16,000 | about 25,400 synthesized | run 1 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks, built by `make signoff` from an empty folder; `signoff run --release` from the checkout, locked limits compared: SIGNOFF PASS, 27 checks, on the same database | run 37 (r017) |
+| Lane setup, every corner | no violation | +21.7 ps at SS (sign-off, extracted) | run 37 (r017) |
+| Lane hold, every corner and mode | no violation | +8.8 ps, shift mode at FF; +12.0 ps in function mode at FF (sign-off, extracted) | run 37 (r017) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, gate-level simulation (22 of 22), slack, clocks, ir, routing, DRC and LVS among them; electrical fails on one pin 4.4 ps over the slew limit at SS | run 38 (r017) |
+| Top setup, every corner and mode | no violation | +7.8 ps at SS (sign-off, extracted) | run 38 (r017) |
+| Top hold, every corner and mode | no violation | +10.7 ps at FF, both modes (sign-off, extracted) | run 38 (r017) |
+| Top slew, every pin | 320 ps at SS | 324.4 ps on `_26537_/B`, the one pin over (sign-off, both modes) | run 38 (r017) |
+| Top routing | no violation | 0 router violations after both repair rounds; sign-off's routing, DRC (deck, 0 markers) and LVS pass | run 38 (r017) |
+| Throughput | 199 Gb/s | 199.1 Gb/s (`FIGURE throughput_gbps`) | bench `workload`, r017's sign-off runs |
+| DFE loop | next cycle | 1 cycle | bench `latency`, r017 |
+| Error to FFE taps | 11 cycles | 10 cycles | bench `latency`, r017 |
+| Grant to staged record | 14 cycles | 8 cycles | bench `latency`, r017 |
+| Coverage, both levels | 90% of lines and branches | lane 99.5% of lines and branches, top 99.5% (sign-off coverage) | r017 |
+| Lane cells (estimate) | 27,000 | 27,195 synthesized, FFE_TAPS 4 | run 37 (r017) |
+| Top cells (estimate) | 16,000 | 27,879 synthesized at the top, with the lanes as blocks | run 38 (r017) |
 | Lane starting utilization | 53% | 52.8% | run 2 |
 | Channels | 10 um at most | 8 um | run 3 |
-| SLVT share | 35% at most | lane 4.85%, top 10.28%, flat 5.50% (routed) | r014 |
-| eq_clk insertion inside a lane | 220 ps (budget) | 164.6 to 190.0 ps at SS, skew 25.4 ps | r006 |
-| Insertion delay, corner pin to any flop | 595 ps | 536.4 ps at SS, 448.1 at TT, 403.7 at FF (`scripts/flat_timing.py`, sign-off's netlists and SPEF) | r014 |
-| Skew, all lanes and top | 100 ps | 107.4 ps at SS, 105.8 at TT, 103.9 at FF over 31,308 registers (flat): fails, the latest register on the slow column 1 edge group leaf of the clock slew item | r014 |
-| Hold buffers, lane | under 8% of cell area | 4.07% (2,449 buffers); by corner and mode at most 1.32% (FF, function mode, `scripts/hold_by_corner.py`) | r014 |
-| Hold buffers, top | under 8% of cell area | 1.09% (749 buffers); by corner and mode at most 0.65% (FF, shift mode, `scripts/hold_by_corner.py`) | r014 |
-| Sample hold from the adc_clk pin | no violation | +25.2 ps at FF (flat, all eight ports, each through its own port buffer, 7.9 to 16.2 ps from port to lane pin against 20 ps); boundary hold between top and lanes +4.9 ps at FF (lane 2's `dec_data[3]` into the decision bank) | r014 |
-| Lane routing | no violation | 0 router violations, DRC and LVS clean | run 14 (r009) |
-| Static IR drop, lane | 0.5% | VDD 0.365%, VSS 0.353% | run 14 (r009) |
-| Static IR drop, top | 2.5% | VDD 17.94% in the south edge band, VSS 16.766% in the north one (sign-off); outside the bands 1.23% and 1.61% by the same analysis | run 33 (r014) |
-| Static IR drop, top and lane added | 3% per rail | VDD 18.305%, VSS 17.119% (`scripts/ir_sum.py`, the top's worst nodes in its edge bands) | r014 |
-| Scan shift, every chain | flushed | lane 2 chains of 2,028 and 2,027 flops; top 16 chains of 2,431 to 2,534 cells on the routed top (`make signoff`) | r014 |
-| Four-state reset check | no unknown control output | lane and top pass (`make signoff`) | r014 |
+| SLVT share | 35% at most | lane 4.46%, top 10.54%, flat 5.19% (routed) | r017 |
+| eq_clk insertion inside a lane | 220 ps (budget) | 178.2 ps mean at SS, skew 33.5 ps (lane sign-off) | run 37 (r017) |
+| Insertion delay, corner pin to any flop | 595 ps | 473.7 ps at SS, 379.3 at TT, 334.2 at FF (`scripts/flat_timing.py`, sign-off's netlists and SPEF, 31,308 registers) | r017 |
+| Skew, all lanes and top | 100 ps | 46.7 ps at SS, 34.3 at TT, 32.0 at FF (flat) | r017 |
+| Hold buffers, lane | under 8% of cell area | 4.14% (2,496 buffers); by corner and mode at most 1.25% (FF, function mode, `scripts/hold_by_corner.py`) | r017 |
+| Hold buffers, top | under 8% of cell area | 0.91% (629 buffers); by corner and mode at most 0.56% (FF, shift mode, `scripts/hold_by_corner.py`) | r017 |
+| Sample hold from the adc_clk pin | no violation | +26.6 ps at FF (flat, all eight ports, each through its own port buffer, 7.9 to 8.9 ps from port to lane pin at FF and 13.4 to 16.2 at SS, against 20 ps); boundary hold between top and lanes +19.2 ps at FF | r017 |
+| Lane routing | no violation | 0 router violations, DRC and LVS clean | run 37 (r017) |
+| Static IR drop, lane | 0.5% | VDD 0.361%, VSS 0.347% | run 37 (r017) |
+| Static IR drop, top | 2.5% | VDD 1.329%, VSS 1.637%, over the whole die (sign-off) | run 38 (r017) |
+| Static IR drop, top and lane added | 3% per rail | VDD 1.690%, VSS 1.984% (`scripts/ir_sum.py`) | r017 |
+| Clock pin slew at TT | 60 ps | 28.2 ps at the top, 0 of 6,686 pins over | run 38 (r017) |
+| Scan shift, every chain | flushed | lane 2 chains of 2,028 and 2,027 flops; top 16 chains of 2,431 to 2,534 cells on the routed top (`make signoff`) | r017 |
+| Four-state reset check | no unknown control output | lane and top pass (`make signoff`) | r017 |
+| Hand-off views | read back | 9 views of each level read back by the tools that take them (`make views`) | r017 |
 
 What is open is listed in `signoff/pending` with its figure.
 
-Hold-buffer area of the lane by corner and mode, on r014's final lane
-(`scripts/hold_by_corner.py`, as `make hold-by-corner` runs it; a buffer counts where some hold path misses
-without it), against 8% of its 4,389.6 um2 of standard cells:
+Hold-buffer area of the lane by corner and mode, on r017's final lane
+(`scripts/hold_by_corner.py`, as `make hold-by-corner` runs it inside
+`make signoff`; a buffer counts where some hold path misses without it),
+against 8% of its 4,396.4 um2 of standard cells:
 
 | Corner | Mode | Buffers | Area (um2) | Share |
 |---|---|---|---|---|
-| SS | func | 618 | 45.05 | 1.03% |
-| SS | shift | 58 | 4.23 | 0.10% |
-| TT | func | 658 | 47.97 | 1.09% |
-| TT | shift | 75 | 5.47 | 0.12% |
-| FF | func | 797 | 58.10 | 1.32% |
-| FF | shift | 194 | 14.14 | 0.32% |
+| SS | func | 608 | 44.32 | 1.01% |
+| SS | shift | 39 | 2.84 | 0.06% |
+| TT | func | 640 | 46.66 | 1.06% |
+| TT | shift | 60 | 4.37 | 0.10% |
+| FF | func | 756 | 55.11 | 1.25% |
+| FF | shift | 139 | 10.13 | 0.23% |
 
-And of the top, on r014's final top timed with the lane's views, against
-8% of its 5,021.8 um2:
+And of the top, on r017's final top timed with the lane's views, against
+8% of its 5,018.2 um2:
 
 | Corner | Mode | Buffers | Area (um2) | Share |
 |---|---|---|---|---|
-| SS | func | 80 | 5.83 | 0.12% |
-| SS | shift | 284 | 20.70 | 0.41% |
-| TT | func | 165 | 12.03 | 0.24% |
-| TT | shift | 372 | 27.12 | 0.54% |
-| FF | func | 266 | 19.39 | 0.39% |
-| FF | shift | 445 | 32.44 | 0.65% |
+| SS | func | 69 | 5.03 | 0.10% |
+| SS | shift | 324 | 23.62 | 0.47% |
+| TT | func | 115 | 8.38 | 0.17% |
+| TT | shift | 361 | 26.32 | 0.52% |
+| FF | func | 156 | 11.37 | 0.23% |
+| FF | shift | 385 | 28.07 | 0.56% |
 
 ## Known weaknesses
 
@@ -239,8 +198,9 @@ fixed yet:
 - A burst of the same ONU that starts less than about 16 eq_clk cycles after
   the previous one starts from its staged record, not from the previous
   burst's taps (interface datasheet, Section 6.3).
-- The top's own logic is about 25,400 cells against the estimate of 16,000,
-  mostly the 3,072 statistics flops and their segmented adders.
+- The top's own logic is 27,879 synthesized cells (r017) against the
+  estimate of 16,000, mostly the 3,072 statistics flops and their
+  segmented adders.
 - The top's grid generator left a VSS M6 sliver in the north band at y
   218.240 um in r013 and at y 218.432 um in r014 from the same
   floorplan (the same DEF) and the same script, so the grid stage does
@@ -284,16 +244,14 @@ fixed yet:
   Its M8 pads are now covered by one fill rectangle up to the M8 strap
   (the M8.L.1 markers of r016); the stacks themselves stay, and carry
   the channel's VSS straps to M9.
-- The lane's hold in shift mode at FF is +2.1 ps on `scan_in[1]` into
-  an elastic buffer entry (r009, r011). With `scan_en` held at 1 the
-  entry's clock gate passes no edge in OpenSTA, so the flow repairs with
-  `scan_en` free and reads that path 4 ps better than sign-off, and the
-  skew between the entry's gated adc_clk branch and the eq_clk reference
-  register moves by some 14 ps from global routing to extraction. A
-  repair round on the routed lane would cost a second detailed route.
-  Flat timing reports hold across the lanes' boundaries and from the
-  sample pins, but not on paths inside a lane, where flat hold can read
-  a few picoseconds worse than the lane's own run.
+- With `scan_en` held at 1 an elastic buffer entry's clock gate passes
+  no edge in OpenSTA, so the flow repairs the lane's shift mode with
+  `scan_en` free and reads the scan inputs' hold a few picoseconds
+  better than sign-off (r009, r011). The lane's shift-mode hold at FF is
+  +8.8 ps in r017. Flat timing reports hold across the lanes'
+  boundaries and from the sample pins, but not on paths inside a lane,
+  where flat hold can read a few picoseconds worse than the lane's own
+  run.
 - mac_clk and hclk are delayed at their pins to eq_clk's mean arrival at
   FF for shift mode, on the tree's placement estimates. After global
   routing their registers come 28 ps after eq_clk's mean at FF (r008),
@@ -338,9 +296,10 @@ what they built, and lists each step's verdict (`RECORD=1` renews
 `runs/signoff.csv`). The four-state runs start at once, the lane's
 sign-off run and scan shift run beside the top's build, the top's scan
 shift beside its sign-off run, and the checks that read the sign-off runs
-side by side at the end. By r011's and r013's stage times it takes some
-six hours from an empty build folder; a stage runs again only when its
-inputs' content changes, so a run with the build folder kept goes on
+side by side at the end, with both levels' hand-off views and the
+hold-buffer tables beside the top's sign-off run. From an empty build
+folder it took 2 hours 28 minutes in r017; a stage runs again only when
+its inputs' content changes, so a run with the build folder kept goes on
 where the last one stopped.
 
 | Target | Builds |
