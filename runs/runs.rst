@@ -57,6 +57,8 @@ macros. Runs that decided something have a record of their own.
    34    c0232a4      eq_lane     sign-off       +11.3     0.0        +2.1     0         0      4,389.6      r015
    35    10049d3      eq_lane     sign-off       +11.3     0.0        +2.1     0         0      4,389.6      r016
    36    10049d3      lantana_eq  sign-off       +8.3      0.0        +12.4    0         12     5,015.2      r016
+   37    1ae7702      eq_lane     sign-off       +21.7     0.0        +8.8     0         0      4,396.4      r017
+   38    1ae7702      lantana_eq  sign-off       +7.8      0.0        +10.7    0         0      5,018.2      r017
    ====  ===========  ==========  =============  ========  =========  =======  ========  =====  ===========  ======
 
 Run 1 is the first synthesis of the full lane at FFE_TAPS 5, made on the RTL
@@ -110,4 +112,9 @@ signoff``, SIGNOFF PASS and SIGNOFF PASS with ``--release``; its top was
 not judged. Runs 35 and 36 are both levels of r016's ``make signoff``
 from an empty build folder, each a whole sign-off run: the lane SIGNOFF
 PASS, the top SIGNOFF FAIL on one gate-level latency run and 12 M8.L.1
-markers (DRC: sign-off's deck).
+markers (DRC: sign-off's deck). Runs 37 and 38 are both levels of r017's
+``make signoff`` from an empty build folder, each a whole sign-off run:
+the lane SIGNOFF PASS (and SIGNOFF PASS with ``--release``), the top
+SIGNOFF FAIL on one pin over the slew limit at SS, with gate-level
+simulation, DRC (sign-off's deck, 0 markers) and every other check
+passing.
