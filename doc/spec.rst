@@ -209,9 +209,9 @@ margin on its register-to-register paths for the flat timing check, which
 times them inside the top and can read a few picoseconds worse. A path from a
 lane input keeps no margin beyond zero in the lane's own run, because its hold
 rests on the top's driver of the pin, which the top's sign-off times through
-the lane's timing model. In r011 the lane's worst register-to-register hold is
-+11.5 ps at FF, and its worst input paths are scan_in[1] into an elastic
-buffer entry (+2.1 ps, shift mode at FF) and end_onu[6] (+7.5 ps).
+the lane's timing model. In r017 the lane's worst hold is +12.0 ps at FF in
+function mode and +8.8 ps in shift mode at FF, and flat timing finds +19.2 ps
+at FF across the lanes' boundaries.
 
 .. table:: Insertion and skew budget
 
@@ -255,20 +255,20 @@ corner and mode needs is measured on each level's final database
 hold path there misses once the delay of every buffer that does not count is
 taken as zero. Only the buffers that the flow placed are counted, with wires,
 loads and slews as built, and the greedy choice is not proven smallest. The
-lane's figures from run r011 are given below, against 4,389.6 um2 of cells and
-the 4.07% that all its hold buffers take.
+lane's figures from run r017 are given below, against 4,396.4 um2 of cells and
+the 4.14% that all its hold buffers take.
 
-.. table:: Lane hold-buffer area by corner and mode (r011)
+.. table:: Lane hold-buffer area by corner and mode (r017)
 
    ======  =====  ========  =========  ======
    Corner  Mode   Buffers   Area um2   Share
    ======  =====  ========  =========  ======
-   SS      func   618       45.05      1.03%
-   SS      shift  58        4.23       0.10%
-   TT      func   658       47.97      1.09%
-   TT      shift  75        5.47       0.12%
-   FF      func   797       58.10      1.32%
-   FF      shift  194       14.14      0.32%
+   SS      func   608       44.32      1.01%
+   SS      shift  39        2.84       0.06%
+   TT      func   640       46.66      1.06%
+   TT      shift  60        4.37       0.10%
+   FF      func   756       55.11      1.25%
+   FF      shift  139       10.13      0.23%
    ======  =====  ========  =========  ======
 
 6. Floorplan
@@ -367,8 +367,11 @@ band also gets a full-width M6 strap of the rail that the pattern leaves cut
 over the lanes (VDD in the south band, 0.160 um wide; VSS in the north band,
 0.288 um wide): without it r014's band cells on that rail drew their current
 along M2 rails from the channels, 17.94% and 16.77% of drop. An M8 strap
-that passes within 0.3 um of a via pad of its own net is joined to it (r014's
-two M8 spacing markers). No top has been routed on these two changes yet. The 3%
+that passes within 0.3 um of a via pad of its own net is joined to it by one
+rectangle over the box of that stack's M8 pads (r014's two M8 spacing
+markers, r016's 12 M8 minimum-length markers). On r017's routed top the
+static drop is 1.329% on VDD and 1.637% on VSS, and sign-off's deck finds no
+marker. The 3%
 static IR limit is shared as 2.5% at the top and 0.5% in a lane, because the
 drops add. Power enters through 16 um bump pads on a 50 um grid per rail,
 modelled as source points on every M9 strap under each pad. Each SRAM is
