@@ -177,4 +177,15 @@ this run's folder (``signoff run signoff/eq_lane.toml --release -j 3
    PASS  record       22 of 22 items passed, 0 s
    SIGNOFF PASS eq_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-XXXTOPRELEASE
+The top's release run was made from the checkout at commit e3ff65d
+(runs/signoff.csv with r017's top figures and the slew row in
+signoff/pending), the same way (``signoff run signoff/lantana_eq.toml
+--release -j 6 --out build/signoff_release/lantana_eq``)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  electrical   11 of 13 items passed, 150 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL lantana_eq (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+A release run admits no open item, so the pending row fails it. Release
+1.0 is made from these databases, with the top not signed off.

@@ -61,11 +61,15 @@ r017 closes r016's three open items, each at its cause:
   twice at once into the same files. The check now lets Verilator write
   the C++ and builds it with make (commit 22c7531).
 
-**Release 1.0** is made from r017's databases at commit XXXRELCOMMIT.
-`signoff run --release` from the checkout, with `build/` linked to the
-run's folder and the locked limits compared, gives **SIGNOFF XXXRELLANE**
-for the lane (XXXRELLANEN checks) and **SIGNOFF XXXRELTOP** for the top
-(XXXRELTOPN checks). `make signoff` wrote and read back both levels'
+**Release 1.0** is the design of commit 1ae7702 as r017 built it. Its
+release runs were made from the checkout with `build/` linked to r017's
+folder and the locked limits compared, at commit 653b08d for the lane
+and e3ff65d for the top, which differ from 1ae7702 only in documents,
+pictures, `runs/signoff.csv` and `signoff/pending`. `signoff run
+--release` gives **SIGNOFF PASS** for the lane (27 checks) and **SIGNOFF
+FAIL** for the top (29 checks passed, `electrical` failed on the one
+slew pin above), so the lane is signed off and the top is not.
+`make signoff` wrote and read back both levels'
 hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, Verilog
 netlist, SPEF and SDC per mode) and the hold-buffer tables below. The
 integration notes (`doc/integration.rst`) give the outline, pins,
