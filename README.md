@@ -65,7 +65,8 @@ r017 closes r016's three open items, each at its cause:
 release runs were made from the checkout with `build/` linked to r017's
 folder and the locked limits compared, at commit 653b08d for the lane
 and e3ff65d for the top, which differ from 1ae7702 only in documents,
-pictures, `runs/signoff.csv` and `signoff/pending`. `signoff run
+pictures (and their run name in `scripts/checks.mk`), `runs/signoff.csv`
+and `signoff/pending`. `signoff run
 --release` gives **SIGNOFF PASS** for the lane (27 checks) and **SIGNOFF
 FAIL** for the top (29 checks passed, `electrical` failed on the one
 slew pin above), so the lane is signed off and the top is not.
