@@ -26,16 +26,16 @@ lantana_eq,bench_lms_latency_cycles,10
 lantana_eq,bench_steady_end_ns,1422.8
 lantana_eq,bench_steady_start_ns,625.4
 lantana_eq,bench_throughput_gbps,199.1
-lantana_eq,cell_area_um2,5018.23
+lantana_eq,cell_area_um2,5019.92
 lantana_eq,core_area_um2,95281
 lantana_eq,die_area_um2,96606.5
 lantana_eq,excepted_endpoints,1166
 lantana_eq,exceptions,12
-lantana_eq,hold_slack_ns,0.010702
+lantana_eq,hold_slack_ns,0.010521
 lantana_eq,max_delays_ns,0.884
 lantana_eq,period_ns,0.884
-lantana_eq,power_mw,234.234
-lantana_eq,setup_slack_ns,0.00776
+lantana_eq,power_mw,234.237
+lantana_eq,setup_slack_ns,0.005963
 lantana_eq,synth_cells,27879
 lantana_eq,timed_endpoints,31976
-lantana_eq,wire_length_um,416073
+lantana_eq,wire_length_um,416006
