@@ -34,12 +34,12 @@ simulation.
 .. figure:: images/lantana_eq_routed.png
    :width: 100%
 
-   The routed top of r017 (``final.odb``), with the lanes as abstracts.
+   The routed top of r018 (``final.odb``), with the lanes as abstracts.
 
-.. figure:: images/eq_lane_r017_placed_units.png
+.. figure:: images/eq_lane_r018_placed_units.png
    :width: 100%
 
-   The placed lane of r017 (``7_dpl.odb``), its cells coloured by unit. The
+   The placed lane of r018 (``7_dpl.odb``), its cells coloured by unit. The
    outer edge, with the sample pins, is at the top. Decisions, records and
    eq_clk enter on the inner edge at the bottom.
 

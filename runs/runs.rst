@@ -59,6 +59,8 @@ macros. Runs that decided something have a record of their own.
    36    10049d3      lantana_eq  sign-off       +8.3      0.0        +12.4    0         12     5,015.2      r016
    37    1ae7702      eq_lane     sign-off       +21.7     0.0        +8.8     0         0      4,396.4      r017
    38    1ae7702      lantana_eq  sign-off       +7.8      0.0        +10.7    0         0      5,018.2      r017
+   39    5a6e677      eq_lane     sign-off       +21.7     0.0        +8.8     0         0      4,396.4      r018
+   40    5a6e677      lantana_eq  sign-off       +6.0      0.0        +10.5    0         0      5,019.9      r018
    ====  ===========  ==========  =============  ========  =========  =======  ========  =====  ===========  ======
 
 Run 1 is the first synthesis of the full lane at FFE_TAPS 5, made on the RTL
@@ -117,4 +119,7 @@ markers (DRC: sign-off's deck). Runs 37 and 38 are both levels of r017's
 the lane SIGNOFF PASS (and SIGNOFF PASS with ``--release``), the top
 SIGNOFF FAIL on one pin over the slew limit at SS, with gate-level
 simulation, DRC (sign-off's deck, 0 markers) and every other check
-passing.
+passing. Runs 39 and 40 are both levels of r018's
+``make signoff`` from an empty build folder, with the top's 5% slew
+margin, each a whole sign-off run: SIGNOFF PASS at both levels, DRC
+(sign-off's deck) 0 markers at both.

@@ -9,27 +9,27 @@ decisions per cycle to the FEC. The top (`lantana_eq`) holds the grant
 manager, one 256x64 SRAM of taps and timing phase per port, per-port
 statistics and an AHB-Lite slave.
 
-![Placed lane, cells coloured by unit](doc/images/eq_lane_r017_placed_small.png)
+![Placed lane, cells coloured by unit](doc/images/eq_lane_r018_placed_small.png)
 
-The placed lane of r017, its cells coloured by unit: samples enter at
+The placed lane of r018, its cells coloured by unit: samples enter at
 the outer edge (top), pass the elastic buffer and word packer, the FFE
 and DFE, and leave as decisions at the inner edge (bottom), where the
 LMS unit and the record port sit.
 
-![Placed top, spine cells coloured by unit](doc/images/lantana_eq_r017_placed_small.png)
+![Placed top, spine cells coloured by unit](doc/images/lantana_eq_r018_placed_small.png)
 
-The placed top of r017 (`7_dpl.odb`), its spine cells coloured by unit:
+The placed top of r018 (`7_dpl.odb`), its spine cells coloured by unit:
 the grant FIFO, dispatcher and AHB slave at the west end, the statistics
 in the middle, the decision bank toward the east end, and each port's
 record controller between its two SRAMs.
 
 ![Routed top level: eight lanes around the spine, its SRAMs and the top's wiring](doc/images/lantana_eq_routed.png)
 
-The picture is the routed top level of r017 (run 38 of `runs/runs.rst`,
+The picture is the routed top level of r018 (run 40 of `runs/runs.rst`,
 the top of `make signoff` from an empty build folder), drawn by
 `scripts/layout_picture.py` from its final database as the `pictures`
 target does, with the lanes as their abstracts. The routed lane below is
-r009's (run 14), in its upper metals and supply straps.
+r018's (run 39), in its upper metals and supply straps.
 
 ![Routed lane: M5 and M6 wiring over the supply straps](doc/images/eq_lane_routed.png)
 
