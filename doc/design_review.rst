@@ -39,17 +39,17 @@ that covers it. A run that has not been made yet is marked as open.
                                                            input words                                  position 21
    R8    32-bit statistics saturate in 3.8 s     medium    48-bit counters, low then high word with     ahb: counter read across a low-word carry,
                                                            the high half held, cleared by a write       and clear
-   R9    Hold at the SRAM inputs takes the top   high      SRAM clock pins on tree nodes about 50 ps    r017: scripts/hold_by_corner.py on the
+   R9    Hold at the SRAM inputs takes the top   high      SRAM clock pins on tree nodes about 50 ps    r018: scripts/hold_by_corner.py on the
          over 8% of hold-buffer area                       ahead at FF; hold buffers budgeted by        final top, at most 0.56% of cell area
-                                                           source                                       (FF, shift mode), 0.91% for all corners
+                                                           source                                       (FF, shift mode), 0.92% for all corners
                                                                                                         and modes (scripts/hold_buffers.py)
-   R10   Static IR drop over the top's share     high      Bumps modelled as 16 um pads; 2.5% top and   r017: sign-off ir, top 1.329% (VDD) and
+   R10   Static IR drop over the top's share     high      Bumps modelled as 16 um pads; 2.5% top and   r018: sign-off ir, top 1.329% (VDD) and
                                                            0.5% lane                                    1.637% (VSS) over the whole die, lane
                                                                                                         0.361% and 0.347%, sum 1.690% and 1.984%
                                                                                                         (scripts/ir_sum.py)
-   R11   Top balanced to the lane abstract       high      Views from the routed lane, one corner per   r017: scripts/flat_timing.py at SS, TT
+   R11   Top balanced to the lane abstract       high      Views from the routed lane, one corner per   r018: scripts/flat_timing.py at SS, TT
          misses hold at FF in flat timing                  session, no driving cell on the clock        and FF in both modes, boundary hold
-                                                                                                        +19.2 ps at FF, skew 46.7 ps at SS
+                                                                                                        +19.0 ps at FF, skew 48.6 ps at SS
    R12   Lane starts placement at 59%, not 53%   medium    Lane sized from the scan netlist's area      flow/check_floorplan.py in CI: 52.8% at
                                                            over 0.53                                    the start of placement
    ====  ======================================  ========  ===========================================  ==========================================

@@ -21,9 +21,9 @@ specified in the interface datasheet, and the floorplan, clocking and budgets
 are derived in the specification.
 
 Every figure below names the run that measured it, as listed in the table of
-runs. r017 is the latest run of both levels to GDS and through sign-off,
-built from an empty folder by ``make signoff`` at commit 1ae7702. Its lane is
-signed off and its top is not (Section 11). Release 1.0 is made from r017's
+runs. r018 is the latest run of both levels to GDS and through sign-off,
+built from an empty folder by ``make signoff`` at commit 5a6e677. Both
+levels are signed off (Section 11). Release 1.1 is made from r018's
 databases.
 
 The RTL has changed once since its freeze at commit f15c319. In commit
@@ -153,16 +153,16 @@ the power of the sustained workload, with each SRAM at 3 mW.
    ========================  ======  ==================  ==================  ======
    Level                     Share   VDD                 VSS                 Run
    ========================  ======  ==================  ==================  ======
-   top                       2.5%    1.329%              1.637%              r017
-   lane                      0.5%    0.361%              0.347%              r017
-   sum of both levels        3%      1.690%              1.984%              r017
+   top                       2.5%    1.329%              1.637%              r018
+   lane                      0.5%    0.361%              0.347%              r018
+   sum of both levels        3%      1.690%              1.984%              r018
    ========================  ======  ==================  ==================  ======
 
-The top's figures are sign-off's on r017's routed top and cover the whole
+The top's figures are sign-off's on r018's routed top and cover the whole
 die, the edge bands included. The worst drop lies at eq_clk_trunk_0, near
 (5.08, 3.5) um. The lane's figures are those of its own sign-off, and the sum
 is formed by ``scripts/ir_sum.py``. Both levels meet their shares and the sum
-meets the 3%. The block draws 234.23 mW in the workload (r017), of which each
+meets the 3%. The block draws 234.24 mW in the workload (r018), of which each
 lane takes about 20.0 mW.
 The 3% is counted from the modelled pads, which are held at the nominal
 supply. Drop ahead of them, in the package, the bumps and the chip's own
@@ -204,21 +204,21 @@ eq_clk's arrival from the corner pin at all 31,308 registers of the top and
 the eight lanes, in function mode, is given below by corner. The figures are
 from the flat timing script on sign-off's netlists and extracted parasitics.
 
-.. table:: eq_clk insertion and skew (r017)
+.. table:: eq_clk insertion and skew (r018)
 
    ======  ===========  ===========  =========  ==================
    Corner  First (ps)   Last (ps)    Skew (ps)  Boundary hold (ps)
    ======  ===========  ===========  =========  ==================
-   SS      427.0        473.7        46.7       +70.5
-   TT      345.0        379.3        34.3       +38.2
-   FF      302.2        334.2        32.0       +19.2
+   SS      423.8        472.4        48.6       +70.5
+   TT      342.1        378.2        36.1       +38.2
+   FF      299.6        333.2        33.6       +19.0
    ======  ===========  ===========  =========  ==================
 
 The limits are 595 ps of insertion and 100 ps of skew, and both are met at
 every corner. Boundary hold is the worst hold slack between a lane and the
 top. At FF it lies on u_lane4's dec_data[16] into the decision bank. Within
 a lane, eq_clk reaches the registers 178.2 ps after the lane pin on average
-at SS, and the lane's clock skew is 33.5 ps (r017).
+at SS, and the lane's clock skew is 33.5 ps (r018).
 
 The mean arrival of each clock at its registers is listed below, from
 sign-off on the extracted netlists in function mode.
@@ -228,16 +228,16 @@ sign-off on the extracted netlists in function mode.
    =========  ===============================================  ======
    Clock      Arrival at the registers                         Run
    =========  ===============================================  ======
-   eq_clk     412.5, 330.9 and 289.4 ps mean at SS, TT and FF  r017
-   adc_clkN   163.5 ps mean at SS, from the lane pin           r017
-   mac_clk    485.3, 376.6 and 316.4 ps mean at SS, TT and FF  r017
-   hclk       490.6, 378.1 and 315.1 ps mean at SS, TT and FF  r017
+   eq_clk     411.2, 329.9 and 288.6 ps mean at SS, TT and FF  r018
+   adc_clkN   163.5 ps mean at SS, from the lane pin           r018
+   mac_clk    485.2, 376.5 and 316.3 ps mean at SS, TT and FF  r018
+   hclk       490.7, 378.2 and 315.1 ps mean at SS, TT and FF  r018
    =========  ===============================================  ======
 
 The adc_clk figure is the lane's own sign-off, and the others are the top's.
-The port registers of eq_clk lie within 22.0 ps of its mean at SS. The worst
+The port registers of eq_clk lie within 21.8 ps of its mean at SS. The worst
 clock pin slew at TT is 28.2 ps against a limit of 60 ps, and none of the
-6,686 clock pins exceeds the limit (r017).
+6,686 clock pins exceeds the limit (r018).
 
 5. Port timing
 ==============
@@ -276,14 +276,13 @@ changes them 40 ps after that edge. The chip must route each port's samples
 and adc_clkN together, and deliver no sample change earlier than 40 ps after
 the adc_clkN edge at the block's pin. The worst sample hold from the pin
 over the eight ports is +68.7 ps at SS, +43.6 ps at TT and +26.6 ps at FF
-(r017). All 960 sample and adc reset pins have a port buffer of their own,
+(r018). All 960 sample and adc reset pins have a port buffer of their own,
 and the delay from port to lane pin is 13.4 to 16.2 ps at SS, 10.0 to 11.4
-ps at TT and 7.9 to 8.9 ps at FF, within an allowance of 20 ps (r017).
+ps at TT and 7.9 to 8.9 ps at FF, within an allowance of 20 ps (r018).
 
-Every port budget is met at SS, TT and FF in both modes in r017's sign-off
-run, in which the top's worst setup slack is +7.8 ps (SS) and its worst hold
-slack +10.7 ps (FF, both modes). The one check that fails in that run lies
-inside the block (Section 11).
+Every port budget is met at SS, TT and FF in both modes in r018's sign-off
+run, in which the top's worst setup slack is +6.0 ps (SS, on the output
+dec0_data[20]) and its worst hold slack +10.5 ps (FF, both modes).
 
 6. Resets
 =========
@@ -343,21 +342,21 @@ scan_en. The chains are listed below.
    ==========================  ========================================  =======================  ======
    Chain                       Order                                     Length                   Run
    ==========================  ========================================  =======================  ======
-   lane chain 0 and 1          adc_clk flops, lockup, eq_clk flops,      2,028 and 2,027 flops    r017
+   lane chain 0 and 1          adc_clk flops, lockup, eq_clk flops,      2,028 and 2,027 flops    r018
                                lockup
-   top chain 0 to 15           lane chain, then top eq_clk registers     2,431 to 2,534 cells     r017
+   top chain 0 to 15           lane chain, then top eq_clk registers     2,431 to 2,534 cells     r018
    ==========================  ========================================  =======================  ======
 
 Shift runs at 100 MHz with one test clock, scan_clk, applied to eq_clk,
 adc_clk0 to adc_clk7, mac_clk and hclk at once, and scan_en held at 1. The
 hclk and mac_clk registers each end a chain of their own (chains 0 and 8 in
-r017, 2,520 and 2,534 cells with three lockups each), after a lockup. The
+r018, 2,520 and 2,534 cells with three lockups each), after a lockup. The
 other top chains have 2,431 or 2,432 cells and two lockups each, as do both
-lane chains (r017). The tester changes inputs and samples outputs within 3 ns
+lane chains (r018). The tester changes inputs and samples outputs within 3 ns
 after the edge. A load takes 2,534 cycles, or 25.34 us. The scan shift
 simulation (``scripts/scan_shift.py``) on the routed databases flushed all 16
 chains of the top and both chains of the lane at their stitched lengths, from
-all-zero, all-one and random power-up states (r017).
+all-zero, all-one and random power-up states (r018).
 
 scan_en is a constant in both timed modes, so its own transitions are not
 timed, and the chip's test controller must change it in a cycle with no
@@ -388,7 +387,7 @@ repair at that corner alone would have placed, and its greedy choice is not
 proven smallest. The top is timed with the lane's timing models, so its
 figures are estimates at the lane boundary.
 
-.. table:: Hold-buffer area by corner and mode, lane (r017)
+.. table:: Hold-buffer area by corner and mode, lane (r018)
 
    ======  =====  ========  =========  ======
    Corner  Mode   Buffers   Area um2   Share
@@ -404,21 +403,21 @@ figures are estimates at the lane boundary.
 The lane has 4,396.4 um2 of standard cells, and all its 2,496 hold buffers
 take 181.96 um2 (4.14%).
 
-.. table:: Hold-buffer area by corner and mode, top (r017)
+.. table:: Hold-buffer area by corner and mode, top (r018)
 
    ======  =====  ========  =========  ======
    Corner  Mode   Buffers   Area um2   Share
    ======  =====  ========  =========  ======
    SS      func   69        5.03       0.10%
-   SS      shift  324       23.62      0.47%
-   TT      func   115       8.38       0.17%
-   TT      shift  361       26.32      0.52%
-   FF      func   156       11.37      0.23%
-   FF      shift  385       28.07      0.56%
+   SS      shift  329       23.98      0.48%
+   TT      func   118       8.60       0.17%
+   TT      shift  367       26.75      0.53%
+   FF      func   160       11.66      0.23%
+   FF      shift  389       28.36      0.56%
    ======  =====  ========  =========  ======
 
-The top has 5,018.2 um2 of standard cells, and all its 629 hold buffers take
-45.85 um2 (0.91%). Both tables were counted inside r017's ``make signoff``.
+The top has 5,019.9 um2 of standard cells, and all its 631 hold buffers take
+46.00 um2 (0.92%). Both tables were counted inside r018's ``make signoff``.
 
 10. Hand-off views
 ==================
@@ -447,35 +446,23 @@ clock-to-output. No driving cell is set on the clock ports while a view is
 written. The top's views mark every arc through a lane or an
 SRAM as an estimate in the file's first line, because they rest on the
 lane's timing model and on the SRAM's typical-only model. All nine views of
-each level were written from r017's final databases inside its
+each level were written from r018's final databases inside its
 ``make signoff`` and read back, the top's with the lane's own hand-off views
 for its macros.
 
 11. Sign-off status
 ===================
 
-The block is not signed off. r017 built both levels from an empty folder
-with ``make signoff`` at commit 1ae7702 and ran each level's whole sign-off
+Both levels are signed off. r018 built both levels from an empty folder
+with ``make signoff`` at commit 5a6e677 and ran each level's whole sign-off
 run on them. The lane ends SIGNOFF PASS with 25 checks, with setup +21.7 ps
-at SS and hold +8.8 ps (shift mode at FF), and its release run ends SIGNOFF
-PASS with 27 checks, the locked limits compared. The top ends SIGNOFF FAIL
-with 27 checks passed and one failed. Setup (+7.8 ps at SS), hold (+10.7 ps
-at FF), gate-level simulation (22 of 22), DRC (0 markers), LVS, routing and
-the clocks are among the checks passed. The failed check is listed below and
-stands in ``signoff/pending``.
-
-.. table:: Open at the top (r017)
-
-   ===========================  ===========================================================
-   Item                         Figure and cause
-   ===========================  ===========================================================
-   electrical, slew at SS       One pin over the slew limit at SS in both modes, the B
-                                input of the AND4x1 cell _26537_, with 324.4 ps against
-                                320 ps. It is the only load of the placement buffer
-                                place5942, which drives it over about 120 um of wire.
-                                The flow now keeps a 5% slew margin at global routing
-                                and in the repair rounds, and no run has used it yet.
-   ===========================  ===========================================================
+at SS and hold +8.8 ps (shift mode at FF). The top ends SIGNOFF PASS with
+28 checks, with setup +6.0 ps at SS, hold +10.5 ps at FF, the worst slew
+298.6 ps at SS against 320 ps, gate-level simulation 22 of 22, DRC 0
+markers, and LVS, routing and the clocks among the checks passed.
+Both release runs, started from the checkout at commit
+87e241d with the locked limits compared, end SIGNOFF PASS: the lane with 27
+checks and the top with 30. Nothing stands in ``signoff/pending``.
 
 DRC of the top is judged in the deck's sampled windows, and the antenna check
 does not apply to either level.

@@ -209,8 +209,8 @@ margin on its register-to-register paths for the flat timing check, which
 times them inside the top and can read a few picoseconds worse. A path from a
 lane input keeps no margin beyond zero in the lane's own run, because its hold
 rests on the top's driver of the pin, which the top's sign-off times through
-the lane's timing model. In r017 the lane's worst hold is +12.0 ps at FF in
-function mode and +8.8 ps in shift mode at FF, and flat timing finds +19.2 ps
+the lane's timing model. In r018 the lane's worst hold is +12.0 ps at FF in
+function mode and +8.8 ps in shift mode at FF, and flat timing finds +19.0 ps
 at FF across the lanes' boundaries.
 
 .. table:: Insertion and skew budget
@@ -255,10 +255,10 @@ corner and mode needs is measured on each level's final database
 hold path there misses once the delay of every buffer that does not count is
 taken as zero. Only the buffers that the flow placed are counted, with wires,
 loads and slews as built, and the greedy choice is not proven smallest. The
-lane's figures from run r017 are given below, against 4,396.4 um2 of cells and
+lane's figures from run r018 are given below, against 4,396.4 um2 of cells and
 the 4.14% that all its hold buffers take.
 
-.. table:: Lane hold-buffer area by corner and mode (r017)
+.. table:: Lane hold-buffer area by corner and mode (r018)
 
    ======  =====  ========  =========  ======
    Corner  Mode   Buffers   Area um2   Share
@@ -369,7 +369,7 @@ over the lanes (VDD in the south band, 0.160 um wide; VSS in the north band,
 along M2 rails from the channels, 17.94% and 16.77% of drop. An M8 strap
 that passes within 0.3 um of a via pad of its own net is joined to it by one
 rectangle over the box of that stack's M8 pads (r014's two M8 spacing
-markers, r016's 12 M8 minimum-length markers). On r017's routed top the
+markers, r016's 12 M8 minimum-length markers). On r018's routed top the
 static drop is 1.329% on VDD and 1.637% on VSS, and sign-off's deck finds no
 marker. The 3%
 static IR limit is shared as 2.5% at the top and 0.5% in a lane, because the

@@ -180,3 +180,29 @@ pin 13.4 to 16.2 ps at SS against 20 ps.
 ===============
 
 Nothing in this run. ``signoff/pending`` is empty.
+
+5. Release
+==========
+
+Both release runs were started at once from the checkout at commit
+87e241d (``runs/signoff.csv`` as this run renewed it), with ``build/``
+linked to this run's folder: ``signoff run signoff/eq_lane.toml --release
+-j 3 --out build/signoff_release/eq_lane`` and ``signoff run
+signoff/lantana_eq.toml --release -j 8 --out
+build/signoff_release/lantana_eq``. Commit ee43267, which changed the
+record, the runs table, the pictures, their run name in
+``scripts/checks.mk`` and a comment in the top's clock settings, landed
+while they ran. The lane::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS eq_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The top::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   13 of 13 items passed, 185 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS lantana_eq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.1 is made from these databases, with both levels signed off.

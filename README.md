@@ -33,43 +33,36 @@ r018's (run 39), in its upper metals and supply straps.
 
 ![Routed lane: M5 and M6 wiring over the supply straps](doc/images/eq_lane_routed.png)
 
-**Status: not signed off.** r017 (`runs/r017_make_signoff.rst`) ran
-`make signoff RECORD=1` from a fresh clone of commit 1ae7702 into an
-empty build folder, in 2 hours 28 minutes. The lane ends **SIGNOFF PASS** and
-the top **SIGNOFF FAIL** on one check of 28: one pin 4.4 ps over
-the 320 ps slew limit at SS (`electrical`, in `signoff/pending`). Every
-project check passed: scan shift and four-state at both levels, hold
-buffers, SLVT share, flat timing, IR sum, bump sources, the hand-off
-views and the hold-buffer tables. Its figures fill the table below.
+**Status: signed off at both levels, from one run.** r018
+(`runs/r018_make_signoff.rst`) ran `make signoff RECORD=1` from a fresh
+clone of commit 5a6e677 into an empty build folder, in 2 hours 17
+minutes. Both levels end **SIGNOFF PASS**: the lane with 25 checks, the
+top with 28. Every project check passed: scan shift and four-state at
+both levels, hold buffers, SLVT share, flat timing, IR sum, bump sources,
+the hand-off views and the hold-buffer tables. Its figures fill the table
+below, and `signoff/pending` is empty.
 
-r017 closes r016's three open items, each at its cause:
+r018 closes r017's one open item at its cause. r017's top had one pin,
+`_26537_/B` (an AND4x1 input fed over some 120 um by a placement
+buffer), at 324.4 ps against the 320 ps slew limit at SS. The flow's
+function-mode repair round had seen it on its own extraction, and its
+`repair_design`, run with no margin, counted the net as mended and left
+it as it was. Run again on r017's routed database with a 5% margin, the
+same repair put a buffer on the wire. The top's slew repair at global
+routing and in the repair rounds now keeps that margin (commit d5eb97e),
+and r018's worst pin reads 298.6 ps at SS.
 
-- One gate-level latency run of r016 (seed 2) counted a drop that the
-  model did not. Traced on a routed top, the lane's record port took a
-  burst as closed when it started, because its close registers still held
-  a close of the same ONU and window number (power-up values there; a
-  window number also comes round again after eight opens). A burst now
-  starts as closed only by a close that arrives in its first cycle (commit
-  eabc4ec), and the windows run's `stale_close` check fails on the old
-  RTL and passes on the new.
-- r016's 12 M8 minimum-length markers (M8.L.1) at x 215.7 um lay on the
-  steps between the M8 pads of one-cut supply stacks and the fills that
-  joined them to an M8 strap. The fill now covers the stack's pads in one
-  rectangle (commit 990ccdf).
-- The top's scan shift check did not compile in r016: Verilator's own
-  build ran its hierarchical makefile in parallel and verilated the lane
-  twice at once into the same files. The check now lets Verilator write
-  the C++ and builds it with make (commit 22c7531).
+**Release 1.1** is the design of commit 5a6e677 as r018 built it. Its
+release runs were started from the checkout at commit 87e241d, which
+differs from 5a6e677 only in `runs/signoff.csv` as r018 renewed it, with
+`build/` linked to r018's folder and the locked limits compared; commit
+ee43267 (the run record, runs table, pictures, the pictures' run name in
+`scripts/checks.mk` and a comment in the top's clock settings) landed
+while they ran. `signoff run --release` gives **SIGNOFF PASS** for the
+lane (27 checks) and **SIGNOFF PASS** for the top (30 checks), so both
+levels are signed off. Release 1.0 (r017's databases) had the top
+failing on the slew pin above.
 
-**Release 1.0** is the design of commit 1ae7702 as r017 built it. Its
-release runs were made from the checkout with `build/` linked to r017's
-folder and the locked limits compared, at commit 653b08d for the lane
-and e3ff65d for the top, which differ from 1ae7702 only in documents,
-pictures (and their run name in `scripts/checks.mk`), `runs/signoff.csv`
-and `signoff/pending`. `signoff run
---release` gives **SIGNOFF PASS** for the lane (27 checks) and **SIGNOFF
-FAIL** for the top (29 checks passed, `electrical` failed on the one
-slew pin above), so the lane is signed off and the top is not.
 `make signoff` wrote and read back both levels'
 hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, Verilog
 netlist, SPEF and SDC per mode) and the hold-buffer tables below. The
@@ -77,16 +70,11 @@ integration notes (`doc/integration.rst`) give the outline, pins,
 supplies, clocks, port timing, resets and scan of the released block.
 
 The RTL was frozen at commit f15c319 and has changed once since, in the
-record port's close (commit eabc4ec, above). With the lanes started at
+record port's close (commit eabc4ec): a burst starts as closed only by a
+close that arrives in its first cycle, found by r016's gate-level
+simulation. With the lanes started at
 53% utilization (52.8% measured, r002), the outline is: lane 99.792 x
 80.460 um, die 439.56 x 219.78 um, die area 96,606 um2.
-
-The slew pin, `_26537_/B` (an AND4x1 input), reads 324.4 ps at SS in
-both modes. It is the only load of the placement buffer `place5942`
-(BUFx3), some 120 um away, and the flow's slew repair, which keeps no
-margin to the limit, passed it on its own estimate. The flow now keeps
-a 5% margin at global routing and in the repair rounds (commit
-d5eb97e); no run has been made with it.
 
 ## Targets and results
 
@@ -95,42 +83,42 @@ run at the commit given.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks, built by `make signoff` from an empty folder; `signoff run --release` from the checkout, locked limits compared: SIGNOFF PASS, 27 checks, on the same database | run 37 (r017) |
-| Lane setup, every corner | no violation | +21.7 ps at SS (sign-off, extracted) | run 37 (r017) |
-| Lane hold, every corner and mode | no violation | +8.8 ps, shift mode at FF; +12.0 ps in function mode at FF (sign-off, extracted) | run 37 (r017) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, gate-level simulation (22 of 22), slack, clocks, ir, routing, DRC and LVS among them; electrical fails on one pin 4.4 ps over the slew limit at SS | run 38 (r017) |
-| Top setup, every corner and mode | no violation | +7.8 ps at SS (sign-off, extracted) | run 38 (r017) |
-| Top hold, every corner and mode | no violation | +10.7 ps at FF, both modes (sign-off, extracted) | run 38 (r017) |
-| Top slew, every pin | 320 ps at SS | 324.4 ps on `_26537_/B`, the one pin over (sign-off, both modes) | run 38 (r017) |
-| Top routing | no violation | 0 router violations after both repair rounds; sign-off's routing, DRC (deck, 0 markers) and LVS pass | run 38 (r017) |
-| Throughput | 199 Gb/s | 199.1 Gb/s (`FIGURE throughput_gbps`) | bench `workload`, r017's sign-off runs |
-| DFE loop | next cycle | 1 cycle | bench `latency`, r017 |
-| Error to FFE taps | 11 cycles | 10 cycles | bench `latency`, r017 |
-| Grant to staged record | 14 cycles | 8 cycles | bench `latency`, r017 |
-| Coverage, both levels | 90% of lines and branches | lane 99.5% of lines and branches, top 99.5% (sign-off coverage) | r017 |
-| Lane cells (estimate) | 27,000 | 27,195 synthesized, FFE_TAPS 4 | run 37 (r017) |
-| Top cells (estimate) | 16,000 | 27,879 synthesized at the top, with the lanes as blocks | run 38 (r017) |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks, built by `make signoff` from an empty folder; `signoff run --release` from the checkout, locked limits compared: SIGNOFF PASS, 27 checks, on the same database | run 39 (r018) |
+| Lane setup, every corner | no violation | +21.7 ps at SS (sign-off, extracted) | run 39 (r018) |
+| Lane hold, every corner and mode | no violation | +8.8 ps, shift mode at FF; +12.0 ps in function mode at FF (sign-off, extracted) | run 39 (r018) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, gate-level simulation (22 of 22), electrical, slack, clocks, ir, routing, DRC and LVS among them, built by `make signoff` from an empty folder; `signoff run --release`: SIGNOFF PASS, 30 checks, on the same database | run 40 (r018) |
+| Top setup, every corner and mode | no violation | +6.0 ps at SS, on the output `dec0_data[20]`; +14.7 ps register to register (sign-off, extracted) | run 40 (r018) |
+| Top hold, every corner and mode | no violation | +10.5 ps at FF, both modes (sign-off, extracted) | run 40 (r018) |
+| Top slew, every pin | 320 ps | 298.6 ps at SS, 303.9 at FF, on `_43596_/B1`; 0 pins over (sign-off, both modes) | run 40 (r018) |
+| Top routing | no violation | 0 router violations after both repair rounds; sign-off's routing, DRC (deck, 0 markers) and LVS pass | run 40 (r018) |
+| Throughput | 199 Gb/s | 199.1 Gb/s (`FIGURE throughput_gbps`) | bench `workload`, r018's sign-off runs |
+| DFE loop | next cycle | 1 cycle | bench `latency`, r018 |
+| Error to FFE taps | 11 cycles | 10 cycles | bench `latency`, r018 |
+| Grant to staged record | 14 cycles | 8 cycles | bench `latency`, r018 |
+| Coverage, both levels | 90% of lines and branches | lane 99.5% of lines and branches, top 99.5% (sign-off coverage) | r018 |
+| Lane cells (estimate) | 27,000 | 27,195 synthesized, FFE_TAPS 4 | run 39 (r018) |
+| Top cells (estimate) | 16,000 | 27,879 synthesized at the top, with the lanes as blocks | run 40 (r018) |
 | Lane starting utilization | 53% | 52.8% | run 2 |
 | Channels | 10 um at most | 8 um | run 3 |
-| SLVT share | 35% at most | lane 4.46%, top 10.54%, flat 5.19% (routed) | r017 |
-| eq_clk insertion inside a lane | 220 ps (budget) | 178.2 ps mean at SS, skew 33.5 ps (lane sign-off) | run 37 (r017) |
-| Insertion delay, corner pin to any flop | 595 ps | 473.7 ps at SS, 379.3 at TT, 334.2 at FF (`scripts/flat_timing.py`, sign-off's netlists and SPEF, 31,308 registers) | r017 |
-| Skew, all lanes and top | 100 ps | 46.7 ps at SS, 34.3 at TT, 32.0 at FF (flat) | r017 |
-| Hold buffers, lane | under 8% of cell area | 4.14% (2,496 buffers); by corner and mode at most 1.25% (FF, function mode, `scripts/hold_by_corner.py`) | r017 |
-| Hold buffers, top | under 8% of cell area | 0.91% (629 buffers); by corner and mode at most 0.56% (FF, shift mode, `scripts/hold_by_corner.py`) | r017 |
-| Sample hold from the adc_clk pin | no violation | +26.6 ps at FF (flat, all eight ports, each through its own port buffer, 7.9 to 8.9 ps from port to lane pin at FF and 13.4 to 16.2 at SS, against 20 ps); boundary hold between top and lanes +19.2 ps at FF | r017 |
-| Lane routing | no violation | 0 router violations, DRC and LVS clean | run 37 (r017) |
-| Static IR drop, lane | 0.5% | VDD 0.361%, VSS 0.347% | run 37 (r017) |
-| Static IR drop, top | 2.5% | VDD 1.329%, VSS 1.637%, over the whole die (sign-off) | run 38 (r017) |
-| Static IR drop, top and lane added | 3% per rail | VDD 1.690%, VSS 1.984% (`scripts/ir_sum.py`) | r017 |
-| Clock pin slew at TT | 60 ps | 28.2 ps at the top, 0 of 6,686 pins over | run 38 (r017) |
-| Scan shift, every chain | flushed | lane 2 chains of 2,028 and 2,027 flops; top 16 chains of 2,431 to 2,534 cells on the routed top (`make signoff`) | r017 |
-| Four-state reset check | no unknown control output | lane and top pass (`make signoff`) | r017 |
-| Hand-off views | read back | 9 views of each level read back by the tools that take them (`make views`) | r017 |
+| SLVT share | 35% at most | lane 4.46%, top 10.53%, flat 5.19% (routed) | r018 |
+| eq_clk insertion inside a lane | 220 ps (budget) | 178.2 ps mean at SS, skew 33.5 ps (lane sign-off) | run 39 (r018) |
+| Insertion delay, corner pin to any flop | 595 ps | 472.4 ps at SS, 378.2 at TT, 333.2 at FF (`scripts/flat_timing.py`, sign-off's netlists and SPEF, 31,308 registers) | r018 |
+| Skew, all lanes and top | 100 ps | 48.6 ps at SS, 36.1 at TT, 33.6 at FF (flat) | r018 |
+| Hold buffers, lane | under 8% of cell area | 4.14% (2,496 buffers); by corner and mode at most 1.25% (FF, function mode, `scripts/hold_by_corner.py`) | r018 |
+| Hold buffers, top | under 8% of cell area | 0.92% (631 buffers); by corner and mode at most 0.56% (FF, shift mode, `scripts/hold_by_corner.py`) | r018 |
+| Sample hold from the adc_clk pin | no violation | +26.6 ps at FF (flat, all eight ports, each through its own port buffer, 7.9 to 8.9 ps from port to lane pin at FF and 13.4 to 16.2 at SS, against 20 ps); boundary hold between top and lanes +19.0 ps at FF | r018 |
+| Lane routing | no violation | 0 router violations, DRC and LVS clean | run 39 (r018) |
+| Static IR drop, lane | 0.5% | VDD 0.361%, VSS 0.347% | run 39 (r018) |
+| Static IR drop, top | 2.5% | VDD 1.329%, VSS 1.637%, over the whole die (sign-off) | run 40 (r018) |
+| Static IR drop, top and lane added | 3% per rail | VDD 1.690%, VSS 1.984% (`scripts/ir_sum.py`) | r018 |
+| Clock pin slew at TT | 60 ps | 28.2 ps at the top, 0 of 6,686 pins over | run 40 (r018) |
+| Scan shift, every chain | flushed | lane 2 chains of 2,028 and 2,027 flops; top 16 chains of 2,431 to 2,534 cells on the routed top (`make signoff`) | r018 |
+| Four-state reset check | no unknown control output | lane and top pass (`make signoff`) | r018 |
+| Hand-off views | read back | 9 views of each level read back by the tools that take them (`make views`) | r018 |
 
-What is open is listed in `signoff/pending` with its figure.
+`signoff/pending` is empty: r018 left nothing open.
 
-Hold-buffer area of the lane by corner and mode, on r017's final lane
+Hold-buffer area of the lane by corner and mode, on r018's final lane
 (`scripts/hold_by_corner.py`, as `make hold-by-corner` runs it inside
 `make signoff`; a buffer counts where some hold path misses without it),
 against 8% of its 4,396.4 um2 of standard cells:
@@ -144,17 +132,17 @@ against 8% of its 4,396.4 um2 of standard cells:
 | FF | func | 756 | 55.11 | 1.25% |
 | FF | shift | 139 | 10.13 | 0.23% |
 
-And of the top, on r017's final top timed with the lane's views, against
-8% of its 5,018.2 um2:
+And of the top, on r018's final top timed with the lane's views, against
+8% of its 5,019.9 um2:
 
 | Corner | Mode | Buffers | Area (um2) | Share |
 |---|---|---|---|---|
 | SS | func | 69 | 5.03 | 0.10% |
-| SS | shift | 324 | 23.62 | 0.47% |
-| TT | func | 115 | 8.38 | 0.17% |
-| TT | shift | 361 | 26.32 | 0.52% |
-| FF | func | 156 | 11.37 | 0.23% |
-| FF | shift | 385 | 28.07 | 0.56% |
+| SS | shift | 329 | 23.98 | 0.48% |
+| TT | func | 118 | 8.60 | 0.17% |
+| TT | shift | 367 | 26.75 | 0.53% |
+| FF | func | 160 | 11.66 | 0.23% |
+| FF | shift | 389 | 28.36 | 0.56% |
 
 ## Known weaknesses
 
@@ -203,7 +191,7 @@ fixed yet:
 - A burst of the same ONU that starts less than about 16 eq_clk cycles after
   the previous one starts from its staged record, not from the previous
   burst's taps (interface datasheet, Section 6.3).
-- The top's own logic is 27,879 synthesized cells (r017) against the
+- The top's own logic is 27,879 synthesized cells (r018) against the
   estimate of 16,000, mostly the 3,072 statistics flops and their
   segmented adders.
 - The top's grid generator left a VSS M6 sliver in the north band at y
@@ -253,7 +241,7 @@ fixed yet:
   no edge in OpenSTA, so the flow repairs the lane's shift mode with
   `scan_en` free and reads the scan inputs' hold a few picoseconds
   better than sign-off (r009, r011). The lane's shift-mode hold at FF is
-  +8.8 ps in r017. Flat timing reports hold across the lanes'
+  +8.8 ps in r018. Flat timing reports hold across the lanes'
   boundaries and from the sample pins, but not on paths inside a lane,
   where flat hold can read a few picoseconds worse than the lane's own
   run.
@@ -262,6 +250,13 @@ fixed yet:
   routing their registers come 28 ps after eq_clk's mean at FF (r008),
   which shift-mode hold repair covers with 245 buffers; the stages are
   not trimmed again on routed estimates.
+- The routed repair round's `repair_design`, with no margin, counted a
+  net 4.3 ps over the slew limit as mended and left it unchanged (r017's
+  `_26537_/B`, traced on its databases in r018's record). The top's 5%
+  margin makes it buffer such a net, but a net whose slew lies over the
+  limit and whose repair is misjudged the same way by more than the margin
+  would still reach sign-off; the flow does not report slews again after
+  the round. The lane keeps no margin.
 - `scripts/hold_buffers.py` attributes a hold buffer behind a port
   buffer to a pin rather than to a port.
 - The scan flush runs on Verilator, which has no unknown values: each
@@ -303,7 +298,7 @@ sign-off run and scan shift run beside the top's build, the top's scan
 shift beside its sign-off run, and the checks that read the sign-off runs
 side by side at the end, with both levels' hand-off views and the
 hold-buffer tables beside the top's sign-off run. From an empty build
-folder it took 2 hours 28 minutes in r017; a stage runs again only when
+folder it took 2 hours 17 minutes in r018; a stage runs again only when
 its inputs' content changes, so a run with the build folder kept goes on
 where the last one stopped.
 
