@@ -35,10 +35,8 @@ set setup_margin_ps 10
 set hold_margin_ps  10
 # Slew repair at global routing and in the repair rounds treats the
 # limit as this share lower. With none, r017's sign-off read one pin at
-# 324.4 ps against 320 at SS (an AND4 input 120 um from its buffer): the
-# function-mode round had seen it and counted the net as mended without
-# a change. With 5% that round buffers it, and r018's worst pin was
-# 298.6 ps at SS.
+# 324.4 ps against 320 at SS (an AND4 input 120 um from its buffer),
+# where the flow's estimate had passed it. Not yet run.
 set slew_margin_pct 5
 # Shift-mode hold at global routing keeps 5 ps more than the routed
 # round asks for. In r015 the shift-mode round on the routed top found 3
