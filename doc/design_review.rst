@@ -87,3 +87,62 @@ was worked against the design as built.
          at the snapshot and its real close is             close. Found on r016's final netlist         power-up states (r017)
          counted as a drop                                 (latency, one random power-up state)
    ====  ======================================  ========  ===========================================  ==========================================
+
+3. Release 1.2 review
+=====================
+
+The plan review had judged that the grant FIFO cannot fill in steady state.
+That is wrong at the datasheet's shortest window. Eight ports with windows of
+32 eq_clk cycles need 0.73 messages per mac_clk cycle, while four entries,
+which get a credit back only after a round trip of about 6 mac_clk cycles,
+sustain about 0.65. This is listed among release 1.1's known weaknesses.
+Release 1.2 gives the FIFO eight entries and is built as a functional ECO on
+release 1.1's routed top (specification, Section 11).
+
+The plan of release 1.2 was reviewed in the same way before the change was
+made. The RTL change and the rate arithmetic were found sound, and eight
+entries keep grant_ready high at one message per mac_clk cycle. Each finding
+below was shown with a failing case, and the plan was changed for each. None
+of the runs that cover them has been made yet, so each is marked as open, and
+the figures that a row needs will come from the ECO run record.
+
+.. table:: Findings of the release 1.2 review
+
+   ====  ======================================  ========  ===========================================  ==========================================
+   No.   Failing case                            Severity  Fix                                          Covered by
+   ====  ======================================  ========  ===========================================  ==========================================
+   E1    Copying only the FIFO's cones leaves    high      The patch is every register whose            open: equiv and rtl on release 1.2's top,
+         the dispatcher's flat 4:1 read mux on             next-state function differs between the      grant_rate at gate level on the final
+         read_pointer[1:0]. Message 5 goes to              start netlist and the resynthesized RTL.     netlist, the patch's registers and cells
+         entry 4 and entry 0 is dispatched                 Where the start keeps a net for the FIFO     in the ECO run record
+         again, so equiv fails. Copied in full,            head or the ID read data, only its driver
+         the dispatcher registers that read the            cone is replaced. The ECO stage writes the
+         FIFO head and the ID read data change             except list from the dead start cells
+         too, and their dead start gates fail
+         frozen
+   E2    Making every new flop a scan flop puts  high      New synchronizer stages stay plain flops,    open: crossings at the top, the floorplan
+         the new synchronizer stages on a                  listed and off the chains. New scan flops    and scan swap checks, scan shift flush of
+         chain, which fails crossings and the              go ahead of each chain's existing last cell  all 16 chains at the lengths in the ECO
+         scan swap check. A new entry flop                                                              run record
+         nearer the west edge becomes the
+         mac_clk chain's last cell and takes
+         the crossing entry of an input_message
+         bit
+   E3    New flops on an existing mac_clk leaf   medium    New flops get leaf buffers of their own,     open: top timing and clocks at sign-off in
+         delay it at FF, so the untouched        to high   matched to the nearby leaf. Paths to and     both modes, hold by corner and mode, flat
+         synchronizer paths beside the FIFO                from the sinks of every changed clock net    timing skew, mac_clk mean arrival before
+         miss shift-mode hold, unseen by a                 are timed and repaired in both modes at SS,  and after in the ECO run record
+         repair of the changed nets. The                   TT and FF. The mac_clk mean arrival is
+         mac_clk mean arrival and the grant                reported before and after
+         port budgets move too
+   E4    The rebuilt start can differ from       medium    Every object is found by query in the run.   open: the ECO stage's start comparison,
+         release 1.1 (the grid stage gave                  The rebuilt start is compared with release   seen to stop once on a start database that
+         different M6 slivers from one DEF in              1.1's recorded figures, and the build stops  differs (a bad input)
+         r013 and r014), so names assigned in              if they differ
+         the run differ and an except list
+         written by name fails hours into the
+         run
+   E5    The ID change alone fails the bench,    low       Datasheet, bench and RTL change together.    open: bench and gate-level runs at both
+         which expects 0x4C45_0100, and the                The datasheet gives revision 0x02            levels, expecting 0x4C45_0204
+         datasheet still gives revision 0x01
+   ====  ======================================  ========  ===========================================  ==========================================

@@ -26,10 +26,22 @@ built from an empty folder by ``make signoff`` at commit 5a6e677. Both
 levels are signed off (Section 11). Release 1.1 is made from r018's
 databases.
 
-The RTL has changed once since its freeze at commit f15c319. In commit
+The RTL has changed twice since its freeze at commit f15c319. In commit
 eabc4ec, the record port takes a burst as closed at its start only when a
 close arrives in that same cycle. The fault was found by r016's gate-level
 simulation.
+
+The second change is release 1.2, which gives the grant FIFO eight entries
+in place of four. Release 1.1's four entries sustain about 0.65 messages per
+mac_clk cycle, while eight ports with windows of 32 eq_clk cycles need 0.73,
+so at that load grant_ready holds the MAC back and bursts start before their
+records are staged. With eight entries the FIFO sustains one message per
+mac_clk cycle, and grant_ready stays high when the MAC sends in every cycle
+(interface datasheet, Section 6.2). The ID register's revision becomes 0x02,
+so the ID reads 0x4C45_0204 with FFE_TAPS at 4. The lane does not change.
+Release 1.2 is built as a functional ECO on release 1.1's routed top
+(specification, Section 11), and that run has not been made yet. Every
+figure in these notes is release 1.1's until the ECO run record replaces it.
 
 .. figure:: images/lantana_eq_routed.png
    :width: 100%
@@ -358,6 +370,14 @@ simulation (``scripts/scan_shift.py``) on the routed databases flushed all 16
 chains of the top and both chains of the lane at their stitched lengths, from
 all-zero, all-one and random power-up states (r018).
 
+The chain lengths above are release 1.1's. Release 1.2 adds scan flops to
+the top segments, each ahead of the existing last cell of its chain: the
+grant FIFO's new entries and write pointer flops on the chain that ends with
+the mac_clk registers (chain 8 in r018), and its new eq_clk pointer flops on
+a chain's eq_clk run. Those chains, and with them the load of 2,534 cycles,
+will grow. The new lengths will come from the ECO run record, and the lane
+chains do not change.
+
 scan_en is a constant in both timed modes, so its own transitions are not
 timed, and the chip's test controller must change it in a cycle with no
 scan_clk edge. The capture cycle is not timed, and no test patterns are
@@ -466,3 +486,6 @@ checks and the top with 30. Nothing stands in ``signoff/pending``.
 
 DRC of the top is judged in the deck's sampled windows, and the antenna check
 does not apply to either level.
+
+This is the status of release 1.1. Release 1.2 is signed off only when its
+ECO run ends SIGNOFF PASS at both levels.

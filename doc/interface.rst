@@ -368,6 +368,25 @@ the lane with the same latency as a fetch, so each lane sees its loads and
 closes in message order. A record is staged within 14 eq_clk cycles of the
 message's handshake at the pins when no AHB access is waiting.
 
+Messages cross into eq_clk through an eight-entry grant FIFO, from which the
+dispatcher takes one message per eq_clk cycle. grant_ready is registered and
+counts a message as held from its handshake until the read pointer that frees
+its entry is seen back in mac_clk. That round trip takes about 6 mac_clk
+cycles: the input register, the write pointer, two eq_clk synchronizer
+stages, the read pointer, two mac_clk synchronizer stages and grant_ready
+itself. Eight entries cover the round trip, so grant_ready stays high when the
+MAC sends a message in every mac_clk cycle. The FIFO thus sustains one message
+per mac_clk cycle, which is the most that the handshake can carry. grant_ready
+is low only during a reset, for a few cycles after its release, and while the
+records are cleared (Section 2).
+
+Eight ports that all run windows of 32 eq_clk cycles need two messages per
+window on each port. That is 0.5 messages per eq_clk cycle, or 0.73 per
+mac_clk cycle. Release 1.1 had a four-entry FIFO, which sustains about 0.65
+over the same round trip. At that load its grant_ready held the MAC back, so
+opens reached the stage after their bursts had started and those bursts ran
+on the default taps (stat_no_record).
+
 6.3 Stage and bursts
 --------------------
 
@@ -473,7 +492,7 @@ errors.
    ===============================  =============  ===========================================
    Address                          Access         Register
    ===============================  =============  ===========================================
-   0x0000                           RO             ID: 0x4C45, 0x01, FFE_TAPS in bits 31:16, 15:8, 7:0
+   0x0000                           RO             ID: 0x4C45_02xx, FFE_TAPS in bits 7:0
    0x0004                           RO             STATUS: bit 0 records being cleared
    0x0100 + 4N                      RW             CTRL of port N
    0x1000 + 0x100N + 8i             RW (clear)     statistics counter i of port N, bits 31:0
@@ -481,6 +500,12 @@ errors.
    0x8000 + 0x800N + 8o             RW             record o of port N, bits 31:0
    0x8000 + 0x800N + 8o + 4         RW             record o of port N, bits 63:32
    ===============================  =============  ===========================================
+
+Bits 15:8 of ID hold the revision. Revision 0x02 is release 1.2, whose grant
+FIFO has eight entries, and release 1.1 reads 0x01. With FFE_TAPS at 4 the ID
+reads 0x4C45_0204.
+
+The fields of CTRL are listed below.
 
 .. table:: CTRL fields
 

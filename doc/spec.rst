@@ -137,7 +137,7 @@ The top holds the parts that serve all ports or need memory.
    =====================  ==================================================  ===============
    Unit                   Function                                            Clock
    =====================  ==================================================  ===============
-   eq_grant_fifo          4-entry asynchronous FIFO of grant messages         mac_clk, eq_clk
+   eq_grant_fifo          8-entry asynchronous FIFO of grant messages         mac_clk, eq_clk
    eq_dispatcher          one message per cycle, window numbers per port      eq_clk
    eq_record_controller   SRAM arbiter, record clear, load and store          eq_clk
    eq_record_ram          wrapper of fakeram_256x64                           eq_clk
@@ -174,6 +174,24 @@ access waiting.
 An AHB access in progress can add one cycle, since a fetch wins the next
 arbitration. Closes follow the same number of stages as fetches, so a lane
 sees its loads and closes in message order.
+
+4.3 Grant FIFO
+--------------
+
+The grant FIFO holds eight messages of 19 bits (end, port, ONU, rate and
+preamble length). Its write and read pointers are 4 bits wide, one bit above
+the entry index, and each reaches the other clock in Gray code through a
+two-stage synchronizer 4 bits wide. The write side counts the FIFO full at
+eight. grant_ready is registered, so it is computed from the message in the
+input register and the one accepted on the current edge, against the read
+pointer seen in mac_clk.
+
+The depth is set by the round trip of that full test, about 6 mac_clk cycles
+(interface datasheet, Section 6.2). Eight entries cover it, so the FIFO
+sustains one message per mac_clk cycle, above the 0.73 that eight ports with
+32-cycle windows need. The dispatcher takes one message per eq_clk cycle and
+never holds the read side. Release 1.1 had four entries, 3-bit pointers and
+3-bit synchronizers (Section 11).
 
 5. Clocking
 ===========
@@ -453,6 +471,8 @@ committed vectors. The runs are listed below.
    reset_adc   one adc_rstN_n alone in mid-burst
    reset_mac   mac_rst_n alone with grants in flight
    reset_ahb   hresetn alone, transfer in its first cycles after release
+   grant_rate  eight ports with 32-cycle windows, opens one window ahead, MAC at the
+               rate that grant_ready allows
    ==========  ======================================================================
 
 Each reset run makes an access in the first cycle after the reset ends. The
@@ -475,3 +495,92 @@ against the mean arrival, and the flat timing script times each port's
 samples from the pin at every corner. OpenSTA keeps one reference pin for
 each port and clock, so one set of constraints cannot time the earliest
 sample from the pin and the latest from the mean.
+
+11. Release 1.2
+===============
+
+11.1 Change
+-----------
+
+Release 1.1's grant FIFO has four entries and sustains about 0.65 messages
+per mac_clk cycle. At the datasheet's shortest window (32 eq_clk cycles) on
+all eight ports, the MAC sends two messages per window on each port, 16 per
+32 eq_clk cycles, which is 0.73 per mac_clk cycle (1286 / 884 = 1.455).
+grant_ready is then low for a growing share of cycles. Because an open may
+lead its burst by one window at most, records reach the stage after their
+bursts have started, and those bursts run on the default taps and are
+counted by statistics counter 4. The plan review had judged that the FIFO
+cannot fill in steady state, which is wrong at this window.
+
+Release 1.2 gives the FIFO eight entries, 4-bit pointers and 4-bit Gray
+synchronizers both ways, and counts full at eight (Section 4.3). The ready
+rule keeps its form. The revision field of the ID register (bits 15:8) reads
+0x02. Nothing else in the RTL changes, and the lane does not change at all.
+
+The testbench's grant_rate run covers the change. It runs all eight ports
+with 32-cycle windows for at least 64 windows each, sends every open one
+window ahead of its burst, and lets the MAC model send whenever grant_ready
+allows. It checks that statistics counter 4 stays 0 on every port and that
+every window is written back, and prints ``FIGURE grant_msgs_per_mac_cycle``.
+It must fail on release 1.1's RTL and pass on release 1.2's. The bench's
+expected ID changes with the RTL.
+
+11.2 Functional ECO
+-------------------
+
+Release 1.2 is built as a functional ECO on release 1.1's routed top. The
+Makefile rebuilds that database from release 1.1's commit (5a6e677), with
+its sources and flow at the pinned thread counts. The rebuilt start is
+compared with release 1.1's recorded figures (cell and net counts, sign-off
+figures and supply shapes), and the build stops if they differ, because the
+grid stage has not always repeated exactly (r013, r014).
+
+No tool computes a functional patch, so the patch is found by comparison.
+The new RTL is resynthesized with the same script, which gives the ECO's
+synthesized netlist, and the start netlist and the new one are compared
+register by register. The patch holds every register whose next-state
+function differs between them. Synthesis is flat, so the dispatcher's
+registers that read the FIFO head and the ID read data change function as
+well as the FIFO's own. Where the start netlist keeps a net for the FIFO
+head (read_valid, read_message) or for the ID read data, only that net's
+driver cone is replaced and the registers behind it keep their gates.
+Elsewhere the fan-in cones of the differing registers are copied into the
+database, matched by register name, and the gates left dead are removed.
+Every object is found by query in the run (dead cells, free sites, chain
+ends, clock leaves), never by a name taken from an earlier run.
+
+New cells are placed in free sites at the spine's west end beside the grant
+FIFO, with every start cell locked. The patch's cell count is measured
+before placement and sizes the sites that are reserved there. New data
+flops are scan flops, stitched into the top segment of the chain of their
+clock ahead of that chain's existing last cell. The cell that ends each
+clock's run keeps its place, so its lockup and the crossing entry that names
+it stay valid. The new synchronizer stages are plain DFFHQNx1, listed as
+synchronizer stages and kept off the chains (Section 8).
+
+The new flops hang on leaf buffers of their own, each sized to the delay of
+the existing leaf of the same clock nearby. Loading an existing mac_clk leaf
+with the new sinks would delay it at FF and break shift-mode hold on the
+untouched synchronizer paths beside the FIFO.
+
+After the patch, every path to and from the sinks of a changed clock net,
+and every changed net, is timed and repaired in both modes at SS, TT and FF.
+The mac_clk mean arrival, which sets the grant port budgets, is reported
+before and after. The changed nets are routed incrementally and filled
+again. The lane's database and views are those of release 1.1, rebuilt from
+the same sources.
+
+11.3 Checks
+-----------
+
+The ECO has a sign-off configuration of its own with release 1.1's limits.
+Its ``[frozen]`` table compares the final top with the start database: no
+start cell moved, pins, pin order and outline. The start cells that the
+patch leaves dead are removed and given in its except list, which the ECO
+stage writes from a query in the same run, with the reason. The figures
+cells_added, cells_removed, cells_resized, cells_moved and nets_rerouted go
+into the ECO run record. ``equiv`` proves the final netlist against the
+resynthesized RTL, and ``rtl`` compares it with the RTL. The top chains grow
+by the added scan flops, so the chain lengths and the scan flush are run
+again. Hold buffers, insertion delay, skew, IR drop and every other target
+of release 1.1 must still hold.

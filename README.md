@@ -183,9 +183,13 @@ fixed yet:
     address and data, so they could change only the order of an AHB write
     against a write-back, which the datasheet leaves free while the port
     is granted.
-- The 4-entry grant FIFO sustains 0.65 messages per mac_clk cycle. Eight
-  ports with 32-cycle windows need 0.73, so grant_ready then applies back
-  pressure; the 14-cycle limit counts from the handshake and still holds.
+- Release 1.1's 4-entry grant FIFO sustains 0.65 messages per mac_clk
+  cycle. Eight ports with 32-cycle windows need 0.73, so grant_ready then
+  holds the MAC back. The 14-cycle limit counts from the handshake and still
+  holds, but opens reach the stage after their bursts have started, and
+  those bursts run on the default taps. Release 1.2 fixes this with an
+  eight-entry FIFO, which covers the round trip of its full test and
+  sustains one message per mac_clk cycle.
 - The bench never carries a statistics counter across bit 32, and does not
   test which grant messages a mac_clk or eq_clk reset loses.
 - A burst of the same ONU that starts less than about 16 eq_clk cycles after
