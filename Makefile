@@ -250,3 +250,4 @@ signoff:
 
 include scripts/checks.mk
 include scripts/views.mk
+include scripts/eco.mk

@@ -4,7 +4,8 @@
 # Four-state reset simulation of the RTL in Icarus
 # ----------------------------------------------------------------------
 
-# Run as: python3 scripts/four_state.py {eq_lane|lantana_eq} [--patch RTL_FILE SED_FILE]
+# Run as: python3 scripts/four_state.py {eq_lane|lantana_eq} [--design X.json]
+#         [--patch RTL_FILE SED_FILE]
 
 import argparse
 import json
@@ -57,11 +58,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=sorted(BENCHES))
     parser.add_argument("--work")
+    parser.add_argument("--design", help="design file that names the RTL, in place of the level's own")
     parser.add_argument("--patch", nargs=2, metavar=("RTL_FILE", "SED_FILE"))
     parser.add_argument("--timeout", type=int, default=600)
     args = parser.parse_args()
 
     design_file, bench, bench_top = BENCHES[args.level]
+    design_file = args.design or design_file
     work = args.work or f"build/own/four_state_{args.level}"
     os.makedirs(work, exist_ok=True)
 
