@@ -15,6 +15,8 @@ import odb
 patched_path, apply_path, chains_path, output_path, place_path, chains_output = sys.argv[1:7]
 
 LEAF_FANOUT = 8
+BIN_UM = 4.32
+TARGET_DENSITY = 0.55
 SRAM_HALO_UM = 2.0
 NET_PIN_LIMIT = 40
 ROUNDS = 40
@@ -152,6 +154,63 @@ for _ in range(ROUNDS):
         moved[name] = clamp((sum(xs) / len(xs), sum(ys) / len(ys)))
     position = moved
 
+# ---------------------------------------------------------------- spreading
+
+# Pulled to their pins, the patch cells piled up round the FIFO and the
+# dispatcher at up to full rows in 5 um bins, and the first routing trial
+# left 29,278 violations after its first pass. Each cell goes instead to
+# the nearest bin whose cells stay under the target density.
+bin_size = int(BIN_UM * dbu)
+columns = (region[2] - region[0]) // bin_size
+rows_of_bins = (region[3] - region[1]) // bin_size
+free = {}
+for column in range(columns):
+    for row in range(rows_of_bins):
+        free[(column, row)] = TARGET_DENSITY * bin_size * bin_size
+for inst in block.getInsts():
+    if inst.getName() in new_names:
+        continue
+    box = inst.getBBox()
+    for column in range(max(0, (box.xMin() - region[0]) // bin_size), min(columns, (box.xMax() - region[0]) // bin_size + 1)):
+        for row in range(max(0, (box.yMin() - region[1]) // bin_size), min(rows_of_bins, (box.yMax() - region[1]) // bin_size + 1)):
+            x0 = max(box.xMin(), region[0] + column * bin_size)
+            x1 = min(box.xMax(), region[0] + (column + 1) * bin_size)
+            y0 = max(box.yMin(), region[1] + row * bin_size)
+            y1 = min(box.yMax(), region[1] + (row + 1) * bin_size)
+            if x1 > x0 and y1 > y0:
+                weight = 1.0 / TARGET_DENSITY if inst.getMaster().isBlock() else 1.0
+                free[(column, row)] -= (x1 - x0) * (y1 - y0) * weight
+
+
+def bin_of(point):
+    return (min(columns - 1, max(0, int((point[0] - region[0]) // bin_size))),
+            min(rows_of_bins - 1, max(0, int((point[1] - region[1]) // bin_size))))
+
+
+filled = {}
+for inst in sorted(new_insts, key=lambda inst: inst.getName()):
+    name = inst.getName()
+    area = inst.getMaster().getWidth() * inst.getMaster().getHeight()
+    home = bin_of(position[name])
+    chosen = None
+    for reach in range(max(columns, rows_of_bins)):
+        ring = [(home[0] + dx, home[1] + dy) for dx in range(-reach, reach + 1) for dy in range(-reach, reach + 1)
+                if max(abs(dx), abs(dy)) == reach and (home[0] + dx, home[1] + dy) in free]
+        ring = [key for key in ring if free[key] >= area]
+        if ring:
+            chosen = min(ring, key=lambda key: math.dist(key, home))
+            break
+    if chosen is None:
+        raise SystemExit(f"place: no room in the region for {name}")
+    free[chosen] -= area
+    count = filled.get(chosen, 0)
+    filled[chosen] = count + 1
+    # cells of one bin are laid out on a small grid inside it
+    step = bin_size / 6
+    x = region[0] + chosen[0] * bin_size + step / 2 + (count % 6) * step
+    y = region[1] + chosen[1] * bin_size + step / 2 + (count // 6 % 6) * step
+    position[name] = clamp((x, y))
+
 # ---------------------------------------------------------------- leaves of their own
 
 leaf_buffers = []
@@ -261,7 +320,22 @@ for clock, flops in sorted(by_clock.items()):
         order.append(nearest)
         remaining.remove(nearest)
         point = position[nearest]
+    # The new flops take scan_en from a buffer of their own beside the
+    # last cell's enable buffer. Joined to that buffer's 43-pin net, they
+    # made every flop on it find new pin access, and routing stopped on
+    # one of them (DRT-1231) in the second trial.
     scan_enable = last.findITerm("SE").getNet()
+    enable_driver = scan_enable.getFirstOutput()
+    if enable_driver is not None and enable_driver.getInst().getMaster().getName().startswith("BUF"):
+        enable_buffer = enable_driver.getInst()
+        enable_name = f"eco_scan_enable_{clock}"
+        branch = odb.dbInst.create(block, enable_buffer.getMaster(), enable_name)
+        branch.findITerm("A").connect(enable_buffer.findITerm("A").getNet())
+        scan_enable = odb.dbNet.create(block, f"eco_scan_enable_net_{clock}")
+        branch.findITerm("Y").connect(scan_enable)
+        position[enable_name] = clamp((sum(position[name][0] for name in order) / len(order),
+                                       sum(position[name][1] for name in order) / len(order)))
+        new_names.add(enable_name)
     for name in order:
         flop = block.findInst(name)
         flop.findITerm("SI").connect(source)
