@@ -167,6 +167,7 @@ $(eval $(call eco_step,final.odb,$(ECO_TOP)/7_refill.odb $(ECO_BASE) flow/stages
   $(ECO_RUN) THREADS=$(THREADS) FINISH_INPUT=7_refill.odb $(OPENROAD) flow/stages/finish.tcl,$(THREADS)))
 
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(LANE)/final.gds
+	@mkdir -p $(ECO_TOP)/logs
 	@start=$$(date +%s); \
 	  $(ECO_RUN) klayout -zz -rd design=lantana_eq -rd def_file=build/lantana_eq/final.def \
 	    -rd gds_file=build/lantana_eq/final.gds -r flow/stream.py > ../lantana_eq/logs/stream.log 2>&1 \
@@ -178,7 +179,7 @@ $(ECO_TOP)/final.v $(ECO_TOP)/final.spef $(ECO_TOP)/final.def: $(ECO_TOP)/final.
 # Hand-off views, as the top's
 $(ECO_TOP)/handoff/lantana_eq.lef: $(ECO_TOP)/final.gds $(ECO_TOP)/final.spef $(ECO_TOP)/final.v
 	@rm -rf $(ECO_TOP)/handoff
-	@mkdir -p $(ECO_TOP)/handoff
+	@mkdir -p $(ECO_TOP)/handoff $(ECO_TOP)/logs
 	@for corner in SS TT FF; do \
 	  echo "eco: handoff $$corner"; \
 	  ( $(ECO_RUN) CORNER=$$corner THREADS=$(THREADS) $(OPENROAD) flow/stages/handoff.tcl ) \
