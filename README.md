@@ -33,35 +33,39 @@ r018's (run 39), in its upper metals and supply straps.
 
 ![Routed lane: M5 and M6 wiring over the supply straps](doc/images/eq_lane_routed.png)
 
-**Status: signed off at both levels, from one run.** r018
-(`runs/r018_make_signoff.rst`) ran `make signoff RECORD=1` from a fresh
-clone of commit 5a6e677 into an empty build folder, in 2 hours 17
-minutes. Both levels end **SIGNOFF PASS**: the lane with 25 checks, the
-top with 28. Every project check passed: scan shift and four-state at
-both levels, hold buffers, SLVT share, flat timing, IR sum, bump sources,
-the hand-off views and the hold-buffer tables. Its figures fill the table
-below, and `signoff/pending` is empty.
+**Status: release 1.1 is signed off at both levels. Release 1.2, the
+grant path ECO, is not signed off yet.** Release 1.1 (r018,
+`runs/r018_make_signoff.rst`) ended **SIGNOFF PASS** at both levels from
+one `make signoff RECORD=1` from an empty build folder, and **SIGNOFF
+PASS** again with `signoff run --release` (lane 27 checks, top 30).
+Every figure in the table below is release 1.1's. Release 1.2 changes
+the grant FIFO as a functional ECO on release 1.1's routed top; its
+state is given under Release 1.2 below.
 
-r018 closes r017's one open item at its cause. r017's top had one pin,
+| Release | What changed | Commit | Figures from |
+|---|---|---|---|
+| 1.0 | First release: the lane signed off, the top failed the electrical check on one pin at 324.4 ps against 320 ps at SS | 1ae7702 (sources and flow), 07a74f2 (release record) | r017 |
+| 1.1 | The top's slew repair keeps a 5% margin at global routing and in the repair rounds (commit d5eb97e); both levels signed off | 5a6e677 (sources and flow), 87e241d (its `runs/signoff.csv`) | r018 |
+| 1.2 | Grant FIFO of eight entries with 4-bit pointers and Gray synchronizers, ID revision 0x02, as `eco/rtl.patch` and `eco/bench.patch` on release 1.1's frozen sources, built by `scripts/eco.mk` on release 1.1's routed top; not released | 93b0849 (patches), stages up to this commit | r019 and r020 (in part) |
+
+Release 1.1's sources and flow stay as they were (`rtl/`, `tb/`,
+`flow/` but for `flow/eco/`, `constraints/`, `design.json` and
+`designs/` equal commit 5a6e677, which `scripts/eco.mk` checks), so that
+`make` still rebuilds release 1.1's databases, and `signoff run
+signoff/lantana_eq.toml` still judges them. Release 1.2 has its own
+sign-off configuration, `signoff/lantana_eq_eco.toml` (name
+`lantana_eq-eco`), with the same limits, a `[frozen]` table against
+release 1.1's routed top and its own goal of 0.727 messages per mac_clk
+cycle (`bench_grant_msgs_per_mac_cycle`).
+
+r018 closed r017's one open item at its cause. r017's top had one pin,
 `_26537_/B` (an AND4x1 input fed over some 120 um by a placement
 buffer), at 324.4 ps against the 320 ps slew limit at SS. The flow's
 function-mode repair round had seen it on its own extraction, and its
 `repair_design`, run with no margin, counted the net as mended and left
 it as it was. Run again on r017's routed database with a 5% margin, the
-same repair put a buffer on the wire. The top's slew repair at global
-routing and in the repair rounds now keeps that margin (commit d5eb97e),
-and r018's worst pin reads 298.6 ps at SS.
-
-**Release 1.1** is the design of commit 5a6e677 as r018 built it. Its
-release runs were started from the checkout at commit 87e241d, which
-differs from 5a6e677 only in `runs/signoff.csv` as r018 renewed it, with
-`build/` linked to r018's folder and the locked limits compared; commit
-ee43267 (the run record, runs table, pictures, the pictures' run name in
-`scripts/checks.mk` and a comment in the top's clock settings) landed
-while they ran. `signoff run --release` gives **SIGNOFF PASS** for the
-lane (27 checks) and **SIGNOFF PASS** for the top (30 checks), so both
-levels are signed off. Release 1.0 (r017's databases) had the top
-failing on the slew pin above.
+same repair put a buffer on the wire, and r018's worst pin reads 298.6
+ps at SS.
 
 `make signoff` wrote and read back both levels'
 hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, Verilog
@@ -144,6 +148,37 @@ And of the top, on r018's final top timed with the lane's views, against
 | FF | func | 160 | 11.66 | 0.23% |
 | FF | shift | 389 | 28.36 | 0.56% |
 
+## Release 1.2
+
+Release 1.1's four-entry grant FIFO sustains about 0.65 messages per
+mac_clk cycle, while eight ports with 32-cycle windows need 0.727. The
+bench run `grant_rate` (eight ports, 64 windows of 32 eq_clk cycles each,
+opens one window ahead, the MAC sending whenever grant_ready allows)
+fails on release 1.1's RTL with 0.654 messages per mac_clk cycle and six
+bursts per port on the default taps (statistics counter 4), and passes
+on release 1.2's RTL with 0.727 and none
+(`runs/excerpts/grant_rate_release_1_1.txt` and
+`grant_rate_release_1_2_rtl.txt`). Bench, coverage and mutants pass on
+the patched sources at the top (coverage 99.48% of lines and branches,
+mutants 29 of 30 and 17 of 20), and CI runs them.
+
+`scripts/eco.mk` builds release 1.2 on release 1.1's routed top: the
+patched copy of the sources and its resynthesis, the start held to
+release 1.1's figures, the registers whose next state differs (521
+rewired, 84 new, proved equal by SAT where unchanged), the copied cones
+(3,447 cells) and the dead start cells swept (2,903), placement at the
+spine's west end with start cells locked, new leaf buffers matched to
+their neighbours, new scan flops ahead of chain 8's last cells, routing,
+repair rounds in both modes at SS, TT and FF, the start's fill put back,
+the flow's finish, GDS and views (`runs/r019_eco_trial.rst`).
+
+r020 (`runs/r020_eco_make_signoff.rst`) rebuilt the start from an empty
+folder, found it equal to release 1.1 in all 33 recorded figures, and
+ran the ECO's stages. Release 1.2 is not signed off: no sign-off run of
+the ECO top has ended yet, and the one `make signoff` from an empty
+folder that the release needs has not been run in one piece. The figures
+of the ECO top are in r020's record as far as it reached.
+
 ## Known weaknesses
 
 These were found by tests, reviews of the code or reasoning, and are not
@@ -190,6 +225,26 @@ fixed yet:
   those bursts run on the default taps. Release 1.2 fixes this with an
   eight-entry FIFO, which covers the round trip of its full test and
   sustains one message per mac_clk cycle.
+- `grant_rate` never fills the eight-entry grant FIFO: at 0.727 messages
+  per mac_clk cycle at most two messages wait. The datasheet's rate of
+  one message per mac_clk cycle, and a ready threshold moved within the
+  unused depth, are not tested. Nor is the datasheet's statement that
+  grant_ready is low only in reset, shortly after it, and while the
+  records are cleared.
+- The bench's scoreboard applies each grant message at its handshake, so
+  it is exact only while opens lead their bursts by more than the 14-cycle
+  grant latency. On release 1.1's RTL part of `grant_rate`'s counter and
+  record misses come from this; the design's own counters 4 and 1 and the
+  phase check show the fault.
+- The ECO's start comparison reads cell area, die and core area and wire
+  length of `runs/signoff.csv` from the database, with digests of every
+  instance's placement and every supply shape. The timing and power
+  figures of release 1.1 are not compared on the start.
+- The ECO's detailed routing stopped in both trials on a pin without
+  access (DRT-1231), `gen_port[4].u_statistics.middle[35]/SE`, on a cell
+  about 90 um east of the patch whose nets the patch does not touch. The
+  flow's retry takes the wires of the nets around it and routes again,
+  which costs a whole attempt of about 20 minutes.
 - The bench never carries a statistics counter across bit 32, and does not
   test which grant messages a mac_clk or eq_clk reset loses.
 - A burst of the same ONU that starts less than about 16 eq_clk cycles after
