@@ -205,6 +205,12 @@ foreach net [$block_db getNets] {
     dict set dirty $name $net
   }
 }
+source flow/eco/route_lib.tcl
+if {[dict size $dirty]} {
+  dict for {name net} [known_stop_nets] {
+    dict set dirty $name $net
+  }
+}
 set first [dict size $dirty]
 dict for {name net} $dirty {
   foreach iterm [$net getITerms] {
@@ -229,8 +235,6 @@ check_supplies 1
 # ---------------------------------------------------------------- route
 
 report_hold_buffers $stage
-
-source flow/eco/route_lib.tcl
 
 set routed $out_dir/$stage.route.odb
 write_db $routed

@@ -31,6 +31,13 @@ set block_db [ord::get_db_block]
 # lost their wires, but not for the patch's new nets, which got no
 # guides at all (3,398 of 3,974 in the first trial), so each such net is
 # made anew inside the session.
+source flow/eco/route_lib.tcl
+dict for {name net} [known_stop_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 global_route -start_incremental
 set unwired 0
 foreach net [$block_db getNets] {
@@ -63,8 +70,6 @@ check_placement -verbose
 check_supplies 1
 
 # ---------------------------------------------------------------- detailed
-
-source flow/eco/route_lib.tcl
 
 set routed $out_dir/$stage.route.odb
 write_db $routed

@@ -9,8 +9,51 @@
 # and the next attempt routes them. An attempt that leaves violations is
 # followed by one more, which starts from its wires; what is left after
 # that is logged and judged by the sign-off run's routing and DRC checks.
+# Pins that stopped an attempt stop the later rounds' attempts too (in
+# r020, gen_port[4].u_statistics.middle[35]/SE stopped the patch's first
+# attempt, as in both r019 trials), and each stop costs a whole attempt.
+# Every round therefore routes the signal nets of the cells within 1.5 um
+# of such a pin's cell again from its first attempt, as the retry would.
+proc known_stop_nets {} {
+  global out_dir
+  set nets {}
+  set list $out_dir/eco_access_pins.list
+  if {![file exists $list]} {
+    return $nets
+  }
+  set block_db [ord::get_db_block]
+  set reach [expr {round(1.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set channel [open $list]
+  set pins [lsort -unique [split [string trim [read $channel]] \n]]
+  close $channel
+  set boxes {}
+  foreach pin $pins {
+    set inst [$block_db findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  foreach inst [$block_db getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  puts "eco: [llength $pins] pins that stopped earlier attempts, [dict size $nets] nets around them routed again"
+  return $nets
+}
+
 proc route_eco {database drc_report} {
-  global block log_dir stage
+  global block log_dir stage out_dir
   set attempt 0
   set stops 0
   set again 0
@@ -37,6 +80,9 @@ proc route_eco {database drc_report} {
       set pins [split [string trim [read $channel]] \n]
       close $channel
       puts "eco: attempt $attempt stopped in $seconds s on [llength $pins] pins without access ([join $pins {, }])"
+      set known [open $out_dir/eco_access_pins.list a]
+      puts $known [join $pins \n]
+      close $known
       if {$stops >= 5} {
         error "detailed routing stopped five times on pins without access"
       }
