@@ -102,47 +102,48 @@ release 1.1's routed top (specification, Section 11).
 The plan of release 1.2 was reviewed in the same way before the change was
 made. The RTL change and the rate arithmetic were found sound, and eight
 entries keep grant_ready high at one message per mac_clk cycle. Each finding
-below was shown with a failing case, and the plan was changed for each. None
-of the runs that cover them has been made yet, so each is marked as open, and
-the figures that a row needs will come from the ECO run record.
+below was shown with a failing case, and the plan was changed for each. Each
+row says what r019 and r020 have covered and what stays open until release
+1.2's final top is signed off.
 
 .. table:: Findings of the release 1.2 review
 
    ====  ======================================  ========  ===========================================  ==========================================
    No.   Failing case                            Severity  Fix                                          Covered by
    ====  ======================================  ========  ===========================================  ==========================================
-   E1    Copying only the FIFO's cones leaves    high      The patch is every register whose            open: equiv and rtl on release 1.2's top,
-         the dispatcher's flat 4:1 read mux on             next-state function differs between the      grant_rate at gate level on the final
-         read_pointer[1:0]. Message 5 goes to              start netlist and the resynthesized RTL.     netlist, the patch's registers and cells
-         entry 4 and entry 0 is dispatched                 Where the start keeps a net for the FIFO     in the ECO run record
-         again, so equiv fails. Copied in full,            head or the ID read data, only its driver
-         the dispatcher registers that read the            cone is replaced. The ECO stage writes the
-         FIFO head and the ID read data change             except list from the dead start cells
+   E1    Copying only the FIFO's cones leaves    high      The patch is every register whose            in part: r019's patch holds every register
+         the dispatcher's flat 4:1 read mux on             next-state function differs between the      whose next state differs, proved by SAT
+         read_pointer[1:0]. Message 5 goes to              start netlist and the resynthesized RTL.     where found equal (521 rewired, 84 new;
+         entry 4 and entry 0 is dispatched                 Where the start keeps a net for the FIFO     response_data[8] and [9] only by the
+         again, so equiv fails. Copied in full,            head or the ID read data, only its driver    proof). Open: equiv and rtl on release
+         the dispatcher registers that read the            cone is replaced. The ECO stage writes the   1.2's final top, grant_rate at gate level
+         FIFO head and the ID read data change             except list from the dead start cells        on it
          too, and their dead start gates fail
          frozen
-   E2    Making every new flop a scan flop puts  high      New synchronizer stages stay plain flops,    open: crossings at the top, the floorplan
-         the new synchronizer stages on a                  listed and off the chains. New scan flops    and scan swap checks, scan shift flush of
-         chain, which fails crossings and the              go ahead of each chain's existing last cell  all 16 chains at the lengths in the ECO
-         scan swap check. A new entry flop                                                              run record
-         nearer the west edge becomes the
+   E2    Making every new flop a scan flop puts  high      New synchronizer stages stay plain flops,    in part: r020's new synchronizer stages
+         the new synchronizer stages on a                  listed and off the chains. New scan flops    are plain DFFHQNx1 off the chains, and its
+         chain, which fails crossings and the              go ahead of each chain's existing last cell  new scan flops stand ahead of chain 8's
+         scan swap check. A new entry flop                                                              last cells (2,614 cells). Open: crossings
+         nearer the west edge becomes the                                                               and the scan flush on the final top
          mac_clk chain's last cell and takes
          the crossing entry of an input_message
          bit
-   E3    New flops on an existing mac_clk leaf   medium    New flops get leaf buffers of their own,     open: top timing and clocks at sign-off in
-         delay it at FF, so the untouched        to high   matched to the nearby leaf. Paths to and     both modes, hold by corner and mode, flat
-         synchronizer paths beside the FIFO                from the sinks of every changed clock net    timing skew, mac_clk mean arrival before
-         miss shift-mode hold, unseen by a                 are timed and repaired in both modes at SS,  and after in the ECO run record
-         repair of the changed nets. The                   TT and FF. The mac_clk mean arrival is
-         mac_clk mean arrival and the grant                reported before and after
-         port budgets move too
-   E4    The rebuilt start can differ from       medium    Every object is found by query in the run.   open: the ECO stage's start comparison,
-         release 1.1 (the grid stage gave                  The rebuilt start is compared with release   seen to stop once on a start database that
-         different M6 slivers from one DEF in              1.1's recorded figures, and the build stops  differs (a bad input)
-         r013 and r014), so names assigned in              if they differ
-         the run differ and an except list
+   E3    New flops on an existing mac_clk leaf   medium    New flops get leaf buffers of their own,     in part: r020's eleven new leaves came
+         delay it at FF, so the untouched        to high   matched to the nearby leaf. Paths to and     within 1 ps of their references at SS and
+         synchronizer paths beside the FIFO                from the sinks of every changed clock net    FF on placement estimates. Open: sign-off
+         miss shift-mode hold, unseen by a                 are timed and repaired in both modes at SS,  timing in both modes, hold by corner and
+         repair of the changed nets. The                   TT and FF. The mac_clk mean arrival is       mode, flat skew and the mac_clk mean
+         mac_clk mean arrival and the grant                reported before and after                    arrival on the final top (release 1.1:
+         port budgets move too                                                                          485.2 ps at SS)
+   E4    The rebuilt start can differ from       medium    Every object is found by query in the run.   covered: r020's rebuilt start equals
+         release 1.1 (the grid stage gave                  The rebuilt start is compared with release   release 1.1 in all 33 recorded figures,
+         different M6 slivers from one DEF in              1.1's recorded figures, and the build stops  and the same comparison rejects the start
+         r013 and r014), so names assigned in              if they differ                               with one buffer moved (make check-start-
+         the run differ and an except list                                                              bad)
          written by name fails hours into the
          run
-   E5    The ID change alone fails the bench,    low       Datasheet, bench and RTL change together.    open: bench and gate-level runs at both
-         which expects 0x4C45_0100, and the                The datasheet gives revision 0x02            levels, expecting 0x4C45_0204
-         datasheet still gives revision 0x01
+   E5    The ID change alone fails the bench,    low       Datasheet, bench and RTL change together.    in part: the bench of eco/bench.patch
+         which expects 0x4C45_0100, and the                The datasheet gives revision 0x02            expects 0x4C45_0200 and passes on the
+         datasheet still gives revision 0x01                                                            patched sources. Open: gate-level runs of
+                                                                                                        release 1.2
    ====  ======================================  ========  ===========================================  ==========================================

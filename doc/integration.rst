@@ -40,8 +40,9 @@ mac_clk cycle, and grant_ready stays high when the MAC sends in every cycle
 (interface datasheet, Section 6.2). The ID register's revision becomes 0x02,
 so the ID reads 0x4C45_0204 with FFE_TAPS at 4. The lane does not change.
 Release 1.2 is built as a functional ECO on release 1.1's routed top
-(specification, Section 11), and that run has not been made yet. Every
-figure in these notes is release 1.1's until the ECO run record replaces it.
+(specification, Section 11). r020 has rebuilt that start and run the ECO's
+stages, but release 1.2 is not signed off yet, so every figure in these
+notes is release 1.1's unless it names a later run.
 
 .. figure:: images/lantana_eq_routed.png
    :width: 100%
@@ -370,13 +371,16 @@ simulation (``scripts/scan_shift.py``) on the routed databases flushed all 16
 chains of the top and both chains of the lane at their stitched lengths, from
 all-zero, all-one and random power-up states (r018).
 
-The chain lengths above are release 1.1's. Release 1.2 adds scan flops to
-the top segments, each ahead of the existing last cell of its chain: the
-grant FIFO's new entries and write pointer flops on the chain that ends with
-the mac_clk registers (chain 8 in r018), and its new eq_clk pointer flops on
-a chain's eq_clk run. Those chains, and with them the load of 2,534 cycles,
-will grow. The new lengths will come from the ECO run record, and the lane
-chains do not change.
+The chain lengths above are release 1.1's. Release 1.2 adds 80 scan flops
+to chain 8, the chain that ends with the mac_clk registers, each group
+ahead of the existing last cell of its clock's run: 78 grant FIFO entry and
+write pointer flops ahead of ``u_grant_fifo.input_message[18]``, and the
+two new eq_clk pointer flops ahead of
+``gen_port[0].u_record_controller.store_record[0]``. Chain 8's top segment
+grows from 404 eq_clk and 102 mac_clk cells to 406 and 180, so the chain
+holds 2,614 cells and a load takes 2,614 cycles. The lane chains and the
+other top chains do not change (r020's placement stage). The flush at these
+lengths has not run yet.
 
 scan_en is a constant in both timed modes, so its own transitions are not
 timed, and the chip's test controller must change it in a cycle with no

@@ -528,12 +528,15 @@ expected ID changes with the RTL.
 11.2 Functional ECO
 -------------------
 
-Release 1.2 is built as a functional ECO on release 1.1's routed top. The
-Makefile rebuilds that database from release 1.1's commit (5a6e677), with
-its sources and flow at the pinned thread counts. The rebuilt start is
-compared with release 1.1's recorded figures (cell and net counts, sign-off
-figures and supply shapes), and the build stops if they differ, because the
-grid stage has not always repeated exactly (r013, r014).
+Release 1.2 is built as a functional ECO on release 1.1's routed top.
+Release 1.1's sources and flow stay in the checkout as they were, equal to
+commit 5a6e677, so the Makefile rebuilds that database at the pinned thread
+counts. The RTL and bench changes are patches in ``eco/``, which the
+Makefile applies to a copy of the sources in ``build/eco/src``. The rebuilt
+start is compared with release 1.1's recorded figures (cell and net counts,
+areas, wire length, and digests of every instance's placement and every
+supply shape), and the build stops if they differ, because the grid stage
+has not always repeated exactly (r013, r014).
 
 No tool computes a functional patch, so the patch is found by comparison.
 The new RTL is resynthesized with the same script, which gives the ECO's
@@ -549,13 +552,22 @@ database, matched by register name, and the gates left dead are removed.
 Every object is found by query in the run (dead cells, free sites, chain
 ends, clock leaves), never by a name taken from an earlier run.
 
-New cells are placed in free sites at the spine's west end beside the grant
-FIFO, with every start cell locked. The patch's cell count is measured
-before placement and sizes the sites that are reserved there. New data
+The start netlist keeps no net for the FIFO head or the ID read data, so
+every differing register takes its whole cone. Registers that random
+patterns find equal are proved so by SAT on their next-state functions,
+and a register that the proof leaves open counts as changed.
+
+New cells are placed in free sites at the spine's west end, west of the
+second SRAM column, with every start cell locked. Each cell starts at the
+centroid of its pins and is then moved to the nearest 4.32 um bin that
+stays under 55% density, since the patch piled up round the FIFO and the
+dispatcher otherwise. Fill comes out for the repair rounds, and every start
+filler goes back where its sites are still free. New data
 flops are scan flops, stitched into the top segment of the chain of their
 clock ahead of that chain's existing last cell. The cell that ends each
 clock's run keeps its place, so its lockup and the crossing entry that names
-it stay valid. The new synchronizer stages are plain DFFHQNx1, listed as
+it stay valid. The new scan flops take scan_en from an enable buffer of
+their own beside the last cell's. The new synchronizer stages are plain DFFHQNx1, listed as
 synchronizer stages and kept off the chains (Section 8).
 
 The new flops hang on leaf buffers of their own, each sized to the delay of
