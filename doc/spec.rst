@@ -560,8 +560,10 @@ and a register that the proof leaves open counts as changed.
 New cells are placed in free sites at the spine's west end, west of the
 second SRAM column, with every start cell locked. Each cell starts at the
 centroid of its pins and is then moved to the nearest 4.32 um bin that
-stays under 55% density, since the patch piled up round the FIFO and the
-dispatcher otherwise. Fill comes out for the repair rounds, and every start
+stays under 45% density, since the patch piled up round the FIFO and the
+dispatcher otherwise. Bins that hold a start clock buffer, and their
+neighbours where the buffer drives a trunk with its own routing rule, take
+no patch cells. Fill comes out for the repair rounds, and every start
 filler goes back where its sites are still free. New data
 flops are scan flops, stitched into the top segment of the chain of their
 clock ahead of that chain's existing last cell. The cell that ends each

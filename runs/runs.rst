@@ -61,6 +61,10 @@ macros. Runs that decided something have a record of their own.
    38    1ae7702      lantana_eq  sign-off       +7.8      0.0        +10.7    0         0      5,018.2      r017
    39    5a6e677      eq_lane     sign-off       +21.7     0.0        +8.8     0         0      4,396.4      r018
    40    5a6e677      lantana_eq  sign-off       +6.0      0.0        +10.5    0         0      5,019.9      r018
+   41    f9e6705      ECO top     detail route   n/a       n/a        n/a      0         n/a    n/a          r019
+   42    d8cbdde      eq_lane     sign-off       +21.7     0.0        +8.8     0         0      4,396.4      r020
+   43    d8cbdde      lantana_eq  finish         n/a       n/a        n/a      0         n/a    5,019.9      r020
+   44    424ae34      ECO top     detail route   n/a       n/a        n/a      0         n/a    n/a          r020
    ====  ===========  ==========  =============  ========  =========  =======  ========  =====  ===========  ======
 
 Run 1 is the first synthesis of the full lane at FFE_TAPS 5, made on the RTL
@@ -122,4 +126,12 @@ simulation, DRC (sign-off's deck, 0 markers) and every other check
 passing. Runs 39 and 40 are both levels of r018's
 ``make signoff`` from an empty build folder, with the top's 5% slew
 margin, each a whole sign-off run: SIGNOFF PASS at both levels, DRC
-(sign-off's deck) 0 markers at both.
+(sign-off's deck) 0 markers at both. Run 41
+is the grant path ECO of release 1.2 tried on r018's routed top (the
+start taken as built), stopped in its patch routing. Runs 42 to 44 are
+r020: the lane and the start top built from an empty build folder at
+commit d8cbdde, the lane's sign-off run inside ``make signoff`` (SIGNOFF
+PASS, r018's figures), the start top equal to release 1.1 in every
+recorded figure and not signed off again, and the ECO top of ``make
+signoff`` at commit 424ae34, which had not reached its repair rounds
+when this table was written.

@@ -16,7 +16,7 @@ patched_path, apply_path, chains_path, output_path, place_path, chains_output = 
 
 LEAF_FANOUT = 8
 BIN_UM = 4.32
-TARGET_DENSITY = 0.55
+TARGET_DENSITY = 0.45
 SRAM_HALO_UM = 2.0
 NET_PIN_LIMIT = 40
 ROUNDS = 40
@@ -158,8 +158,9 @@ for _ in range(ROUNDS):
 
 # Pulled to their pins, the patch cells piled up round the FIFO and the
 # dispatcher at up to full rows in 5 um bins, and the first routing trial
-# left 29,278 violations after its first pass. Each cell goes instead to
-# the nearest bin whose cells stay under the target density.
+# left 29,278 violations after its first pass (11,490 at 55%). Each cell
+# goes instead to the nearest bin whose cells stay under the target
+# density.
 bin_size = int(BIN_UM * dbu)
 columns = (region[2] - region[0]) // bin_size
 rows_of_bins = (region[3] - region[1]) // bin_size
@@ -180,6 +181,28 @@ for inst in block.getInsts():
             if x1 > x0 and y1 > y0:
                 weight = 1.0 / TARGET_DENSITY if inst.getMaster().isBlock() else 1.0
                 free[(column, row)] -= (x1 - x0) * (y1 - y0) * weight
+
+
+# Bins that hold a start clock buffer take no patch cells. In r020 the
+# patch routing's violations stood round the eq_clk column 0 tap at x 60
+# um, whose trunk wires keep double spacing.
+for inst in block.getInsts():
+    if inst.getName() in new_names or inst.getMaster().isBlock():
+        continue
+    output = inst.getFirstOutput()
+    if output is None or output.getNet() is None:
+        continue
+    net = output.getNet()
+    if net.getSigType() != "CLOCK" and net.getNonDefaultRule() is None:
+        continue
+    box = inst.getBBox()
+    x = (box.xMin() + box.xMax()) // 2
+    y = (box.yMin() + box.yMax()) // 2
+    column = (x - region[0]) // bin_size
+    row = (y - region[1]) // bin_size
+    for key in [(column + dx, row + dy) for dx in (-1, 0, 1) for dy in (-1, 0, 1)]:
+        if key in free and (key == (column, row) or net.getNonDefaultRule() is not None):
+            free[key] = 0.0
 
 
 def bin_of(point):
