@@ -116,3 +116,20 @@ flop on the 43-pin enable net that the new scan flops had joined. The
 flow's retry took the wires of the 92 nets around it and started over.
 Since this run the new scan flops take scan_en from an enable buffer of
 their own.
+
+A third trial placed the patch as commit 00a4f0c does (45%, no patch
+cell in a bin with a start clock buffer or round a trunk with its own
+routing rule). Its first pass left 11,230 violations, against 11,381 and
+11,695 for r020's two attempts on the 55% placement. It was still
+routing when this record was closed, so whether the change cures r020's
+hot spot is not known yet.
+
+4. Not run
+==========
+
+No trial reached the repair rounds on a patched database, so the repair,
+fill, finish, GDS and view stages ran only on r018's unpatched top: the
+function-mode round found nothing to mend there and routed nothing, the
+start's 466,172 fillers went back but for 7,441 under a legalized patch
+with no placement error, and the GDS and the nine views of r018's top,
+made by the ECO's rules, came out equal to r018's GDS and read back.

@@ -173,11 +173,17 @@ repair rounds in both modes at SS, TT and FF, the start's fill put back,
 the flow's finish, GDS and views (`runs/r019_eco_trial.rst`).
 
 r020 (`runs/r020_eco_make_signoff.rst`) rebuilt the start from an empty
-folder, found it equal to release 1.1 in all 33 recorded figures, and
-ran the ECO's stages. Release 1.2 is not signed off: no sign-off run of
-the ECO top has ended yet, and the one `make signoff` from an empty
-folder that the release needs has not been run in one piece. The figures
-of the ECO top are in r020's record as far as it reached.
+folder (lane GDS equal to release 1.1's byte for byte), found it equal to
+release 1.1 in all 33 recorded figures, signed the lane off again with
+r018's figures, and ran the ECO's stages up to the patch routing, which
+was still converging (31 violations left after pass 16) when
+this README was written. Release 1.2 is not signed off: no sign-off run
+of the ECO top has ended, none of its figures is measured, and the one
+`make signoff` from an empty folder that the release needs has not run
+in one piece. Since r020 the patch placement keeps clear of the start's
+clock buffers, where r020's routing violations stood, and a routing stop
+on a pin without access is routed round from the first attempt of every
+later round.
 
 ## Known weaknesses
 
