@@ -76,7 +76,8 @@ supplies, clocks, port timing, resets and scan of the released block.
 The RTL was frozen at commit f15c319 and has changed once since, in the
 record port's close (commit eabc4ec): a burst starts as closed only by a
 close that arrives in its first cycle, found by r016's gate-level
-simulation. With the lanes started at
+simulation. Release 1.2's change stands in `eco/rtl.patch`, not in
+`rtl/`. With the lanes started at
 53% utilization (52.8% measured, r002), the outline is: lane 99.792 x
 80.460 um, die 439.56 x 219.78 um, die area 96,606 um2.
 
