@@ -350,30 +350,38 @@ The project needs these tools, as installed on the ASAP7 machine:
 ## Use
 
 The test command is `make ci`. It runs the model's tests, the source-only
-sign-off groups (lock, design, bench, coverage, mutants) at both levels, the
+sign-off groups (lock, design, bench, coverage, mutants) at both levels
+and on release 1.2's patched sources, the
 lane flow through global placement with its constraint, supply and
 floorplan checks, the two bad-input checks of the flow, and the early
 sign-off runs on the placed lane and the top's synthesized netlist. It ends
 with one line, `N passed, N failed`.
 
-`make signoff` builds both levels from the sources to GDS, runs a whole
-sign-off of the lane and then of the top, and the project's own checks on
-what they built, and lists each step's verdict (`RECORD=1` renews
-`runs/signoff.csv`). The four-state runs start at once, the lane's
-sign-off run and scan shift run beside the top's build, the top's scan
-shift beside its sign-off run, and the checks that read the sign-off runs
-side by side at the end, with both levels' hand-off views and the
-hold-buffer tables beside the top's sign-off run. From an empty build
-folder it took 2 hours 17 minutes in r018; a stage runs again only when
-its inputs' content changes, so a run with the build folder kept goes on
-where the last one stopped.
+`make signoff` builds release 1.2. It builds the lane and release 1.1's
+top from the frozen sources (the ECO's start), checks that the start
+comparison rejects a start with one cell moved, builds the ECO top
+(`make eco-final`), runs a whole sign-off of the lane
+(`signoff/eq_lane.toml`) and of the ECO top
+(`signoff/lantana_eq_eco.toml`), and the project's own checks on the lane
+and the ECO top, and lists each step's verdict (`RECORD=1` renews
+`runs/signoff.csv`). Release 1.1's top is not signed off again, since its
+start is held to release 1.1's recorded figures. A stage runs again only
+when its inputs' content changes, so a run with the build folder kept
+goes on where the last one stopped. r018 took 2 hours 17 minutes from an
+empty build folder for release 1.1; release 1.2's whole run has not been
+timed yet (r020).
 
 | Target | Builds |
 |---|---|
 | `make lane-place`, `make top-place` | a level through detailed placement |
 | `make lane-views` | the lane's abstract and Liberty per corner |
 | `make lane-final`, `make top-final` | a level to GDS, the lane with its views |
-| `make signoff` | both levels, both sign-off runs and the own checks |
+| `make signoff` | release 1.2: the lane, the start, the ECO top, both sign-off runs and the own checks |
+| `make eco-sources` | the patched copy of the sources in `build/eco/src` and its `build/eco/design.json` |
+| `make eco-start`, `make check-start-bad` | the start held to release 1.1's figures; the comparison on a start with one cell moved |
+| `make eco-final` | the ECO top in `build/eco/lantana_eq`: patch, placement, routing, repair rounds, GDS, views, clock arrivals |
+| `make own-checks-eco` | the own checks on the ECO top |
+| `make eco-picture` | the routed ECO top's west end with the patch's cells marked |
 | `make own-checks` | scan shift, four-state, hold buffers, SLVT, flat timing, IR sum, bump sources |
 | `make own-checks-bad` | each own check on its bad input, which it must reject |
 | `make pictures` | the layout pictures in `doc/images` |
