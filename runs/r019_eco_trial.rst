@@ -119,10 +119,10 @@ their own.
 
 A third trial placed the patch as commit 00a4f0c does (45%, no patch
 cell in a bin with a start clock buffer or round a trunk with its own
-routing rule). Its first pass left 11,230 violations, against 11,381 and
-11,695 for r020's two attempts on the 55% placement. It was still
-routing when this record was closed, so whether the change cures r020's
-hot spot is not known yet.
+routing rule). Its first two passes left 11,230 and 2,200 violations,
+against 11,381 and 2,777, and 11,695 and 2,829, for r020's two attempts
+on the 55% placement. It was still routing when this record was closed,
+so whether the change cures r020's hot spot is not known yet.
 
 4. Not run
 ==========
