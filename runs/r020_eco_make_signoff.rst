@@ -60,7 +60,8 @@ in its third pass on a pin without access, the same one as in r019::
 
 The flow's retry took the wires of the 92 signal nets round that cell and
 started over, from the first pass. Its passes left these violations
-(passes 11 to 15: 251, 227, 84, 56, 42).
+(passes 11 to 15: 251, 227, 84, 56, 42), and pass 24 left 2, when this
+record was closed.
 
 .. table:: Violations after each pass of the second attempt
 

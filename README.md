@@ -177,7 +177,7 @@ r020 (`runs/r020_eco_make_signoff.rst`) rebuilt the start from an empty
 folder (lane GDS equal to release 1.1's byte for byte), found it equal to
 release 1.1 in all 33 recorded figures, signed the lane off again with
 r018's figures, and ran the ECO's stages up to the patch routing, which
-was still converging (31 violations left after pass 16) when
+was still converging (2 violations left after pass 24) when
 this README was written. Release 1.2 is not signed off: no sign-off run
 of the ECO top has ended, none of its figures is measured, and the one
 `make signoff` from an empty folder that the release needs has not run
