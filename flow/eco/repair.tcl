@@ -83,8 +83,10 @@ foreach net [$block_db getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   dict set before_nets [$net getName] [net_pins $net]
 }
+set before_masters {}
 foreach inst [$block_db getInsts] {
   dict set before_cells [$inst getName] [cell_shape $inst]
+  dict set before_masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # ---------------------------------------------------------------- start cells
@@ -95,14 +97,33 @@ foreach name [split [string trim [read $channel]] \n] {
   dict set start_cells $name 1
 }
 close $channel
+# A start cell that shares a net with the patch is left free, because
+# the resizer stops (RSZ-3006, r021) rather than buffer a net in front
+# of a load that it may not touch. Such a cell may change threshold
+# voltage in place, and any other resize is undone below.
+set boundary {}
+foreach inst [$block_db getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      if {![dict exists $start_cells [[$other getInst] getName]]} {
+        dict set boundary [$inst getName] $inst
+        break
+      }
+    }
+    if {[dict exists $boundary [$inst getName]]} break
+  }
+}
 set held_start 0
 foreach inst [$block_db getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
+  if {[dict exists $start_cells [$inst getName]] && ![dict exists $boundary [$inst getName]]} {
     $inst setDoNotTouch 1
     incr held_start
   }
 }
-puts "eco: $held_start start cells held as they are"
+puts "eco: $held_start start cells held as they are, [dict size $boundary] on the patch's nets left free"
 
 # ---------------------------------------------------------------- repair
 
@@ -139,6 +160,25 @@ if {$mode eq "shift"} {
   }
   puts "eco: $renamed shift-mode hold buffers"
 }
+
+# ---------------------------------------------------------------- start masters
+
+# A start cell keeps its outline. A threshold swap keeps it, and a drive
+# change of another width is put back, so that no start cell moves.
+set swapped_start 0
+set restored_start 0
+dict for {name inst} $boundary {
+  lassign [dict get $before_cells $name] x y orient width height
+  set master [$inst getMaster]
+  if {[$master getName] eq [dict get $before_masters $name]} continue
+  if {[$master getWidth] == $width} {
+    incr swapped_start
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster [dict get $before_masters $name]]
+  incr restored_start
+}
+puts "eco: $swapped_start start cells on the patch's nets changed threshold voltage, $restored_start resized ones put back"
 
 # ---------------------------------------------------------------- legalize
 
