@@ -97,33 +97,18 @@ foreach name [split [string trim [read $channel]] \n] {
   dict set start_cells $name 1
 }
 close $channel
-# A start cell that shares a net with the patch is left free, because
-# the resizer stops (RSZ-3006, r021) rather than buffer a net in front
-# of a load that it may not touch. Such a cell may change threshold
-# voltage in place, and any other resize is undone below.
+# Start cells are not set dont-touch, because the resizer stops
+# (RSZ-3006, r021) rather than buffer a net in front of a load that it
+# may not touch, on the patch's nets and on start nets near the slew
+# limit alike. A start cell may change threshold voltage in place, and
+# any other resize is undone below, so that no start cell moves.
 set boundary {}
 foreach inst [$block_db getInsts] {
-  if {![dict exists $start_cells [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    foreach other [$net getITerms] {
-      if {![dict exists $start_cells [[$other getInst] getName]]} {
-        dict set boundary [$inst getName] $inst
-        break
-      }
-    }
-    if {[dict exists $boundary [$inst getName]]} break
+  if {[dict exists $start_cells [$inst getName]]} {
+    dict set boundary [$inst getName] $inst
   }
 }
-set held_start 0
-foreach inst [$block_db getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && ![dict exists $boundary [$inst getName]]} {
-    $inst setDoNotTouch 1
-    incr held_start
-  }
-}
-puts "eco: $held_start start cells held as they are, [dict size $boundary] on the patch's nets left free"
+puts "eco: [dict size $boundary] start cells keep their places"
 
 # ---------------------------------------------------------------- repair
 
@@ -136,7 +121,7 @@ if {$mode eq "func"} {
   }
   repair_design -slew_margin $slew_margin_pct
   repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap
-  repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap
+  repair_timing -setup -setup_margin $setup_margin_ps -skip_pin_swap -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $hold_margin_ps
 
@@ -168,6 +153,9 @@ if {$mode eq "shift"} {
 set swapped_start 0
 set restored_start 0
 dict for {name inst} $boundary {
+  if {[$block_db findInst $name] eq "NULL"} {
+    error "start cell $name was removed by the repair"
+  }
   lassign [dict get $before_cells $name] x y orient width height
   set master [$inst getMaster]
   if {[$master getName] eq [dict get $before_masters $name]} continue
@@ -178,7 +166,7 @@ dict for {name inst} $boundary {
   $inst swapMaster [[ord::get_db] findMaster [dict get $before_masters $name]]
   incr restored_start
 }
-puts "eco: $swapped_start start cells on the patch's nets changed threshold voltage, $restored_start resized ones put back"
+puts "eco: $swapped_start start cells changed threshold voltage, $restored_start resized ones put back"
 
 # ---------------------------------------------------------------- legalize
 
