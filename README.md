@@ -175,16 +175,22 @@ the flow's finish, GDS and views (`runs/r019_eco_trial.rst`).
 
 r020 (`runs/r020_eco_make_signoff.rst`) rebuilt the start from an empty
 folder (lane GDS equal to release 1.1's byte for byte), found it equal to
-release 1.1 in all 33 recorded figures, signed the lane off again with
-r018's figures, and ran the ECO's stages up to the patch routing, which
-was still converging (2 violations left after pass 24) when
-this README was written. Release 1.2 is not signed off: no sign-off run
-of the ECO top has ended, none of its figures is measured, and the one
-`make signoff` from an empty folder that the release needs has not run
-in one piece. Since r020 the patch placement keeps clear of the start's
-clock buffers, where r020's routing violations stood, and a routing stop
-on a pin without access is routed round from the first attempt of every
-later round.
+release 1.1 in all 33 recorded figures and signed the lane off again with
+r018's figures.
+
+r021 (`runs/r021_eco_repair.rst`) went on from r020's folder. The patch
+placement kept clear of the start's clock buffers, and the patch routed
+clean in its third attempt after two stops on pins without access. Both
+repair rounds ran after two fixes to the resizer's hold on start cells.
+**Release 1.2 misses setup** on the crossing from the grant FIFO's
+entries into the dispatcher, held to one eq_clk period: -1,537.5 ps at
+SS before repair and -441.8 ps after the function-mode round (549
+endpoints), whose resizing, threshold swaps and cloning inserted no
+buffer. The worst path left has 17 gates, nearly all SLVT, and little
+wire load, so the limit is the depth of the eight-entry read multiplexer
+and the dispatcher logic behind it as the ECO's synthesis mapped them.
+It stands in `signoff/pending`. Release 1.2 is not signed off, and no
+release run of it was made.
 
 ## Known weaknesses
 
