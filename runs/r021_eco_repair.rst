@@ -139,8 +139,25 @@ buffers on 16 endpoints, changed 370 nets and routed 3,459 again. Its
 first attempt stopped on ``gen_port[4].u_statistics.middle[92]/SE``
 after 826 s.
 
-4. Not reached
-==============
+4. Finish and sign-off
+======================
 
-See the README's Release 1.2 section for what this run reached after
-this record was written.
+The rounds took 5,213 s (function) and 2,202 s (shift); refill, finish,
+GDS, views and clock reports followed, and the lane GDS equals release
+1.1's (sha256 ec0bbdc4...). The ECO top's sign-off run
+(``signoff run signoff/lantana_eq_eco.toml --record``, 999 s) ended::
+
+   SIGNOFF FAIL lantana_eq-eco (not signed off): 26 passed; failed: frozen, slack, electrical
+   fail setup/func/SS: -0.50106 ns (at least 0), u_grant_fifo.read_pointer[2]$_SDFF_PN0_/QN to u_dispatcher.slot_win[3][10]$_DFFE_PP_/D; 550 of 15839 endpoints miss
+   fail setup/func/TT: -0.1177 ns (at least 0)
+   fail slew/func/SS: 19 pins over; worst eco_47552/A 0.3475 ns (at most 0.32)
+   fail listed: 1 frozen.except names that match no change: FILLER_*
+
+Gate-level simulation passed 24 of 24, the goal of 0.727 grant messages
+per mac_clk cycle was met (``bench_grant_msgs_per_mac_cycle=0.727``),
+hold was +8.6 ps, power 234.7 mW. The own checks (scan flush at the new
+chain lengths, four-state, views, hold by corner, late checks) passed.
+The lane's step in ``make signoff`` failed only because a second lane
+run, left from the restart, held its output folder; a separate lane run
+(``--out build/signoff_lane_r021``) and the earlier one gave SIGNOFF
+PASS, 25 checks, r018's figures. Release runs were not made.

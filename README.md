@@ -189,8 +189,12 @@ endpoints), whose resizing, threshold swaps and cloning inserted no
 buffer. The worst path left has 17 gates, nearly all SLVT, and little
 wire load, so the limit is the depth of the eight-entry read multiplexer
 and the dispatcher logic behind it as the ECO's synthesis mapped them.
-It stands in `signoff/pending`. Release 1.2 is not signed off, and no
-release run of it was made.
+Its sign-off run ended SIGNOFF FAIL: setup -501.1 ps at SS, 19 patch
+pins at 347.5 ps against the 320 ps slew limit, and a frozen except
+entry (`FILLER_*`) that matches no change. Gate-level simulation (24 of
+24) and the grant rate goal (0.727) passed. All three stand in
+`signoff/pending`. Release 1.2 is not signed off, and no release run of
+it was made.
 
 ## Known weaknesses
 
