@@ -10,9 +10,8 @@
 [frozen]
 start  = "build/lantana_eq/final.odb"
 keep   = ["placement", "pins", "pin_order", "outline"]
-reason = "the 2903 start cells listed drive only logic that the patch replaced and are removed with it; fill is taken out for the repair rounds and put back where its sites stay free, and new fill takes the rest"
+reason = "the 2903 start cells listed drive only logic that the patch replaced and are removed with it"
 except = [
-  "FILLER_*",
   "_26937_",
   "_26938_",
   "_26939_",

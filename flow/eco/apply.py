@@ -213,7 +213,9 @@ odb.write_db(database, output_path)
 
 # The frozen table of the ECO's sign-off, from this query
 names = sorted(name for name, _ in removed)
-quoted = ",\n".join(f'  "{name}"' for name in ["FILLER_*"] + names)
+# Fill is not listed: the start's fill goes back where its sites stay
+# free, and the frozen check matched no fill cell when it was (r021).
+quoted = ",\n".join(f'  "{name}"' for name in names)
 Path(output_path).with_name("frozen.toml").write_text(f"""# ----------------------------------------------------------------------
 # lantana_eq_eco.frozen.toml
 # Frozen start of the grant path ECO, written by flow/eco/apply.py
@@ -226,7 +228,7 @@ Path(output_path).with_name("frozen.toml").write_text(f"""# --------------------
 [frozen]
 start  = "build/lantana_eq/final.odb"
 keep   = ["placement", "pins", "pin_order", "outline"]
-reason = "the {len(names)} start cells listed drive only logic that the patch replaced and are removed with it; fill is taken out for the repair rounds and put back where its sites stay free, and new fill takes the rest"
+reason = "the {len(names)} start cells listed drive only logic that the patch replaced and are removed with it"
 except = [
 {quoted},
 ]

@@ -24,7 +24,7 @@ proc read_lines {path} {
   return $lines
 }
 
-# ---------------------------------------------------------------- legalize
+# ---------------------------------------------------------------- global placement
 
 set patch {}
 foreach name [read_lines [file rootname $input].patch_cells] {
@@ -36,6 +36,50 @@ foreach inst [$block_db getInsts] {
   lappend held [list $inst [$inst getPlacementStatus]]
   $inst setPlacementStatus LOCKED
 }
+
+# The patch cells start where place.py put them and are placed again by
+# the global placer, with every start cell locked, at the density and
+# with the routability mode of the start's own global placement.
+# place.py's spreading into bins left the patch's nets with 93,022 um
+# of half-perimeter wire and setup at -1,309 ps at SS on placement
+# estimates before repair (r021's placement, legalized). From the same
+# start the global placer gave 27,284 um and -359 ps, and repair at
+# placement closed setup on the variants at 45% and 65% density (probes
+# on r021's 2_place.odb). r021's repair rounds on the routed patch had
+# ended at -441.8 ps, with 10 to 22 fF on most stages of the worst path.
+set_routing_layers -signal [join $routing_layers -] -clock [join $clock_layers -]
+set start [clock seconds]
+global_placement -skip_initial_place -routability_driven -density $place_density
+puts "legalize: global placement of the patch in [expr {[clock seconds] - $start}] s"
+
+# The placer may pull a cell towards a load outside the spine's west
+# end; such a cell goes back to the nearest point inside the region.
+lassign [exec python3 -c {
+import json, sys
+print(*json.load(open(sys.argv[1]))["region_um"])
+} $::env(ECO_PLACE)] region_x0 region_y0 region_x1 region_y1
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set region_box [lmap value [list $region_x0 $region_y0 $region_x1 $region_y1] { expr {round($value * $dbu)} }]
+lassign $region_box x0 y0 x1 y1
+set clamped 0
+dict for {name _} $patch {
+  set inst [$block_db findInst $name]
+  if {$inst eq "NULL"} {
+    error "patch cell $name is missing after global placement"
+  }
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  set new_x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+  set new_y [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
+  if {$new_x != $x || $new_y != $y} {
+    $inst setLocation $new_x $new_y
+    incr clamped
+  }
+}
+puts "legalize: $clamped patch cells brought back into the region"
+
+# ---------------------------------------------------------------- legalize
+
 detailed_placement
 foreach entry $held {
   lassign $entry inst status
@@ -43,7 +87,21 @@ foreach entry $held {
 }
 check_placement -verbose
 
-puts "legalize: [dict size $patch] patch cells legalized with every start cell locked"
+proc outside_region {patch block_db x0 y0 x1 y1} {
+  set outside {}
+  dict for {name _} $patch {
+    set box [[$block_db findInst $name] getBBox]
+    if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] < $y0 || [$box yMax] > $y1} {
+      lappend outside $name
+    }
+  }
+  return $outside
+}
+set outside [outside_region $patch $block_db $x0 $y0 $x1 $y1]
+if {[llength $outside]} {
+  error "[llength $outside] patch cells lie outside the region after legalization, first [lindex $outside 0]"
+}
+puts "legalize: [dict size $patch] patch cells legalized in the region with every start cell locked"
 
 # ---------------------------------------------------------------- leaves
 
@@ -111,5 +169,9 @@ foreach entry $held {
   $inst setPlacementStatus $status
 }
 check_placement -verbose
+set outside [outside_region $patch $block_db $x0 $y0 $x1 $y1]
+if {[llength $outside]} {
+  error "[llength $outside] patch cells lie outside the region after the leaves were sized, first [lindex $outside 0]"
+}
 
 write_db $output
