@@ -103,38 +103,39 @@ The plan of release 1.2 was reviewed in the same way before the change was
 made. The RTL change and the rate arithmetic were found sound, and eight
 entries keep grant_ready high at one message per mac_clk cycle. Each finding
 below was shown with a failing case, and the plan was changed for each. Each
-row says what r019 and r020 have covered and what stays open until release
-1.2's final top is signed off.
+row says what runs r019 to r021 have covered and what stays open until
+release 1.2's final top is signed off.
 
 .. table:: Findings of the release 1.2 review
 
    ====  ======================================  ========  ===========================================  ==========================================
    No.   Failing case                            Severity  Fix                                          Covered by
    ====  ======================================  ========  ===========================================  ==========================================
-   E1    Copying only the FIFO's cones leaves    high      The patch is every register whose            in part: r019's patch holds every register
-         the dispatcher's flat 4:1 read mux on             next-state function differs between the      whose next state differs, proved by SAT
-         read_pointer[1:0]. Message 5 goes to              start netlist and the resynthesized RTL.     where found equal (521 rewired, 84 new;
-         entry 4 and entry 0 is dispatched                 Where the start keeps a net for the FIFO     response_data[8] and [9] only by the
-         again, so equiv fails. Copied in full,            head or the ID read data, only its driver    proof). Open: equiv and rtl on release
-         the dispatcher registers that read the            cone is replaced. The ECO stage writes the   1.2's final top, grant_rate at gate level
-         FIFO head and the ID read data change             except list from the dead start cells        on it
+   E1    Copying only the FIFO's cones leaves    high      The patch is every register whose            covered: r021's final top passed equiv
+         the dispatcher's flat 4:1 read mux on             next-state function differs between the      (6,965 registers' next states) and rtl
+         read_pointer[1:0]. Message 5 goes to              start netlist and the resynthesized RTL.     (6,841), with the patch of every register
+         entry 4 and entry 0 is dispatched                 Where the start keeps a net for the FIFO     whose next state differs (521 rewired, 84
+         again, so equiv fails. Copied in full,            head or the ID read data, only its driver    new); grant_rate passed at gate level on
+         the dispatcher registers that read the            cone is replaced. The ECO stage writes the   it (0.727 messages per mac_clk cycle)
+         FIFO head and the ID read data change             except list from the dead start cells
          too, and their dead start gates fail
          frozen
-   E2    Making every new flop a scan flop puts  high      New synchronizer stages stay plain flops,    in part: r020's new synchronizer stages
-         the new synchronizer stages on a                  listed and off the chains. New scan flops    are plain DFFHQNx1 off the chains, and its
-         chain, which fails crossings and the              go ahead of each chain's existing last cell  new scan flops stand ahead of chain 8's
-         scan swap check. A new entry flop                                                              last cells (2,614 cells). Open: crossings
-         nearer the west edge becomes the                                                               and the scan flush on the final top
-         mac_clk chain's last cell and takes
-         the crossing entry of an input_message
+   E2    Making every new flop a scan flop puts  high      New synchronizer stages stay plain flops,    covered: in r021 the new synchronizer
+         the new synchronizer stages on a                  listed and off the chains. New scan flops    stages are plain DFFHQNx1 off the chains,
+         chain, which fails crossings and the              go ahead of each chain's existing last cell  2 new eq_clk scan flops stand ahead of
+         scan swap check. A new entry flop                                                              chain 1's last cell and 78 mac_clk ones
+         nearer the west edge becomes the                                                               ahead of chain 8's; sign-off's crossings
+         mac_clk chain's last cell and takes                                                            check and the scan flush at the new chain
+         the crossing entry of an input_message                                                         lengths passed on the final top
          bit
-   E3    New flops on an existing mac_clk leaf   medium    New flops get leaf buffers of their own,     in part: r020's eleven new leaves came
-         delay it at FF, so the untouched        to high   matched to the nearby leaf. Paths to and     within 1 ps of their references at SS and
-         synchronizer paths beside the FIFO                from the sinks of every changed clock net    FF on placement estimates. Open: sign-off
-         miss shift-mode hold, unseen by a                 are timed and repaired in both modes at SS,  timing in both modes, hold by corner and
-         repair of the changed nets. The                   TT and FF. The mac_clk mean arrival is       mode, flat skew and the mac_clk mean
-         mac_clk mean arrival and the grant                reported before and after                    arrival on the final top (release 1.1:
-         port budgets move too                                                                          485.2 ps at SS)
+   E3    New flops on an existing mac_clk leaf   medium    New flops get leaf buffers of their own,     in part: r021's eleven new leaves came
+         delay it at FF, so the untouched        to high   matched to the nearby leaf. Paths to and     within 2.3 ps of their references on
+         synchronizer paths beside the FIFO                from the sinks of every changed clock net    placement estimates, and hold passed in
+         miss shift-mode hold, unseen by a                 are timed and repaired in both modes at SS,  both modes at every corner (+8.6 ps, hold
+         repair of the changed nets. The                   TT and FF. The mac_clk mean arrival is       by corner and mode). The mac_clk mean
+         mac_clk mean arrival and the grant                reported before and after                    arrival rose from 485.2 to 500.6 ps at SS.
+         port budgets move too                                                                          Open: setup at SS and TT on the final top
+                                                                                                        (r021: -501.1 ps)
    E4    The rebuilt start can differ from       medium    Every object is found by query in the run.   covered: r020's rebuilt start equals
          release 1.1 (the grid stage gave                  The rebuilt start is compared with release   release 1.1 in all 33 recorded figures,
          different M6 slivers from one DEF in              1.1's recorded figures, and the build stops  and the same comparison rejects the start
@@ -142,8 +143,8 @@ row says what r019 and r020 have covered and what stays open until release
          the run differ and an except list                                                              bad)
          written by name fails hours into the
          run
-   E5    The ID change alone fails the bench,    low       Datasheet, bench and RTL change together.    in part: the bench of eco/bench.patch
-         which expects 0x4C45_0100, and the                The datasheet gives revision 0x02            expects 0x4C45_0200 and passes on the
-         datasheet still gives revision 0x01                                                            patched sources. Open: gate-level runs of
-                                                                                                        release 1.2
+   E5    The ID change alone fails the bench,    low       Datasheet, bench and RTL change together.    covered: the bench of eco/bench.patch
+         which expects 0x4C45_0100, and the                The datasheet gives revision 0x02            expects 0x4C45_0200, and r021's gate-level
+         datasheet still gives revision 0x01                                                            runs passed 24 of 24 on the synthesized
+                                                                                                        and the final netlists
    ====  ======================================  ========  ===========================================  ==========================================

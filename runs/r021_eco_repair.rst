@@ -161,3 +161,62 @@ The lane's step in ``make signoff`` failed only because a second lane
 run, left from the restart, held its output folder; a separate lane run
 (``--out build/signoff_lane_r021``) and the earlier one gave SIGNOFF
 PASS, 25 checks, r018's figures. Release runs were not made.
+
+5. Frozen figures and clock arrivals
+====================================
+
+The frozen check of the same sign-off run compared the final top with
+the start (``report.json`` of ``lantana_eq-eco``):
+
+.. table:: Frozen figures, r021
+
+   ================  ========
+   Figure            Value
+   ================  ========
+   cells_added       3,716
+   cells_removed     2,903
+   cells_resized     298
+   cells_moved       0
+   nets_rerouted     10,996
+   ================  ========
+
+The 298 resized start cells are the threshold swaps of the function-mode
+round; no start cell moved. The 2,903 removed cells are the dead start
+gates of the patch stage, every one of them on the except list.
+
+Register clock arrivals, from ``flow/eco/clocks.tcl`` on the start and
+on the final top with their own parasitics (``start.clocks.rpt``,
+``final.clocks.rpt``):
+
+.. table:: Register clock arrivals before and after the patch, r021 (ps)
+
+   ========  ======  =========  =========  ==========  ==========
+   Clock     Corner  Sinks      Sinks      Mean        Mean
+                     (start)    (final)    (start)     (final)
+   ========  ======  =========  =========  ==========  ==========
+   mac_clk   SS      114        194        485.2       500.6
+   mac_clk   TT      114        194        376.5       390.1
+   mac_clk   FF      114        194        316.3       329.5
+   hclk      SS      94         94         490.7       490.7
+   eq_clk    SS      6,478      6,482      411.2       413.9
+   ========  ======  =========  =========  ==========  ==========
+
+The mac_clk mean arrival rose by 15.4 ps at SS. The new leaves came
+within 2.3 ps of their references on placement estimates, but the start
+sinks moved as well (earliest 481.0 ps before, 493.8 ps after), so the
+rise comes from the added load on the leaves' parent nets, not from the
+new leaves alone. Sign-off's port skew check passed at every corner in
+both modes.
+
+6. What r021 showed
+===================
+
+Timed without wires and with ideal clocks at SS, the resynthesized
+netlist reaches ``slot_onu`` from ``read_pointer`` in 862 ps, against
+790 ps in the start's netlist: the eight-entry read adds about 70 ps of
+logic. Most of r021's miss came from wire on top of that: the
+patch's placement spread every cell into 4.32 um bins at 45% in name
+order, and its nets came to 93,022 um of half-perimeter wire, with 10 to
+22 fF on most stages of the worst path against 1 to 5 fF on the start's.
+Commit 2017c51 places the patch with the global placer instead, from the
+same positions and with every start cell locked (run record r022).

@@ -65,6 +65,7 @@ macros. Runs that decided something have a record of their own.
    42    d8cbdde      eq_lane     sign-off       +21.7     0.0        +8.8     0         0      4,396.4      r020
    43    d8cbdde      lantana_eq  finish         n/a       n/a        n/a      0         n/a    5,019.9      r020
    44    424ae34      ECO top     detail route   n/a       n/a        n/a      0         n/a    n/a          r020
+   45    50e0199      ECO top     sign-off       -501.1    n/a        +8.6     0         0      5,122.0      r021
    ====  ===========  ==========  =============  ========  =========  =======  ========  =====  ===========  ======
 
 Run 1 is the first synthesis of the full lane at FFE_TAPS 5, made on the RTL
@@ -134,4 +135,9 @@ commit d8cbdde, the lane's sign-off run inside ``make signoff`` (SIGNOFF
 PASS, r018's figures), the start top equal to release 1.1 in every
 recorded figure and not signed off again, and the ECO top of ``make
 signoff`` at commit 424ae34, which had not reached its repair rounds
-when this table was written.
+when this table was written. Run 45 is r021's ECO top, ``make signoff``
+on a copy of r020's build folder, stopped twice in its function-mode
+round and started again at commits f38d05f and 50e0199: SIGNOFF FAIL on
+setup (WNS at SS from sign-off, which reports no TNS), slew on 19 patch
+pins and one unmatched frozen except entry; its lane, judged in a run of
+its own, gave SIGNOFF PASS with r018's figures.
