@@ -186,9 +186,11 @@ repair rounds ran after two fixes to the resizer's hold on start cells.
 entries into the dispatcher, held to one eq_clk period: -1,537.5 ps at
 SS before repair and -441.8 ps after the function-mode round (549
 endpoints), whose resizing, threshold swaps and cloning inserted no
-buffer. The worst path left has 17 gates, nearly all SLVT, and little
-wire load, so the limit is the depth of the eight-entry read multiplexer
-and the dispatcher logic behind it as the ECO's synthesis mapped them.
+buffer. The worst path left has 17 gates, nearly all SLVT, with 10 to
+22 fF on most stages. The record's last section finds the cause in the
+patch's placement, which spread its cells into bins in name order (93,022
+um of half-perimeter wire), more than in the eight-entry read's extra
+logic (about 70 ps, timed without wires).
 Its sign-off run ended SIGNOFF FAIL: setup -501.1 ps at SS, 19 patch
 pins at 347.5 ps against the 320 ps slew limit, and a frozen except
 entry (`FILLER_*`) that matches no change. Gate-level simulation (24 of
