@@ -38,6 +38,16 @@ source flow/$block/clock.tcl
 if {[file exists flow/$block/routed_clock.tcl]} {
   source flow/$block/routed_clock.tcl
 }
+# Nets that the repair creates or changes are timed on placement
+# estimates. With no estimate in the session the resizer timed them with
+# no wire at all (EST-0027), and r022's function-mode round ended at
+# -9.5 ps on its own view, while the routed result read -141.2 ps at SS
+# on u_registers.record_hold_high[7], behind a gate that the round had
+# cloned. Every net that the extraction holds keeps its extracted
+# parasitics: the SPEF is read after the estimate and replaces it, and a
+# probe on r022's 4_route.odb gave the same -436.2 ps with the estimate
+# made first as without it.
+estimate_parasitics -placement
 foreach corner $timing_corners {
   read_spef -corner $corner $spef
 }

@@ -263,7 +263,14 @@ fixed yet:
   access (DRT-1231), `gen_port[4].u_statistics.middle[35]/SE`, on a cell
   about 90 um east of the patch whose nets the patch does not touch. The
   flow's retry takes the wires of the nets around it and routes again,
-  which costs a whole attempt of about 20 minutes.
+  which costs a whole attempt of about 20 minutes. It still does: r021's
+  patch routing stopped twice and its repair rounds once each, r022's
+  patch routing once, each time on a different start pin.
+- The ECO's repair rounds time the nets that they create without
+  parasitics (the resizer warns EST-0027 and falls back to wire load
+  models), while the start's and the patch's routed nets carry extracted
+  ones. In r021 this left 19 patch pins over the slew limit at SS in
+  sign-off, which the round had counted as repaired.
 - The bench never carries a statistics counter across bit 32, and does not
   test which grant messages a mac_clk or eq_clk reset loses.
 - A burst of the same ONU that starts less than about 16 eq_clk cycles after
