@@ -266,11 +266,14 @@ fixed yet:
   which costs a whole attempt of about 20 minutes. It still does: r021's
   patch routing stopped twice and its repair rounds once each, r022's
   patch routing once, each time on a different start pin.
-- The ECO's repair rounds time the nets that they create without
-  parasitics (the resizer warns EST-0027 and falls back to wire load
-  models), while the start's and the patch's routed nets carry extracted
-  ones. In r021 this left 19 patch pins over the slew limit at SS in
-  sign-off, which the round had counted as repaired.
+- Until commit 1b26c39 the ECO's repair rounds timed the nets that they
+  created or changed with no wire (the resizer warned EST-0027), while
+  the routed nets carried extracted parasitics. In r021 this left 19
+  patch pins over the slew limit at SS in sign-off, which the round had
+  counted as repaired, and r022's first function-mode round read -9.5
+  ps on its own view and -141.2 ps once routed. Such nets are now timed
+  on placement estimates, which are still not the routed wires: a round
+  can still end short of what sign-off reads.
 - The bench never carries a statistics counter across bit 32, and does not
   test which grant messages a mac_clk or eq_clk reset loses.
 - A burst of the same ONU that starts less than about 16 eq_clk cycles after
