@@ -154,8 +154,19 @@ $(eval $(call eco_step,5_eco_func.odb,$(ECO_TOP)/4_route.odb $(ECO_ROUTE) flow/e
     ECO_OUTPUT=build/lantana_eq/5_eco_func.odb ECO_START_CELLS=build/lantana_eq/2_place.start_cells \
     $(OPENROAD) flow/eco/repair.tcl,$(ROUTE_THREADS)))
 
-$(eval $(call eco_step,6_eco_shift.odb,$(ECO_TOP)/5_eco_func.odb $(ECO_ROUTE) flow/eco/repair.tcl $(ECO)/src.done,\
-  $(ECO_RUN) THREADS=$(ROUTE_THREADS) ECO_MODE=shift ECO_INPUT=build/lantana_eq/5_eco_func.odb \
+# A second function-mode round on the routed result of the first, which
+# times on extracted wires the nets that the first round changed on
+# placement estimates. r022's first round read +10.0 ps on its own view
+# and -33.9 ps at SS once routed; the same repair on that routed
+# database reached +10.5 ps on its view with 102 cells resized, most of
+# them by threshold, and no buffer (a probe without its routing).
+$(eval $(call eco_step,5_eco_fix.odb,$(ECO_TOP)/5_eco_func.odb $(ECO_ROUTE) flow/eco/repair.tcl $(ECO)/src.done,\
+  $(ECO_RUN) THREADS=$(ROUTE_THREADS) ECO_MODE=func ECO_INPUT=build/lantana_eq/5_eco_func.odb \
+    ECO_OUTPUT=build/lantana_eq/5_eco_fix.odb ECO_START_CELLS=build/lantana_eq/2_place.start_cells \
+    $(OPENROAD) flow/eco/repair.tcl,$(ROUTE_THREADS)))
+
+$(eval $(call eco_step,6_eco_shift.odb,$(ECO_TOP)/5_eco_fix.odb $(ECO_ROUTE) flow/eco/repair.tcl $(ECO)/src.done,\
+  $(ECO_RUN) THREADS=$(ROUTE_THREADS) ECO_MODE=shift ECO_INPUT=build/lantana_eq/5_eco_fix.odb \
     ECO_OUTPUT=build/lantana_eq/6_eco_shift.odb ECO_START_CELLS=build/lantana_eq/2_place.start_cells \
     $(OPENROAD) flow/eco/repair.tcl,$(ROUTE_THREADS)))
 
