@@ -317,6 +317,9 @@ def draw_units(units_path, png_file, width, title):
     styles = [(name, colours[name], 0) for name in colours]
     styles += [("outline", "#404040", 1), ("pins", "#000000", 0), ("text", "#000000", 0)]
     for name, colour, pattern in styles:
+        # a layer that no shape asked for (no pins in a cut-out view) is not drawn
+        if name not in layers:
+            continue
         info = layout.get_info(layers[name])
         properties = pya.LayerPropertiesNode()
         properties.source = f"{info.layer}/{info.datatype}@{index + 1}"
