@@ -103,7 +103,7 @@ The plan of release 1.2 was reviewed in the same way before the change was
 made. The RTL change and the rate arithmetic were found sound, and eight
 entries keep grant_ready high at one message per mac_clk cycle. Each finding
 below was shown with a failing case, and the plan was changed for each. Each
-row says what runs r019 to r021 have covered and what stays open until
+row says what runs r019 to r022 have covered and what stays open until
 release 1.2's final top is signed off.
 
 .. table:: Findings of the release 1.2 review
@@ -128,14 +128,14 @@ release 1.2's final top is signed off.
          mac_clk chain's last cell and takes                                                            check and the scan flush at the new chain
          the crossing entry of an input_message                                                         lengths passed on the final top
          bit
-   E3    New flops on an existing mac_clk leaf   medium    New flops get leaf buffers of their own,     in part: r021's eleven new leaves came
-         delay it at FF, so the untouched        to high   matched to the nearby leaf. Paths to and     within 2.3 ps of their references on
-         synchronizer paths beside the FIFO                from the sinks of every changed clock net    placement estimates, and hold passed in
-         miss shift-mode hold, unseen by a                 are timed and repaired in both modes at SS,  both modes at every corner (+8.6 ps, hold
-         repair of the changed nets. The                   TT and FF. The mac_clk mean arrival is       by corner and mode). The mac_clk mean
-         mac_clk mean arrival and the grant                reported before and after                    arrival rose from 485.2 to 500.6 ps at SS.
-         port budgets move too                                                                          Open: setup at SS and TT on the final top
-                                                                                                        (r021: -501.1 ps)
+   E3    New flops on an existing mac_clk leaf   medium    New flops get leaf buffers of their own,     in part: r022's eleven new leaves came
+         delay it at FF, so the untouched        to high   matched to the nearby leaf. Paths to and     within 1 ps of their references on
+         synchronizer paths beside the FIFO                from the sinks of every changed clock net    placement estimates, hold passed in both
+         miss shift-mode hold, unseen by a                 are timed and repaired in both modes at SS,  modes at every corner in sign-off (+6.0
+         repair of the changed nets. The                   TT and FF. The mac_clk mean arrival is       ps), and setup at TT and FF. The mac_clk
+         mac_clk mean arrival and the grant                reported before and after                    mean arrival rose from 485.2 to 497.6 ps
+         port budgets move too                                                                          at SS. Open: setup at SS on the final top
+                                                                                                        (r022: -32.6 ps, on start paths)
    E4    The rebuilt start can differ from       medium    Every object is found by query in the run.   covered: r020's rebuilt start equals
          release 1.1 (the grid stage gave                  The rebuilt start is compared with release   release 1.1 in all 33 recorded figures,
          different M6 slivers from one DEF in              1.1's recorded figures, and the build stops  and the same comparison rejects the start

@@ -66,6 +66,8 @@ macros. Runs that decided something have a record of their own.
    43    d8cbdde      lantana_eq  finish         n/a       n/a        n/a      0         n/a    5,019.9      r020
    44    424ae34      ECO top     detail route   n/a       n/a        n/a      0         n/a    n/a          r020
    45    50e0199      ECO top     sign-off       -501.1    n/a        +8.6     0         0      5,122.0      r021
+   46    1b26c39      eq_lane     sign-off       +21.7     0.0        +8.8     0         0      4,396.4      r022
+   47    1b26c39      ECO top     sign-off       -32.6     -2,789     +6.0     0         0      5,107.3      r022
    ====  ===========  ==========  =============  ========  =========  =======  ========  =====  ===========  ======
 
 Run 1 is the first synthesis of the full lane at FFE_TAPS 5, made on the RTL
@@ -140,4 +142,8 @@ on a copy of r020's build folder, stopped twice in its function-mode
 round and started again at commits f38d05f and 50e0199: SIGNOFF FAIL on
 setup (WNS at SS from sign-off, which reports no TNS), slew on 19 patch
 pins and one unmatched frozen except entry; its lane, judged in a run of
-its own, gave SIGNOFF PASS with r018's figures.
+its own, gave SIGNOFF PASS with r018's figures. Runs 46 and 47 are r022's
+``make signoff`` on a copy of r021's folder, with the patch placed by
+the global placer, started again once at commit 1b26c39: the lane
+SIGNOFF PASS with r018's figures, the ECO top SIGNOFF FAIL on setup at
+SS alone (TNS from sign-off's sum over the endpoints that miss).

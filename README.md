@@ -34,7 +34,8 @@ r018's (run 39), in its upper metals and supply straps.
 ![Routed lane: M5 and M6 wiring over the supply straps](doc/images/eq_lane_routed.png)
 
 **Status: release 1.1 is signed off at both levels. Release 1.2, the
-grant path ECO, is not signed off yet.** Release 1.1 (r018,
+grant path ECO, is not signed off: its top ends SIGNOFF FAIL on setup
+at SS alone (-32.6 ps, r022), and its lane SIGNOFF PASS.** Release 1.1 (r018,
 `runs/r018_make_signoff.rst`) ended **SIGNOFF PASS** at both levels from
 one `make signoff RECORD=1` from an empty build folder, and **SIGNOFF
 PASS** again with `signoff run --release` (lane 27 checks, top 30).
@@ -46,7 +47,7 @@ state is given under Release 1.2 below.
 |---|---|---|---|
 | 1.0 | First release: the lane signed off, the top failed the electrical check on one pin at 324.4 ps against 320 ps at SS | 1ae7702 (sources and flow), 07a74f2 (release record) | r017 |
 | 1.1 | The top's slew repair keeps a 5% margin at global routing and in the repair rounds (commit d5eb97e); both levels signed off | 5a6e677 (sources and flow), 87e241d (its `runs/signoff.csv`) | r018 |
-| 1.2 | Grant FIFO of eight entries with 4-bit pointers and Gray synchronizers, ID revision 0x02, as `eco/rtl.patch` and `eco/bench.patch` on release 1.1's frozen sources, built by `scripts/eco.mk` on release 1.1's routed top; not released | 93b0849 (patches), stages up to this commit | r019 and r020 (in part) |
+| 1.2 | Grant FIFO of eight entries with 4-bit pointers and Gray synchronizers, ID revision 0x02, as `eco/rtl.patch` and `eco/bench.patch` on release 1.1's frozen sources, built by `scripts/eco.mk` on release 1.1's routed top; not released (setup at SS open) | 93b0849 (patches), 1b26c39 (stages of r022) | r022 (not from an empty folder) |
 
 Release 1.1's sources and flow stay as they were (`rtl/`, `tb/`,
 `flow/` but for `flow/eco/`, `constraints/`, `design.json` and
@@ -194,9 +195,36 @@ logic (about 70 ps, timed without wires).
 Its sign-off run ended SIGNOFF FAIL: setup -501.1 ps at SS, 19 patch
 pins at 347.5 ps against the 320 ps slew limit, and a frozen except
 entry (`FILLER_*`) that matches no change. Gate-level simulation (24 of
-24) and the grant rate goal (0.727) passed. All three stand in
-`signoff/pending`. Release 1.2 is not signed off, and no release run of
-it was made.
+24) and the grant rate goal (0.727) passed.
+
+r022 (`runs/r022_eco_placement.rst`) went on from a copy of r021's
+folder. The patch is now placed by the global placer from place.py's
+positions with every start cell locked (commit 2017c51), which took the
+patch's wire from 93,022 to 27,284 um, and the repair rounds time the
+nets that they change on placement estimates rather than with no wire
+(commit 1b26c39). Setup before repair was -436.2 ps at SS (r021:
+-1,537.5 ps). The ECO top's sign-off run ended SIGNOFF FAIL with
+**setup at SS the one miss: -32.6 ps, 254 endpoints**, on start paths
+that the patch's loads on start nets slowed, while the crossing from
+the FIFO's entries into the dispatcher meets with +47.2 ps. Setup at TT
+is +111.9 ps, hold +6.0 ps, the worst pin's slew 297.5 ps, and the
+frozen check finds 0 changes outside the except list (3,656 cells added,
+2,903 removed, 88 resized, 0 moved). Gate-level simulation, equiv, rtl
+and the grant rate goal (0.727 on the final netlist) passed; the lane
+gave SIGNOFF PASS with r018's figures, and its GDS equals release 1.1's.
+The picture below is r022's routed west end, drawn by `make eco-picture
+ECO_PICTURE_RUN=r022`.
+
+![r022's routed west end with the patch's cells marked](doc/images/lantana_eq_eco_r022_west_end.png)
+
+What is not done for release 1.2: setup at SS (in `signoff/pending`); a
+second function-mode round on the routed database (`5_eco_fix`, commit
+9a67c0d), which reached +10.5 ps in a probe on r022's database and has
+not run in `make`; one `make signoff RECORD=1` from an empty build
+folder in under six hours (r022 went on from earlier folders; its ECO
+stages from the patch to the finish took about 2.4 hours, r020's lane
+and start about 2.3); the release runs. Release 1.1's
+figures in the table below stand.
 
 ## Known weaknesses
 
