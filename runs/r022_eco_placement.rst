@@ -176,6 +176,16 @@ netlist from each of its four starts; equiv (6,965 registers) and rtl
 (6,841 registers) passed. The lane, judged in the same run, gave SIGNOFF
 PASS, 25 checks, with r018's figures.
 
+Every project check in ``make signoff`` passed on the ECO top: the scan
+flush at the new chain lengths, four-state, the views read back, hold
+by corner and mode, flat timing (insertion within 595 ps and skew within
+100 ps at every corner and mode, boundary and sample hold), the IR sum,
+the bump sources, the SLVT share and the hold-buffer share. ``make
+signoff`` itself exited with an error, from the top's sign-off alone.
+``--record`` wrote the ECO top's figures to ``runs/signoff.csv`` as
+rows named ``lantana_eq-eco``; they are r022's, from a run that did not
+pass.
+
 Register clock arrivals on the final top (``final.clocks.rpt``) against
 the start's:
 

@@ -210,7 +210,9 @@ the FIFO's entries into the dispatcher meets with +47.2 ps. Setup at TT
 is +111.9 ps, hold +6.0 ps, the worst pin's slew 297.5 ps, and the
 frozen check finds 0 changes outside the except list (3,656 cells added,
 2,903 removed, 88 resized, 0 moved). Gate-level simulation, equiv, rtl
-and the grant rate goal (0.727 on the final netlist) passed; the lane
+and the grant rate goal (0.727 on the final netlist) passed, and so did
+every project check of `make signoff` (scan flush, four-state, views,
+hold by corner and mode, flat timing, IR sum, bump sources); the lane
 gave SIGNOFF PASS with r018's figures, and its GDS equals release 1.1's.
 The picture below is r022's routed west end, drawn by `make eco-picture
 ECO_PICTURE_RUN=r022`.
