@@ -250,4 +250,3 @@ signoff:
 
 include scripts/checks.mk
 include scripts/views.mk
-include scripts/eco.mk

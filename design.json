@@ -171,7 +171,8 @@
       "+test=reset_eq",
       "+test=reset_adc",
       "+test=reset_mac",
-      "+test=reset_ahb"
+      "+test=reset_ahb",
+      "+test=grant_rate"
     ]
   },
   "spec": "doc/interface.rst",

@@ -40,7 +40,7 @@ module eq_registers
   input  logic [RECORD_BITS-1:0] access_rdata [PORTS]
 );
 
-  localparam logic [31:0] ID_VALUE = {16'h4C45, 8'h01, 8'(FFE_TAPS)};
+  localparam logic [31:0] ID_VALUE = {16'h4C45, 8'h02, 8'(FFE_TAPS)};
 
   // ----------------------------------------------------------------------
   // Handshake reset

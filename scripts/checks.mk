@@ -25,18 +25,6 @@ OWN_LANE_SPEF    ?=
 OWN_TOP_SPEF     ?=
 FLAT_OPTIONS     ?=
 
-# The ECO top, built by eco.mk from the patched copy of the sources,
-# and its sign-off run
-OWN_ECO         := build/eco
-OWN_ECO_TOP     := $(OWN_ECO)/lantana_eq
-OWN_ECO_DESIGN  := $(OWN_ECO)/design.json
-OWN_ECO_CONFIG  := signoff/lantana_eq_eco.toml
-OWN_ECO_SIGNOFF := build/signoff/lantana_eq-eco
-OWN_ECO_DB      ?= $(OWN_ECO_TOP)/final.odb
-OWN_ECO_CHAINS  ?= $(OWN_ECO_TOP)/reports/scan_chains.rpt
-OWN_ECO_NETLIST ?= $(OWN_ECO_TOP)/final.v
-OWN_ECO_SPEF    ?=
-
 # Placed databases for the README pictures.
 LANE_PICTURE_DB ?= $(OWN_LANE)/7_dpl.odb
 TOP_PICTURE_DB  ?= $(OWN_TOP)/7_dpl.odb
@@ -47,16 +35,11 @@ PICTURE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_
                 $(KIT_LEF)/fakeram_256x64.lef $(OWN_LANE)/views/eq_lane.lef
 
 .PHONY: own-checks own-checks-early own-checks-late own-checks-bad \
-        own-checks-eco own-checks-early-eco own-checks-late-eco \
-        check-scan-lane check-scan-top check-scan-eco check-scan-bad \
-        check-four-state-lane check-four-state-top check-four-state-eco \
-        check-four-state-bad check-four-state-eco-bad \
-        check-hold-buffers check-hold-buffers-eco check-hold-buffers-bad \
-        check-slvt check-slvt-eco check-slvt-bad \
-        check-flat-timing check-flat-timing-eco check-flat-timing-bad check-port-buffers-bad \
-        check-ir-sum check-ir-sum-eco check-ir-sum-bad \
-        check-bump-sources check-bump-sources-eco check-bump-sources-bad \
-        signoff-ci-eco pictures
+        check-scan-lane check-scan-top check-scan-bad \
+        check-four-state-lane check-four-state-top check-four-state-bad \
+        check-hold-buffers check-hold-buffers-bad check-slvt check-slvt-bad \
+        check-flat-timing check-flat-timing-bad check-port-buffers-bad check-ir-sum check-ir-sum-bad \
+        check-bump-sources check-bump-sources-bad pictures
 
 own-checks: own-checks-early check-scan-top own-checks-late
 
@@ -68,13 +51,6 @@ own-checks-late: check-hold-buffers check-slvt check-flat-timing check-ir-sum ch
 own-checks-bad: check-scan-bad check-four-state-bad check-hold-buffers-bad check-slvt-bad \
                 check-flat-timing-bad check-port-buffers-bad check-ir-sum-bad check-bump-sources-bad
 
-# The same checks on the ECO top, with the lane of release 1.1
-own-checks-eco: own-checks-early-eco check-scan-eco own-checks-late-eco
-
-own-checks-early-eco: check-scan-lane check-four-state-lane check-four-state-eco
-own-checks-late-eco: check-hold-buffers-eco check-slvt-eco check-flat-timing-eco check-ir-sum-eco \
-                     check-bump-sources-eco
-
 # ---------------------------------------------------------------- scan shift
 
 check-scan-lane: $(OWN_LANE_DB)
@@ -85,12 +61,6 @@ check-scan-top: $(OWN_TOP_DB) $(OWN_LANE_DB)
 	python3 scripts/scan_shift.py lantana_eq --db $(OWN_TOP_DB) \
 	  --chains $(OWN_TOP_CHAINS) --lane-db $(OWN_LANE_DB) \
 	  --lane-chains $(OWN_LANE_CHAINS) --work $(OWN)/scan_lantana_eq --timeout 900
-
-# The ECO's chains report gives the top segments at their new lengths.
-check-scan-eco: $(OWN_ECO_DB) $(OWN_LANE_DB)
-	python3 scripts/scan_shift.py lantana_eq --db $(OWN_ECO_DB) \
-	  --chains $(OWN_ECO_CHAINS) --lane-db $(OWN_LANE_DB) \
-	  --lane-chains $(OWN_LANE_CHAINS) --work $(OWN)/scan_eco --timeout 900
 
 check-scan-bad: $(OWN_LANE_DB)
 	@mkdir -p $(OWN)
@@ -110,10 +80,6 @@ check-four-state-lane:
 check-four-state-top:
 	python3 scripts/four_state.py lantana_eq --work $(OWN)/four_state_lantana_eq
 
-# The patched RTL, as the ECO's design file names it in build/eco/src
-check-four-state-eco: $(OWN_ECO)/src.done
-	python3 scripts/four_state.py lantana_eq --design $(OWN_ECO_DESIGN) --work $(OWN)/four_state_eco
-
 check-four-state-bad:
 	@mkdir -p $(OWN)
 	@python3 scripts/four_state.py eq_lane --work $(OWN)/four_state_bad \
@@ -123,28 +89,11 @@ check-four-state-bad:
 	  && echo "four_state rejected the lane that is never reset, as it must" \
 	  || { echo "four_state did not report the lane that is never reset"; exit 1; }
 
-# The lane edit goes to the ECO's copy of the lane, which only the ECO's
-# design file names, so a run that read the root's design file stops on
-# another message and the check fails.
-check-four-state-eco-bad: $(OWN_ECO)/src.done
-	@mkdir -p $(OWN)
-	@python3 scripts/four_state.py lantana_eq --design $(OWN_ECO_DESIGN) --work $(OWN)/four_state_eco_bad \
-	  --patch $(OWN_ECO)/src/rtl/eq_lane.sv tests/cases/four_state_lane_no_reset.sed \
-	  > $(OWN)/four_state_eco_bad.log 2>&1 || true
-	@tail -n 3 $(OWN)/four_state_eco_bad.log
-	@grep -q '^FAIL four_state lantana_eq: [0-9]* control output samples unknown' $(OWN)/four_state_eco_bad.log \
-	  && echo "four_state rejected the ECO top whose lanes are never reset, as it must" \
-	  || { echo "four_state did not report the ECO top whose lanes are never reset"; exit 1; }
-
 # ---------------------------------------------------------------- hold buffers and SLVT
 
 check-hold-buffers: $(OWN_LANE_DB) $(OWN_TOP_DB)
 	$(OPENROAD_PY) scripts/hold_buffers.py eq_lane $(OWN_LANE_DB)
 	$(OPENROAD_PY) scripts/hold_buffers.py lantana_eq $(OWN_TOP_DB)
-
-check-hold-buffers-eco: $(OWN_LANE_DB) $(OWN_ECO_DB)
-	$(OPENROAD_PY) scripts/hold_buffers.py eq_lane $(OWN_LANE_DB)
-	$(OPENROAD_PY) scripts/hold_buffers.py lantana_eq $(OWN_ECO_DB)
 
 check-hold-buffers-bad: $(OWN_LANE_DB)
 	@mkdir -p $(OWN)
@@ -158,9 +107,6 @@ check-hold-buffers-bad: $(OWN_LANE_DB)
 
 check-slvt: $(OWN_LANE_DB) $(OWN_TOP_DB)
 	$(OPENROAD_PY) scripts/slvt_share.py eq_lane $(OWN_LANE_DB) lantana_eq $(OWN_TOP_DB)
-
-check-slvt-eco: $(OWN_LANE_DB) $(OWN_ECO_DB)
-	$(OPENROAD_PY) scripts/slvt_share.py eq_lane $(OWN_LANE_DB) lantana_eq $(OWN_ECO_DB)
 
 check-slvt-bad: $(OWN_LANE_DB)
 	@mkdir -p $(OWN)
@@ -178,13 +124,6 @@ check-flat-timing: $(OWN_TOP_NETLIST) $(OWN_LANE_NETLIST)
 	python3 scripts/flat_timing.py --top $(OWN_TOP_NETLIST) --lane $(OWN_LANE_NETLIST) \
 	  $(if $(OWN_TOP_SPEF),--top-spef '$(OWN_TOP_SPEF)' --lane-spef '$(OWN_LANE_SPEF)') \
 	  --work $(OWN)/flat_timing $(FLAT_OPTIONS)
-
-# The script reads the top's constraints from constraints/, which the
-# ECO leaves unchanged.
-check-flat-timing-eco: $(OWN_ECO_NETLIST) $(OWN_LANE_NETLIST)
-	python3 scripts/flat_timing.py --top $(OWN_ECO_NETLIST) --lane $(OWN_LANE_NETLIST) \
-	  $(if $(OWN_ECO_SPEF),--top-spef '$(OWN_ECO_SPEF)' --lane-spef '$(OWN_LANE_SPEF)') \
-	  --work $(OWN)/flat_timing_eco $(FLAT_OPTIONS)
 
 # Lane 3's registers clocked 300 ps late must show a hold miss at the
 # fast corner, on the top's paths into the lane and on its samples timed
@@ -221,10 +160,6 @@ check-ir-sum:
 	python3 scripts/ir_sum.py --top build/signoff/lantana_eq/report.json \
 	  --lane build/signoff/eq_lane/report.json
 
-check-ir-sum-eco:
-	python3 scripts/ir_sum.py --top $(OWN_ECO_SIGNOFF)/report.json \
-	  --lane build/signoff/eq_lane/report.json
-
 check-ir-sum-bad:
 	@mkdir -p $(OWN)
 	@python3 scripts/ir_sum.py --top tests/cases/ir_sum_top.json \
@@ -240,10 +175,6 @@ check-ir-sum-bad:
 check-bump-sources: $(OWN_TOP_DB)
 	BUMP_DB=$(OWN_TOP_DB) $(OPENROAD_PY) scripts/bump_sources.py
 
-# The ECO's own configuration against the ECO top's straps
-check-bump-sources-eco: $(OWN_ECO_DB)
-	BUMP_CONFIG=$(OWN_ECO_CONFIG) BUMP_DB=$(OWN_ECO_DB) $(OPENROAD_PY) scripts/bump_sources.py
-
 # One source point moved by 1 um must be reported.
 check-bump-sources-bad: $(OWN_TOP_DB)
 	@mkdir -p $(OWN)
@@ -254,13 +185,6 @@ check-bump-sources-bad: $(OWN_TOP_DB)
 	@grep -q '^FAIL bump_sources: the sources in .* differ' $(OWN)/bump_bad.log \
 	  && echo "bump_sources rejected the moved source point, as it must" \
 	  || { echo "bump_sources did not report the moved source point"; exit 1; }
-
-# ---------------------------------------------------------------- ECO sign-off groups in CI
-
-# The groups that need only the sources, run on the patched copy, which
-# eco-sources writes without building anything.
-signoff-ci-eco: eco-sources
-	signoff run $(OWN_ECO_CONFIG) --only $(SIGNOFF_CI) --out build/ci/lantana_eq-eco
 
 # ---------------------------------------------------------------- pictures
 

@@ -1,18 +1,13 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
 # signoff.sh
-# Release 1.2 from the sources to GDS, signed off
+# Both levels from the sources to GDS, sign-off and the project's checks
 # ----------------------------------------------------------------------
 
 # Run as: make signoff [RECORD=1]
 # Every step runs, whatever the one before it gave, except that nothing
 # is judged when a level fails to build. The closing lines give each
 # step's verdict; the exit status is 0 only when every step passed.
-#
-# The frozen top (signoff/lantana_eq.toml) is rebuilt as the ECO's start
-# and not signed off again, since eco.mk compares that start with release
-# 1.1's recorded figures. The top signed off here is the ECO top
-# (signoff/lantana_eq_eco.toml).
 
 set -u
 mkdir -p build/logs
@@ -55,13 +50,14 @@ collect() {
   echo "$name: exit $status in $(( $(date +%s) - ${starts[$name]} )) s"
 }
 
-# The checks that read the RTL alone start at once, the ECO's on its
-# patched copy of the sources. The lane is built first; its sign-off run
-# and scan shift go beside the start's build, since the top takes in
-# only the lane's views. The sign-off run gets four cores: on all of
-# them, with other runs beside, the top's stages up to the tree took 48
-# minutes in r013 against 33 in r011.
-background own-rtl make --no-print-directory -k -j 2 check-four-state-lane check-four-state-eco
+# The checks that read the RTL alone start at once. The lane is built
+# first; its sign-off run and scan shift go beside the top's build, since
+# the top takes in only the lane's views. The sign-off run gets four
+# cores: on all of them, with other runs beside, the top's stages up to
+# the tree took 48 minutes in r013 against 33 in r011. The top's sign-off
+# run reads the lane's, so it waits for it. The top's scan shift, three
+# minutes on Verilator, runs beside the top's sign-off run.
+background own-rtl make --no-print-directory -k -j 2 check-four-state-lane check-four-state-top
 if ! step build-lane make --no-print-directory lane-final; then
   tail -n 30 build/logs/build-lane.log
   collect own-rtl
@@ -70,7 +66,6 @@ fi
 background signoff-lane signoff run signoff/eq_lane.toml $record -j 4
 background own-scan-lane make --no-print-directory check-scan-lane
 
-# The start: release 1.1's top from its own sources and flow
 if ! step build-top make --no-print-directory top-final; then
   tail -n 30 build/logs/build-top.log
   collect signoff-lane
@@ -78,41 +73,28 @@ if ! step build-top make --no-print-directory top-final; then
   collect own-rtl
   exit 1
 fi
+background own-scan-top make --no-print-directory check-scan-top
 
-# The start comparison must stop the ECO on a start that differs, so it
-# is first seen to reject one with a single cell moved.
-step check-start-bad make --no-print-directory check-start-bad
-
-if ! step build-eco make --no-print-directory eco-final; then
-  tail -n 30 build/logs/build-eco.log
-  collect signoff-lane
-  collect own-scan-lane
-  collect own-rtl
-  exit 1
-fi
-
-# Scan shift through the chains at their new lengths, the hand-off views
-# read back and the hold-buffer area by corner and mode, from the lane's
-# and the ECO top's final databases, beside the top's sign-off run. The
-# ECO top's sign-off run reads the lane's, so it waits for it.
-background own-scan-eco make --no-print-directory check-scan-eco
-background views make --no-print-directory -k views-lane views-eco
-background hold-by-corner make --no-print-directory -k hold-by-corner-lane hold-by-corner-eco
+# The hand-off views of both levels, read back by the tools that take
+# them, and the hold-buffer area by corner and mode, from the final
+# databases, beside the top's sign-off run.
+background views make --no-print-directory views
+background hold-by-corner make --no-print-directory -k hold-by-corner
 collect signoff-lane
 tail -n 3 build/logs/signoff-lane.log
-step signoff-top signoff run signoff/lantana_eq_eco.toml $record
+step signoff-top signoff run signoff/lantana_eq.toml $record
 tail -n 3 build/logs/signoff-top.log
 collect own-rtl
 collect own-scan-lane
 
 # The checks that read the sign-off runs' netlists, parasitics and
 # reports come after them, side by side.
-step own-late make --no-print-directory -k -j 5 own-checks-late-eco \
-  OWN_ECO_NETLIST=build/signoff/lantana_eq-eco/layout/final.v \
+step own-late make --no-print-directory -k -j 5 own-checks-late \
+  OWN_TOP_NETLIST=build/signoff/lantana_eq/layout/final.v \
   OWN_LANE_NETLIST=build/signoff/eq_lane/layout/final.v \
-  OWN_ECO_SPEF='build/signoff/lantana_eq-eco/parasitics/{CORNER}.spef' \
+  OWN_TOP_SPEF='build/signoff/lantana_eq/parasitics/{CORNER}.spef' \
   OWN_LANE_SPEF='build/signoff/eq_lane/parasitics/{CORNER}.spef'
-collect own-scan-eco
+collect own-scan-top
 collect views
 collect hold-by-corner
 
@@ -124,7 +106,7 @@ for index in "${!names[@]}"; do
     verdict=failed
     failed=$((failed + 1))
   fi
-  printf '%-16s %s\n' "${names[$index]}" "$verdict"
+  printf '%-14s %s\n' "${names[$index]}" "$verdict"
 done
 for log in build/logs/signoff-lane.log build/logs/signoff-top.log; do
   grep '^SIGNOFF' "$log" 2>/dev/null | tail -n 1 || echo "no verdict in $log"

@@ -15,12 +15,9 @@ HOLD_LANE_DB   ?= $(LANE)/final.odb
 HOLD_LANE_SPEF ?= $(LANE)/final.spef
 HOLD_TOP_DB    ?= $(TOP)/final.odb
 HOLD_TOP_SPEF  ?= $(TOP)/final.spef
-HOLD_ECO_DB    ?= build/eco/lantana_eq/final.odb
-HOLD_ECO_SPEF  ?= build/eco/lantana_eq/final.spef
-HOLD_ECO_SDC   := build/eco/src/constraints/lantana_eq.{mode}.sdc
 
-.PHONY: views views-lane views-top views-eco views-bad \
-        hold-by-corner hold-by-corner-lane hold-by-corner-top hold-by-corner-eco hold-by-corner-bad
+.PHONY: views views-lane views-top views-bad \
+        hold-by-corner hold-by-corner-lane hold-by-corner-top hold-by-corner-bad
 
 # ---------------------------------------------------------------- hand-off views
 
@@ -64,12 +61,6 @@ views-top: $(TOP)/handoff/lantana_eq.lef $(LANE)/handoff/eq_lane.lef
 	$(PYTHON_EXE) scripts/read_views.py lantana_eq $(TOP)/handoff --macro eq_lane=$(LANE)/handoff \
 	  --work $(VIEWS_WORK)/read_views_lantana_eq
 
-# The ECO top's views, which eco.mk writes from its final database, with
-# the lane's as for the top
-views-eco: build/eco/lantana_eq/handoff/lantana_eq.lef $(LANE)/handoff/eq_lane.lef
-	$(PYTHON_EXE) scripts/read_views.py lantana_eq build/eco/lantana_eq/handoff --macro eq_lane=$(LANE)/handoff \
-	  --work $(VIEWS_WORK)/read_views_eco
-
 # A lane abstract with one pin renamed must be rejected.
 views-bad: $(LANE)/handoff/eq_lane.lef
 	@rm -rf $(VIEWS_WORK)/views_bad
@@ -98,14 +89,6 @@ hold-by-corner-top: $(HOLD_TOP_DB) $(VIEWS)
 	  --sdc 'constraints/lantana_eq.{mode}.sdc' \
 	  --lef $(LANE)/views/eq_lane.lef --lib '$(LANE)/views/eq_lane_{corner}.lib' \
 	  --work $(VIEWS_WORK)/hold_by_corner_lantana_eq --timeout 7200
-
-# The ECO top on its own copy of the constraints, with the lane views of
-# release 1.1
-hold-by-corner-eco: $(HOLD_ECO_DB) $(VIEWS) build/eco/src.done
-	python3 scripts/hold_by_corner.py lantana_eq --db $(HOLD_ECO_DB) --spef $(HOLD_ECO_SPEF) \
-	  --sdc '$(HOLD_ECO_SDC)' \
-	  --lef $(LANE)/views/eq_lane.lef --lib '$(LANE)/views/eq_lane_{corner}.lib' \
-	  --work $(VIEWS_WORK)/hold_by_corner_eco --timeout 7200
 
 # Without the shift constraints the check must not run.
 hold-by-corner-bad: $(HOLD_LANE_DB)
