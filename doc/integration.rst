@@ -305,9 +305,8 @@ mac_rst_n, hresetn). A reset is asserted asynchronously and released through
 a two-stage synchronizer in its own domain, so its clock must run for the
 release to be seen. All other registers have a synchronous reset or none,
 and eq_rst_n reaches them through three matched stages. A reset must
-therefore be held low while the clocks run. The testbench holds eq_rst_n for
-10 eq_clk cycles, adc_rstN_n for 40, mac_rst_n for 20 mac_clk cycles and
-hresetn for 5 hclk cycles, and shorter resets are not verified.
+therefore be held low while the clocks run, for at least 10 eq_clk, 40
+adc_clkN, 20 mac_clk or 5 hclk cycles before it is released.
 
 The resets may be released in any order, because every crossing resets both
 of its sides when either domain is reset. The testbench asserts all four

@@ -29,7 +29,8 @@ set to 4) is the number of FFE taps.
 ====================
 
 The clocks below are all mutually asynchronous. adc_clkN has the period of
-eq_clk but an unknown and slowly moving phase.
+eq_clk but an unknown phase that moves slowly, by less than one eq_clk period
+within a burst.
 
 .. table:: Clocks
 
@@ -47,7 +48,9 @@ two-stage synchronizer in its own domain. The eq_clk reset is then delivered
 through matched register stages, so that every eq_clk register of the lanes and
 the top leaves reset in the same cycle. The released reset reaches the eq_clk
 logic 5 eq_clk cycles after the first eq_clk edge that samples eq_rst_n high
-(2 synchronizer stages and 3 distribution stages).
+(2 synchronizer stages and 3 distribution stages). A reset must be held low
+for at least 10 eq_clk, 40 adc_clkN, 20 mac_clk or 5 hclk cycles before it is
+released.
 
 The effect of each reset alone is listed below. While the logic behind a port
 is in reset, the port accepts nothing.
@@ -74,13 +77,18 @@ is in reset, the port accepts nothing.
                 are lost.
    hresetn      The hclk side of the AHB bridge and the eq_clk side of its
                 handshake are reset. A transfer in its data phase is abandoned;
-                whether its write takes effect is free. A transfer that starts
-                in the two hclk cycles after hresetn rises ends with ERROR.
-                Registers and records keep their values.
+                whether its write takes effect is free. A transfer whose address
+                phase is sampled on the first or second hclk rising edge after
+                hresetn rises ends with ERROR. Registers and records keep their
+                values.
    ===========  ===================================================================
 
 Each crossing resets both of its sides when either domain is reset. The other
 domain's reset is brought across by a two-stage synchronizer.
+
+A port that is not used may keep adc_clkN stopped with adc_rstN_n held low,
+once adc_clkN has had a rising edge with adc_rstN_n low. The other ports are
+not affected.
 
 3. Ports
 ========
@@ -214,7 +222,8 @@ An overflow means that entries may have been overwritten. Decisions of such a
 burst are not specified beyond their count of words. Note that in a burst with
 no underflow the read side delivers one entry per eq_clk cycle, so words enter
 the equalizer in consecutive cycles at 24.8832 Gb/s and every second cycle at
-12.4416 Gb/s.
+12.4416 Gb/s, but for a flush word, which follows the last full word in the
+next cycle.
 
 4.3 Word packer
 ---------------
@@ -350,23 +359,29 @@ FFE_TAPS.
 ------------
 
 The MAC sends an open (grant_end 0) before each window and a close (grant_end
-1) when the window ends. On each port the MAC closes every window that it
-opens, in the order opened, and may open a window before the previous one has
-closed. An open may lead its burst by one window at most, so the next open
-after that waits for the close of the previous window. A window lasts at least
-32 eq_clk cycles at the pins. The dispatcher numbers each port's opens
-modulo 8 and keeps the four newest open windows of each port. A close takes
-the number of the oldest open window of its ONU on that port and ends it. A
-close that matches no open window (after an eq_clk reset, say) is passed on
-with a number that no open window holds, so the lane drops and counts it and
-the closes behind it keep their numbers. An open into four open windows
-retires the oldest, which was never closed.
+1) when the window ends. On each port the MAC sends every close no earlier
+than its burst's first word reaches the sample pins, and at least 15 eq_clk
+cycles before the port's next burst's first word reaches them. On each port
+the MAC closes every window that it opens, in the order opened, and may open a
+window before the previous one has closed. An open may lead its burst by one
+window at most, so the next open after that waits for the close of the
+previous window. A window lasts at least 32 eq_clk cycles at the pins, from
+the close of the port's previous window, or its own open if that is later, to
+its own close. The dispatcher numbers each port's opens modulo 8 and keeps the
+four newest open windows of each port. A close takes the number of the oldest
+open window of its ONU on that port and ends it. A close that matches no open
+window (after an eq_clk reset, say) is passed on with a number that no open
+window holds, so the lane drops and counts it and the closes behind it keep
+their numbers. An open into four open windows retires the oldest, which was
+never closed.
 
 An open fetches the record of grant_onu from the port's SRAM and stages it in
 the lane with the window's rate, preamble length and number. A close passes to
 the lane with the same latency as a fetch, so each lane sees its loads and
 closes in message order. A record is staged within 14 eq_clk cycles of the
-message's handshake at the pins when no AHB access is waiting.
+message's handshake at the pins when no AHB access is waiting. An open
+handshaked 15 or more eq_clk cycles before its burst's first word reaches the
+sample pins is applied to that burst.
 
 Messages cross into eq_clk through an eight-entry grant FIFO, from which the
 dispatcher takes one message per eq_clk cycle. grant_ready is registered and
@@ -382,10 +397,7 @@ records are cleared (Section 2).
 
 Eight ports that all run windows of 32 eq_clk cycles need two messages per
 window on each port. That is 0.5 messages per eq_clk cycle, or 0.73 per
-mac_clk cycle. Release 1.1 had a four-entry FIFO, which sustains about 0.65
-over the same round trip. At that load its grant_ready held the MAC back, so
-opens reached the stage after their bursts had started and those bursts ran
-on the default taps (stat_no_record).
+mac_clk cycle.
 
 6.3 Stage and bursts
 --------------------
@@ -393,9 +405,10 @@ on the default taps (stat_no_record).
 The lane stages up to two records, consumed in order. An open that finds both
 entries full is dropped and counted (stat_drop). At a burst's first word the
 lane applies the head record. With lane enable low at the first word, the
-whole burst is discarded and no record is consumed. With no record staged the
-burst runs at 24.8832 Gb/s with the default taps and no preamble, is counted
-(stat_no_record), and is never written back.
+whole burst is discarded, no record is consumed and statistics counter 4 does
+not count it. With no record staged the burst runs at 24.8832 Gb/s with the
+default taps and no preamble, is counted (stat_no_record), and is never
+written back.
 
 When the burst's last word has updated the taps, the lane takes a snapshot of
 the applied window: its ONU, window number, taps and b, and the smpN_phase of
@@ -444,8 +457,14 @@ time the head of the stage changes (a record enters an empty stage, the head is
 consumed or removed and another follows, or the head is replaced by a
 snapshot), phsN_data takes the head record's phase and phsN_valid is high for
 one cycle. A change that leaves the stage empty gives no strobe. The phase is
-taken from bits 62:56 whatever the valid bit. A head that changes during a burst is presented after the burst's
-end entry is read. The front end applies the phase when phsN_valid is high.
+taken from bits 62:56 whatever the valid bit. A head that changes during a
+burst is presented after the burst's end entry is read. A strobe that would
+fall while a burst is read waits until its end entry is read and shows the
+head as it then stands, or none if the stage is then empty. That strobe comes
+less than 9 eq_clk cycles after the burst's last word reaches the sample pins,
+so the next burst's phase is certain to reach the front end before that
+burst's first word only when 8 or more idle adc_clkN cycles separate them.
+The front end applies the phase when phsN_valid is high.
 A record that enters the stage of an idle lane appears on phsN_data with its
 phsN_valid strobe 2 eq_clk cycles later.
 
@@ -501,9 +520,8 @@ errors.
    0x8000 + 0x800N + 8o + 4         RW             record o of port N, bits 63:32
    ===============================  =============  ===========================================
 
-Bits 15:8 of ID hold the revision. Revision 0x02 is release 1.2, whose grant
-FIFO has eight entries, and release 1.1 reads 0x01. With FFE_TAPS at 4 the ID
-reads 0x4C45_0204.
+Bits 15:8 of ID hold the revision, 0x02. With FFE_TAPS at 4 the ID reads
+0x4C45_0204.
 
 The fields of CTRL are listed below.
 
@@ -515,7 +533,7 @@ The fields of CTRL are listed below.
    0        enable        1      lane enable
    7:4      mu_train      3      training step shift; a write above 8 stores 8
    11:8     mu_track      7      tracking step shift; a write above 8 stores 8
-   23:16    amp           40     reference amplitude A
+   23:16    amp           40     reference amplitude A, unsigned
    =======  ============  =====  ================================================
 
 Other CTRL bits read 0.
@@ -540,6 +558,8 @@ Each port has eight 48-bit counters that wrap modulo 2^48.
    7    dropped or unmatched messages (Section 6.3 and 6.4)
    ===  ============================================================
 
+Counters 5 and 6 count buffer events whatever the lane enable.
+
 A read of bits 31:0 returns them and holds bits 47:32 of the same counter. A
 read of bits 47:32 returns the held value in bits 15:0, whatever the counter
 address. A write to either half clears the counter. An event in the cycle of
@@ -549,10 +569,12 @@ the clear is not counted.
 -----------
 
 A write of bits 31:0 is held and does not reach the SRAM. A write of bits
-63:32 writes the record with the held low half. A read of bits 31:0 reads the
-record from the SRAM and holds bits 63:32. A read of bits 63:32 returns the
-held value, whatever the record address. Record accesses wait while the
-records are being cleared.
+63:32 writes the record that it addresses with the held low half. A read of
+bits 31:0 reads the record from the SRAM and holds bits 63:32. A read of bits
+63:32 returns the held value, whatever the record address. The record write
+hold, the record read hold and the counter hold of Section 7.3 are separate
+registers, each shared by all ports. Record accesses wait while the records
+are being cleared.
 
 7.5 Reset during a transfer
 ---------------------------
