@@ -91,8 +91,8 @@ set_output_delay {*}$eq_side -max 100 [get_ports {scan_out[*]}]
 
 # ---------------------------------------------------------------- crossings
 
-# Elastic buffer entries, the Gray write pointer and the write side's
-# ready flag cross from adc_clk to eq_clk through synchronizers. Each
+# Elastic buffer entries, the Gray write pointer, the write side's ready
+# flag and its reset cross from adc_clk to eq_clk through synchronizers. Each
 # path is held to one period so that no crossing outgrows its
 # synchronizer, and hold is not checked because the two clocks have no
 # fixed phase.
@@ -104,7 +104,7 @@ set_false_path -hold -from [get_clocks adc_clk] -to [get_clocks eq_clk]
 set_max_delay 884 -ignore_clock_latency -from [get_clocks eq_clk] -to [get_clocks adc_clk]
 set_false_path -hold -from [get_clocks eq_clk] -to [get_clocks adc_clk]
 
-# adc_rst_n is asserted asynchronously and released through a reset
-# synchronizer. It is bounded like a crossing and has no hold check.
+# adc_rst_n may fall and rise at any time and reaches only the write
+# side's synchronizers. It is bounded like a crossing and has no hold check.
 set_max_delay 884 -ignore_clock_latency -from [get_ports adc_rst_n]
 set_false_path -hold -from [get_ports adc_rst_n]

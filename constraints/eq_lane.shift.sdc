@@ -46,7 +46,8 @@ set outputs [all_outputs]
 set_output_delay {*}$scan_side -min 0    $outputs
 set_output_delay {*}$scan_side -max 3000 $outputs
 
-# adc_rst_n is asserted asynchronously and released through a reset
-# synchronizer. It is bounded by one eq_clk period and has no hold check.
+# adc_rst_n may fall and rise at any time and reaches only the write
+# side's synchronizers. It is bounded by one eq_clk period and has no hold
+# check.
 set_max_delay 884 -ignore_clock_latency -from [get_ports adc_rst_n]
 set_false_path -hold -from [get_ports adc_rst_n]

@@ -111,8 +111,9 @@ set_false_path -hold -from [get_clocks {mac_clk hclk}] -to [get_clocks eq_clk]
 set_max_delay 884 -ignore_clock_latency -from [get_clocks eq_clk] -to [get_clocks adc_clk*]
 set_false_path -hold -from [get_clocks eq_clk] -to [get_clocks adc_clk*]
 
-# Every reset pin is asserted asynchronously and released through a
-# reset synchronizer. It is bounded like a crossing and has no hold check.
+# Every reset pin may fall and rise at any time and reaches only the
+# synchronizers of its own domain. It is bounded like a crossing and has
+# no hold check.
 set resets [get_ports {eq_rst_n adc_rst*_n mac_rst_n hresetn}]
 set_max_delay 884 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

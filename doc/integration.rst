@@ -301,9 +301,9 @@ dec0_data[20]) and its worst hold slack +10.5 ps (FF, both modes).
 =========
 
 Each clock domain has its own active-low reset pin (eq_rst_n, adc_rstN_n,
-mac_rst_n, hresetn). A reset is asserted asynchronously and released through
-a two-stage synchronizer in its own domain, so its clock must run for the
-release to be seen. All other registers have a synchronous reset or none,
+mac_rst_n, hresetn). A reset may be asserted at any time and is taken by a
+two-stage synchronizer in its own domain, so its clock must run for it to
+take effect. All other registers have a synchronous reset or none,
 and eq_rst_n reaches them through three matched stages. A reset must
 therefore be held low while the clocks run, for at least 10 eq_clk, 40
 adc_clkN, 20 mac_clk or 5 hclk cycles before it is released.

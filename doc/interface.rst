@@ -43,8 +43,11 @@ within a burst.
    hclk         2.5 ns    AHB-Lite slave
    ===========  ========  ===============================================
 
-Every reset pin is active low, asserted asynchronously and released through a
-two-stage synchronizer in its own domain. The eq_clk reset is then delivered
+Every reset pin is active low and may be asserted at any time. The registers
+of its domain take it through a two-stage synchronizer, so that they enter and
+leave reset together on their own clock. grant_ready falls as soon as
+mac_rst_n falls, and adc_rstN_n holds lane N's read side through an eq_clk
+synchronizer even while adc_clkN is stopped. The eq_clk reset is delivered
 through matched register stages, so that every eq_clk register of the lanes and
 the top leaves reset in the same cycle. The released reset reaches the eq_clk
 logic 5 eq_clk cycles after the first eq_clk edge that samples eq_rst_n high
@@ -86,9 +89,8 @@ is in reset, the port accepts nothing.
 Each crossing resets both of its sides when either domain is reset. The other
 domain's reset is brought across by a two-stage synchronizer.
 
-A port that is not used may keep adc_clkN stopped with adc_rstN_n held low,
-once adc_clkN has had a rising edge with adc_rstN_n low. The other ports are
-not affected.
+A port that is not used may keep adc_clkN stopped with adc_rstN_n held low.
+The other ports are not affected.
 
 3. Ports
 ========

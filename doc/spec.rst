@@ -48,9 +48,10 @@ asynchronous as well.
    scan_clk        10 ns     tester, shift mode only        every clock pin at once
    ==============  ========  =============================  ===========================================
 
-Each domain has its own active-low reset pin. A reset is asserted
-asynchronously and released through a two-stage synchronizer in its own
-domain. Every other register has a synchronous reset or none, because the
+Each domain has its own active-low reset pin. A reset may be asserted at
+any time, and the registers of its domain take its assertion and release
+through a two-stage synchronizer in that domain, so that no register takes
+an unsynchronized assertion. Every other register has a synchronous reset or none, because the
 ASAP7 scan flop has no asynchronous reset. The eq_clk reset is synchronized
 once at the top and delivered through two matched register stages to the
 eight lanes and to the top logic, each of which adds a third stage, so every
@@ -477,9 +478,9 @@ committed vectors. The runs are listed below.
 
 Each reset run makes an access in the first cycle after the reset ends. The
 project's own scripts add a scan shift flush of every chain at both levels, a
-four-state reset check of the RTL at both levels, hold-buffer area by source,
-SLVT share, flat timing across the hierarchy and the sum of the two levels'
-IR drops.
+four-state reset check and a reset-crossing check of the RTL at both levels,
+hold-buffer area by source, SLVT share, flat timing across the hierarchy and
+the sum of the two levels' IR drops.
 
 The samples must also be timed from the adc_clkN pin edge with the
 propagated tree and no external latency, in addition to the budget against

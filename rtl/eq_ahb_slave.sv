@@ -33,26 +33,39 @@ module eq_ahb_slave (
   // Resets
   // ----------------------------------------------------------------------
 
+  logic hclk_clocked_rst_n;
   logic eq_live;
   logic bridge_rst_n;
   logic response_synced;
 
+  // Asserted at once, this copy only goes across to the eq_clk side, so that
+  // side is reset before the request toggle here can return to zero.
   eq_reset_sync u_hclk_reset_sync (
     .clk       (hclk),
     .rst_in_n  (hresetn),
     .rst_out_n (hclk_rst_n)
   );
 
-  // Low from the cycle the eq_clk logic enters reset until its release has
-  // been seen on hclk. An eq_clk reset clears only the toggle and its
-  // synchronizer here, so the response logic can still end the transfer.
-  eq_reset_sync u_eq_reset_hclk_sync (
-    .clk       (hclk),
-    .rst_in_n  (top_rst_n),
-    .rst_out_n (eq_live)
+  // the hclk registers, asserted and released on hclk
+  eq_sync u_hclk_reset_clocked_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (hresetn),
+    .q     (hclk_clocked_rst_n)
   );
 
-  assign bridge_rst_n = hclk_rst_n & eq_live;
+  // Low from the cycle the eq_clk logic enters reset, seen on hclk, until
+  // its release has been seen on hclk. An eq_clk reset clears only the
+  // toggle and its synchronizer here, so the response logic can still end
+  // the transfer.
+  eq_sync u_eq_reset_hclk_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (top_rst_n),
+    .q     (eq_live)
+  );
+
+  assign bridge_rst_n = hclk_clocked_rst_n & eq_live;
 
   eq_sync u_response_sync (
     .clk   (hclk),
@@ -74,7 +87,7 @@ module eq_ahb_slave (
   logic state_hresp;
 
   always_ff @(posedge hclk) begin
-    early_error      <= hsel & hready & htrans[1] & !hclk_rst_n;
+    early_error      <= hsel & hready & htrans[1] & !hclk_clocked_rst_n;
     early_error_last <= early_error;
   end
 
@@ -118,7 +131,7 @@ module eq_ahb_slave (
 
   // ERROR takes two cycles, the first with hreadyout low
   always_ff @(posedge hclk) begin
-    if (!hclk_rst_n) begin
+    if (!hclk_clocked_rst_n) begin
       state     <= READY;
       state_hreadyout <= 1'b1;
       state_hresp     <= 1'b0;

@@ -21,6 +21,7 @@ module eq_elastic_buffer
   output logic                  entry_valid,
   output logic                  entry_first,
   output logic                  entry_end,
+  output logic                  first_ahead,
   output logic [PHASE_BITS-1:0] entry_phase,
   output logic [WORD_BITS-1:0]  entry_data,
   output logic                  burst_cut,
@@ -39,14 +40,25 @@ module eq_elastic_buffer
   // ----------------------------------------------------------------------
 
   logic adc_local_rst_n;
+  logic adc_clocked_rst_n;
   logic eq_seen_rst_n;
   logic write_active;
   logic write_ready;
 
+  // Asserted at once, also with adc_clk stopped, this copy only goes across
+  // to hold the read side.
   eq_reset_sync u_adc_reset_sync (
     .clk       (adc_clk),
     .rst_in_n  (adc_rst_n),
     .rst_out_n (adc_local_rst_n)
+  );
+
+  // the write side registers, asserted and released on adc_clk
+  eq_sync u_adc_reset_clocked_sync (
+    .clk   (adc_clk),
+    .rst_n (1'b1),
+    .d     (adc_rst_n),
+    .q     (adc_clocked_rst_n)
   );
 
   // Left out of the adc_clk reset, so that an adc_clk reset alone is
@@ -58,7 +70,7 @@ module eq_elastic_buffer
     .q     (eq_seen_rst_n)
   );
 
-  assign write_active = adc_local_rst_n & eq_seen_rst_n;
+  assign write_active = adc_clocked_rst_n & eq_seen_rst_n;
 
   always_ff @(posedge adc_clk) begin
     write_ready <= write_active;
@@ -125,6 +137,8 @@ module eq_elastic_buffer
   // ----------------------------------------------------------------------
 
   logic write_ready_seen;
+  logic adc_seen_rst_n;
+  logic write_live;
   logic read_active;
 
   eq_sync u_write_ready_sync (
@@ -134,13 +148,23 @@ module eq_elastic_buffer
     .q     (write_ready_seen)
   );
 
-  assign read_active = rst_n & write_ready_seen;
+  // adc_rst_n itself holds the read side, so that it takes effect before
+  // the write pointer returns to zero and also while adc_clk is stopped
+  eq_sync u_adc_reset_eq_sync (
+    .clk   (eq_clk),
+    .rst_n (rst_n),
+    .d     (adc_local_rst_n),
+    .q     (adc_seen_rst_n)
+  );
+
+  assign write_live  = write_ready_seen & adc_seen_rst_n;
+  assign read_active = rst_n & write_live;
 
   always_ff @(posedge eq_clk) begin
     if (!rst_n) begin
       burst_cut <= 1'b0;
     end else begin
-      burst_cut <= !write_ready_seen;
+      burst_cut <= !write_live;
     end
   end
 
@@ -174,6 +198,9 @@ module eq_elastic_buffer
   assign read_now        = !seen_empty && (reading || !seen_single);
   assign read_after_next = read_address + POINTER_BITS'(2);
   assign selected        = entries[read_address[ADDRESS_BITS-1:0]];
+
+  // a burst's first word enters the entry register at the next edge
+  assign first_ahead = read_active & read_now & selected[1] & !selected[0];
 
   always_ff @(posedge eq_clk) begin
     if (!read_active) begin

@@ -26,32 +26,47 @@ module eq_grant_fifo #(
   // ----------------------------------------------------------------------
 
   logic mac_synced_rst_n;
+  logic mac_clocked_rst_n;
   logic eq_in_mac_rst_n;
   logic mac_in_eq_rst_n;
   logic write_rst_n;
   logic read_rst_n;
 
+  // Asserted at once, this copy only holds grant_ready low and is brought
+  // across to the read side.
   eq_reset_sync u_mac_reset_sync (
     .clk       (mac_clk),
     .rst_in_n  (mac_rst_n),
     .rst_out_n (mac_synced_rst_n)
   );
 
-  // Each side is also reset by the other's reset, asserted at once and
-  // released in its own clock, so both pointers restart from zero together.
-  eq_reset_sync u_eq_reset_mac_sync (
-    .clk       (mac_clk),
-    .rst_in_n  (top_rst_n),
-    .rst_out_n (eq_in_mac_rst_n)
+  // The registers take the reset from two stages that also assert it on
+  // mac_clk, so all of them enter reset on the same edge. The write pointer
+  // then returns to zero only after the read side has been reset.
+  eq_sync u_mac_reset_clocked_sync (
+    .clk   (mac_clk),
+    .rst_n (1'b1),
+    .d     (mac_rst_n),
+    .q     (mac_clocked_rst_n)
   );
 
-  eq_reset_sync u_mac_reset_eq_sync (
-    .clk       (eq_clk),
-    .rst_in_n  (mac_synced_rst_n),
-    .rst_out_n (mac_in_eq_rst_n)
+  // Each side is also reset by the other's reset, asserted and released on
+  // its own clock, so both pointers restart from zero together.
+  eq_sync u_eq_reset_mac_sync (
+    .clk   (mac_clk),
+    .rst_n (1'b1),
+    .d     (top_rst_n),
+    .q     (eq_in_mac_rst_n)
   );
 
-  assign write_rst_n = mac_synced_rst_n & eq_in_mac_rst_n;
+  eq_sync u_mac_reset_eq_sync (
+    .clk   (eq_clk),
+    .rst_n (1'b1),
+    .d     (mac_synced_rst_n),
+    .q     (mac_in_eq_rst_n)
+  );
+
+  assign write_rst_n = mac_clocked_rst_n & eq_in_mac_rst_n;
   assign read_rst_n  = top_rst_n & mac_in_eq_rst_n;
 
   // ----------------------------------------------------------------------
@@ -81,7 +96,9 @@ module eq_grant_fifo #(
   logic             ready_synced;
   logic             ready;
 
-  assign accept = grant_valid & grant_ready;
+  // The registers take no part of grant_ready's asynchronous gate. A
+  // message taken as mac_rst_n falls is lost with the FIFO's contents.
+  assign accept = grant_valid & ready & write_rst_n;
 
   // input register
   always_ff @(posedge mac_clk) begin
@@ -152,8 +169,8 @@ module eq_grant_fifo #(
     end
   end
 
-  // the reset gates ready at once, so no message is taken on the edge that resets
-  assign grant_ready = ready & write_rst_n;
+  // mac_rst_n gates ready at once, so no message is taken once it is low
+  assign grant_ready = ready & write_rst_n & mac_synced_rst_n;
 
   // ----------------------------------------------------------------------
   // eq_clk side

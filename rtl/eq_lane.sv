@@ -78,6 +78,7 @@ module eq_lane
   logic                  entry_valid;
   logic                  entry_first;
   logic                  entry_end;
+  logic                  first_ahead;
   logic [PHASE_BITS-1:0] entry_phase;
   logic [WORD_BITS-1:0]  entry_data;
   logic                  burst_cut;
@@ -95,6 +96,7 @@ module eq_lane
     .entry_valid    (entry_valid),
     .entry_first    (entry_first),
     .entry_end      (entry_end),
+    .first_ahead    (first_ahead),
     .entry_phase    (entry_phase),
     .entry_data     (entry_data),
     .burst_cut      (burst_cut),
@@ -132,6 +134,7 @@ module eq_lane
     .entry_valid  (entry_valid),
     .entry_first  (entry_first),
     .entry_end    (entry_end),
+    .first_ahead  (first_ahead),
     .entry_phase  (entry_phase),
     .entry_data   (entry_data),
     .burst_cut    (burst_cut),

@@ -70,31 +70,48 @@ module eq_record_controller
   end
 
   // ----------------------------------------------------------------------
-  // Store register
+  // Write-back queue
   // ----------------------------------------------------------------------
 
-  logic                   store_pending;
-  logic [RECORD_BITS-1:0] store_record;
-  logic [ONU_BITS-1:0]    store_onu;
-  logic                   fetch;
-  logic                   store;
-  logic                   access;
-  logic                   access_in_flight;
+  // A write-back keeps its slot until the SRAM has taken its address and
+  // data, so a later one goes to the other slot and cannot change either.
+  // Two slots are enough because a port's closes are at least 32 cycles
+  // apart and fetches delay a write-back by a few cycles only.
+  logic [1:0]                  store_valid;
+  logic                        store_head;
+  logic [1:0][RECORD_BITS-1:0] store_record;
+  logic [1:0][ONU_BITS-1:0]    store_onu;
+  logic [1:0]                  store_kept;
+  logic                        kept_head;
+  logic                        store_slot;
+  logic                        store_pending;
+  logic                        fetch;
+  logic                        store;
+  logic                        access;
+  logic                        access_in_flight;
+  logic                        address_store;
+
+  assign store_pending = store_valid[store_head];
+
+  // slots as they stand once the write-back in the address cycle has left
+  assign store_kept = store_valid & ~(address_store ? 2'b01 << store_head : 2'b00);
+  assign kept_head  = store_head ^ address_store;
+  assign store_slot = store_kept[kept_head] ? !kept_head : kept_head;
 
   always_ff @(posedge eq_clk) begin
     if (!top_rst_n) begin
-      store_pending <= 1'b0;
-    end else if (st_valid) begin
-      store_pending <= 1'b1;
-    end else if (store) begin
-      store_pending <= 1'b0;
+      store_valid <= '0;
+      store_head  <= 1'b0;
+    end else begin
+      store_valid <= store_kept | (st_valid ? 2'b01 << store_slot : 2'b00);
+      store_head  <= kept_head;
     end
   end
 
   always_ff @(posedge eq_clk) begin
     if (st_valid) begin
-      store_record <= st_record;
-      store_onu    <= st_onu;
+      store_record[store_slot] <= st_record;
+      store_onu[store_slot]    <= st_onu;
     end
   end
 
@@ -104,11 +121,11 @@ module eq_record_controller
 
   logic address_fetch;
   logic address_end;
-  logic address_store;
   logic address_access;
 
+  // the head is not granted again in the cycle in which it is written
   assign fetch  = !clearing & message_valid & !message_end;
-  assign store  = !clearing & !fetch & store_pending;
+  assign store  = !clearing & !fetch & store_pending & !address_store;
   assign access = !clearing & !fetch & !store_pending & access_request & !access_in_flight;
 
   always_ff @(posedge eq_clk) begin
@@ -127,15 +144,16 @@ module eq_record_controller
     end else if (fetch) begin
       sram_addr <= message_onu;
     end else if (store) begin
-      sram_addr <= store_onu;
+      sram_addr <= store_onu[store_head];
     end else if (access) begin
       sram_addr <= access_onu;
     end
   end
 
-  // Write data is taken from the store register or the register bus, which
-  // both hold still until the SRAM has sampled it, and is zero for the clear.
-  assign sram_wdata = address_store ? store_record : (address_access ? access_wdata : '0);
+  // Write data is taken from the head slot, which leaves only after the SRAM
+  // has sampled it, or from the register bus, which holds the request until
+  // access_done. It is zero for the clear.
+  assign sram_wdata = address_store ? store_record[store_head] : (address_access ? access_wdata : '0);
 
   always_ff @(posedge eq_clk) begin
     if (!top_rst_n) begin
@@ -210,11 +228,13 @@ module eq_record_controller
     if (!top_rst_n) reset_seen <= 1'b1;
   end
 
-  // no grant while clearing, and no write-back arriving over one still waiting
+  // no grant while clearing, no write-back arriving while both slots stay
+  // full, and a write-back in the address cycle still in its slot
   always @(posedge eq_clk) begin
     if (reset_seen && top_rst_n) begin
       assert (!(clearing && message_valid));
-      assert (!(st_valid && store_pending && !store));
+      assert (!(st_valid && (&store_kept)));
+      assert (!address_store || store_pending);
     end
   end
 `endif

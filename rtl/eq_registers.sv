@@ -49,10 +49,12 @@ module eq_registers
   logic hclk_in_eq_rst_n;
   logic bridge_rst_n;
 
-  eq_reset_sync u_hclk_reset_eq_sync (
-    .clk       (eq_clk),
-    .rst_in_n  (hclk_rst_n),
-    .rst_out_n (hclk_in_eq_rst_n)
+  // asserted and released on eq_clk, so the handshake registers take it together
+  eq_sync u_hclk_reset_eq_sync (
+    .clk   (eq_clk),
+    .rst_n (1'b1),
+    .d     (hclk_rst_n),
+    .q     (hclk_in_eq_rst_n)
   );
 
   assign bridge_rst_n = top_rst_n & hclk_in_eq_rst_n;

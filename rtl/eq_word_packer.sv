@@ -13,6 +13,7 @@ module eq_word_packer
   input  logic                         entry_valid,
   input  logic                         entry_first,
   input  logic                         entry_end,
+  input  logic                         first_ahead,
   input  logic [PHASE_BITS-1:0]        entry_phase,
   input  logic [WORD_BITS-1:0]         entry_data,
   input  logic                         burst_cut,
@@ -87,6 +88,7 @@ module eq_word_packer
   logic data_word;
   logic start;
   logic accept;
+  logic ending;
   logic closing;
   logic rate_now;
   logic hold;
@@ -96,12 +98,15 @@ module eq_word_packer
   assign start       = data_word & entry_first & !in_burst;
   assign burst_apply = start & enable;
   assign accept      = burst_apply | (data_word & in_burst & !discard);
-  assign closing     = in_burst & !discard & ((entry_valid & entry_end) | burst_cut);
+  assign ending      = (entry_valid & entry_end) | burst_cut;
+  assign closing     = in_burst & !discard & ending;
   assign rate_now    = start ? head_rate : half_rate;
   assign hold        = accept & rate_now & !held_valid;
   assign emit        = (accept & !hold) | closing;
 
-  assign burst_busy   = in_burst | start;
+  // Busy when a burst is read in the next cycle, because the record port
+  // decides a phase strobe a cycle before it rises.
+  assign burst_busy   = first_ahead | start | (in_burst & !ending);
   assign burst_finish = closing;
 
   // A first word inside a burst is taken as data, since only an overflow
@@ -118,7 +123,7 @@ module eq_word_packer
         in_burst  <= 1'b1;
         discard   <= !enable;
         half_rate <= head_rate;
-      end else if (in_burst && ((entry_valid && entry_end) || burst_cut)) begin
+      end else if (in_burst && ending) begin
         in_burst <= 1'b0;
       end
 

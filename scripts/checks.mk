@@ -37,6 +37,7 @@ PICTURE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_
 .PHONY: own-checks own-checks-early own-checks-late own-checks-bad \
         check-scan-lane check-scan-top check-scan-bad \
         check-four-state-lane check-four-state-top check-four-state-bad \
+        check-reset-crossing check-reset-crossing-bad \
         check-hold-buffers check-hold-buffers-bad check-slvt check-slvt-bad \
         check-flat-timing check-flat-timing-bad check-port-buffers-bad check-ir-sum check-ir-sum-bad \
         check-bump-sources check-bump-sources-bad pictures
@@ -45,11 +46,11 @@ own-checks: own-checks-early check-scan-top own-checks-late
 
 # Those that read the RTL or the lane's database alone, and those that
 # read the sign-off runs too; make signoff runs them beside the runs.
-own-checks-early: check-scan-lane check-four-state-lane check-four-state-top
+own-checks-early: check-scan-lane check-four-state-lane check-four-state-top check-reset-crossing
 own-checks-late: check-hold-buffers check-slvt check-flat-timing check-ir-sum check-bump-sources
 
-own-checks-bad: check-scan-bad check-four-state-bad check-hold-buffers-bad check-slvt-bad \
-                check-flat-timing-bad check-port-buffers-bad check-ir-sum-bad check-bump-sources-bad
+own-checks-bad: check-scan-bad check-four-state-bad check-reset-crossing-bad check-hold-buffers-bad \
+                check-slvt-bad check-flat-timing-bad check-port-buffers-bad check-ir-sum-bad check-bump-sources-bad
 
 # ---------------------------------------------------------------- scan shift
 
@@ -88,6 +89,27 @@ check-four-state-bad:
 	@grep -q '^FAIL four_state eq_lane: [0-9]* control output samples unknown' $(OWN)/four_state_bad.log \
 	  && echo "four_state rejected the lane that is never reset, as it must" \
 	  || { echo "four_state did not report the lane that is never reset"; exit 1; }
+
+# ---------------------------------------------------------------- reset crossing
+
+# Both levels run, so that each prints its findings.
+check-reset-crossing:
+	@status=0; \
+	python3 scripts/reset_crossing.py eq_lane --work $(OWN)/reset_crossing_eq_lane || status=1; \
+	python3 scripts/reset_crossing.py lantana_eq --work $(OWN)/reset_crossing_lantana_eq || status=1; \
+	exit $$status
+
+# The lanes' reset gated with the eq_clk synchronizer's output must be
+# reported at every lane's first reset register.
+check-reset-crossing-bad:
+	@mkdir -p $(OWN)
+	@python3 scripts/reset_crossing.py lantana_eq --work $(OWN)/reset_crossing_bad \
+	  --patch rtl/eq_reset_tree.sv tests/cases/reset_crossing_lane_reset.sed > $(OWN)/reset_crossing_bad.log 2>&1 || true
+	@grep -E '^finding +u_reset_tree|^FAIL' $(OWN)/reset_crossing_bad.log || true
+	@test "$$(grep -cE '^finding +u_reset_tree.synced_rst_n +-> u_lane[0-7]/rst_n +eq_clk ' $(OWN)/reset_crossing_bad.log)" = 8 \
+	  && grep -q '^FAIL reset_crossing lantana_eq: [0-9]* registers' $(OWN)/reset_crossing_bad.log \
+	  && echo "reset_crossing rejected the lanes' reset taken from the synchronizer, as it must" \
+	  || { echo "reset_crossing did not report the lanes' reset taken from the synchronizer"; exit 1; }
 
 # ---------------------------------------------------------------- hold buffers and SLVT
 

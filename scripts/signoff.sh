@@ -57,7 +57,7 @@ collect() {
 # the tree took 48 minutes in r013 against 33 in r011. The top's sign-off
 # run reads the lane's, so it waits for it. The top's scan shift, three
 # minutes on Verilator, runs beside the top's sign-off run.
-background own-rtl make --no-print-directory -k -j 2 check-four-state-lane check-four-state-top
+background own-rtl make --no-print-directory -k -j 2 check-four-state-lane check-four-state-top check-reset-crossing
 if ! step build-lane make --no-print-directory lane-final; then
   tail -n 30 build/logs/build-lane.log
   collect own-rtl

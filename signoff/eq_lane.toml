@@ -135,7 +135,13 @@ reason = "the eq_clk reset, brought into adc_clk through two stages to hold the 
 [[crossing]]
 scheme = "reset"
 from   = ["adc_rst_n"]
-reason = "the adc_rst_n pin, asserted asynchronously and released through the write side's reset synchronizer"
+reason = "the adc_rst_n pin, taken by the write side's two synchronizers only: the reset synchronizer, which asserts at once, and a two-stage synchronizer that asserts and releases on adc_clk for the write side registers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_elastic_buffer.adc_local_rst_n"]
+to     = ["u_elastic_buffer.u_adc_reset_eq_sync.stage1"]
+reason = "the adc_clk reset synchronizer's output, which falls as soon as adc_rst_n does, brought into eq_clk through two stages to hold the read side, also while adc_clk is stopped"
 
 [[crossing]]
 scheme = "qualified"

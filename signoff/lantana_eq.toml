@@ -97,12 +97,12 @@ reason = "AHB request and response toggles, the grant FIFO's Gray pointers and i
 [[crossing]]
 scheme = "reset"
 from   = ["eq_rst_n", "mac_rst_n", "hresetn"]
-reason = "reset pins, asserted asynchronously and released through each domain's reset synchronizer"
+reason = "reset pins, each taken in its own domain by two synchronizers only: the reset synchronizer, which asserts at once and releases after two stages, and a two-stage synchronizer that asserts and releases on the clock for the registers"
 
 [[crossing]]
 scheme = "reset"
 from   = ["gen_port[0].u_record_controller.top_rst_n", "hclk_rst_n", "u_grant_fifo.mac_synced_rst_n"]
-reason = "a domain's synchronized reset, taken into the reset synchronizer of the domain that must follow it"
+reason = "a domain's synchronized reset, taken into a two-stage synchronizer of the domain that must follow it, so that its registers enter and leave reset on their own clock"
 
 [[crossing]]
 scheme = "other"

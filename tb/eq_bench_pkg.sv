@@ -357,7 +357,7 @@ package eq_bench_pkg;
     // the next call replaces it before the following edge.
     task grant_present(int port, bit close_message, int onu, int rate, int pre,
                        output longint handshake_cycle, output longint handshake_mac,
-                       output bit accepted, input bit hold = 0);
+                       output bit accepted, input bit hold = 0, input bit modelled = 1);
       int waited;
       waited   = 0;
       accepted = 0;
@@ -383,7 +383,7 @@ package eq_bench_pkg;
       end
       handshake_cycle = pins.eq_cycle;
       handshake_mac   = pins.mac_cycle;
-      if (accepted) begin
+      if (accepted && modelled) begin
         if (close_message)
           lanes[port].model.close(onu);
         else
@@ -1274,12 +1274,177 @@ package eq_bench_pkg;
       info("lms_latency", $sformatf("full rate %0d words (limit 11), half rate %0d words", full_count,
                                     half_count));
 
+      // phase strobes at the start of a burst, on lanes 2 to 7
+      threads_done = 0;
+      for (int i = 0; i < 6; i++) begin
+        automatic int index = i;
+        fork
+          begin
+            strobe_port(2 + index, index, 6, 4);
+            threads_done++;
+          end
+        join_none
+      end
+      while (threads_done < 6)
+        @(posedge pins.eq_clk);
+      drain();
+
       for (int p = 0; p < PORTS; p++) begin
         compare_counters(p, "counters", values);
         compare_record(p, 3, "records");
       end
       compare_record(1, 4, "records");
       compare_record(2, 5, "records");
+    endtask
+
+    // ----------------------------------------------------------------------
+    // latency: phase strobe at a burst's start
+    // ----------------------------------------------------------------------
+
+    // The read side starts a burst once its synchronized write pointer shows
+    // two entries. The bench takes the read of a word to come 4 to 5 cycles
+    // after its sampling edge at the pins, the lag of a fill near 4 entries
+    // (Section 4.2), so the end entry is read 5 to 6 cycles after the last
+    // word. A strobe raised on an edge in (first + 4, last + 5] cycles rose
+    // while the burst's words were read. This holds for a sample clock that
+    // is not in phase with eq_clk, which rules out port 0.
+    localparam real READ_LAG = 4.0;
+
+    function real read_start(Burst burst);
+      return burst.sampled[0] + READ_LAG * eq_period;
+    endfunction
+
+    function real read_end(Burst burst);
+      return burst.sampled[burst.entries.size() - 1] + (READ_LAG + 1.0) * eq_period;
+    endfunction
+
+    // strobes raised on edges after from_ns up to to_ns, and the last one's phase
+    function int strobes_between(int port, real from_ns, real to_ns, output logic [6:0] phase);
+      int count;
+      count = 0;
+      phase = 'x;
+      foreach (lanes[port].strobe_rise[i]) begin
+        if (lanes[port].strobe_rise[i] > from_ns && lanes[port].strobe_rise[i] <= to_ns) begin
+          count++;
+          phase = lanes[port].strobe_phases[i];
+        end
+      end
+      return count;
+    endfunction
+
+    // Open X comes lead cycles or a little more before the burst's first
+    // word, with an empty stage and an idle lane. Its record has the default
+    // taps, so the burst decides alike with or without it, and the model
+    // books the record by what the strobes show. A record staged in time is
+    // strobed before the read and applied. Otherwise the burst has no record
+    // and the phase follows its end entry.
+    task late_open_trial(int port, int onu, real lead, Channel channel, output real actual);
+      Burst        burst;
+      StageEntry   entry;
+      logic [6:0]  own;
+      logic [6:0]  early_phase;
+      logic [6:0]  during_phase;
+      logic [6:0]  late_phase;
+      real         handshake;
+      longint      counted_before;
+      longint      counted_after;
+      int          early;
+      int          during;
+      int          late;
+      bit          applied;
+
+      own   = 7'h60 + 7'(onu % 32);
+      burst = Burst::make("late open", source, channel, FULL_RATE, 0, 40, source.range(0, 127));
+      record_write(port, onu, plain_record(UNIT_TAP, 0, own));
+      stat_read(port, CNT_NO_RECORD, counted_before);
+      wait_cycles(4);
+
+      grant_timed(port, 1'b0, onu, handshake);
+      entry = lanes[port].model.stage.pop_back();
+      wait_until(handshake + (lead - 1.0) * eq_period + 0.003);
+      queue_burst(port, burst);
+      while (!burst.done)
+        @(posedge pins.eq_clk);
+      wait_cycles(20);
+      actual = (burst.sampled[0] - handshake) / eq_period;
+
+      early  = strobes_between(port, handshake, read_start(burst), early_phase);
+      during = strobes_between(port, read_start(burst), read_end(burst), during_phase);
+      late   = strobes_between(port, read_end(burst), $realtime, late_phase);
+      check("late_open_held", during == 0,
+            $sformatf("port %0d, open %0.2f cycles before the first word: %0d strobes (phase %02h) while the burst was read",
+                      port, actual, during, during_phase));
+
+      applied = (early != 0 && early_phase == own);
+      lanes[port].model.stage.push_front(entry);
+      if (applied) begin
+        lanes[port].model.counter[CNT_NO_RECORD]--;
+        void'(lanes[port].model.first_word());
+        lanes[port].model.burst_end(burst.result.snapshot(int'(burst.phases[burst.phases.size() - 1])));
+      end
+      check("late_open_after", applied ? late == 0 : (late == 1 && late_phase == own),
+            $sformatf("port %0d, open %0.2f cycles before the first word: %0d strobes before the read, %0d after it (phase %02h, record %02h)",
+                      port, actual, early, late, late_phase, own));
+
+      stat_read(port, CNT_NO_RECORD, counted_after);
+      check("late_open_no_record", counted_after - counted_before == (applied ? 0 : 1),
+            $sformatf("port %0d: %0d bursts counted without a record, %0d expected", port, counted_after - counted_before,
+                      applied ? 0 : 1));
+      close_window(port, onu);
+      wait_cycles(20);
+    endtask
+
+    // Bursts of A and B with the shortest gap. B's record heads the stage
+    // from A's first word, so its phase cannot come before B is read, and
+    // it must not come while B is read either. A's close comes during B's
+    // burst, after A's snapshot.
+    task shortest_gap_trial(int port, Channel channel);
+      Burst       burst_a;
+      Burst       burst_b;
+      logic [6:0] phase;
+      int         inside_a;
+      int         inside_b;
+
+      burst_a = Burst::make("gap A", source, channel, FULL_RATE, 0, 20, source.range(0, 127));
+      burst_b = Burst::make("gap B", source, channel, FULL_RATE, 0, 20, source.range(0, 127));
+      burst_a.gap = 2;
+      burst_b.check_phase = 0;
+      record_write(port, 150, plain_record(66, 2, 7'h21 + 7'(port)));
+      record_write(port, 151, plain_record(60, -1, 7'h41 + 7'(port)));
+      open_window(port, 150, FULL_RATE, 0);
+      open_window(port, 151, FULL_RATE, 0);
+      wait_cycles(40);
+      queue_burst(port, burst_a);
+      queue_burst(port, burst_b);
+      wait_sampled(burst_b, 10);
+      close_window(port, 150);
+      while (!burst_b.done)
+        @(posedge pins.eq_clk);
+      wait_cycles(20);
+
+      inside_a = strobes_between(port, read_start(burst_a), read_end(burst_a), phase);
+      inside_b = strobes_between(port, read_start(burst_b), read_end(burst_b), phase);
+      check("shortest_gap_held", inside_a == 0 && inside_b == 0,
+            $sformatf("port %0d: %0d strobes while A was read, %0d while B was read (phase %02h)", port,
+                      inside_a, inside_b, phase));
+      wait_cycles(20);
+      close_window(port, 151);
+    endtask
+
+    // Opens are swept from 2.6 to 4.6 cycles before the first word, the
+    // ports interleaved.
+    task strobe_port(int port, int index, int ports, int trials);
+      Channel channel;
+      real    actual;
+      string  leads;
+      channel = mild_channel(6.5, 0.3);
+      for (int k = 0; k < trials; k++) begin
+        late_open_trial(port, 152 + k, 2.6 + 2.0 * real'(ports * k + index) / real'(ports * trials - 1),
+                        channel, actual);
+        leads = {leads, $sformatf(" %0.2f", actual)};
+      end
+      info("late_open_held", $sformatf("port %0d opens at%s cycles before the first word", port, leads));
+      shortest_gap_trial(port, channel);
     endtask
 
     // ----------------------------------------------------------------------
@@ -1514,6 +1679,23 @@ package eq_bench_pkg;
       // after seven windows of ONU 51 that are left open. Its record is
       // stored at its own close, and nothing is dropped.
       stale_close(0);
+
+      // a write-back held off by fetches, on four lanes at once
+      threads_done = 0;
+      for (int i = 0; i < 4; i++) begin
+        automatic int index = i;
+        fork
+          begin
+            store_fetch_port(2 + index, index, 4, 12);
+            threads_done++;
+          end
+        join_none
+      end
+      while (threads_done < 4)
+        @(posedge pins.eq_clk);
+      drain();
+      for (int p = 2; p < 6; p++)
+        compare_counters(p, "counters", values);
     endtask
 
     task stale_close(int port);
@@ -1533,6 +1715,262 @@ package eq_bench_pkg;
       drain();
       compare_record(port, 11, "stale_close");
       compare_counters(port, "stale_close", values);
+    endtask
+
+    // ----------------------------------------------------------------------
+    // windows: write-backs that meet fetches
+    // ----------------------------------------------------------------------
+
+    localparam int STORE_A = 140;
+    localparam int STORE_B = 141;
+    localparam int STORE_C = 142;
+    localparam int STORE_D = 143;
+    localparam int STORE_E = 144;
+    localparam int STORE_F = 145;
+    localparam int STORE_G = 146;
+
+    task wait_until(real time_ns);
+      if (time_ns > $realtime)
+        #(time_ns - $realtime);
+    endtask
+
+    task wait_sampled(Burst burst, int count);
+      while (burst.sampled.size() < count)
+        @(posedge pins.eq_clk);
+    endtask
+
+    function real later(real first, real second);
+      return (first > second) ? first : second;
+    endfunction
+
+    // One message, handshaken at the first mac_clk edge after the call
+    task grant_timed(int port, bit close_message, int onu, output real handshake_ns);
+      longint cycle;
+      longint mac_edge;
+      bit     accepted;
+      grant_acquire();
+      grant_present(port, close_message, onu, FULL_RATE, 0, cycle, mac_edge, accepted);
+      grant_release();
+      handshake_ns = $realtime - GRANT_DELAY;
+    endtask
+
+    task store_records(int port, int onus[$], string what, output bit ok);
+      ok = 1;
+      foreach (onus[i]) begin
+        logic [63:0] value;
+        record_read(port, onus[i], value);
+        check("store_meets_fetch", value === lanes[port].model.sram[onus[i]],
+              $sformatf("port %0d %s: ONU %0d record %016h, model %016h", port, what, onus[i], value,
+                        lanes[port].model.sram[onus[i]]));
+
+        // the model takes the record read, so that a miss does not carry into later trials
+        if (value !== lanes[port].model.sram[onus[i]]) begin
+          ok = 0;
+          lanes[port].model.sram[onus[i]] = value;
+        end
+      end
+    endtask
+
+    // A's write-back waits for the fetches of C and D while B's write-back
+    // follows it. Each close comes 32 or more cycles after the one before.
+    task store_fetch_trial(int port, real spacing, Channel channel, output real actual, output bit ok);
+      Burst   burst_a;
+      Burst   burst_b;
+      Burst   burst_c;
+      Burst   burst_d;
+      real    open_a;
+      real    open_b;
+      real    open_c;
+      real    close_a;
+      real    close_b;
+      real    close_c;
+      real    close_d;
+      real    last_a;
+      longint cycle;
+      longint edge_c;
+      longint edge_d;
+      bit     accepted;
+
+      burst_a = Burst::make("store A", source, channel, FULL_RATE, 0, 36, source.range(0, 127));
+      burst_b = Burst::make("store B", source, channel, FULL_RATE, 0, 1, source.range(0, 127));
+      burst_c = Burst::make("store C", source, channel, FULL_RATE, 0, 8, source.range(0, 127));
+      burst_d = Burst::make("store D", source, channel, FULL_RATE, 0, 8, source.range(0, 127));
+      burst_a.gap = 2;
+
+      // B's phase can only follow A's end entry, after B's first word is driven
+      burst_b.check_phase = 0;
+
+      grant_timed(port, 1'b0, STORE_A, open_a);
+      grant_timed(port, 1'b0, STORE_B, open_b);
+      wait_until(open_b + 17.0 * eq_period + 0.003);
+      queue_burst(port, burst_a);
+      queue_burst(port, burst_b);
+
+      wait_sampled(burst_a, 1);
+      wait_until(burst_a.sampled[0] + 4.0 * eq_period - GRANT_DELAY);
+      grant_timed(port, 1'b1, STORE_A, close_a);
+
+      wait_sampled(burst_a, 36);
+      last_a = burst_a.sampled[35];
+      wait_sampled(burst_b, 1);
+      wait_until(later(close_a + 32.5 * eq_period, burst_b.sampled[0]) - GRANT_DELAY);
+      grant_timed(port, 1'b1, STORE_B, close_b);
+
+      // opens C and D in consecutive mac_clk cycles
+      wait_until(last_a + spacing * eq_period - GRANT_DELAY);
+      grant_acquire();
+      grant_present(port, 1'b0, STORE_C, FULL_RATE, 0, cycle, edge_c, accepted, 1'b1);
+      open_c = $realtime;
+      grant_present(port, 1'b0, STORE_D, FULL_RATE, 0, cycle, edge_d, accepted);
+      grant_release();
+      actual = (open_c - last_a) / eq_period;
+      check("store_fetch_timing", edge_d == edge_c + 1 && close_a - burst_a.sampled[0] >= 4.0 * eq_period &&
+            close_b - close_a >= 32.5 * eq_period && open_c - close_b > 0.0,
+            $sformatf("port %0d: close A %0.1f, close B %0.1f, opens %0.1f cycles apart", port,
+                      (close_a - burst_a.sampled[0]) / eq_period, (close_b - close_a) / eq_period,
+                      real'(edge_d - edge_c)));
+
+      // C and D, each staged before its burst and closed 33 or more cycles on
+      wait_until(later(close_b + 16.0 * eq_period, open_c + 14.0 * eq_period));
+      queue_burst(port, burst_c);
+      wait_sampled(burst_c, 1);
+      wait_until(later(close_b + 33.0 * eq_period, burst_c.sampled[0]) - GRANT_DELAY);
+      grant_timed(port, 1'b1, STORE_C, close_c);
+      wait_until(close_c + 16.0 * eq_period);
+      queue_burst(port, burst_d);
+      wait_sampled(burst_d, 1);
+      wait_until(later(close_c + 33.0 * eq_period, burst_d.sampled[0]) - GRANT_DELAY);
+      grant_timed(port, 1'b1, STORE_D, close_d);
+      while (!burst_d.done)
+        @(posedge pins.eq_clk);
+      wait_cycles(30);
+
+      check("store_meets_fetch", lanes[port].model.sram[STORE_A] != lanes[port].model.sram[STORE_B],
+            $sformatf("port %0d: the model gives A and B the same record", port));
+      store_records(port, '{STORE_A, STORE_B}, $sformatf("opens C and D %0.2f cycles after A's last word", actual),
+                    ok);
+    endtask
+
+    // The closes of E and F come back to back before either snapshot is
+    // taken, and the next open's fetch meets their write-backs. The closes
+    // are taken to reach the lane before F's snapshot, as they do within 5
+    // cycles of F's last word.
+    task store_closes_trial(int port, int words, int close_gap, int open_gap, Channel channel, output bit ok);
+      Burst        burst_e;
+      Burst        burst_f;
+      Burst        burst_g;
+      real         open_e;
+      real         open_f;
+      real         open_g;
+      real         close_f;
+      real         close_g;
+      logic [63:0] snapshot;
+      longint      cycle;
+      longint      edge_e;
+      longint      edge_f;
+      longint      edge_g;
+      bit          accepted;
+
+      burst_e = Burst::make("store E", source, channel, FULL_RATE, 0, 2, source.range(0, 127));
+      burst_f = Burst::make("store F", source, channel, FULL_RATE, 0, words, source.range(0, 127));
+      burst_g = Burst::make("store G", source, channel, FULL_RATE, 0, 8, source.range(0, 127));
+      burst_e.gap = 2;
+      burst_f.check_phase = 0;
+
+      // windows of 32 cycles or more from open to close
+      grant_timed(port, 1'b0, STORE_E, open_e);
+      grant_timed(port, 1'b0, STORE_F, open_f);
+      wait_until(open_f + 26.0 * eq_period);
+      queue_burst(port, burst_e);
+      queue_burst(port, burst_f);
+      wait_sampled(burst_f, words);
+      wait_until(burst_f.sampled[words - 1] + close_gap * eq_period - GRANT_DELAY);
+
+      // The model has replaced E's snapshot with F's when E's close comes,
+      // so E's write-back is booked with its own snapshot.
+      snapshot = burst_e.result.snapshot(int'(burst_e.phases[burst_e.phases.size() - 1]));
+      grant_acquire();
+      grant_present(port, 1'b1, STORE_E, FULL_RATE, 0, cycle, edge_e, accepted, 1'b1, 1'b0);
+      if (accepted)
+        lanes[port].model.close_pending(STORE_E, snapshot);
+      grant_present(port, 1'b1, STORE_F, FULL_RATE, 0, cycle, edge_f, accepted, open_gap == 1);
+      close_f = $realtime;
+      if (open_gap > 1)
+        repeat (open_gap - 1)
+          @(posedge pins.mac_clk);
+      grant_present(port, 1'b0, STORE_G, FULL_RATE, 0, cycle, edge_g, accepted);
+      grant_release();
+      open_g = $realtime - GRANT_DELAY;
+      check("store_fetch_timing", edge_f == edge_e + 1 && edge_g == edge_f + open_gap,
+            $sformatf("port %0d: closes %0d and open %0d mac_clk cycles apart", port, edge_f - edge_e,
+                      edge_g - edge_f));
+
+      wait_until(later(close_f + 16.0 * eq_period, open_g + 14.0 * eq_period));
+      queue_burst(port, burst_g);
+      wait_sampled(burst_g, 1);
+      wait_until(later(open_g + 32.0 * eq_period, close_f + 33.0 * eq_period) - GRANT_DELAY);
+      grant_timed(port, 1'b1, STORE_G, close_g);
+      while (!burst_g.done)
+        @(posedge pins.eq_clk);
+      wait_cycles(30);
+
+      check("store_meets_fetch", lanes[port].model.sram[STORE_E] != lanes[port].model.sram[STORE_F],
+            $sformatf("port %0d: the model gives E and F the same record", port));
+      store_records(port, '{STORE_E, STORE_F},
+                    $sformatf("F %0d words, closes %0d cycles after it, open %0d mac_clk cycles on", words,
+                              close_gap, open_gap), ok);
+    endtask
+
+    // Opens C and D are swept from 8 to 14 cycles after A's last word, most
+    // finely from 11 to 14, where a fetch meets the write-backs of A and B.
+    // The ports interleave, so that each trial meets another clock phase.
+    // Records C, D and G are read once at the end, because a lost write-back
+    // of theirs also shows in the decisions of the next window that fetches
+    // them.
+    task store_fetch_port(int port, int index, int ports, int trials);
+      Channel channel;
+      real    actual;
+      bit     ok;
+      string  spacings;
+      string  missed;
+      int     taps[MAX_TAPS];
+
+      channel = mild_channel(6.5, 0.3);
+      taps = '{5, 72, -7, 3, 0, 0};
+      record_write(port, STORE_A, make_record(taps, 6, 7'h2A, 1'b1));
+      taps = '{-4, 50, 10, -2, 0, 0};
+      record_write(port, STORE_B, make_record(taps, -5, 7'h55, 1'b1));
+      record_write(port, STORE_E, make_record(taps, 3, 7'h3E, 1'b1));
+      taps = '{2, 60, -3, 1, 0, 0};
+      record_write(port, STORE_F, make_record(taps, -2, 7'h4F, 1'b1));
+
+      for (int k = 0; k < trials; k++) begin
+        real spacing;
+        if (k < 3)
+          spacing = 8.0 + 1.0 * k + 0.3 * index;
+        else
+          spacing = 10.9 + 1.6 * real'(ports * (k - 3) + index) / real'(ports * (trials - 3));
+        store_fetch_trial(port, spacing, channel, actual, ok);
+        spacings = {spacings, $sformatf(" %0.1f", actual)};
+        if (!ok)
+          missed = {missed, $sformatf(" %0.1f", actual)};
+      end
+      info("store_fetch_timing", $sformatf("port %0d opens C and D at%s cycles", port, spacings));
+
+      for (int k = 0; k < 4; k++) begin
+        int words;
+        int close_gap;
+        int open_gap;
+        words     = 1 + (k + index) % 3;
+        close_gap = 3 + (k + 2 * index) % 3;
+        open_gap  = 1 + (3 * k + index) % 7;
+        store_closes_trial(port, words, close_gap, open_gap, channel, ok);
+        if (!ok)
+          missed = {missed, $sformatf(" E%0d/%0d/%0d", words, close_gap, open_gap)};
+      end
+      store_records(port, '{STORE_C, STORE_D, STORE_G}, "at the end", ok);
+      if (missed.len() != 0)
+        $display("%10.3f ns  port %0d trials with a wrong record:%s", $realtime, port, missed);
     endtask
 
     // ----------------------------------------------------------------------

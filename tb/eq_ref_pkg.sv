@@ -422,6 +422,21 @@ package eq_ref_pkg;
       last_event = $sformatf("close onu %0d window %0d unmatched", onu, win);
     endfunction
 
+    // A close that reaches the lane before its window's snapshot is taken,
+    // when the model has already replaced that snapshot with the next one
+    function void close_pending(int onu, logic [63:0] snapshot);
+      foreach (open_onus[i]) begin
+        if (open_onus[i] == onu) begin
+          open_onus.delete(i);
+          open_wins.delete(i);
+          break;
+        end
+      end
+      sram[onu] = snapshot;
+      counter[CNT_STORE]++;
+      last_event = $sformatf("store onu %0d at its own snapshot", onu);
+    endfunction
+
     // Returns the applied entry, or null when no record is staged.
     function StageEntry first_word();
       StageEntry entry;

@@ -130,6 +130,7 @@ package eq_stim_pkg;
     bit           interrupted = 0;
     bit           discarded   = 0;
     int           driven      = 0;
+    real          sampled[$];
     EqResult      result;
     StageEntry    applied;
     logic [21:0]  received[$];
@@ -234,6 +235,8 @@ package eq_stim_pkg;
     int          strobes         = 0;
     logic [6:0]  strobe_phase    = '0;
     longint      strobe_cycle    = 0;
+    real         strobe_rise[$];
+    logic [6:0]  strobe_phases[$];
     bit          burst_core      = 0;
     logic [6:0]  core_phase      = '0;
 

@@ -202,8 +202,10 @@ module lantana_eq_tb;
       PortState lane;
       lane = bench.lanes[n];
       for (int i = 0; i < burst.entries.size(); i++) begin
-        if (i > 0)
+        if (i > 0) begin
           @(posedge clock);
+          burst.sampled.push_back($realtime);
+        end
 
         // the word is sampled by the first edge after the release
         if (i == 0 && burst.release_pin != RELEASE_NONE) begin
@@ -234,8 +236,10 @@ module lantana_eq_tb;
           lane.burst_core = 1;
         end
       end
-      if (!burst.aborted)
+      if (!burst.aborted) begin
         @(posedge clock);
+        burst.sampled.push_back($realtime);
+      end
       #(SAMPLE_DELAY);
       valid           = 1'b0;
       first           = 1'b0;
@@ -272,6 +276,10 @@ module lantana_eq_tb;
           bench.lanes[n].strobes++;
           bench.lanes[n].strobe_phase = phs_data[n];
           bench.lanes[n].strobe_cycle = pins.eq_cycle;
+
+          // seen one edge after the edge that raised it
+          bench.lanes[n].strobe_rise.push_back($realtime - eq_period);
+          bench.lanes[n].strobe_phases.push_back(phs_data[n]);
         end
         if (dec_valid[n] === 1'b1)
           bench.receive_word(n, dec_data[n]);

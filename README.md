@@ -381,6 +381,11 @@ fixed yet:
   chain must flush from all-zero, all-one and random power-up states,
   which stands in for Icarus's check that no unknown reaches scan_out.
   `--simulator icarus` runs the four-state form.
+- `scripts/reset_crossing.py` is structural. It follows each asynchronously
+  asserted reset through combinational logic to the registers that take
+  it, but judges no pulse width, release timing or reconvergence of
+  resets synchronized apart. A last synchronizer stage that takes the
+  assertion in its synchronous reset is admitted and printed as a note.
 - `make hold-by-corner` counts, on the final database, the buffers
   without which a path misses hold at a corner and mode; it does not
   estimate what a repair at that corner alone would place, and its
@@ -434,7 +439,7 @@ timed yet (r020).
 | `make eco-final` | the ECO top in `build/eco/lantana_eq`: patch, placement, routing, repair rounds, GDS, views, clock arrivals |
 | `make own-checks-eco` | the own checks on the ECO top |
 | `make eco-picture` | the routed ECO top's west end with the patch's cells marked |
-| `make own-checks` | scan shift, four-state, hold buffers, SLVT, flat timing, IR sum, bump sources |
+| `make own-checks` | scan shift, four-state, reset crossing, hold buffers, SLVT, flat timing, IR sum, bump sources |
 | `make own-checks-bad` | each own check on its bad input, which it must reject |
 | `make pictures` | the layout pictures in `doc/images` |
 | `make views` | each level's hand-off views, read back by the tools that use them |
