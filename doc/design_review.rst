@@ -96,15 +96,17 @@ That is wrong at the datasheet's shortest window. Eight ports with windows of
 32 eq_clk cycles need 0.73 messages per mac_clk cycle, while four entries,
 which get a credit back only after a round trip of about 6 mac_clk cycles,
 sustain about 0.65. This is listed among release 1.1's known weaknesses.
-Release 1.2 gives the FIFO eight entries and is built as a functional ECO on
-release 1.1's routed top (specification, Section 11).
+Release 1.2 gives the FIFO eight entries (specification, Section 11).
 
-The plan of release 1.2 was reviewed in the same way before the change was
-made. The RTL change and the rate arithmetic were found sound, and eight
-entries keep grant_ready high at one message per mac_clk cycle. Each finding
-below was shown with a failing case, and the plan was changed for each. Each
-row says what runs r019 to r022 have covered and what stays open until
-release 1.2's final top is signed off.
+The plan of release 1.2, a functional ECO on release 1.1's routed top, was
+reviewed in the same way before the change was made. The RTL change and the
+rate arithmetic were found sound, and eight entries keep grant_ready high at
+one message per mac_clk cycle. Each finding below was shown with a failing
+case, and the plan was changed for each. Each row says what the ECO runs r019
+to r022 covered. Release 1.2 is now built from its RTL at both levels
+(specification, Section 11.3), because its repairs change the lane as well
+as the top, so the ECO top is not signed off and the open part of E3 is not
+pursued.
 
 .. table:: Findings of the release 1.2 review
 
@@ -134,8 +136,8 @@ release 1.2's final top is signed off.
          miss shift-mode hold, unseen by a                 are timed and repaired in both modes at SS,  modes at every corner in sign-off (+6.0
          repair of the changed nets. The                   TT and FF. The mac_clk mean arrival is       ps), and setup at TT and FF. The mac_clk
          mac_clk mean arrival and the grant                reported before and after                    mean arrival rose from 485.2 to 497.6 ps
-         port budgets move too                                                                          at SS. Open: setup at SS on the final top
-                                                                                                        (r022: -32.6 ps, on start paths)
+         port budgets move too                                                                          at SS. Setup at SS on the ECO top stayed
+                                                                                                        at -32.6 ps (r022), on start paths
    E4    The rebuilt start can differ from       medium    Every object is found by query in the run.   covered: r020's rebuilt start equals
          release 1.1 (the grid stage gave                  The rebuilt start is compared with release   release 1.1 in all 33 recorded figures,
          different M6 slivers from one DEF in              1.1's recorded figures, and the build stops  and the same comparison rejects the start

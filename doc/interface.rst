@@ -462,10 +462,12 @@ one cycle. A change that leaves the stage empty gives no strobe. The phase is
 taken from bits 62:56 whatever the valid bit. A head that changes during a
 burst is presented after the burst's end entry is read. A strobe that would
 fall while a burst is read waits until its end entry is read and shows the
-head as it then stands, or none if the stage is then empty. That strobe comes
-less than 9 eq_clk cycles after the burst's last word reaches the sample pins,
-so the next burst's phase is certain to reach the front end before that
-burst's first word only when 8 or more idle adc_clkN cycles separate them.
+head as it then stands, or none if the stage is then empty. That strobe is
+raised less than 8 eq_clk cycles after the burst's last word reaches the
+sample pins (6 to 7 with no phase movement), so it is sampled high less than 9
+cycles after it. The next burst's phase is therefore certain to reach the
+front end before that burst's first word only when 8 or more idle adc_clkN
+cycles separate them.
 The front end applies the phase when phsN_valid is high.
 A record that enters the stage of an idle lane appears on phsN_data with its
 phsN_valid strobe 2 eq_clk cycles later.

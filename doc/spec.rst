@@ -500,8 +500,8 @@ sample from the pin and the latest from the mean.
 11. Release 1.2
 ===============
 
-11.1 Change
------------
+11.1 Grant FIFO
+---------------
 
 Release 1.1's grant FIFO has four entries and sustains about 0.65 messages
 per mac_clk cycle. At the datasheet's shortest window (32 eq_clk cycles) on
@@ -516,86 +516,45 @@ cannot fill in steady state, which is wrong at this window.
 Release 1.2 gives the FIFO eight entries, 4-bit pointers and 4-bit Gray
 synchronizers both ways, and counts full at eight (Section 4.3). The ready
 rule keeps its form. The revision field of the ID register (bits 15:8) reads
-0x02. Nothing else in the RTL changes, and the lane does not change at all.
+0x02.
 
 The testbench's grant_rate run covers the change. It runs all eight ports
 with 32-cycle windows for at least 64 windows each, sends every open one
 window ahead of its burst, and lets the MAC model send whenever grant_ready
 allows. It checks that statistics counter 4 stays 0 on every port and that
 every window is written back, and prints ``FIGURE grant_msgs_per_mac_cycle``.
-It must fail on release 1.1's RTL and pass on release 1.2's. The bench's
-expected ID changes with the RTL.
+It fails on release 1.1's RTL and passes on release 1.2's.
 
-11.2 Functional ECO
--------------------
+11.2 Repairs
+------------
 
-Release 1.2 is built as a functional ECO on release 1.1's routed top.
-Release 1.1's sources and flow stay in the checkout as they were, equal to
-commit 5a6e677, so the Makefile rebuilds that database at the pinned thread
-counts. The RTL and bench changes are patches in ``eco/``, which the
-Makefile applies to a copy of the sources in ``build/eco/src``. The rebuilt
-start is compared with release 1.1's recorded figures (cell and net counts,
-areas, wire length, and digests of every instance's placement and every
-supply shape), and the build stops if they differ, because the grid stage
-has not always repeated exactly (r013, r014).
+Release 1.2 also repairs three faults of release 1.1's RTL. Each has a test
+that fails on release 1.1's RTL, as listed below.
 
-No tool computes a functional patch, so the patch is found by comparison.
-The new RTL is resynthesized with the same script, which gives the ECO's
-synthesized netlist, and the start netlist and the new one are compared
-register by register. The patch holds every register whose next-state
-function differs between them. Synthesis is flat, so the dispatcher's
-registers that read the FIFO head and the ID read data change function as
-well as the FIFO's own. Where the start netlist keeps a net for the FIFO
-head (read_valid, read_message) or for the ID read data, only that net's
-driver cone is replaced and the registers behind it keep their gates.
-Elsewhere the fan-in cones of the differing registers are copied into the
-database, matched by register name, and the gates left dead are removed.
-Every object is found by query in the run (dead cells, free sites, chain
-ends, clock leaves), never by a name taken from an earlier run.
+.. table:: Repairs of release 1.2
 
-The start netlist keeps no net for the FIFO head or the ID read data, so
-every differing register takes its whole cone. Registers that random
-patterns find equal are proved so by SAT on their next-state functions,
-and a register that the proof leaves open counts as changed.
+   =======================  ===========================================  ==========================================
+   Unit                     Repair                                       Test
+   =======================  ===========================================  ==========================================
+   eq_record_controller     a write-back holds its address and data in   windows run: write-backs behind fetches
+                            one of two slots until the SRAM has written  and back-to-back closes, records read
+                            them                                         back over AHB
+   eq_word_packer,          no phase strobe rises from a burst's first   latency run: an open just before a burst,
+   eq_elastic_buffer        read until its end entry is read             and two bursts 2 idle cycles apart
+   eq_grant_fifo,           each domain's registers take their reset     scripts/reset_crossing.py at both levels
+   eq_ahb_slave,            through a two-stage synchronizer on their
+   eq_registers,            own clock, and only the crossing copy and
+   eq_elastic_buffer        grant_ready follow a reset pin at once
+   =======================  ===========================================  ==========================================
 
-New cells are placed in free sites at the spine's west end, west of the
-second SRAM column, with every start cell locked. Each cell starts at the
-centroid of its pins and is then moved to the nearest 4.32 um bin that
-stays under 45% density, since the patch piled up round the FIFO and the
-dispatcher otherwise. Bins that hold a start clock buffer, and their
-neighbours where the buffer drives a trunk with its own routing rule, take
-no patch cells. Fill comes out for the repair rounds, and every start
-filler goes back where its sites are still free. New data
-flops are scan flops, stitched into the top segment of the chain of their
-clock ahead of that chain's existing last cell. The cell that ends each
-clock's run keeps its place, so its lockup and the crossing entry that names
-it stay valid. The new scan flops take scan_en from an enable buffer of
-their own beside the last cell's. The new synchronizer stages are plain DFFHQNx1, listed as
-synchronizer stages and kept off the chains (Section 8).
+The record controller's second slot adds 74 flops per port. Two slots are
+enough because a third write-back needs a third close, which comes at least
+32 cycles after the first, while fetches delay a write-back by a few cycles.
 
-The new flops hang on leaf buffers of their own, each sized to the delay of
-the existing leaf of the same clock nearby. Loading an existing mac_clk leaf
-with the new sinks would delay it at FF and break shift-mode hold on the
-untouched synchronizer paths beside the FIFO.
+11.3 Build
+----------
 
-After the patch, every path to and from the sinks of a changed clock net,
-and every changed net, is timed and repaired in both modes at SS, TT and FF.
-The mac_clk mean arrival, which sets the grant port budgets, is reported
-before and after. The changed nets are routed incrementally and filled
-again. The lane's database and views are those of release 1.1, rebuilt from
-the same sources.
-
-11.3 Checks
------------
-
-The ECO has a sign-off configuration of its own with release 1.1's limits.
-Its ``[frozen]`` table compares the final top with the start database: no
-start cell moved, pins, pin order and outline. The start cells that the
-patch leaves dead are removed and given in its except list, which the ECO
-stage writes from a query in the same run, with the reason. The figures
-cells_added, cells_removed, cells_resized, cells_moved and nets_rerouted go
-into the ECO run record. ``equiv`` proves the final netlist against the
-resynthesized RTL, and ``rtl`` compares it with the RTL. The top chains grow
-by the added scan flops, so the chain lengths and the scan flush are run
-again. Hold buffers, insertion delay, skew, IR drop and every other target
-of release 1.1 must still hold.
+Both levels of release 1.2 are built from its RTL by the same flow as release
+1.1, from the sources to GDS, and signed off again. The lane changes with the
+repairs to its elastic buffer and word packer, so it is hardened again, and
+the top is placed and routed again around it.

@@ -1307,7 +1307,9 @@ package eq_bench_pkg;
     // (Section 4.2), so the end entry is read 5 to 6 cycles after the last
     // word. A strobe raised on an edge in (first + 4, last + 5] cycles rose
     // while the burst's words were read. This holds for a sample clock that
-    // is not in phase with eq_clk, which rules out port 0.
+    // is not in phase with eq_clk, which rules out port 0. Note that the RTL
+    // reads the first word 3 to 4 cycles after its sampling edge, so a strobe
+    // in a burst's first read cycle can fall before this window.
     localparam real READ_LAG = 4.0;
 
     function real read_start(Burst burst);
