@@ -153,7 +153,7 @@ CHECK_FLOORPLAN := openroad -no_init -python -exit flow/check_floorplan.py
         lane-cts lane-route lane-final lane-views \
         top-synth top-floorplan top-pdn top-scan top-gpl top-stitch top-place \
         top-cts top-route top-eco top-final \
-        ci-flow check-floorplan-bad check-constraints-bad
+        ci-flow check-floorplan-bad check-constraints-bad check-reset-bound-bad
 
 $(FORCE):
 
@@ -207,6 +207,21 @@ check-constraints-bad: $(LANE)/5_gpl.odb
 	else \
 	  grep '^FAIL' $(LANE)/logs/checks_bad.log; \
 	  echo "checks rejected the unmatched constraint, as they must"; \
+	fi
+
+# The constraint check must reject a reset synchronizer's first stage
+# whose reset pin has lost its bound.
+check-reset-bound-bad: $(LANE)/5_gpl.odb
+	@mkdir -p $(LANE)/logs
+	@sed -f tests/cases/eq_lane_reset_unbounded.sed constraints/eq_lane.func.sdc > $(LANE)/logs/reset_unbounded.sdc
+	@if BLOCK=eq_lane MODE=func CHECK_DB=$(LANE)/5_gpl.odb CHECK_SDC=$(LANE)/logs/reset_unbounded.sdc \
+	    $(OPENROAD) flow/stages/checks.tcl > $(LANE)/logs/checks_reset_unbounded.log 2>&1; then \
+	  echo "checks passed a reset synchronizer with no bound on its reset pin"; exit 1; \
+	else \
+	  grep '^FAIL' $(LANE)/logs/checks_reset_unbounded.log; \
+	  grep -q 'u_adc_reset_clocked_sync.stage1' $(LANE)/logs/checks_reset_unbounded.log \
+	    || { echo "checks failed elsewhere than on the reset synchronizer"; exit 1; }; \
+	  echo "checks rejected the unbounded reset synchronizer, as they must"; \
 	fi
 
 # ---------------------------------------------------------------- CI

@@ -17,14 +17,16 @@ step() {
 # the flow steps, which follow one another.
 step signoff-ci-lane &
 step signoff-ci-top &
-for name in test-model ci-flow check-floorplan-bad check-constraints-bad early-lane early-top; do
+for name in test-model check-reset-crossing check-reset-crossing-bad ci-flow check-floorplan-bad \
+            check-constraints-bad check-reset-bound-bad early-lane early-top; do
   step "$name"
 done
 wait
 
 passed=0
 failed=0
-for name in test-model signoff-ci-lane signoff-ci-top ci-flow check-floorplan-bad check-constraints-bad early-lane early-top; do
+for name in test-model signoff-ci-lane signoff-ci-top check-reset-crossing check-reset-crossing-bad ci-flow \
+            check-floorplan-bad check-constraints-bad check-reset-bound-bad early-lane early-top; do
   echo "==== $name"
   tail -n 40 "build/ci/$name.log"
   if [ "$(cat "build/ci/$name.rc" 2>/dev/null)" = "0" ]; then

@@ -45,8 +45,24 @@ if {$mode eq "shift"} {
 }
 
 # Before stitching, scan inputs have no driver and so no constraint, and
-# asynchronous resets are bounded by set_max_delay alone. Anything else
-# that check_setup lists is a failure.
+# asynchronous resets are bounded by set_max_delay alone. A synchronizer's
+# first stage that a reset pin drives has no clocked path, so check_setup
+# lists it although the bound times it. Anything else that check_setup
+# lists is a failure.
+# true when some path to the pin starts at a port and meets a bound
+proc bounded_from_port {pin} {
+  if {$pin eq ""} {
+    return 0
+  }
+  foreach path [find_timing_paths -to $pin -path_delay max] {
+    set start [get_full_name [get_property $path startpoint]]
+    if {[llength [get_ports -quiet $start]] && [get_property $path slack] ne "INF"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 tee -quiet -variable setup_log {check_setup -verbose}
 set heading  ""
 set allowed  0
@@ -57,6 +73,10 @@ foreach line [split $setup_log "\n"] {
   if {[string match *unconstrained* $heading] && [regexp {^(.*)/(\w+)$} $item -> name pin]} {
     set inst [$block_db findInst [string map {[ \\[ ] \\]} $name]]
     if {$inst ne "NULL" && $pin eq "SI" && [[$inst findITerm SI] getNet] eq "NULL"} {
+      incr allowed
+      continue
+    }
+    if {$inst ne "NULL" && $pin eq "D" && [bounded_from_port [get_pins -quiet $item]]} {
       incr allowed
       continue
     }
