@@ -59,6 +59,7 @@ package eq_bench_pkg;
     real                eq_period;
     real                adc_phase [PORTS];
     int                 adc_drift [PORTS];
+    bit                 adc_stop  [PORTS];
     bit                 monitors_on = 0;
     realtime            release_time;
 
@@ -82,8 +83,10 @@ package eq_bench_pkg;
 
       // sample clock phases to eq_clk, in periods
       adc_phase = '{0.0, 0.95, 0.25, 0.5, 0.75, 0.125, 0.625, 0.375};
-      foreach (adc_drift[p])
+      foreach (adc_drift[p]) begin
         adc_drift[p] = 0;
+        adc_stop[p]  = 0;
+      end
 
       foreach (lanes[p])
         lanes[p] = new();
@@ -2442,12 +2445,84 @@ package eq_bench_pkg;
     endtask
 
     // ----------------------------------------------------------------------
-    // reset_adc: one sample clock reset in mid-burst
+    // reset_adc: sample clock resets in mid-burst, clock stopped and idle
     // ----------------------------------------------------------------------
+
+    // The reset is asserted after the sample clock has stopped in mid-burst.
+    // The burst must end without another adc_clk edge, so its window is
+    // written back before the clock runs again. A reset just after a short
+    // burst then checks that the read side is emptied too.
+    task stopped_clock_port(int port, int onu, int stop_at, Burst cut, Burst brief);
+      longint words;
+      int     waited;
+
+      open_window(port, onu, FULL_RATE, 2);
+      wait_cycles(40);
+      queue_burst(port, cut);
+      while (cut.driven < stop_at)
+        @(posedge pins.eq_clk);
+
+      // clock held low, then the reset
+      adc_stop[port] = 1;
+      wait_cycles(2);
+      #(0.37);
+      pins.adc_rst_n[port]   = 1'b0;
+      lanes[port].burst_core = 0;
+      foreach (lanes[port].expected[k])
+        if (lanes[port].expected[k].burst == cut)
+          lanes[port].expected[k].mode = EXPECT_CUT;
+      wait_cycles(16);
+      close_cut(port);
+      close_window(port, onu);
+      wait_cycles(24);
+      compare_record(port, onu, "adc_reset_stopped_clock");
+      words = lanes[port].words_out;
+
+      // clock running again with the reset held
+      adc_stop[port] = 0;
+      wait_cycles(48);
+      pins.adc_rst_n[port] = 1'b1;
+      while (!cut.done)
+        @(posedge pins.eq_clk);
+      check("adc_reset_stopped_clock", lanes[port].words_out == words,
+            $sformatf("port %0d: %0d words decided after the cut", port, lanes[port].words_out - words));
+      info("adc_reset_stopped_clock", "every port in turn, the cut judged before the clock restarts");
+
+      // idle reset after a short burst
+      wait_cycles(8);
+      send_burst(port, brief);
+      waited = 0;
+      while (lanes[port].expected.size() != 0 && waited < 100) begin
+        @(posedge pins.eq_clk);
+        waited++;
+      end
+      words = lanes[port].words_out;
+      #(0.21);
+      pins.adc_rst_n[port] = 1'b0;
+      wait_cycles(48);
+      pins.adc_rst_n[port] = 1'b1;
+      wait_cycles(30);
+      check("adc_reset_idle", lanes[port].words_out == words,
+            $sformatf("port %0d: %0d words decided from an idle reset", port, lanes[port].words_out - words));
+      threads_done++;
+    endtask
+
+    task traffic_port(int port, int onu, Burst burst);
+      open_window(port, onu, FULL_RATE, 8);
+      wait_cycles(40);
+      send_burst(port, burst);
+      wait_cycles(30);
+      close_window(port, onu);
+      threads_done++;
+    endtask
 
     task test_reset_adc();
       longint words;
+      longint value;
       Burst   plan [PORTS];
+      Burst   stop_cut [PORTS];
+      Burst   brief [PORTS];
+      Burst   traffic [PORTS];
       Burst   first_word;
       Burst   later;
       Channel channel;
@@ -2498,6 +2573,36 @@ package eq_bench_pkg;
       end
       compare_record(3, 90, "records");
       info("counters", "port 3 overflow and underflow counts around its reset are not judged");
+
+      // stopped sample clocks, four ports at a time while the others run
+      for (int half = 0; half < 2; half++) begin
+        threads_done = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          automatic int port = p;
+          if (p / 4 == half) begin
+            stop_cut[p] = Burst::make("stopped clock", source, channel, FULL_RATE, 2, 40, 5 * p);
+            brief[p]    = Burst::make("after stopped clock", source, channel, FULL_RATE, 0, 3, 5 * p + 1);
+            fork
+              stopped_clock_port(port, 100 + port, 12 + 5 * (port % 4), stop_cut[port], brief[port]);
+            join_none
+          end else begin
+            traffic[p] = Burst::make("beside stopped clocks", source, channel, FULL_RATE, 8, 160, 7 * p);
+            fork
+              traffic_port(port, 110 + port, traffic[port]);
+            join_none
+          end
+        end
+        while (threads_done < PORTS)
+          @(posedge pins.eq_clk);
+      end
+
+      drain();
+      for (int p = 0; p < PORTS; p++) begin
+        stat_read(p, CNT_WORDS, value);
+        check("counters", value == lanes[p].model.counter[CNT_WORDS],
+              $sformatf("port %0d words counted %0d, model %0d", p, value, lanes[p].model.counter[CNT_WORDS]));
+        compare_record(p, 110 + p, "records");
+      end
     endtask
 
     // ----------------------------------------------------------------------

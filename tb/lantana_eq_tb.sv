@@ -193,8 +193,13 @@ module lantana_eq_tb;
           repeat ($rtoi(eq_period * 1000.0 + 0.5))
             #(eq_period / 2.0 + 0.001 * bench.adc_drift[n]) clock = ~clock;
           bench.adc_drift[n] = 0;
-        end else
+        end else begin
           #(eq_period / 2.0) clock = ~clock;
+
+          // A stopped clock is held low and restarts on its own phase.
+          while (!clock && bench.adc_stop[n])
+            #(eq_period);
+        end
       end
     end
 

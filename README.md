@@ -239,8 +239,11 @@ fixed yet:
   reused) and the top's FFE partial-product bit (small taps on noise);
   the windows run's strobe count catches the record port's early-entry
   flag, and the workload's sample clock drift catches the elastic
-  buffer's single-entry test. The survivors below change nothing that
-  the datasheet specifies, or need a long count:
+  buffer's single-entry test. The reset_adc run stops each port's sample
+  clock in mid-burst before its reset and checks the write-back before
+  the clock restarts, then resets the port while idle, which catches the
+  adc reset's path to the read side. The survivors below change nothing
+  that the datasheet specifies, or need a long count:
   - The DFE's fourth-stage valid stuck at 1 applies the last word's
     decision function again in a gap. At half rate every update lands on
     a word cycle, so the gap has that word's y and b, and a function that
