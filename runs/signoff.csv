@@ -40,24 +40,3 @@ lantana_eq,setup_slack_ns,0.014276
 lantana_eq,synth_cells,31011
 lantana_eq,timed_endpoints,34672
 lantana_eq,wire_length_um,439139
-lantana_eq-eco,bench_cycles,5271
-lantana_eq-eco,bench_dfe_loop_cycles,1
-lantana_eq-eco,bench_grant_latency_cycles,8
-lantana_eq-eco,bench_grant_msgs_per_mac_cycle,0.727
-lantana_eq-eco,bench_lms_latency_cycles,10
-lantana_eq-eco,bench_steady_end_ns,1422.8
-lantana_eq-eco,bench_steady_start_ns,625.4
-lantana_eq-eco,bench_throughput_gbps,199.1
-lantana_eq-eco,cell_area_um2,5107.34
-lantana_eq-eco,core_area_um2,95281
-lantana_eq-eco,die_area_um2,96606.5
-lantana_eq-eco,excepted_endpoints,1170
-lantana_eq-eco,exceptions,12
-lantana_eq-eco,hold_slack_ns,0.005973
-lantana_eq-eco,max_delays_ns,0.884
-lantana_eq-eco,period_ns,0.884
-lantana_eq-eco,power_mw,234.577
-lantana_eq-eco,setup_slack_ns,-0.032644
-lantana_eq-eco,synth_cells,28576
-lantana_eq-eco,timed_endpoints,32304
-lantana_eq-eco,wire_length_um,429415

@@ -243,7 +243,10 @@ fixed yet:
   clock in mid-burst before its reset and checks the write-back before
   the clock restarts, then resets the port while idle, which catches the
   adc reset's path to the read side. The survivors below change nothing
-  that the datasheet specifies, or need a long count:
+  that the datasheet specifies, or need a long count. On release 1.2's
+  sources the draw leaves lane mutants 5 and 97 and top mutants 93, 95
+  and 106, the first, third, sixth and seventh below; the others
+  survived the draws of earlier sources:
   - The DFE's fourth-stage valid stuck at 1 applies the last word's
     decision function again in a gap. At half rate every update lands on
     a word cycle, so the gap has that word's y and b, and a function that
@@ -269,14 +272,8 @@ fixed yet:
     record access while its request is held. The repeats carry the same
     address and data, so they could change only the order of an AHB write
     against a write-back, which the datasheet leaves free while the port
-    is granted.
-- Release 1.1's 4-entry grant FIFO sustains 0.65 messages per mac_clk
-  cycle. Eight ports with 32-cycle windows need 0.73, so grant_ready then
-  holds the MAC back. The 14-cycle limit counts from the handshake and still
-  holds, but opens reach the stage after their bursts have started, and
-  those bursts run on the default taps. Release 1.2 fixes this with an
-  eight-entry FIFO, which covers the round trip of its full test and
-  sustains one message per mac_clk cycle.
+    is granted. An access may also start one eq_clk cycle later,
+    and the datasheet gives no access latency.
 - `grant_rate` never fills the eight-entry grant FIFO: at 0.727 messages
   per mac_clk cycle at most two messages wait. The datasheet's rate of
   one message per mac_clk cycle, and a ready threshold moved within the
@@ -288,25 +285,38 @@ fixed yet:
   grant latency. On release 1.1's RTL part of `grant_rate`'s counter and
   record misses come from this; the design's own counters 4 and 1 and the
   phase check show the fault.
-- The ECO's start comparison reads cell area, die and core area and wire
-  length of `runs/signoff.csv` from the database, with digests of every
-  instance's placement and every supply shape. The timing and power
-  figures of release 1.1 are not compared on the start.
-- The ECO's detailed routing stopped in both trials on a pin without
-  access (DRT-1231), `gen_port[4].u_statistics.middle[35]/SE`, on a cell
-  about 90 um east of the patch whose nets the patch does not touch. The
-  flow's retry takes the wires of the nets around it and routes again,
-  which costs a whole attempt of about 20 minutes. It still does: r021's
-  patch routing stopped twice and its repair rounds once each, r022's
-  patch routing once, each time on a different start pin.
-- Until commit 1b26c39 the ECO's repair rounds timed the nets that they
-  created or changed with no wire (the resizer warned EST-0027), while
-  the routed nets carried extracted parasitics. In r021 this left 19
-  patch pins over the slew limit at SS in sign-off, which the round had
-  counted as repaired, and r022's first function-mode round read -9.5
-  ps on its own view and -141.2 ps once routed. Such nets are now timed
-  on placement estimates, which are still not the routed wires: a round
-  can still end short of what sign-off reads.
+- The ECO scripts kept from release 1.2's first build (commit 8ef2e1c)
+  carry their own weaknesses, as their runs r019 to r022 found: the start
+  comparison reads no timing or power figure, detailed routing stopped
+  on a pin without access (DRT-1231) once in almost every round, and the
+  repair rounds timed changed nets on placement estimates.
+- The write-back test (windows run) hits the fault only where fetches
+  fall into a few cycles after a store: on release 1.1's RTL 9 of its 48
+  trials failed, all with opens C and D 11.8 to 13.1 cycles after A's
+  last word. A change that moves fetch or write-back timing by a cycle
+  could take that window out of the sweep. Its back-to-back form takes a
+  window to run from its open's handshake to its close's, and expects
+  both write-backs only while a close reaches the lane before the next
+  snapshot, which the present close latency gives.
+- The strobe test (latency run) takes a word to be read 4 to 5 cycles
+  after its sampling edge, while the RTL reads a first word 3 to 4
+  cycles after it, so a strobe in a burst's first read cycle can fall
+  before the judged window. A strobe on the end entry's read edge, and a
+  change of phsN_data without a strobe ahead of word 10, are not judged.
+- The record controller holds two write-backs. A third while two wait is
+  excluded only by the datasheet's 32-cycle window and caught only by
+  the controller's assertion, which gate-level runs do not carry.
+- A reset is taken through two stages on its own clock, so its shortest
+  pulse is set by the synchronizers and the other domains: eq_rst_n must
+  stay low for about 6 to 8 eq_clk cycles for hclk to clear its request
+  toggle and mac_clk its write side, by a hand derivation that no run
+  has checked below the datasheet's minimum widths, which the bench
+  uses. hreadyout and hresp reach their reset values 2 to 3 hclk edges
+  after hresetn falls, not at once.
+- The eq_clk reset tree's first distribution stage reads the reset
+  synchronizer's output, as a third synchronizer stage on assertion,
+  and stands on a scan chain, unlike the synchronizers (listed as the
+  reset-crossing check's one exception).
 - The bench never carries a statistics counter across bit 32, and does not
   test which grant messages a mac_clk or eq_clk reset loses.
 - A burst of the same ONU that starts less than about 16 eq_clk cycles after
@@ -410,38 +420,26 @@ The project needs these tools, as installed on the ASAP7 machine:
 ## Use
 
 The test command is `make ci`. It runs the model's tests, the source-only
-sign-off groups (lock, design, bench, coverage, mutants) at both levels
-and on release 1.2's patched sources, the
-lane flow through global placement with its constraint, supply and
-floorplan checks, the two bad-input checks of the flow, and the early
-sign-off runs on the placed lane and the top's synthesized netlist. It ends
-with one line, `N passed, N failed`.
+sign-off groups (lock, design, bench, coverage, mutants) at both levels,
+the reset-crossing check with its bad case, the lane flow through global
+placement with its constraint, supply and floorplan checks, the three
+bad-input checks of the flow, and the early sign-off runs on the placed
+lane and the top's synthesized netlist. It ends with one line, `N
+passed, N failed`.
 
-`make signoff` builds release 1.2. It builds the lane and release 1.1's
-top from the frozen sources (the ECO's start), checks that the start
-comparison rejects a start with one cell moved, builds the ECO top
-(`make eco-final`), runs a whole sign-off of the lane
-(`signoff/eq_lane.toml`) and of the ECO top
-(`signoff/lantana_eq_eco.toml`), and the project's own checks on the lane
-and the ECO top, and lists each step's verdict (`RECORD=1` renews
-`runs/signoff.csv`). Release 1.1's top is not signed off again, since its
-start is held to release 1.1's recorded figures. A stage runs again only
-when its inputs' content changes, so a run with the build folder kept
-goes on where the last one stopped. r018 took 2 hours 17 minutes from an
-empty build folder for release 1.1; release 1.2's whole run has not been
-timed yet (r020).
+`make signoff` builds both levels from the sources to GDS, the lane
+first, runs a whole sign-off of each (`signoff/eq_lane.toml`,
+`signoff/lantana_eq.toml`) and the project's own checks, and lists each
+step's verdict (`RECORD=1` renews `runs/signoff.csv`). A stage runs again
+only when its inputs' content changes, so a run with the build folder
+kept goes on where the last one stopped. @@SIGNOFF_TIME@@
 
 | Target | Builds |
 |---|---|
 | `make lane-place`, `make top-place` | a level through detailed placement |
 | `make lane-views` | the lane's abstract and Liberty per corner |
 | `make lane-final`, `make top-final` | a level to GDS, the lane with its views |
-| `make signoff` | release 1.2: the lane, the start, the ECO top, both sign-off runs and the own checks |
-| `make eco-sources` | the patched copy of the sources in `build/eco/src` and its `build/eco/design.json` |
-| `make eco-start`, `make check-start-bad` | the start held to release 1.1's figures; the comparison on a start with one cell moved |
-| `make eco-final` | the ECO top in `build/eco/lantana_eq`: patch, placement, routing, repair rounds, GDS, views, clock arrivals |
-| `make own-checks-eco` | the own checks on the ECO top |
-| `make eco-picture` | the routed ECO top's west end with the patch's cells marked |
+| `make signoff` | both levels, both sign-off runs and the own checks |
 | `make own-checks` | scan shift, four-state, reset crossing, hold buffers, SLVT, flat timing, IR sum, bump sources |
 | `make own-checks-bad` | each own check on its bad input, which it must reject |
 | `make pictures` | the layout pictures in `doc/images` |
