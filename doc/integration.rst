@@ -21,38 +21,47 @@ specified in the interface datasheet, and the floorplan, clocking and budgets
 are derived in the specification.
 
 Every figure below names the run that measured it, as listed in the table of
-runs. r018 is the latest run of both levels to GDS and through sign-off,
-built from an empty folder by ``make signoff`` at commit 5a6e677. Both
-levels are signed off (Section 11). Release 1.1 is made from r018's
+runs. r023 is the latest run of both levels to GDS and through sign-off,
+built from an empty folder by ``make signoff`` at commit 023c229. Both
+levels are signed off (Section 11), and release 1.2 is made from r023's
 databases.
 
-The RTL has changed twice since its freeze at commit f15c319. In commit
-eabc4ec, the record port takes a burst as closed at its start only when a
-close arrives in that same cycle. The fault was found by r016's gate-level
-simulation.
+The RTL of release 1.2 differs from its freeze at commit f15c319 in the
+changes listed below. The specification, Section 11, gives their reasons and
+the tests that cover them.
 
-The second change is release 1.2, which gives the grant FIFO eight entries
-in place of four. Release 1.1's four entries sustain about 0.65 messages per
-mac_clk cycle, while eight ports with windows of 32 eq_clk cycles need 0.73,
-so at that load grant_ready holds the MAC back and bursts start before their
-records are staged. With eight entries the FIFO sustains one message per
-mac_clk cycle, and grant_ready stays high when the MAC sends in every cycle
-(interface datasheet, Section 6.2). The ID register's revision becomes 0x02,
-so the ID reads 0x4C45_0204 with FFE_TAPS at 4. The lane does not change.
-Release 1.2 is built as a functional ECO on release 1.1's routed top
-(specification, Section 11). r020 has rebuilt that start and run the ECO's
-stages, but release 1.2 is not signed off yet, so every figure in these
-notes is release 1.1's unless it names a later run.
+.. table:: Changes since RTL freeze
+
+   ===========================  ============================================================
+   Unit                         Change
+   ===========================  ============================================================
+   record port                  a burst is taken as closed at its start only when a close
+                                arrives in that same cycle
+   grant FIFO                   eight entries in place of four
+   registers                    ID revision 0x02, so the ID reads 0x4C45_0204 with FFE_TAPS
+                                at 4
+   record controller            a write-back holds its address and data until the SRAM has
+                                written them
+   word packer, elastic buffer  no phase strobe from a burst's first read until its end
+                                entry is read
+   grant FIFO, AHB slave,       each domain's registers take their reset through a
+   registers, elastic buffer    two-stage synchronizer on their own clock
+   ===========================  ============================================================
+
+Eight ports with windows of 32 eq_clk cycles need 0.73 grant messages per
+mac_clk cycle. The grant FIFO of eight entries sustains one, so grant_ready
+stays high when the MAC sends in every cycle (interface datasheet, Section
+6.2).
 
 .. figure:: images/lantana_eq_routed.png
    :width: 100%
 
-   The routed top of r018 (``final.odb``), with the lanes as abstracts.
+   The routed top of r023 (``final.odb``), with the lanes as abstracts.
 
-.. figure:: images/eq_lane_r018_placed_units.png
+.. figure:: images/eq_lane_r023_placed_units.png
    :width: 100%
 
-   The placed lane of r018 (``7_dpl.odb``), its cells coloured by unit. The
+   The placed lane of r023 (``7_dpl.odb``), its cells coloured by unit. The
    outer edge, with the sample pins, is at the top. Decisions, records and
    eq_clk enter on the inner edge at the bottom.
 
@@ -62,8 +71,10 @@ notes is release 1.1's unless it names a later run.
 2.1 Outline
 -----------
 
-The outline below is fixed since RTL freeze and is held by the sign-off
-configuration's die area goal.
+The die is fixed since RTL freeze and is held by the sign-off
+configuration's die area goal. The lane's height follows from its cell area,
+and the spine takes the height left between the two rows. The outline below
+is that of r023.
 
 .. table:: Outline
 
@@ -71,11 +82,11 @@ configuration's die area goal.
    Item                                  Value
    ====================================  ===========================================
    die                                   439.56 x 219.78 um (96,606 um2)
-   lane                                  99.792 x 80.460 um
-   north row (lanes 0 to 3)              R0, y from 137.16 to 217.62 um
-   south row (lanes 4 to 7)              MX, y from 2.16 to 82.62 um
+   lane                                  99.792 x 79.920 um
+   north row (lanes 0 to 3)              R0, y from 137.70 to 217.62 um
+   south row (lanes 4 to 7)              MX, y from 2.16 to 82.08 um
    channels (west, between lanes, east)  8.0 um
-   spine                                 54.54 um, y from 82.62 to 137.16 um
+   spine                                 55.62 um, y from 82.08 to 137.70 um
    SRAM                                  16.72 x 42.00 um, upright, 2.0 um keep-out
    signal layers                         M1 to M7 (lanes M1 to M6)
    supply layers                         M8 and M9 over the whole die
@@ -101,10 +112,10 @@ below.
    north   M5     smpN_*, adc_clkN, adc_rstN_n, phsN_* (N 0-3)    over lane N's own pins
    south   M5     smpN_*, adc_clkN, adc_rstN_n, phsN_* (N 4-7)    over lane N's own pins
    west    M4     eq_rst_n, eq_clk                                y 1.74 and 3.23 um (southwest corner)
-   west    M4     scan_en, scan_in, scan_out                      y 83.8 to 95.1 um
-   west    M4     mac_rst_n, mac_clk, grant_*                     y 95.5 to 103.3 um
-   west    M4     hresetn, hclk, AHB-Lite                         y 103.7 to 136.0 um
-   east    M4     decN_data, decN_valid (N 0-7)                   y 83.8 to 136.0 um
+   west    M4     scan_en, scan_in, scan_out                      y 83.2 to 94.9 um
+   west    M4     mac_rst_n, mac_clk, grant_*                     y 95.2 to 103.2 um
+   west    M4     hresetn, hclk, AHB-Lite                         y 103.5 to 136.5 um
+   east    M4     decN_data, decN_valid (N 0-7)                   y 83.2 to 136.6 um
    ======  =====  ==============================================  =====================================
 
 Sample, sample clock and reset pins stand right over the lane pins that they
@@ -166,17 +177,18 @@ the power of the sustained workload, with each SRAM at 3 mW.
    ========================  ======  ==================  ==================  ======
    Level                     Share   VDD                 VSS                 Run
    ========================  ======  ==================  ==================  ======
-   top                       2.5%    1.329%              1.637%              r018
-   lane                      0.5%    0.361%              0.347%              r018
-   sum of both levels        3%      1.690%              1.984%              r018
+   top                       2.5%    1.314%              1.624%              r023
+   lane                      0.5%    0.401%              0.374%              r023
+   sum of both levels        3%      1.715%              1.998%              r023
    ========================  ======  ==================  ==================  ======
 
-The top's figures are sign-off's on r018's routed top and cover the whole
-die, the edge bands included. The worst drop lies at eq_clk_trunk_0, near
-(5.08, 3.5) um. The lane's figures are those of its own sign-off, and the sum
-is formed by ``scripts/ir_sum.py``. Both levels meet their shares and the sum
-meets the 3%. The block draws 234.24 mW in the workload (r018), of which each
-lane takes about 20.0 mW.
+The top's figures are sign-off's on r023's routed top and cover the whole
+die, the edge bands included. The worst VDD drop lies at eq_clk_trunk_0, near
+(5.08, 3.51) um, and the worst VSS drop at port 0's record SRAM, near
+(20.36, 109.68) um. The lane's figures are those of its own sign-off, and the
+sum is formed by ``scripts/ir_sum.py``. Both levels meet their shares and the
+sum meets the 3%. The block draws 235.34 mW in the workload (r023), of which
+each lane takes about 19.9 mW.
 The 3% is counted from the modelled pads, which are held at the nominal
 supply. Drop ahead of them, in the package, the bumps and the chip's own
 distribution, is not in these figures and must be covered by the chip's
@@ -213,25 +225,25 @@ ahead of the registers that launch its inputs.
 4.2 Insertion and skew
 ----------------------
 
-eq_clk's arrival from the corner pin at all 31,308 registers of the top and
+eq_clk's arrival from the corner pin at all 31,920 registers of the top and
 the eight lanes, in function mode, is given below by corner. The figures are
 from the flat timing script on sign-off's netlists and extracted parasitics.
 
-.. table:: eq_clk insertion and skew (r018)
+.. table:: eq_clk insertion and skew (r023)
 
    ======  ===========  ===========  =========  ==================
    Corner  First (ps)   Last (ps)    Skew (ps)  Boundary hold (ps)
    ======  ===========  ===========  =========  ==================
-   SS      423.8        472.4        48.6       +70.5
-   TT      342.1        378.2        36.1       +38.2
-   FF      299.6        333.2        33.6       +19.0
+   SS      407.4        471.6        64.2       +86.6
+   TT      330.1        383.0        52.9       +54.5
+   FF      291.0        340.5        49.5       +36.8
    ======  ===========  ===========  =========  ==================
 
 The limits are 595 ps of insertion and 100 ps of skew, and both are met at
 every corner. Boundary hold is the worst hold slack between a lane and the
-top. At FF it lies on u_lane4's dec_data[16] into the decision bank. Within
-a lane, eq_clk reaches the registers 178.2 ps after the lane pin on average
-at SS, and the lane's clock skew is 33.5 ps (r018).
+top. At FF it lies on u_lane0's ld_rate input, from the record controller.
+Within a lane, eq_clk reaches the registers 176.8 ps after the lane pin on
+average at SS, and the lane's clock skew is 40.1 ps (r023).
 
 The mean arrival of each clock at its registers is listed below, from
 sign-off on the extracted netlists in function mode.
@@ -241,16 +253,16 @@ sign-off on the extracted netlists in function mode.
    =========  ===============================================  ======
    Clock      Arrival at the registers                         Run
    =========  ===============================================  ======
-   eq_clk     411.2, 329.9 and 288.6 ps mean at SS, TT and FF  r018
-   adc_clkN   163.5 ps mean at SS, from the lane pin           r018
-   mac_clk    485.2, 376.5 and 316.3 ps mean at SS, TT and FF  r018
-   hclk       490.7, 378.2 and 315.1 ps mean at SS, TT and FF  r018
+   eq_clk     405.2, 327.0 and 287.5 ps mean at SS, TT and FF  r023
+   adc_clkN   164.7 ps mean at SS, from the lane pin           r023
+   mac_clk    454.3, 354.3 and 299.3 ps mean at SS, TT and FF  r023
+   hclk       482.7, 373.4 and 312.7 ps mean at SS, TT and FF  r023
    =========  ===============================================  ======
 
 The adc_clk figure is the lane's own sign-off, and the others are the top's.
-The port registers of eq_clk lie within 21.8 ps of its mean at SS. The worst
-clock pin slew at TT is 28.2 ps against a limit of 60 ps, and none of the
-6,686 clock pins exceeds the limit (r018).
+The port registers of eq_clk lie within 22.8 ps of its mean at SS. The worst
+clock pin slew at TT is 31.0 ps against a limit of 60 ps, and none of the
+7,366 clock pins exceeds the limit (r023).
 
 5. Port timing
 ==============
@@ -288,14 +300,14 @@ The samples are also timed from the adc_clkN pin edge, because the front end
 changes them 40 ps after that edge. The chip must route each port's samples
 and adc_clkN together, and deliver no sample change earlier than 40 ps after
 the adc_clkN edge at the block's pin. The worst sample hold from the pin
-over the eight ports is +68.7 ps at SS, +43.6 ps at TT and +26.6 ps at FF
-(r018). All 960 sample and adc reset pins have a port buffer of their own,
+over the eight ports is +68.0 ps at SS, +42.8 ps at TT and +24.4 ps at FF
+(r023). All 960 sample and adc reset pins have a port buffer of their own,
 and the delay from port to lane pin is 13.4 to 16.2 ps at SS, 10.0 to 11.4
-ps at TT and 7.9 to 8.9 ps at FF, within an allowance of 20 ps (r018).
+ps at TT and 7.9 to 8.9 ps at FF, within an allowance of 20 ps (r023).
 
-Every port budget is met at SS, TT and FF in both modes in r018's sign-off
-run, in which the top's worst setup slack is +6.0 ps (SS, on the output
-dec0_data[20]) and its worst hold slack +10.5 ps (FF, both modes).
+Every port budget is met at SS, TT and FF in both modes in r023's sign-off
+run, in which the top's worst setup slack is +14.3 ps (SS, on the output
+dec4_data[20]) and its worst hold slack +8.9 ps (FF, shift mode).
 
 6. Resets
 =========
@@ -306,7 +318,10 @@ two-stage synchronizer in its own domain, so its clock must run for it to
 take effect. All other registers have a synchronous reset or none,
 and eq_rst_n reaches them through three matched stages. A reset must
 therefore be held low while the clocks run, for at least 10 eq_clk, 40
-adc_clkN, 20 mac_clk or 5 hclk cycles before it is released.
+adc_clkN, 20 mac_clk or 5 hclk cycles before it is released. Only
+grant_ready and the hold on a lane's read side follow a reset pin at once.
+grant_ready falls as soon as mac_rst_n falls, and adc_rstN_n holds lane N's
+read side even while adc_clkN is stopped.
 
 The resets may be released in any order, because every crossing resets both
 of its sides when either domain is reset. The testbench asserts all four
@@ -354,32 +369,21 @@ scan_en. The chains are listed below.
    ==========================  ========================================  =======================  ======
    Chain                       Order                                     Length                   Run
    ==========================  ========================================  =======================  ======
-   lane chain 0 and 1          adc_clk flops, lockup, eq_clk flops,      2,028 and 2,027 flops    r018
+   lane chain 0 and 1          adc_clk flops, lockup, eq_clk flops,      2,028 and 2,027 flops    r023
                                lockup
-   top chain 0 to 15           lane chain, then top eq_clk registers     2,431 to 2,534 cells     r018
+   top chain 0 to 15           lane chain, then top eq_clk registers     2,468 to 2,649 cells     r023
    ==========================  ========================================  =======================  ======
 
 Shift runs at 100 MHz with one test clock, scan_clk, applied to eq_clk,
 adc_clk0 to adc_clk7, mac_clk and hclk at once, and scan_en held at 1. The
 hclk and mac_clk registers each end a chain of their own (chains 0 and 8 in
-r018, 2,520 and 2,534 cells with three lockups each), after a lockup. The
-other top chains have 2,431 or 2,432 cells and two lockups each, as do both
-lane chains (r018). The tester changes inputs and samples outputs within 3 ns
-after the edge. A load takes 2,534 cycles, or 25.34 us. The scan shift
+r023, 2,557 and 2,649 cells with three lockups each), after a lockup. The
+other top chains have 2,468 or 2,469 cells and two lockups each, as do both
+lane chains (r023). The tester changes inputs and samples outputs within 3 ns
+after the edge. A load takes 2,649 cycles, or 26.49 us. The scan shift
 simulation (``scripts/scan_shift.py``) on the routed databases flushed all 16
 chains of the top and both chains of the lane at their stitched lengths, from
-all-zero, all-one and random power-up states (r018).
-
-The chain lengths above are release 1.1's. Release 1.2 adds 80 scan flops
-to chain 8, the chain that ends with the mac_clk registers, each group
-ahead of the existing last cell of its clock's run: 78 grant FIFO entry and
-write pointer flops ahead of ``u_grant_fifo.input_message[18]``, and the
-two new eq_clk pointer flops ahead of
-``gen_port[0].u_record_controller.store_record[0]``. Chain 8's top segment
-grows from 404 eq_clk and 102 mac_clk cells to 406 and 180, so the chain
-holds 2,614 cells and a load takes 2,614 cycles. The lane chains and the
-other top chains do not change (r020's placement stage). The flush at these
-lengths has not run yet.
+all-zero, all-one and random power-up states (r023).
 
 scan_en is a constant in both timed modes, so its own transitions are not
 timed, and the chip's test controller must change it in a cycle with no
@@ -410,37 +414,37 @@ repair at that corner alone would have placed, and its greedy choice is not
 proven smallest. The top is timed with the lane's timing models, so its
 figures are estimates at the lane boundary.
 
-.. table:: Hold-buffer area by corner and mode, lane (r018)
+.. table:: Hold-buffer area by corner and mode, lane (r023)
 
    ======  =====  ========  =========  ======
    Corner  Mode   Buffers   Area um2   Share
    ======  =====  ========  =========  ======
-   SS      func   608       44.32      1.01%
-   SS      shift  39        2.84       0.06%
-   TT      func   640       46.66      1.06%
-   TT      shift  60        4.37       0.10%
-   FF      func   756       55.11      1.25%
-   FF      shift  139       10.13      0.23%
+   SS      func   613       44.69      1.02%
+   SS      shift  54        3.94       0.09%
+   TT      func   664       48.41      1.10%
+   TT      shift  95        6.92       0.16%
+   FF      func   824       60.07      1.37%
+   FF      shift  249       18.15      0.41%
    ======  =====  ========  =========  ======
 
-The lane has 4,396.4 um2 of standard cells, and all its 2,496 hold buffers
-take 181.96 um2 (4.14%).
+The lane has 4,383.0 um2 of standard cells, and all its 2,476 hold buffers
+take 180.50 um2 (4.12%).
 
-.. table:: Hold-buffer area by corner and mode, top (r018)
+.. table:: Hold-buffer area by corner and mode, top (r023)
 
    ======  =====  ========  =========  ======
    Corner  Mode   Buffers   Area um2   Share
    ======  =====  ========  =========  ======
-   SS      func   69        5.03       0.10%
-   SS      shift  329       23.98      0.48%
-   TT      func   118       8.60       0.17%
-   TT      shift  367       26.75      0.53%
-   FF      func   160       11.66      0.23%
-   FF      shift  389       28.36      0.56%
+   SS      func   51        3.72       0.07%
+   SS      shift  264       19.25      0.35%
+   TT      func   93        6.78       0.12%
+   TT      shift  305       22.23      0.40%
+   FF      func   134       9.77       0.18%
+   FF      shift  339       24.71      0.45%
    ======  =====  ========  =========  ======
 
-The top has 5,019.9 um2 of standard cells, and all its 631 hold buffers take
-46.00 um2 (0.92%). Both tables were counted inside r018's ``make signoff``.
+The top has 5,497.2 um2 of standard cells, and all its 548 hold buffers take
+39.95 um2 (0.73%). Both tables were counted inside r023's ``make signoff``.
 
 10. Hand-off views
 ==================
@@ -469,26 +473,22 @@ clock-to-output. No driving cell is set on the clock ports while a view is
 written. The top's views mark every arc through a lane or an
 SRAM as an estimate in the file's first line, because they rest on the
 lane's timing model and on the SRAM's typical-only model. All nine views of
-each level were written from r018's final databases inside its
+each level were written from r023's final databases inside its
 ``make signoff`` and read back, the top's with the lane's own hand-off views
 for its macros.
 
 11. Sign-off status
 ===================
 
-Both levels are signed off. r018 built both levels from an empty folder
-with ``make signoff`` at commit 5a6e677 and ran each level's whole sign-off
-run on them. The lane ends SIGNOFF PASS with 25 checks, with setup +21.7 ps
-at SS and hold +8.8 ps (shift mode at FF). The top ends SIGNOFF PASS with
-28 checks, with setup +6.0 ps at SS, hold +10.5 ps at FF, the worst slew
-298.6 ps at SS against 320 ps, gate-level simulation 22 of 22, DRC 0
-markers, and LVS, routing and the clocks among the checks passed.
-Both release runs, started from the checkout at commit
-87e241d with the locked limits compared, end SIGNOFF PASS: the lane with 27
-checks and the top with 30. Nothing stands in ``signoff/pending``.
+Both levels of release 1.2 are signed off. r023 built both levels from an
+empty folder with ``make signoff`` at commit 023c229 and ran each level's
+whole sign-off run on them. The lane ends SIGNOFF PASS with 25 checks, with
+setup +11.4 ps at SS and hold +6.5 ps (shift mode at FF). The top ends
+SIGNOFF PASS with 28 checks, with setup +14.3 ps at SS, hold +8.9 ps (shift
+mode at FF), the worst slew 302 ps at SS against 320 ps, gate-level
+simulation 24 of 24, DRC 0 markers, and LVS, routing and the clocks among
+the checks passed. The project's own checks in the same ``make signoff``
+passed as well. Nothing stands in ``signoff/pending``.
 
 DRC of the top is judged in the deck's sampled windows, and the antenna check
 does not apply to either level.
-
-This is the status of release 1.1. Release 1.2 is signed off only when its
-ECO run ends SIGNOFF PASS at both levels.

@@ -299,19 +299,19 @@ the 4.14% that all its hold buffers take.
 The lane is sized from its scan netlist: the synthesized cell area, plus the
 growth of each flop swapped from DFFHQNx1 to SDFHx1, plus one DLLx1 lockup
 per clock and chain, over the starting utilization of 53%. The figures below
-are from run r002 (FFE_TAPS 4).
+are from run r023 (FFE_TAPS 4).
 
 .. table:: Lane size
 
    ====================================  =====================
    Item                                  Value
    ====================================  =====================
-   synthesized cells                     27,165
-   synthesized cell area                 3,758.8 um2
-   scan netlist cell area                4,054.4 um2
-   core (53% target)                     98.064 x 78.300 um
-   utilization at start of placement     52.8%
-   outline                               99.792 x 80.460 um
+   synthesized cells                     26,871
+   synthesized cell area                 3,738.2 um2
+   scan netlist cell area                4,063.3 um2
+   core (53% target)                     98.064 x 77.760 um
+   utilization at start of placement     52.9%
+   outline                               99.792 x 79.920 um
    routing layers                        M1 to M6
    ====================================  =====================
 
@@ -338,14 +338,14 @@ front end.
    die                                   439.56 x 219.78 um
    channels (west, between lanes, east)  8.0 um
    edge band outside each lane row       2.16 um
-   spine height                          54.54 um
+   spine height                          55.62 um
    SRAM (upright)                        16.72 x 42.00 um
    SRAM keep-out                         2.0 um
    port buffer rows in each edge band    3 of 0.27 um
    ====================================  =====================
 
 The die width is four lanes and five channels. The spine takes the height
-left between the rows: 219.78 - 2 x 80.46 - 2 x 2.16 = 54.54 um. The SRAMs
+left between the rows: 219.78 - 2 x 79.92 - 2 x 2.16 = 55.62 um. The SRAMs
 stand upright, because gates in this FinFET kit must run one way, so only R0,
 MX, MY and R180 are used. An upright SRAM with its two keep-outs takes 46 um,
 which leaves 8.5 um of spine height for the decision bus and the register

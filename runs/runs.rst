@@ -68,6 +68,8 @@ macros. Runs that decided something have a record of their own.
    45    50e0199      ECO top     sign-off       -501.1    n/a        +8.6     0         0      5,122.0      r021
    46    1b26c39      eq_lane     sign-off       +21.7     0.0        +8.8     0         0      4,396.4      r022
    47    1b26c39      ECO top     sign-off       -32.6     -2,789     +6.0     0         0      5,107.3      r022
+   48    023c229      eq_lane     sign-off       +11.4     0.0        +6.5     0         0      4,383.0      r023
+   49    023c229      lantana_eq  sign-off       +14.3     0.0        +8.9     0         0      5,497.2      r023
    ====  ===========  ==========  =============  ========  =========  =======  ========  =====  ===========  ======
 
 Run 1 is the first synthesis of the full lane at FFE_TAPS 5, made on the RTL
@@ -146,4 +148,8 @@ its own, gave SIGNOFF PASS with r018's figures. Runs 46 and 47 are r022's
 ``make signoff`` on a copy of r021's folder, with the patch placed by
 the global placer, started again once at commit 1b26c39: the lane
 SIGNOFF PASS with r018's figures, the ECO top SIGNOFF FAIL on setup at
-SS alone (TNS from sign-off's sum over the endpoints that miss).
+SS alone (TNS from sign-off's sum over the endpoints that miss). Runs 48
+and 49 are both levels of r023's ``make signoff`` from an empty build
+folder, release 1.2 built from its RTL (the eight-entry grant FIFO and the
+three repairs), each a whole sign-off run: SIGNOFF PASS at both levels,
+DRC (sign-off's deck) 0 markers at both.

@@ -212,7 +212,7 @@ check-bump-sources-bad: $(OWN_TOP_DB)
 
 # Pictures by unit carry the run that built their database in their
 # name and title, for example: make pictures PICTURE_RUN=r012
-PICTURE_RUN   ?= r018
+PICTURE_RUN   ?= r023
 LANE_UNITS_DB ?= $(OWN_LANE)/7_dpl.odb
 TOP_UNITS_DB  ?= $(OWN_TOP)/7_dpl.odb
 UNIT_PICTURES := doc/images/eq_lane_$(PICTURE_RUN)_placed_units.png \
