@@ -488,7 +488,9 @@ SIGNOFF PASS with 28 checks, with setup +14.3 ps at SS, hold +8.9 ps (shift
 mode at FF), the worst slew 302 ps at SS against 320 ps, gate-level
 simulation 24 of 24, DRC 0 markers, and LVS, routing and the clocks among
 the checks passed. The project's own checks in the same ``make signoff``
-passed as well. Nothing stands in ``signoff/pending``.
+passed as well. ``signoff run --release`` on the same databases, with the
+locked limits compared, gave SIGNOFF PASS at both levels (lane 27 checks,
+top 30). Nothing stands in ``signoff/pending``.
 
 DRC of the top is judged in the deck's sampled windows, and the antenna check
 does not apply to either level.

@@ -9,146 +9,147 @@ decisions per cycle to the FEC. The top (`lantana_eq`) holds the grant
 manager, one 256x64 SRAM of taps and timing phase per port, per-port
 statistics and an AHB-Lite slave.
 
-![Placed lane, cells coloured by unit](doc/images/eq_lane_r018_placed_small.png)
+![Placed lane, cells coloured by unit](doc/images/eq_lane_r023_placed_small.png)
 
-The placed lane of r018, its cells coloured by unit: samples enter at
+The placed lane of r023, its cells coloured by unit: samples enter at
 the outer edge (top), pass the elastic buffer and word packer, the FFE
 and DFE, and leave as decisions at the inner edge (bottom), where the
 LMS unit and the record port sit.
 
-![Placed top, spine cells coloured by unit](doc/images/lantana_eq_r018_placed_small.png)
+![Placed top, spine cells coloured by unit](doc/images/lantana_eq_r023_placed_small.png)
 
-The placed top of r018 (`7_dpl.odb`), its spine cells coloured by unit:
+The placed top of r023 (`7_dpl.odb`), its spine cells coloured by unit:
 the grant FIFO, dispatcher and AHB slave at the west end, the statistics
 in the middle, the decision bank toward the east end, and each port's
 record controller between its two SRAMs.
 
 ![Routed top level: eight lanes around the spine, its SRAMs and the top's wiring](doc/images/lantana_eq_routed.png)
 
-The picture is the routed top level of r018 (run 40 of `runs/runs.rst`,
-the top of `make signoff` from an empty build folder), drawn by
-`scripts/layout_picture.py` from its final database as the `pictures`
-target does, with the lanes as their abstracts. The routed lane below is
-r018's (run 39), in its upper metals and supply straps.
+The picture is the routed top level of r023 (runs 48 and 49 of
+`runs/runs.rst`, both levels of `make signoff` from an empty build
+folder), drawn by `scripts/layout_picture.py` from its final database as
+the `pictures` target does, with the lanes as their abstracts. The
+routed lane below is r023's, in its upper metals and supply straps.
 
 ![Routed lane: M5 and M6 wiring over the supply straps](doc/images/eq_lane_routed.png)
 
-**Status: release 1.1 is signed off at both levels. Release 1.2, the
-grant path ECO, is not signed off: its top ends SIGNOFF FAIL on setup
-at SS alone (-32.6 ps, r022), and its lane SIGNOFF PASS.** Release 1.1 (r018,
-`runs/r018_make_signoff.rst`) ended **SIGNOFF PASS** at both levels from
-one `make signoff RECORD=1` from an empty build folder, and **SIGNOFF
-PASS** again with `signoff run --release` (lane 27 checks, top 30).
-Every figure in the table below is release 1.1's. Release 1.2 changes
-the grant FIFO as a functional ECO on release 1.1's routed top; its
-state is given under Release 1.2 below.
+**Status: release 1.2 is signed off at both levels.** r023
+(`runs/r023_make_signoff.rst`) built both levels of release 1.2 from its
+RTL with one `make signoff RECORD=1` from an empty build folder at commit
+023c229 in 3 hours 6 minutes, and ended **SIGNOFF PASS** at both levels
+(lane 25 checks, top 28), with every project check passing.
+`signoff run --release` on the same databases, with the locked limits
+compared and the bench of commit 0bc7c81 (the repairs' tests and the
+new `reset_adc` checks among them), gave **SIGNOFF PASS** at both levels
+(lane 27 checks, top 30), so release 1.2 is released. Every figure in the table below is r023's.
 
 | Release | What changed | Commit | Figures from |
 |---|---|---|---|
 | 1.0 | First release: the lane signed off, the top failed the electrical check on one pin at 324.4 ps against 320 ps at SS | 1ae7702 (sources and flow), 07a74f2 (release record) | r017 |
 | 1.1 | The top's slew repair keeps a 5% margin at global routing and in the repair rounds (commit d5eb97e); both levels signed off | 5a6e677 (sources and flow), 87e241d (its `runs/signoff.csv`) | r018 |
-| 1.2 | Grant FIFO of eight entries with 4-bit pointers and Gray synchronizers, ID revision 0x02, as `eco/rtl.patch` and `eco/bench.patch` on release 1.1's frozen sources, built by `scripts/eco.mk` on release 1.1's routed top; not released (setup at SS open) | 93b0849 (patches), 1b26c39 (stages of r022) | r022 (not from an empty folder) |
+| 1.2 | Grant FIFO of eight entries with 4-bit pointers and Gray synchronizers, ID revision 0x02; a write-back held until the SRAM has written it, no phase strobe while a burst is read, each domain's reset taken through a synchronizer on its own clock; both levels built again from the RTL | 023c229 (sources and flow), 23fd14f (its `runs/signoff.csv`) | r023 |
 
-Release 1.1's sources and flow stay as they were (`rtl/`, `tb/`,
-`flow/` but for `flow/eco/`, `constraints/`, `design.json` and
-`designs/` equal commit 5a6e677, which `scripts/eco.mk` checks), so that
-`make` still rebuilds release 1.1's databases, and `signoff run
-signoff/lantana_eq.toml` still judges them. Release 1.2 has its own
-sign-off configuration, `signoff/lantana_eq_eco.toml` (name
-`lantana_eq-eco`), with the same limits, a `[frozen]` table against
-release 1.1's routed top and its own goal of 0.727 messages per mac_clk
-cycle (`bench_grant_msgs_per_mac_cycle`).
+Release 1.2 was first built as a functional ECO on release 1.1's routed
+top (r019 to r022, last in `runs/r022_eco_placement.rst`), whose top
+ended at -32.6 ps of setup at SS. Its three RTL repairs change the lane's
+elastic buffer and word packer as well as the top, so release 1.2 is
+built from its RTL at both levels by the same flow as release 1.1. The
+ECO's scripts, patches and configuration stay in the tree outside the
+build and CI (`flow/eco/`, `scripts/eco.mk`, `scripts/start_figures.py`,
+`eco/`, `signoff/lantana_eq_eco.toml` with its frozen table,
+`runs/release_1_1_start.csv`, `tests/cases/start_moved_cell.tcl`). They
+run at commit 8ef2e1c, whose `make signoff` builds the ECO top on
+release 1.1's routed top. The picture of r022's routed west end with
+the patch's cells marked (`make eco-picture` at that commit) is
+`doc/images/lantana_eq_eco_r022_west_end.png`. Release 1.1 stays
+buildable from commit 5a6e677.
 
-r018 closed r017's one open item at its cause. r017's top had one pin,
-`_26537_/B` (an AND4x1 input fed over some 120 um by a placement
-buffer), at 324.4 ps against the 320 ps slew limit at SS. The flow's
-function-mode repair round had seen it on its own extraction, and its
-`repair_design`, run with no margin, counted the net as mended and left
-it as it was. Run again on r017's routed database with a 5% margin, the
-same repair put a buffer on the wire, and r018's worst pin reads 298.6
-ps at SS.
+`make signoff` wrote and read back both levels' hand-off views (GDS, LEF
+abstract, Liberty at SS, TT and FF, Verilog netlist, SPEF and SDC per
+mode) and the hold-buffer tables below. The integration notes
+(`doc/integration.rst`) give the outline, pins, supplies, clocks, port
+timing, resets and scan of the released block.
 
-`make signoff` wrote and read back both levels'
-hand-off views (GDS, LEF abstract, Liberty at SS, TT and FF, Verilog
-netlist, SPEF and SDC per mode) and the hold-buffer tables below. The
-integration notes (`doc/integration.rst`) give the outline, pins,
-supplies, clocks, port timing, resets and scan of the released block.
-
-The RTL was frozen at commit f15c319 and has changed once since, in the
-record port's close (commit eabc4ec): a burst starts as closed only by a
-close that arrives in its first cycle, found by r016's gate-level
-simulation. Release 1.2's change stands in `eco/rtl.patch`, not in
-`rtl/`. With the lanes started at
-53% utilization (52.8% measured, r002), the outline is: lane 99.792 x
-80.460 um, die 439.56 x 219.78 um, die area 96,606 um2.
+The RTL was frozen at commit f15c319 and has changed three times since:
+in the record port's close (commit eabc4ec, a burst starts as closed only
+by a close that arrives in its first cycle, found by r016's gate-level
+simulation), in release 1.2's grant FIFO (commit 584596f, the change of
+`eco/rtl.patch`), and in release 1.2's three repairs (commit 023c229),
+each with a test that fails on the RTL before it: write-backs behind
+fetches in the `windows` run, the phase strobe at a burst's start in
+the `latency` run, and the reset-crossing check
+(`scripts/reset_crossing.py`). With the lanes started at 53% utilization
+(52.9% measured, r023), the outline is: lane 99.792 x 79.920 um, die
+439.56 x 219.78 um, die area 96,606 um2.
 
 ## Targets and results
 
-Each figure names the run that gave it (`runs/runs.rst`) or the sign-off
-run at the commit given.
+Each figure names the run that gave it (`runs/runs.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks, built by `make signoff` from an empty folder; `signoff run --release` from the checkout, locked limits compared: SIGNOFF PASS, 27 checks, on the same database | run 39 (r018) |
-| Lane setup, every corner | no violation | +21.7 ps at SS (sign-off, extracted) | run 39 (r018) |
-| Lane hold, every corner and mode | no violation | +8.8 ps, shift mode at FF; +12.0 ps in function mode at FF (sign-off, extracted) | run 39 (r018) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, gate-level simulation (22 of 22), electrical, slack, clocks, ir, routing, DRC and LVS among them, built by `make signoff` from an empty folder; `signoff run --release`: SIGNOFF PASS, 30 checks, on the same database | run 40 (r018) |
-| Top setup, every corner and mode | no violation | +6.0 ps at SS, on the output `dec0_data[20]`; +14.7 ps register to register (sign-off, extracted) | run 40 (r018) |
-| Top hold, every corner and mode | no violation | +10.5 ps at FF, both modes (sign-off, extracted) | run 40 (r018) |
-| Top slew, every pin | 320 ps | 298.6 ps at SS, 303.9 at FF, on `_43596_/B1`; 0 pins over (sign-off, both modes) | run 40 (r018) |
-| Top routing | no violation | 0 router violations after both repair rounds; sign-off's routing, DRC (deck, 0 markers) and LVS pass | run 40 (r018) |
-| Throughput | 199 Gb/s | 199.1 Gb/s (`FIGURE throughput_gbps`) | bench `workload`, r018's sign-off runs |
-| DFE loop | next cycle | 1 cycle | bench `latency`, r018 |
-| Error to FFE taps | 11 cycles | 10 cycles | bench `latency`, r018 |
-| Grant to staged record | 14 cycles | 8 cycles | bench `latency`, r018 |
-| Coverage, both levels | 90% of lines and branches | lane 99.5% of lines and branches, top 99.5% (sign-off coverage) | r018 |
-| Lane cells (estimate) | 27,000 | 27,195 synthesized, FFE_TAPS 4 | run 39 (r018) |
-| Top cells (estimate) | 16,000 | 27,879 synthesized at the top, with the lanes as blocks | run 40 (r018) |
-| Lane starting utilization | 53% | 52.8% | run 2 |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 25 checks, built by `make signoff` from an empty folder; `signoff run --release` from the checkout, locked limits compared: SIGNOFF PASS, 27 checks, on the same database | run 48 (r023) |
+| Lane setup, every corner | no violation | +11.4 ps at SS, in the FFE (sign-off, extracted) | run 48 (r023) |
+| Lane hold, every corner and mode | no violation | +6.5 ps, shift mode at FF; +11.1 ps in function mode at FF (sign-off, extracted) | run 48 (r023) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, gate-level simulation (24 of 24), electrical, slack, clocks, ir, routing, DRC and LVS among them, built by `make signoff` from an empty folder; `signoff run --release`: SIGNOFF PASS, 30 checks, on the same database | run 49 (r023) |
+| Top setup, every corner and mode | no violation | +14.3 ps at SS, on the output `dec4_data[20]`; +18.0 ps register to register (sign-off, extracted) | run 49 (r023) |
+| Top hold, every corner and mode | no violation | +8.9 ps, shift mode at FF; +11.8 ps in function mode at FF (sign-off, extracted) | run 49 (r023) |
+| Top slew, every pin | 320 ps | 302.0 ps at SS on `_38617_/B2`, 282.2 at FF; 0 pins over (sign-off, both modes) | run 49 (r023) |
+| Top routing | no violation | 0 router violations after both repair rounds; sign-off's routing, DRC (deck, 0 markers) and LVS pass | run 49 (r023) |
+| Throughput | 199 Gb/s | 199.1 Gb/s (`FIGURE throughput_gbps`) | bench `workload`, r023's sign-off runs |
+| DFE loop | next cycle | 1 cycle | bench `latency`, r023 |
+| Error to FFE taps | 11 cycles | 10 cycles | bench `latency`, r023 |
+| Grant to staged record | 14 cycles | 8 cycles | bench `latency`, r023 |
+| Grant messages per mac_clk cycle | 0.727 (eight ports, 32-cycle windows) | 0.727, no burst without its record (`grant_rate`) | bench `grant_rate`, r023 |
+| Coverage, both levels | 90% of lines and branches | lane 99.48% of lines and branches, top 99.48% (sign-off coverage) | r023 |
+| Lane cells (estimate) | 27,000 | 26,871 synthesized, FFE_TAPS 4 | run 48 (r023) |
+| Top cells (estimate) | 16,000 | 31,011 synthesized at the top, with the lanes as blocks | run 49 (r023) |
+| Lane starting utilization | 53% | 52.9% | run 48 (r023) |
 | Channels | 10 um at most | 8 um | run 3 |
-| SLVT share | 35% at most | lane 4.46%, top 10.53%, flat 5.19% (routed) | r018 |
-| eq_clk insertion inside a lane | 220 ps (budget) | 178.2 ps mean at SS, skew 33.5 ps (lane sign-off) | run 39 (r018) |
-| Insertion delay, corner pin to any flop | 595 ps | 472.4 ps at SS, 378.2 at TT, 333.2 at FF (`scripts/flat_timing.py`, sign-off's netlists and SPEF, 31,308 registers) | r018 |
-| Skew, all lanes and top | 100 ps | 48.6 ps at SS, 36.1 at TT, 33.6 at FF (flat) | r018 |
-| Hold buffers, lane | under 8% of cell area | 4.14% (2,496 buffers); by corner and mode at most 1.25% (FF, function mode, `scripts/hold_by_corner.py`) | r018 |
-| Hold buffers, top | under 8% of cell area | 0.92% (631 buffers); by corner and mode at most 0.56% (FF, shift mode, `scripts/hold_by_corner.py`) | r018 |
-| Sample hold from the adc_clk pin | no violation | +26.6 ps at FF (flat, all eight ports, each through its own port buffer, 7.9 to 8.9 ps from port to lane pin at FF and 13.4 to 16.2 at SS, against 20 ps); boundary hold between top and lanes +19.0 ps at FF | r018 |
-| Lane routing | no violation | 0 router violations, DRC and LVS clean | run 39 (r018) |
-| Static IR drop, lane | 0.5% | VDD 0.361%, VSS 0.347% | run 39 (r018) |
-| Static IR drop, top | 2.5% | VDD 1.329%, VSS 1.637%, over the whole die (sign-off) | run 40 (r018) |
-| Static IR drop, top and lane added | 3% per rail | VDD 1.690%, VSS 1.984% (`scripts/ir_sum.py`) | r018 |
-| Clock pin slew at TT | 60 ps | 28.2 ps at the top, 0 of 6,686 pins over | run 40 (r018) |
-| Scan shift, every chain | flushed | lane 2 chains of 2,028 and 2,027 flops; top 16 chains of 2,431 to 2,534 cells on the routed top (`make signoff`) | r018 |
-| Four-state reset check | no unknown control output | lane and top pass (`make signoff`) | r018 |
-| Hand-off views | read back | 9 views of each level read back by the tools that take them (`make views`) | r018 |
+| SLVT share | 35% at most | lane 4.37%, top 10.77%, flat 5.20% (routed) | r023 |
+| eq_clk insertion inside a lane | 220 ps (budget) | 176.8 ps mean at SS, skew 40.1 ps (lane sign-off) | run 48 (r023) |
+| Insertion delay, corner pin to any flop | 595 ps | 471.6 ps at SS, 383.0 at TT, 340.5 at FF (`scripts/flat_timing.py`, sign-off's netlists and SPEF, 31,920 registers) | r023 |
+| Skew, all lanes and top | 100 ps | 64.2 ps at SS, 52.9 at TT, 49.5 at FF (flat) | r023 |
+| Sample hold from the adc_clk pin | no violation | +24.4 ps at FF (flat, all eight ports, each through its own port buffer, 7.9 to 8.9 ps from port to lane pin at FF and 13.4 to 16.2 at SS, against 20 ps); boundary hold between top and lanes +36.8 ps at FF | r023 |
+| Hold buffers, lane | under 8% of cell area | 4.12% (2,476 buffers); by corner and mode at most 1.37% (FF, function mode, `scripts/hold_by_corner.py`) | r023 |
+| Hold buffers, top | under 8% of cell area | 0.73% (548 buffers); by corner and mode at most 0.45% (FF, shift mode, `scripts/hold_by_corner.py`) | r023 |
+| Lane routing | no violation | 0 router violations, DRC and LVS clean | run 48 (r023) |
+| Static IR drop, lane | 0.5% | VDD 0.401%, VSS 0.374% | run 48 (r023) |
+| Static IR drop, top | 2.5% | VDD 1.314%, VSS 1.624%, over the whole die (sign-off) | run 49 (r023) |
+| Static IR drop, top and lane added | 3% per rail | VDD 1.715%, VSS 1.998% (`scripts/ir_sum.py`) | r023 |
+| Clock pin slew at TT | 60 ps | 31.0 ps at the top, 0 of 7,366 pins over | run 49 (r023) |
+| Scan shift, every chain | flushed | lane 2 chains of 2,028 and 2,027 flops; top 16 chains of 2,468 to 2,649 cells on the routed top (`make signoff`) | r023 |
+| Four-state reset check | no unknown control output | lane and top pass (`make signoff`) | r023 |
+| Reset crossing | no register takes an unsynchronized reset assertion | lane and top pass, one listed exception (`make signoff`) | r023 |
+| Hand-off views | read back | 9 views of each level read back by the tools that take them (`make views`) | r023 |
 
-`signoff/pending` is empty: r018 left nothing open.
+`signoff/pending` is empty: r023 left nothing open.
 
-Hold-buffer area of the lane by corner and mode, on r018's final lane
+Hold-buffer area of the lane by corner and mode, on r023's final lane
 (`scripts/hold_by_corner.py`, as `make hold-by-corner` runs it inside
 `make signoff`; a buffer counts where some hold path misses without it),
-against 8% of its 4,396.4 um2 of standard cells:
+against 8% of its 4,383.0 um2 of standard cells:
 
 | Corner | Mode | Buffers | Area (um2) | Share |
 |---|---|---|---|---|
-| SS | func | 608 | 44.32 | 1.01% |
-| SS | shift | 39 | 2.84 | 0.06% |
-| TT | func | 640 | 46.66 | 1.06% |
-| TT | shift | 60 | 4.37 | 0.10% |
-| FF | func | 756 | 55.11 | 1.25% |
-| FF | shift | 139 | 10.13 | 0.23% |
+| SS | func | 613 | 44.69 | 1.02% |
+| SS | shift | 54 | 3.94 | 0.09% |
+| TT | func | 664 | 48.41 | 1.10% |
+| TT | shift | 95 | 6.92 | 0.16% |
+| FF | func | 824 | 60.07 | 1.37% |
+| FF | shift | 249 | 18.15 | 0.41% |
 
-And of the top, on r018's final top timed with the lane's views, against
-8% of its 5,019.9 um2:
+And of the top, on r023's final top timed with the lane's views, against
+8% of its 5,497.2 um2:
 
 | Corner | Mode | Buffers | Area (um2) | Share |
 |---|---|---|---|---|
-| SS | func | 69 | 5.03 | 0.10% |
-| SS | shift | 329 | 23.98 | 0.48% |
-| TT | func | 118 | 8.60 | 0.17% |
-| TT | shift | 367 | 26.75 | 0.53% |
-| FF | func | 160 | 11.66 | 0.23% |
-| FF | shift | 389 | 28.36 | 0.56% |
+| SS | func | 51 | 3.72 | 0.07% |
+| SS | shift | 264 | 19.25 | 0.35% |
+| TT | func | 93 | 6.78 | 0.12% |
+| TT | shift | 305 | 22.23 | 0.40% |
+| FF | func | 134 | 9.77 | 0.18% |
+| FF | shift | 339 | 24.71 | 0.45% |
 
 ## Release 1.2
 
@@ -160,73 +161,19 @@ fails on release 1.1's RTL with 0.654 messages per mac_clk cycle and six
 bursts per port on the default taps (statistics counter 4), and passes
 on release 1.2's RTL with 0.727 and none
 (`runs/excerpts/grant_rate_release_1_1.txt` and
-`grant_rate_release_1_2_rtl.txt`). Bench, coverage and mutants pass on
-the patched sources at the top (coverage 99.48% of lines and branches,
-mutants 29 of 30 and 17 of 20), and CI runs them.
+`grant_rate_release_1_2_rtl.txt`).
 
-`scripts/eco.mk` builds release 1.2 on release 1.1's routed top: the
-patched copy of the sources and its resynthesis, the start held to
-release 1.1's figures, the registers whose next state differs (521
-rewired, 84 new, proved equal by SAT where unchanged), the copied cones
-(3,447 cells) and the dead start cells swept (2,903), placement at the
-spine's west end with start cells locked, new leaf buffers matched to
-their neighbours, new scan flops ahead of chain 8's last cells, routing,
-repair rounds in both modes at SS, TT and FF, the start's fill put back,
-the flow's finish, GDS and views (`runs/r019_eco_trial.rst`).
-
-r020 (`runs/r020_eco_make_signoff.rst`) rebuilt the start from an empty
-folder (lane GDS equal to release 1.1's byte for byte), found it equal to
-release 1.1 in all 33 recorded figures and signed the lane off again with
-r018's figures.
-
-r021 (`runs/r021_eco_repair.rst`) went on from r020's folder. The patch
-placement kept clear of the start's clock buffers, and the patch routed
-clean in its third attempt after two stops on pins without access. Both
-repair rounds ran after two fixes to the resizer's hold on start cells.
-**Release 1.2 misses setup** on the crossing from the grant FIFO's
-entries into the dispatcher, held to one eq_clk period: -1,537.5 ps at
-SS before repair and -441.8 ps after the function-mode round (549
-endpoints), whose resizing, threshold swaps and cloning inserted no
-buffer. The worst path left has 17 gates, nearly all SLVT, with 10 to
-22 fF on most stages. The record's last section finds the cause in the
-patch's placement, which spread its cells into bins in name order (93,022
-um of half-perimeter wire), more than in the eight-entry read's extra
-logic (about 70 ps, timed without wires).
-Its sign-off run ended SIGNOFF FAIL: setup -501.1 ps at SS, 19 patch
-pins at 347.5 ps against the 320 ps slew limit, and a frozen except
-entry (`FILLER_*`) that matches no change. Gate-level simulation (24 of
-24) and the grant rate goal (0.727) passed.
-
-r022 (`runs/r022_eco_placement.rst`) went on from a copy of r021's
-folder. The patch is now placed by the global placer from place.py's
-positions with every start cell locked (commit 2017c51), which took the
-patch's wire from 93,022 to 27,284 um, and the repair rounds time the
-nets that they change on placement estimates rather than with no wire
-(commit 1b26c39). Setup before repair was -436.2 ps at SS (r021:
--1,537.5 ps). The ECO top's sign-off run ended SIGNOFF FAIL with
-**setup at SS the one miss: -32.6 ps, 254 endpoints**, on start paths
-that the patch's loads on start nets slowed, while the crossing from
-the FIFO's entries into the dispatcher meets with +47.2 ps. Setup at TT
-is +111.9 ps, hold +6.0 ps, the worst pin's slew 297.5 ps, and the
-frozen check finds 0 changes outside the except list (3,656 cells added,
-2,903 removed, 88 resized, 0 moved). Gate-level simulation, equiv, rtl
-and the grant rate goal (0.727 on the final netlist) passed, and so did
-every project check of `make signoff` (scan flush, four-state, views,
-hold by corner and mode, flat timing, IR sum, bump sources); the lane
-gave SIGNOFF PASS with r018's figures, and its GDS equals release 1.1's.
-The picture below is r022's routed west end, drawn by `make eco-picture
-ECO_PICTURE_RUN=r022`.
-
-![r022's routed west end with the patch's cells marked](doc/images/lantana_eq_eco_r022_west_end.png)
-
-What is not done for release 1.2: setup at SS (in `signoff/pending`); a
-second function-mode round on the routed database (`5_eco_fix`, commit
-9a67c0d), which reached +10.5 ps in a probe on r022's database and has
-not run in `make`; one `make signoff RECORD=1` from an empty build
-folder in under six hours (r022 went on from earlier folders; its ECO
-stages from the patch to the finish took about 2.4 hours, r020's lane
-and start about 2.3); the release runs. Release 1.1's
-figures in the table below stand.
+Release 1.2 also repairs three faults of release 1.1's RTL
+(specification, Section 11.2). A write-back that met fetches could be
+written with the next window's record, or lost, because the record
+controller's one store register was reloaded while the SRAM still read
+it; it now holds two write-backs, each until the SRAM has written it. A
+record staged as a burst started was strobed in that burst's first read
+cycle; strobes are now held from the first read until the end entry is
+read. Each reset synchronizer's output, asserted asynchronously, fed the
+synchronous logic of registers that could take it on different edges,
+so the grant FIFO could dispatch a message twice; each domain's
+registers now take their reset through two stages on their own clock.
 
 ## Known weaknesses
 
@@ -322,9 +269,10 @@ fixed yet:
 - A burst of the same ONU that starts less than about 16 eq_clk cycles after
   the previous one starts from its staged record, not from the previous
   burst's taps (interface datasheet, Section 6.3).
-- The top's own logic is 27,879 synthesized cells (r018) against the
+- The top's own logic is 31,011 synthesized cells (r023) against the
   estimate of 16,000, mostly the 3,072 statistics flops and their
-  segmented adders.
+  segmented adders, with the record controllers' second write-back slot
+  (592 flops) and the grant FIFO's eight entries added in release 1.2.
 - The top's grid generator left a VSS M6 sliver in the north band at y
   218.240 um in r013 and at y 218.432 um in r014 from the same
   floorplan (the same DEF) and the same script, so the grid stage does
@@ -432,7 +380,9 @@ first, runs a whole sign-off of each (`signoff/eq_lane.toml`,
 `signoff/lantana_eq.toml`) and the project's own checks, and lists each
 step's verdict (`RECORD=1` renews `runs/signoff.csv`). A stage runs again
 only when its inputs' content changes, so a run with the build folder
-kept goes on where the last one stopped. @@SIGNOFF_TIME@@
+kept goes on where the last one stopped. r023 took 3 hours 6 minutes
+from an empty build folder, with CI and bench runs beside it on a few
+cores; r018 took 2 hours 17 minutes for release 1.1.
 
 | Target | Builds |
 |---|---|
