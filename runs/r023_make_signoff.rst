@@ -15,12 +15,53 @@ RTL: the eight-entry grant FIFO (commit 584596f, the change that
 controller's write-back, the phase strobe at a burst's start and the
 reset crossings. The commits that landed during the run changed
 documents, the bench (new checks in ``latency`` and ``reset_adc``, which
-the release runs in Section 4 ran), the constraint check's reading of a
+the release runs in Section 5 ran), the constraint check's reading of a
 reset synchronizer's first stage and CI, and no input of a stage.
 Beside the run ran CI dry runs, bench and mutation runs on two or three
 cores, and one strobe-latency measurement on two.
 
-1. Why a new run
+1. The repairs ahead of the run
+===============================
+
+Three faults of release 1.1's RTL were repaired in commit 023c229, each
+with a test that failed on the RTL before the repair and passes after it.
+
+A write-back that met fetches could be written with the next window's
+record, or lost. The record controller took sram_wdata combinationally
+from its one store register in the address cycle, one cycle after the
+grant, and a st_valid on the grant edge reloaded that register; a
+st_valid that came while fetches held a store off replaced it. The
+controller now holds two write-backs, each in its slot until the SRAM has
+written it. A strobe of the phase could rise in a burst's first read
+cycle, because the record port decided it from burst_busy one cycle
+ahead, and burst_busy was low in the cycle before the packer took the
+first word. The elastic buffer now tells the packer that a first word
+enters next, and strobes are held from the first read until the end entry
+is read. Each reset synchronizer's asynchronously asserted output fed the
+synchronous logic of registers that could take it on different edges, so
+the grant FIFO could dispatch a message twice. Each domain's registers
+now take their reset through two stages on their own clock.
+
+.. table:: The repairs' tests before and after
+
+   ====================  =================================  ===========================
+   Test                  Release 1.1's RTL                  Commit 023c229
+   ====================  =================================  ===========================
+   windows run,          9 of 48 trials miss, record A      204 passed, 0 missed
+   store_meets_fetch     holds B's record; then the
+                         controller's assertion
+   windows run,          7 of 16 trials miss (without       passed
+   back-to-back closes   assertions)
+   latency run,          13 of 24 late opens strobed        24 passed
+   late_open_held        during the burst
+   latency run,          all 6 ports strobed inside B's     6 passed
+   shortest_gap_held     read, 4.25 to 4.87 cycles after
+                         B's first word
+   reset_crossing.py     lane 12 registers, top 28 from     PASS at both levels, one
+                         6 signals                          listed exception
+   ====================  =================================  ===========================
+
+2. Why a new run
 ================
 
 The repairs change the lane (elastic buffer and word packer) and, at
@@ -35,7 +76,7 @@ A trial of the same flow on the RTL of commit 584596f (the FIFO alone)
 was started first and stopped once the repairs were ready, after the
 lane had built in 30 minutes; it decided nothing.
 
-2. Stage times and verdicts
+3. Stage times and verdicts
 ===========================
 
 From the run's own log::
@@ -73,7 +114,7 @@ The lane's detailed routing took 1,129 s and its whole build 36 minutes.
 The top's detailed routing ended with 0 violations after its fourth
 pass, and no routing attempt stopped on a pin without access.
 
-3. Results
+4. Results
 ==========
 
 The top's setup at SS on the flow's own estimates and extraction, stage
@@ -149,7 +190,7 @@ from its synthesized area, which came out smaller (26,871 cells against
 r018's 27,195). Whether this machine's tools or the changed RTL account
 for the difference was not looked into.
 
-4. Release runs
+5. Release runs
 ===============
 
 Both release runs were started at once from the checkout at commit
@@ -184,7 +225,7 @@ The top::
 
 Release 1.2 is made from these databases, with both levels signed off.
 
-5. Not checked
+6. Not checked
 ==============
 
 The new ``reset_adc`` checks ran in the release runs' bench and
