@@ -15,6 +15,7 @@ module eq_grant_fifo #(
 
   // eq_clk side
   input  logic             eq_clk,
+  input  logic             eq_synced_rst_n,
   input  logic             top_rst_n,
   input  logic             records_clearing,
   output logic             read_valid,
@@ -26,6 +27,7 @@ module eq_grant_fifo #(
   // ----------------------------------------------------------------------
 
   logic mac_synced_rst_n;
+  logic eq_synced_in_mac_rst_n;
   logic mac_clocked_rst_n;
   logic eq_in_mac_rst_n;
   logic mac_in_eq_rst_n;
@@ -38,6 +40,18 @@ module eq_grant_fifo #(
     .clk       (mac_clk),
     .rst_in_n  (mac_rst_n),
     .rst_out_n (mac_synced_rst_n)
+  );
+
+  // The eq_clk reset synchronizer's output, asserted at once on mac_clk.
+  // It falls as soon as eq_rst_n falls, before the eq_clk logic enters
+  // reset, and only holds grant_ready low, so that no message is
+  // handshaked while the read side is in reset. It is released two
+  // mac_clk edges after the eq_clk side's synchronizer, well before
+  // write_rst_n.
+  eq_reset_sync u_eq_reset_ready_sync (
+    .clk       (mac_clk),
+    .rst_in_n  (eq_synced_rst_n),
+    .rst_out_n (eq_synced_in_mac_rst_n)
   );
 
   // The registers take the reset from two stages that also assert it on
@@ -96,8 +110,9 @@ module eq_grant_fifo #(
   logic             ready_synced;
   logic             ready;
 
-  // The registers take no part of grant_ready's asynchronous gate. A
-  // message taken as mac_rst_n falls is lost with the FIFO's contents.
+  // The registers take no part of grant_ready's asynchronous gates. A
+  // message taken as mac_rst_n or eq_rst_n falls is lost with the FIFO's
+  // contents.
   assign accept = grant_valid & ready & write_rst_n;
 
   // input register
@@ -169,8 +184,9 @@ module eq_grant_fifo #(
     end
   end
 
-  // mac_rst_n gates ready at once, so no message is taken once it is low
-  assign grant_ready = ready & write_rst_n & mac_synced_rst_n;
+  // mac_rst_n and eq_rst_n gate ready at once, so no message is taken
+  // once either is low
+  assign grant_ready = ready & write_rst_n & mac_synced_rst_n & eq_synced_in_mac_rst_n;
 
   // ----------------------------------------------------------------------
   // eq_clk side

@@ -6,11 +6,11 @@
 module eq_reset_tree (
   input  logic eq_clk,
   input  logic eq_rst_n,
+  output logic synced_rst_n,
   output logic lane_rst_n,
   output logic top_rst_n
 );
 
-  logic synced_rst_n;
   logic stage1_rst_n;
   logic stage2_rst_n;
   logic stage3_rst_n;
@@ -29,6 +29,7 @@ module eq_reset_tree (
     stage3_rst_n <= stage2_rst_n;
   end
 
+  // synced_rst_n leaves the tree only to hold grant_ready low at once.
   assign lane_rst_n = stage2_rst_n;
   assign top_rst_n  = stage3_rst_n;
 

@@ -133,14 +133,16 @@ module lantana_eq
   // eq_clk reset
   // ----------------------------------------------------------------------
 
+  logic eq_synced_rst_n;
   logic lane_rst_n;
   logic top_rst_n;
 
   eq_reset_tree u_reset_tree (
-    .eq_clk     (eq_clk),
-    .eq_rst_n   (eq_rst_n),
-    .lane_rst_n (lane_rst_n),
-    .top_rst_n  (top_rst_n)
+    .eq_clk       (eq_clk),
+    .eq_rst_n     (eq_rst_n),
+    .synced_rst_n (eq_synced_rst_n),
+    .lane_rst_n   (lane_rst_n),
+    .top_rst_n    (top_rst_n)
   );
 
   // ----------------------------------------------------------------------
@@ -196,6 +198,7 @@ module lantana_eq
     .grant_ready      (grant_ready),
     .grant_message    (grant_message),
     .eq_clk           (eq_clk),
+    .eq_synced_rst_n  (eq_synced_rst_n),
     .top_rst_n        (top_rst_n),
     .records_clearing (records_clearing),
     .read_valid       (fifo_valid),

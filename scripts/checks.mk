@@ -105,8 +105,8 @@ check-reset-crossing-bad:
 	@mkdir -p $(OWN)
 	@python3 scripts/reset_crossing.py lantana_eq --work $(OWN)/reset_crossing_bad \
 	  --patch rtl/eq_reset_tree.sv tests/cases/reset_crossing_lane_reset.sed > $(OWN)/reset_crossing_bad.log 2>&1 || true
-	@grep -E '^finding +u_reset_tree|^FAIL' $(OWN)/reset_crossing_bad.log || true
-	@test "$$(grep -cE '^finding +u_reset_tree.synced_rst_n +-> u_lane[0-7]/rst_n +eq_clk ' $(OWN)/reset_crossing_bad.log)" = 8 \
+	@grep -E '^finding +(u_reset_tree|eq_synced_rst_n)|^FAIL' $(OWN)/reset_crossing_bad.log || true
+	@test "$$(grep -cE '^finding +eq_synced_rst_n +-> u_lane[0-7]/rst_n +eq_clk ' $(OWN)/reset_crossing_bad.log)" = 8 \
 	  && grep -q '^FAIL reset_crossing lantana_eq: [0-9]* registers' $(OWN)/reset_crossing_bad.log \
 	  && echo "reset_crossing rejected the lanes' reset taken from the synchronizer, as it must" \
 	  || { echo "reset_crossing did not report the lanes' reset taken from the synchronizer"; exit 1; }

@@ -105,6 +105,11 @@ from   = ["gen_port[0].u_record_controller.top_rst_n", "hclk_rst_n", "u_grant_fi
 reason = "a domain's synchronized reset, taken into a two-stage synchronizer of the domain that must follow it, so that its registers enter and leave reset on their own clock"
 
 [[crossing]]
+scheme = "reset"
+from   = ["eq_synced_rst_n"]
+reason = "the eq_clk reset synchronizer's output, taken at the asynchronous reset of a mac_clk reset synchronizer whose output only holds grant_ready low, so that grant_ready falls as soon as eq_rst_n falls"
+
+[[crossing]]
 scheme = "other"
 from   = ["request_address[*]", "u_grant_fifo.input_message[*]"]
 to     = ["scan_out"]
