@@ -29,6 +29,9 @@ package eq_bench_pkg;
   localparam int RATE_WINDOWS       = 64;
   localparam int RATE_WINDOW_CYCLES = 32;
 
+  // eq_rst_n assertions against the full grant stream of the reset_eq run
+  localparam int STREAM_RESETS = 5;
+
   localparam logic [31:0] ID_VALUE   = 32'h4C45_0200;
   localparam logic [31:0] CTRL_RESET = 32'h0028_0731;
 
@@ -2247,6 +2250,230 @@ package eq_bench_pkg;
     endtask
 
     // ----------------------------------------------------------------------
+    // reset_eq: eq_clk reset against a full grant stream
+    // ----------------------------------------------------------------------
+
+    bit      stream_reset_on   = 0;
+    bit      stream_reset_done = 0;
+    bit      reset_watch_on    = 0;
+    realtime last_eq_edge      = 0.0;
+    realtime ready_fall_time   = -1.0;
+
+    // reset under watch
+    bit      reset_open    = 0;
+    realtime reset_fall    = 0.0;
+    realtime reset_entry   = 0.0;
+    int      reset_edges   = 0;
+    int      reset_offered = 0;
+    int      reset_taken   = 0;
+    int      reset_late    = 0;
+
+    // Opens and closes of ports 0 to 3 in pairs, one message presented for
+    // every edge. A message handshaked while eq_rst_n is low is left out of
+    // the model, as the reset empties the grant FIFO.
+    task stream_for_reset();
+      longint cycle;
+      longint mac_edge;
+      bit     accepted;
+      int     index;
+
+      index = 0;
+      grant_acquire();
+      @(posedge pins.mac_clk);
+      while (stream_reset_on) begin
+        int port;
+        int onu;
+        bit close_message;
+        port          = (index / 2) % 4;
+        close_message = index % 2;
+        onu           = 180 + 4 * port + (index / 8) % 4;
+        grant_present(port, close_message, onu, FULL_RATE, 0, cycle, mac_edge, accepted, 1'b1, 1'b0);
+        if (accepted && pins.eq_rst_n === 1'b1) begin
+          if (close_message)
+            lanes[port].model.close(onu);
+          else
+            lanes[port].model.open(onu, FULL_RATE, 0);
+        end
+        index++;
+      end
+      #(GRANT_DELAY);
+      grant_idle();
+      grant_release();
+      stream_reset_done = 1;
+    endtask
+
+    task watch_eq_edges();
+      while (reset_watch_on) begin
+        @(posedge pins.eq_clk);
+        last_eq_edge = $realtime;
+      end
+    endtask
+
+    task watch_ready_fall();
+      while (reset_watch_on) begin
+        @(negedge pins.grant_ready);
+        if (ready_fall_time < 0.0)
+          ready_fall_time = $realtime;
+      end
+    endtask
+
+    // The eq_clk logic is taken to be in reset from the third eq_clk edge
+    // after eq_rst_n falls, the earliest that the synchronizer and the three
+    // distribution stages allow.
+    task watch_grant_edges();
+      while (reset_watch_on) begin
+        bit handshake;
+        @(posedge pins.mac_clk);
+        if (reset_open) begin
+          handshake = pins.grant_valid === 1'b1 && pins.grant_ready === 1'b1;
+          reset_edges++;
+          if (pins.grant_valid === 1'b1)
+            reset_offered++;
+          if (handshake)
+            reset_taken++;
+          if ($realtime > reset_entry - 0.0005) begin
+            if (handshake)
+              reset_late++;
+            check("eq_reset_no_grant", !handshake,
+                  $sformatf("message handshaked %0.3f ns after eq_rst_n fell, %0.3f ns in reset",
+                            $realtime - reset_fall, $realtime - reset_entry));
+          end
+          check("eq_reset_ready_low", pins.grant_ready !== 1'b1,
+                $sformatf("grant_ready high %0.3f ns after eq_rst_n fell", $realtime - reset_fall));
+        end
+      end
+    endtask
+
+    // eq_rst_n falls alone in mid-burst on ports 4 to 7, at a chosen phase to
+    // mac_clk and eq_clk, while the MAC keeps grant_valid high.
+    task eq_reset_stream();
+      Burst   traffic [PORTS];
+      Channel channel;
+      real    mac_offsets [STREAM_RESETS];
+      real    eq_targets  [STREAM_RESETS];
+      real    delay_min;
+      real    delay_max;
+      int     offered;
+      int     taken;
+      int     late;
+      int     waited;
+      longint values[COUNTERS];
+
+      mac_offsets = '{0.18, 0.46, 0.74, 1.02, 0.32};
+      eq_targets  = '{0.65, 0.17, 0.41, 0.72, 0.29};
+      delay_min   = 1.0e9;
+      delay_max   = -1.0;
+      offered     = 0;
+      taken       = 0;
+      late        = 0;
+      channel     = isi_channel(6.5, 0.4);
+
+      reset_watch_on    = 1;
+      stream_reset_on   = 1;
+      stream_reset_done = 0;
+      fork
+        watch_eq_edges();
+        watch_ready_fall();
+        watch_grant_edges();
+        stream_for_reset();
+      join_none
+      wait_grant_ready(2000, waited);
+      repeat (30)
+        @(posedge pins.mac_clk);
+
+      for (int k = 0; k < STREAM_RESETS; k++) begin
+        realtime fall;
+        real     phase_mac;
+        real     phase_eq;
+        real     delay;
+
+        // bursts past their core start on ports 4 to 7
+        for (int p = 4; p < PORTS; p++) begin
+          traffic[p] = Burst::make($sformatf("stream reset %0d", k), source, channel, FULL_RATE, 0,
+                                   40 + 8 * (p - 4) + 4 * k, 8 * p + k);
+          traffic[p].check_phase = 0;
+          queue_burst(p, traffic[p]);
+        end
+        for (int p = 4; p < PORTS; p++)
+          while (traffic[p].driven <= CORE_START + 2)
+            @(posedge pins.eq_clk);
+
+        // the first mac_clk edge from which the offset meets the eq_clk phase
+        phase_mac = mac_offsets[k];
+        do begin
+          @(posedge pins.mac_clk);
+          fall     = $realtime + phase_mac;
+          phase_eq = fall - last_eq_edge;
+          phase_eq = phase_eq - eq_period * $floor(phase_eq / eq_period);
+        end while (phase_eq < eq_targets[k] - 0.08 || phase_eq > eq_targets[k] + 0.08);
+        #(phase_mac);
+
+        if (pins.grant_ready !== 1'b1)
+          check("eq_reset_no_grant", 0, $sformatf("reset %0d: grant_ready already low as eq_rst_n falls", k));
+        reset_fall      = $realtime;
+        reset_entry     = reset_fall - phase_eq + 3.0 * eq_period;
+        reset_edges     = 0;
+        reset_offered   = 0;
+        reset_taken     = 0;
+        reset_late      = 0;
+        ready_fall_time = -1.0;
+        reset_open      = 1;
+        eq_reset_assert();
+
+        // held past the bursts and the shortest reset
+        repeat (24)
+          @(posedge pins.mac_clk);
+        for (int p = 4; p < PORTS; p++)
+          while (!traffic[p].done)
+            @(posedge pins.eq_clk);
+        for (int p = 0; p < PORTS; p++)
+          close_prefixes(p);
+        @(posedge pins.eq_clk);
+        #(0.3);
+        reset_open    = 0;
+        pins.eq_rst_n = 1'b1;
+
+        check("eq_reset_no_grant", reset_offered == reset_edges,
+              $sformatf("reset %0d: no message offered at %0d of %0d edges", k, reset_edges - reset_offered,
+                        reset_edges));
+        delay = (ready_fall_time >= reset_fall) ? ready_fall_time - reset_fall : -1.0;
+        if (delay >= 0.0 && delay < delay_min)
+          delay_min = delay;
+        if (delay > delay_max)
+          delay_max = delay;
+        offered += reset_offered;
+        taken   += reset_taken;
+        late    += reset_late;
+        $display("%10.3f ns  INFO eq_reset_no_grant: %s %s", $realtime,
+                 $sformatf("reset %0d at %0.3f ns, %0.3f ns after mac_clk and %0.3f ns after eq_clk;", k,
+                           reset_fall, phase_mac, phase_eq),
+                 $sformatf("%0d offered, %0d taken, %0d of them in reset; grant_ready fell %0.3f ns after eq_rst_n",
+                           reset_offered, reset_taken, reset_late, delay));
+
+        // records cleared, then the stream runs before the next reset
+        wait_grant_ready(2000, waited);
+        check("eq_reset_no_grant", pins.grant_ready === 1'b1,
+              $sformatf("reset %0d: grant_ready low %0d mac_clk edges after release", k, waited));
+        repeat (30)
+          @(posedge pins.mac_clk);
+      end
+
+      stream_reset_on = 0;
+      while (!stream_reset_done)
+        @(posedge pins.eq_clk);
+      reset_watch_on = 0;
+      info("eq_reset_no_grant", $sformatf("%0d resets, %0d offered and %0d taken with eq_rst_n low, %0d in reset",
+                                          STREAM_RESETS, offered, taken, late));
+      info("eq_reset_ready_low", $sformatf("grant_ready fell %0.3f to %0.3f ns after eq_rst_n",
+                                           delay_min, delay_max));
+
+      // every message after the last clearing was taken
+      drain();
+      for (int p = 0; p < 4; p++)
+        compare_counters(p, "counters", values);
+    endtask
+
+    // ----------------------------------------------------------------------
     // reset_eq: eq_clk reset in mid-traffic
     // ----------------------------------------------------------------------
 
@@ -2442,6 +2669,8 @@ package eq_bench_pkg;
             $sformatf("%0d errors, then %08h", errors, result.data));
       wait_grant_ready(2000, waited);
       compare_counters(6, "counters", values);
+
+      eq_reset_stream();
     endtask
 
     // ----------------------------------------------------------------------
