@@ -40,17 +40,19 @@ PICTURE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_R_
         check-reset-crossing check-reset-crossing-bad \
         check-hold-buffers check-hold-buffers-bad check-slvt check-slvt-bad \
         check-flat-timing check-flat-timing-bad check-port-buffers-bad check-ir-sum check-ir-sum-bad \
-        check-bump-sources check-bump-sources-bad pictures
+        check-bump-sources check-bump-sources-bad check-reset-to-ready check-reset-to-ready-bad pictures
 
 own-checks: own-checks-early check-scan-top own-checks-late
 
 # Those that read the RTL or the lane's database alone, and those that
 # read the sign-off runs too; make signoff runs them beside the runs.
 own-checks-early: check-scan-lane check-four-state-lane check-four-state-top check-reset-crossing
-own-checks-late: check-hold-buffers check-slvt check-flat-timing check-ir-sum check-bump-sources
+own-checks-late: check-hold-buffers check-slvt check-flat-timing check-ir-sum check-bump-sources \
+                 check-reset-to-ready
 
 own-checks-bad: check-scan-bad check-four-state-bad check-reset-crossing-bad check-hold-buffers-bad \
-                check-slvt-bad check-flat-timing-bad check-port-buffers-bad check-ir-sum-bad check-bump-sources-bad
+                check-slvt-bad check-flat-timing-bad check-port-buffers-bad check-ir-sum-bad check-bump-sources-bad \
+                check-reset-to-ready-bad
 
 # ---------------------------------------------------------------- scan shift
 
@@ -162,6 +164,49 @@ check-flat-timing-bad: $(OWN_TOP_DB) $(OWN_LANE_DB)
 	@grep -q '^FAIL flat_timing FF func: sample hold from the pin missed on 1 of 8 ports, .* (smp3)' $(OWN)/flat_timing_bad.log \
 	  && echo "flat_timing rejected the late sample clock of lane 3, as it must" \
 	  || { echo "flat_timing did not report the late sample clock of lane 3"; exit 1; }
+
+# ---------------------------------------------------------------- reset to grant_ready
+
+# grant_ready must fall within two eq_clk periods of eq_rst_n, at every
+# corner, since the eq_clk logic enters reset on the third eq_clk edge
+# after eq_rst_n falls. mac_rst_n's delay is printed beside it.
+RESET_TO_READY_PS := 1768
+
+RESET_TO_READY_EXTRA ?=
+
+check-reset-to-ready: $(OWN_TOP_NETLIST)
+	@mkdir -p $(OWN)/reset_to_ready
+	@status=0; \
+	for corner in SS TT FF; do \
+	  spef='$(OWN_TOP_SPEF)'; spef=$${spef//\{CORNER\}/$$corner}; \
+	  test -n "$$spef" || spef=$(OWN_TOP)/final.spef; \
+	  log=$(OWN)/reset_to_ready/$$corner.log; \
+	  CORNER=$$corner TOP_NETLIST=$(OWN_TOP_NETLIST) TOP_SPEF=$$spef \
+	    LANE_LIB=$(OWN_LANE)/views/eq_lane_$${corner,,}.lib EXTRA_SDC=$(RESET_TO_READY_EXTRA) \
+	    sta -no_init -exit scripts/reset_to_ready.tcl > $$log 2>&1 || { echo "FAIL reset_to_ready $$corner: sta failed, see $$log"; status=1; continue; }; \
+	  grep '^RESULT' $$log; \
+	  delay=$$(awk '$$1 == "RESULT" && $$3 == "eq_rst_n" {print $$4}' $$log); \
+	  if [ -z "$$delay" ] || [ "$$delay" = none ]; then \
+	    echo "FAIL reset_to_ready $$corner: no path from eq_rst_n to grant_ready's fall"; status=1; \
+	  elif awk -v d=$$delay 'BEGIN {exit !(d >= $(RESET_TO_READY_PS))}'; then \
+	    echo "FAIL reset_to_ready $$corner: grant_ready falls $$delay ps after eq_rst_n, $(RESET_TO_READY_PS) allowed"; status=1; \
+	  else \
+	    echo "PASS reset_to_ready $$corner: grant_ready falls $$delay ps after eq_rst_n, $(RESET_TO_READY_PS) allowed"; \
+	  fi; \
+	done; \
+	exit $$status
+
+# With the mac_clk reset synchronizer's reset arcs disabled, as on a
+# design whose grant_ready follows eq_rst_n only through registers, the
+# check must find no path.
+check-reset-to-ready-bad: $(OWN_TOP_NETLIST)
+	@mkdir -p $(OWN)
+	@$(MAKE) --no-print-directory check-reset-to-ready OWN=$(OWN)/reset_to_ready_bad_run \
+	  RESET_TO_READY_EXTRA=tests/cases/reset_to_ready_cut.sdc > $(OWN)/reset_to_ready_bad.log 2>&1 || true
+	@grep '^FAIL' $(OWN)/reset_to_ready_bad.log || true
+	@test "$$(grep -c '^FAIL reset_to_ready [STF][STF]: no path from eq_rst_n' $(OWN)/reset_to_ready_bad.log)" = 3 \
+	  && echo "reset_to_ready rejected grant_ready held only by registers, as it must" \
+	  || { echo "reset_to_ready did not report the missing path"; exit 1; }
 
 # One sample port wired straight to its lane pin must be reported.
 check-port-buffers-bad: $(OWN_TOP_DB) $(OWN_LANE_DB)
