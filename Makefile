@@ -92,10 +92,11 @@ LANE_INPUTS := $(FLOW_LIB) flow/eq_lane/setup.tcl $(LANE)/1_synth.v constraints/
 TOP_INPUTS  := $(FLOW_LIB) flow/lantana_eq/setup.tcl flow/lantana_eq/edge_band.tcl flow/lantana_eq/budgets.tcl flow/lantana_eq/port_buffers.tcl $(TOP)/1_synth.v constraints/lantana_eq.func.sdc $(VIEWS)
 
 # The lane is finished as routed; the top after one repair round in
-# function mode and one in shift mode on the routed database. Its clock groups are trimmed at global routing, so the function
-# round's trim moves few stages.
+# function mode and one in shift mode on the routed database, and a
+# last slew round. Its clock groups are trimmed at global routing, so
+# the function round's trim moves few stages.
 $(eval $(call block_stages,eq_lane,$(LANE_INPUTS),11_drt.odb))
-$(eval $(call block_stages,lantana_eq,$(TOP_INPUTS),13_eco_shift.odb))
+$(eval $(call block_stages,lantana_eq,$(TOP_INPUTS),14_eco_slew.odb))
 
 # eco_stage block output input mode: a repair round on the routed
 # database, on extracted parasitics
@@ -114,6 +115,21 @@ endef
 
 $(eval $(call eco_stage,lantana_eq,12_eco.odb,11_drt.odb,func,$(TOP_INPUTS)))
 $(eval $(call eco_stage,lantana_eq,13_eco_shift.odb,12_eco.odb,shift,$(TOP_INPUTS)))
+
+# The top's slew round: loads that read over the slew target once
+# extracted, which repair_design leaves behind a strong driver, are split
+# off behind a buffer (r024: four pins at 322.7 to 325.8 ps against 320).
+$(TOP)/14_eco_slew.odb: $(TOP)/hash/14_eco_slew.odb
+	@mkdir -p $(TOP)/logs
+	@start=$$(date +%s); \
+	  THREADS=$(ROUTE_THREADS) ECO_INPUT=13_eco_shift.odb ECO_OUTPUT=14_eco_slew.odb BLOCK=lantana_eq \
+	    $(OPENROAD) flow/stages/eco_slew.tcl > $(TOP)/logs/14_eco_slew.log 2>&1 \
+	  || { tail -n 30 $(TOP)/logs/14_eco_slew.log; exit 1; }; \
+	  echo "lantana_eq: eco slew -> 14_eco_slew.odb in $$(( $$(date +%s) - start )) s"
+$(TOP)/hash/14_eco_slew.odb: $(TOP)/13_eco_shift.odb constraints/lantana_eq.func.sdc flow/stages/eco_slew.tcl \
+                             flow/stages/eco_route.tcl flow/stages/extract.tcl flow/lib/tree.tcl \
+                             flow/lantana_eq/clock.tcl $(wildcard flow/lantana_eq/routed_clock.tcl) $(TOP_INPUTS) $(FORCE)
+	@THREADS=$(ROUTE_THREADS) $(STAMP) $@ $(filter-out $(FORCE),$^)
 
 # Lane views for the top from the routed lane: abstract, and Liberty and
 # parasitics per corner, each corner in a session of its own; netlist
@@ -180,7 +196,7 @@ top-place:      $(TOP)/7_dpl.odb
 	$(CHECK_FLOORPLAN) lantana_eq $(TOP)/7_dpl.odb flow/lantana_eq/setup.tcl
 top-cts:        $(TOP)/8_cts.odb
 top-route:      $(TOP)/11_drt.odb
-top-eco:        $(TOP)/13_eco_shift.odb
+top-eco:        $(TOP)/14_eco_slew.odb
 top-final:      $(TOP)/final.gds
 
 # The top's GDS takes in the routed lane's.
