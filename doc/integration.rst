@@ -21,10 +21,10 @@ specified in the interface datasheet, and the floorplan, clocking and budgets
 are derived in the specification.
 
 Every figure below names the run that measured it, as listed in the table of
-runs. r023 is the latest run of both levels to GDS and through sign-off,
-built from an empty folder by ``make signoff`` at commit 023c229. Both
-levels are signed off (Section 11), and release 1.2 is made from r023's
-databases.
+runs. r023 built both levels from an empty folder by ``make signoff`` at
+commit 023c229, and release 1.2 is made from its databases. r024 built
+release 1.3's top around r023's lane (commit 3a13bcb) and signed off both
+levels. Figures that name r023 were not measured again in r024.
 
 The RTL of release 1.2 differs from its freeze at commit f15c319 in the
 changes listed below. The specification, Section 11, gives their reasons and
@@ -46,6 +46,7 @@ the tests that cover them.
                                 entry is read
    grant FIFO, AHB slave,       each domain's registers take their reset through a
    registers, elastic buffer    two-stage synchronizer on their own clock
+   grant FIFO, reset tree       grant_ready falls as soon as eq_rst_n falls
    ===========================  ============================================================
 
 Eight ports with windows of 32 eq_clk cycles need 0.73 grant messages per
@@ -320,8 +321,11 @@ and eq_rst_n reaches them through three matched stages. A reset must
 therefore be held low while the clocks run, for at least 10 eq_clk, 40
 adc_clkN, 20 mac_clk or 5 hclk cycles before it is released. Only
 grant_ready and the hold on a lane's read side follow a reset pin at once.
-grant_ready falls as soon as mac_rst_n falls, and adc_rstN_n holds lane N's
-read side even while adc_clkN is stopped.
+grant_ready falls as soon as mac_rst_n or eq_rst_n falls, without waiting for
+mac_clk: within 618.7 ps of eq_rst_n and 291.1 ps of mac_rst_n at SS (r024),
+while the eq_clk logic enters reset only on the third eq_clk edge after
+eq_rst_n falls. adc_rstN_n holds lane N's read side even while adc_clkN is
+stopped.
 
 The resets may be released in any order, because every crossing resets both
 of its sides when either domain is reset. The testbench asserts all four
@@ -341,8 +345,9 @@ The interface datasheet, Section 2, gives the full rule.
    Reset        Seen by the chip
    ===========  ===================================================================
    eq_rst_n     Every lane and the top logic reset, grant FIFO and elastic buffers
-                emptied, records cleared after release. grant_ready low, AHB
-                transfers that wait or start meanwhile end with ERROR.
+                emptied, records cleared after release. grant_ready low from
+                the fall, AHB transfers that wait or start meanwhile end with
+                ERROR.
    adc_rstN_n   Lane N's elastic buffer emptied and its samples ignored. Other
                 ports run on.
    mac_rst_n    Grant FIFO emptied and grant_ready low. Messages in the FIFO are

@@ -45,15 +45,23 @@ within a burst.
 
 Every reset pin is active low and may be asserted at any time. The registers
 of its domain take it through a two-stage synchronizer, so that they enter and
-leave reset together on their own clock. grant_ready falls as soon as
-mac_rst_n falls, and adc_rstN_n holds lane N's read side through an eq_clk
-synchronizer even while adc_clkN is stopped. The eq_clk reset is delivered
-through matched register stages, so that every eq_clk register of the lanes and
-the top leaves reset in the same cycle. The released reset reaches the eq_clk
-logic 5 eq_clk cycles after the first eq_clk edge that samples eq_rst_n high
-(2 synchronizer stages and 3 distribution stages). A reset must be held low
-for at least 10 eq_clk, 40 adc_clkN, 20 mac_clk or 5 hclk cycles before it is
+leave reset together on their own clock. The eq_clk reset is delivered
+through matched register stages, so that every eq_clk register of the lanes
+and the top enters and leaves reset in the same cycle. Its synchronizer
+asserts at once, so the eq_clk logic enters reset on the third eq_clk rising
+edge after eq_rst_n falls. The released reset reaches the eq_clk logic 5
+eq_clk cycles after the first eq_clk edge that samples eq_rst_n high (2
+synchronizer stages and 3 distribution stages). A reset must be held low for
+at least 10 eq_clk, 40 adc_clkN, 20 mac_clk or 5 hclk cycles before it is
 released.
+
+grant_ready falls as soon as mac_rst_n or eq_rst_n falls, without waiting for
+mac_clk. After eq_rst_n it falls within 618.7 ps, and after mac_rst_n within
+291.1 ps (slow corner, routed top of r024), well before the eq_clk logic
+enters reset, so no message is handshaked while the logic behind the grant
+port is in reset. A message handshaked at a mac_clk edge inside that delay is
+lost with the FIFO's contents. adc_rstN_n holds lane N's read side through an
+eq_clk synchronizer even while adc_clkN is stopped.
 
 The effect of each reset alone is listed below. While the logic behind a port
 is in reset, the port accepts nothing.
@@ -68,8 +76,8 @@ is in reset, the port accepts nothing.
                 Both sides of every crossing are reset, so the grant FIFO is
                 emptied and every elastic buffer is emptied. After release, each
                 record controller writes zero to all 256 records (256 cycles);
-                grant_ready stays low and AHB record accesses wait until all
-                eight have finished. An AHB transfer waiting for the eq_clk side,
+                grant_ready is low from the fall of eq_rst_n until all eight
+                have finished, and AHB record accesses wait until then. An AHB transfer waiting for the eq_clk side,
                 and every transfer started while the eq_clk logic is in reset,
                 ends with an ERROR response (Section 7.4).
    adc_rstN_n   Lane N's elastic buffer is emptied on both sides and samples are

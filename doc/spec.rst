@@ -55,7 +55,11 @@ an unsynchronized assertion. Every other register has a synchronous reset or non
 ASAP7 scan flop has no asynchronous reset. The eq_clk reset is synchronized
 once at the top and delivered through two matched register stages to the
 eight lanes and to the top logic, each of which adds a third stage, so every
-eq_clk register leaves reset in the same cycle.
+eq_clk register enters and leaves reset in the same cycle. Of the outputs,
+only grant_ready follows a reset pin at once. It is gated by the outputs of two reset
+synchronizers on mac_clk, one taking mac_rst_n and one taking the eq_clk
+synchronizer's output, so it falls as soon as mac_rst_n or eq_rst_n falls,
+before the eq_clk logic enters reset at the third eq_clk edge.
 
 Two modes are timed. In ``func`` every clock runs at its period and scan_en is
 0. In ``shift`` scan_en is 1 and one test clock, scan_clk, is created on every
@@ -468,7 +472,8 @@ committed vectors. The runs are listed below.
    windows     every record hazard on all eight lanes
    taps        tap loading, small taps near the slicer, write-back of trained records
    ahb         register map, errors, statistics, record access on every port
-   reset_eq    eq_rst_n alone in mid-traffic, AHB under reset, stale close
+   reset_eq    eq_rst_n alone in mid-traffic, AHB under reset, stale close,
+               no grant handshake in reset against a message at every edge
    reset_adc   one adc_rstN_n alone in mid-burst
    reset_mac   mac_rst_n alone with grants in flight
    reset_ahb   hresetn alone, transfer in its first cycles after release
@@ -479,8 +484,10 @@ committed vectors. The runs are listed below.
 Each reset run makes an access in the first cycle after the reset ends. The
 project's own scripts add a scan shift flush of every chain at both levels, a
 four-state reset check and a reset-crossing check of the RTL at both levels,
-hold-buffer area by source, SLVT share, flat timing across the hierarchy and
-the sum of the two levels' IR drops.
+hold-buffer area by source, SLVT share, flat timing across the hierarchy,
+the sum of the two levels' IR drops and the delay from eq_rst_n to
+grant_ready's fall on the routed top, which must stay under two eq_clk
+periods at every corner.
 
 The samples must also be timed from the adc_clkN pin edge with the
 propagated tree and no external latency, in addition to the budget against
@@ -497,8 +504,8 @@ samples from the pin at every corner. OpenSTA keeps one reference pin for
 each port and clock, so one set of constraints cannot time the earliest
 sample from the pin and the latest from the mean.
 
-11. Release 1.2
-===============
+11. Releases 1.2 and 1.3
+========================
 
 11.1 Grant FIFO
 ---------------
@@ -558,3 +565,26 @@ Both levels of release 1.2 are built from its RTL by the same flow as release
 1.1, from the sources to GDS, and signed off again. The lane changes with the
 repairs to its elastic buffer and word packer, so it is hardened again, and
 the top is placed and routed again around it.
+
+11.4 Release 1.3
+----------------
+
+Release 1.3 repairs one fault of release 1.2's RTL, in the top alone.
+grant_ready took the eq_clk reset only through two mac_clk synchronizer
+stages, so it stayed high for two mac_clk edges after the eq_clk logic had
+entered reset, and the messages handshaked there were lost.
+
+.. table:: Repair of release 1.3
+
+   =======================  ===========================================  ==========================================
+   Unit                     Repair                                       Test
+   =======================  ===========================================  ==========================================
+   eq_grant_fifo,           a mac_clk reset synchronizer takes the       reset_eq run: eq_rst_n alone against a
+   eq_reset_tree            eq_clk synchronizer's output and gates       message at every mac_clk edge
+                            grant_ready alone, so it falls as soon as
+                            eq_rst_n falls (Section 2)
+   =======================  ===========================================  ==========================================
+
+The lane of release 1.2 is reused as built, since its netlist is unchanged,
+and the top is placed and routed again around it by the same flow. The ID
+register's revision field still reads 0x02.

@@ -70,6 +70,9 @@ macros. Runs that decided something have a record of their own.
    47    1b26c39      ECO top     sign-off       -32.6     -2,789     +6.0     0         0      5,107.3      r022
    48    023c229      eq_lane     sign-off       +11.4     0.0        +6.5     0         0      4,383.0      r023
    49    023c229      lantana_eq  sign-off       +14.3     0.0        +8.9     0         0      5,497.2      r023
+   50    a54e5de      lantana_eq  sign-off       +6.1      0.0        +10.3    0         0      5,528.2      r024
+   51    3a13bcb      eq_lane     sign-off       +11.4     0.0        +6.5     0         0      4,383.0      r024
+   52    3a13bcb      lantana_eq  sign-off       +5.7      0.0        +9.9     0         0      5,528.5      r024
    ====  ===========  ==========  =============  ========  =========  =======  ========  =====  ===========  ======
 
 Run 1 is the first synthesis of the full lane at FFE_TAPS 5, made on the RTL
@@ -152,4 +155,8 @@ SS alone (TNS from sign-off's sum over the endpoints that miss). Runs 48
 and 49 are both levels of r023's ``make signoff`` from an empty build
 folder, release 1.2 built from its RTL (the eight-entry grant FIFO and the
 three repairs), each a whole sign-off run: SIGNOFF PASS at both levels,
-DRC (sign-off's deck) 0 markers at both.
+DRC (sign-off's deck) 0 markers at both. Run 50 is r024's first top, release 1.3
+built at commit a54e5de around r023's lane: SIGNOFF FAIL on four pins
+over the slew limit at SS alone. Runs 51 and 52 are r024's ``make
+signoff`` again after the slew round of commit 3a13bcb, each a whole
+sign-off run: SIGNOFF PASS at both levels, the lane r023's database.

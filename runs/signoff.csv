@@ -27,16 +27,16 @@ lantana_eq,bench_lms_latency_cycles,10
 lantana_eq,bench_steady_end_ns,1422.8
 lantana_eq,bench_steady_start_ns,625.4
 lantana_eq,bench_throughput_gbps,199.1
-lantana_eq,cell_area_um2,5497.18
+lantana_eq,cell_area_um2,5528.55
 lantana_eq,core_area_um2,95281
 lantana_eq,die_area_um2,96606.5
-lantana_eq,excepted_endpoints,1170
+lantana_eq,excepted_endpoints,1174
 lantana_eq,exceptions,12
-lantana_eq,hold_slack_ns,0.008905
+lantana_eq,hold_slack_ns,0.009896
 lantana_eq,max_delays_ns,0.884
 lantana_eq,period_ns,0.884
-lantana_eq,power_mw,235.341
-lantana_eq,setup_slack_ns,0.014276
-lantana_eq,synth_cells,31011
-lantana_eq,timed_endpoints,34672
-lantana_eq,wire_length_um,439139
+lantana_eq,power_mw,235.631
+lantana_eq,setup_slack_ns,0.005744
+lantana_eq,synth_cells,30976
+lantana_eq,timed_endpoints,34678
+lantana_eq,wire_length_um,443592

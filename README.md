@@ -33,21 +33,21 @@ routed lane below is r023's, in its upper metals and supply straps.
 
 ![Routed lane: M5 and M6 wiring over the supply straps](doc/images/eq_lane_routed.png)
 
-**Status: release 1.2 is signed off at both levels.** r023
-(`runs/r023_make_signoff.rst`) built both levels of release 1.2 from its
-RTL with one `make signoff RECORD=1` from an empty build folder at commit
-023c229 in 3 hours 6 minutes, and ended **SIGNOFF PASS** at both levels
-(lane 25 checks, top 28), with every project check passing.
-`signoff run --release` on the same databases, with the locked limits
-compared and the bench of commit 0bc7c81 (the repairs' tests and the
-new `reset_adc` checks among them), gave **SIGNOFF PASS** at both levels
-(lane 27 checks, top 30), so release 1.2 is released. Every figure in the table below is r023's.
+**Status: release 1.3 is signed off at both levels, and not yet
+released.** r024 (`runs/r024_make_signoff.rst`) built release 1.3's top
+around r023's lane with `make signoff RECORD=1` (commit a54e5de, then
+3a13bcb for the top's slew round) and ended **SIGNOFF PASS** at both
+levels (lane 25 checks, top 28), with every project check passing.
+`signoff run --release` has not been run on r024's databases, so
+release 1.2 stays the released one. Top figures in the tables below are
+r024's where they say so; the lane's database is r023's.
 
 | Release | What changed | Commit | Figures from |
 |---|---|---|---|
 | 1.0 | First release: the lane signed off, the top failed the electrical check on one pin at 324.4 ps against 320 ps at SS | 1ae7702 (sources and flow), 07a74f2 (release record) | r017 |
 | 1.1 | The top's slew repair keeps a 5% margin at global routing and in the repair rounds (commit d5eb97e); both levels signed off | 5a6e677 (sources and flow), 87e241d (its `runs/signoff.csv`) | r018 |
 | 1.2 | Grant FIFO of eight entries with 4-bit pointers and Gray synchronizers, ID revision 0x02; a write-back held until the SRAM has written it, no phase strobe while a burst is read, each domain's reset taken through a synchronizer on its own clock; both levels built again from the RTL | 023c229 (sources and flow), 23fd14f (its `runs/signoff.csv`) | r023 |
+| 1.3 | grant_ready falls as soon as eq_rst_n falls (a mac_clk reset synchronizer on the eq_clk synchronizer's output); the top built again around release 1.2's lane, with a last slew round; signed off, not released | 3a13bcb (sources and flow), runs/signoff.csv of this landing | r024 |
 
 Release 1.2 was first built as a functional ECO on release 1.1's routed
 top (r019 to r022, last in `runs/r022_eco_placement.rst`), whose top
@@ -92,8 +92,8 @@ Each figure names the run that gave it (`runs/runs.rst`).
 | Lane setup, every corner | no violation | +11.4 ps at SS, in the FFE (sign-off, extracted) | run 48 (r023) |
 | Lane hold, every corner and mode | no violation | +6.5 ps, shift mode at FF; +11.1 ps in function mode at FF (sign-off, extracted) | run 48 (r023) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, gate-level simulation (24 of 24), electrical, slack, clocks, ir, routing, DRC and LVS among them, built by `make signoff` from an empty folder; `signoff run --release`: SIGNOFF PASS, 30 checks, on the same database | run 49 (r023) |
-| Top setup, every corner and mode | no violation | +14.3 ps at SS, on the output `dec4_data[20]`; +18.0 ps register to register (sign-off, extracted) | run 49 (r023) |
-| Top hold, every corner and mode | no violation | +8.9 ps, shift mode at FF; +11.8 ps in function mode at FF (sign-off, extracted) | run 49 (r023) |
+| Top setup, every corner and mode | no violation | +5.7 ps at SS (sign-off, extracted) | run 52 (r024) |
+| Top hold, every corner and mode | no violation | +9.9 ps, shift mode at FF; +11.6 ps in function mode at FF (sign-off, extracted) | run 52 (r024) |
 | Top slew, every pin | 320 ps | 302.0 ps at SS on `_38617_/B2`, 282.2 at FF; 0 pins over (sign-off, both modes) | run 49 (r023) |
 | Top routing | no violation | 0 router violations after both repair rounds; sign-off's routing, DRC (deck, 0 markers) and LVS pass | run 49 (r023) |
 | Throughput | 199 Gb/s | 199.1 Gb/s (`FIGURE throughput_gbps`) | bench `workload`, r023's sign-off runs |
@@ -116,14 +116,15 @@ Each figure names the run that gave it (`runs/runs.rst`).
 | Lane routing | no violation | 0 router violations, DRC and LVS clean | run 48 (r023) |
 | Static IR drop, lane | 0.5% | VDD 0.401%, VSS 0.374% | run 48 (r023) |
 | Static IR drop, top | 2.5% | VDD 1.314%, VSS 1.624%, over the whole die (sign-off) | run 49 (r023) |
-| Static IR drop, top and lane added | 3% per rail | VDD 1.715%, VSS 1.998% (`scripts/ir_sum.py`) | r023 |
+| Static IR drop, top and lane added | 3% per rail | VDD 1.716%, VSS 2.000% (`scripts/ir_sum.py`) | r024 |
+| grant_ready after eq_rst_n | under 2 eq_clk periods (1,768 ps) | 618.7 ps at SS, 426.8 at TT, 315.6 at FF (`make check-reset-to-ready`) | r024 |
 | Clock pin slew at TT | 60 ps | 31.0 ps at the top, 0 of 7,366 pins over | run 49 (r023) |
 | Scan shift, every chain | flushed | lane 2 chains of 2,028 and 2,027 flops; top 16 chains of 2,468 to 2,649 cells on the routed top (`make signoff`) | r023 |
 | Four-state reset check | no unknown control output | lane and top pass (`make signoff`) | r023 |
 | Reset crossing | no register takes an unsynchronized reset assertion | lane and top pass, one listed exception (`make signoff`) | r023 |
 | Hand-off views | read back | 9 views of each level read back by the tools that take them (`make views`) | r023 |
 
-`signoff/pending` is empty: r023 left nothing open.
+`signoff/pending` is empty: r024 left nothing open. Rows that still name r023 were not measured again in r024.
 
 Hold-buffer area of the lane by corner and mode, on r023's final lane
 (`scripts/hold_by_corner.py`, as `make hold-by-corner` runs it inside
@@ -180,6 +181,15 @@ registers now take their reset through two stages on their own clock.
 These were found by tests, reviews of the code or reasoning, and are not
 fixed yet:
 
+- grant_ready falls up to 618.7 ps after eq_rst_n at SS (r024), without
+  regard to mac_clk, so a MAC register that samples it may see it change
+  near its edge. The bench checks the fall only in zero-delay simulation,
+  and gate-level runs of r024's netlist with the new reset_eq checks have
+  not been made (the release runs were not run).
+- The ID register's revision field still reads 0x02 in release 1.3.
+- The slew round places its split buffers half way along the wire by
+  rule, and the function-mode round's repair_design leaves such nets
+  without a reason found.
 - Mutants that survive the bench (sign-off mutants, default draw). The
   taps run catches the record port's store-taps and snapshot-stored
   conditions (a window closed during its burst, then its window number
