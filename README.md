@@ -47,7 +47,7 @@ r024's where they say so; the lane's database is r023's.
 | 1.0 | First release: the lane signed off, the top failed the electrical check on one pin at 324.4 ps against 320 ps at SS | 1ae7702 (sources and flow), 07a74f2 (release record) | r017 |
 | 1.1 | The top's slew repair keeps a 5% margin at global routing and in the repair rounds (commit d5eb97e); both levels signed off | 5a6e677 (sources and flow), 87e241d (its `runs/signoff.csv`) | r018 |
 | 1.2 | Grant FIFO of eight entries with 4-bit pointers and Gray synchronizers, ID revision 0x02; a write-back held until the SRAM has written it, no phase strobe while a burst is read, each domain's reset taken through a synchronizer on its own clock; both levels built again from the RTL | 023c229 (sources and flow), 23fd14f (its `runs/signoff.csv`) | r023 |
-| 1.3 | grant_ready falls as soon as eq_rst_n falls (a mac_clk reset synchronizer on the eq_clk synchronizer's output); the top built again around release 1.2's lane, with a last slew round; signed off, not released | 3a13bcb (sources and flow), runs/signoff.csv of this landing | r024 |
+| 1.3 | grant_ready falls as soon as eq_rst_n falls (a mac_clk reset synchronizer on the eq_clk synchronizer's output); the top built again around release 1.2's lane, with a last slew round; signed off, not released | 3a13bcb (sources and flow), 1a860f8 (its `runs/signoff.csv`) | r024 |
 
 Release 1.2 was first built as a functional ECO on release 1.1's routed
 top (r019 to r022, last in `runs/r022_eco_placement.rst`), whose top
