@@ -2027,6 +2027,14 @@ package eq_bench_pkg;
       reg_write(ctrl_address(3), 32'h0033_0250);
       reg_read(ctrl_address(3), value);
       check("register_map", value == 32'h0033_0250, $sformatf("CTRL3 %08h", value));
+
+      // step sizes one above the largest, and the largest
+      reg_write(ctrl_address(3), 32'h0033_0990);
+      reg_read(ctrl_address(3), value);
+      check("register_map", value == 32'h0033_0880, $sformatf("CTRL3 %08h after steps of 9", value));
+      reg_write(ctrl_address(3), 32'h0033_0880);
+      reg_read(ctrl_address(3), value);
+      check("register_map", value == 32'h0033_0880, $sformatf("CTRL3 %08h after steps of 8", value));
       reg_write(16'h0000, 32'h1234_5678);
       reg_read(16'h0000, value);
       check("register_map", value == (ID_VALUE | 32'(design_taps)),
