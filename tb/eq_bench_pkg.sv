@@ -2679,6 +2679,38 @@ package eq_bench_pkg;
       compare_counters(6, "counters", values);
 
       eq_reset_stream();
+      reset_open_windows();
+    endtask
+
+    // Two windows of port 5 are open when eq_rst_n falls: one waiting for
+    // its burst and one opened ahead of it. The reset forgets both, so the
+    // close of a window that the same ONU opens after the release takes
+    // that window's number, and the window is written back.
+    task reset_open_windows();
+      Burst   burst;
+      int     waited;
+      longint values[COUNTERS];
+
+      burst = Burst::make("after open windows", source, isi_channel(6.5, 0.4), FULL_RATE, 8, 30, 83);
+      open_window(5, 200, FULL_RATE, 8);
+      open_window(5, 201, FULL_RATE, 8);
+      wait_cycles(20);
+      eq_reset_assert();
+      wait_cycles(10);
+      @(posedge pins.eq_clk);
+      #(0.3);
+      pins.eq_rst_n = 1'b1;
+      wait_grant_ready(2000, waited);
+      check("r3_close_after_reset", pins.grant_ready === 1'b1,
+            $sformatf("grant_ready low %0d mac_clk edges after release", waited));
+
+      window(5, 201, FULL_RATE, 8, burst);
+      wait_cycles(30);
+      drain();
+      compare_record(5, 201, "r3_close_after_reset");
+      check("r3_close_after_reset", lanes[5].model.counter[CNT_STORE] == 1 && lanes[5].model.sram[201] != '0,
+            "the model did not store the window opened after the reset");
+      compare_counters(5, "counters", values);
     endtask
 
     // ----------------------------------------------------------------------
