@@ -471,9 +471,11 @@ committed vectors. The runs are listed below.
    latency     DFE loop, LMS latency, grant latency, back-to-back windows, phase
    windows     every record hazard on all eight lanes
    taps        tap loading, small taps near the slicer, write-back of trained records
-   ahb         register map, errors, statistics, record access on every port
+   ahb         register map with its field limits, errors, statistics, record access
+               on every port
    reset_eq    eq_rst_n alone in mid-traffic, AHB under reset, stale close,
-               no grant handshake in reset against a message at every edge
+               no grant handshake in reset against a message at every edge,
+               a window written back after windows of its ONU were open at the reset
    reset_adc   one adc_rstN_n alone in mid-burst
    reset_mac   mac_rst_n alone with grants in flight
    reset_ahb   hresetn alone, transfer in its first cycles after release

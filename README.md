@@ -199,7 +199,11 @@ fixed yet:
   buffer's single-entry test. The reset_adc run stops each port's sample
   clock in mid-burst before its reset and checks the write-back before
   the clock restarts, then resets the port while idle, which catches the
-  adc reset's path to the read side. The survivors below change nothing
+  adc reset's path to the read side. The ahb run writes step sizes of 9
+  and reads 8 back, which catches a clamp one step too high. The reset_eq
+  run resets eq_clk while two windows of port 5 are open, then opens,
+  bursts and closes a window of the second one's ONU, which catches
+  dispatcher slots that stay valid through the reset. The survivors below change nothing
   that the datasheet specifies, or need a long count. On release 1.2's
   sources the draw leaves lane mutants 5 and 97 and top mutants 93, 95
   and 106, the first, third, sixth and seventh below; the others
